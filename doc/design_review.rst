@@ -1,0 +1,195 @@
+##########################
+Railhead-MTC design review
+##########################
+
+The plan of Railhead-MTC was reviewed before design work by working concrete
+cases through it, and every fault that held is listed below with its fix and
+the testbench run, flow run or floorplan check that covers it. DR-1 to DR-16
+come from the first review, and DR-17 to DR-22 from a second review of the
+corrected plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 35 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - Faults found in E came too late. A use issued two cycles behind a
+       peripheral load read a stale register, a store behind a misaligned
+       load still wrote memory, and a load that lost data memory to the host
+       returned the host's data.
+     - Serious
+     - Loads, stores, divides, ECALL, EBREAK, WFI and encodings that
+       predecode cannot clear keep their thread out of S until E has decided
+       them. A refused access is dropped and its PC kept.
+     - isa
+   * - DR-2
+     - Two threads dividing a cycle apart both reached the shared divider,
+       and a divide result had no free register-file write slot.
+     - Serious
+     - A busy divider refuses the divide and the thread retries. The result
+       is collected by a second issue of the instruction, in the thread's own
+       W slot.
+     - divide
+   * - DR-3
+     - A second event arriving during its thread's handler was lost when the
+       thread reached WFI, a reload on the edge hid the first job's miss, and
+       an event restarted a trapped thread.
+     - Serious
+     - A pending bit per event, four thread states, WFI that sleeps only with
+       nothing pending, parameters loaded when the event is taken, an overrun
+       raising the miss flag, and a halted state left only by START.
+     - events
+   * - DR-4
+     - The 9-cycle event latency was not guaranteed. A redirect on wake put
+       fetch on the path (10 cycles with a bank collision), WFI could issue as
+       the only buffered word, and a handler's first peripheral access waited
+       for another thread's transfer.
+     - Serious
+     - No redirect on wake, WFI selectable only with its successor buffered,
+       redirects first at the banks, and one peripheral request slot per
+       thread. The divider case is settled by DR-17.
+     - events
+   * - DR-5
+     - Six threads spinning on taken branches issued 6 instructions in 7
+       cycles (857 per mille), because a redirect was buffered one cycle
+       late.
+     - Serious
+     - F2 writes the buffer directly, so a thread loses at most five cycles.
+       Two redirects on one bank still cost a cycle, which the workload
+       cannot cause.
+     - workload
+   * - DR-6
+     - After an odd number of transfers a fabric-only reset put the bridge
+       toggles out of step and a peripheral load returned 0. A core-only
+       reset made the core repeat the host's last request, and a long core
+       reset stalled the host bus.
+     - Serious
+     - Either reset clears the bridge control of both domains. The slave
+       answers ERROR while the core is in reset, and pending peripheral
+       accesses end in a bus-error trap on a fabric reset.
+     - reset_fabric
+   * - DR-7
+     - A host write in the first cycle after the fabric reset was dropped
+       with OKAY while a reset synchronizer still held the slave.
+     - Serious
+     - ``rst_fabric_n`` is released synchronously by the system and taken
+       directly by fabric flops, with its removal timed. Only ``rst_core_n``
+       passes a reset synchronizer.
+     - reset_fabric
+   * - DR-8
+     - A register-file copy blocked the instruction band's mouth, leaving
+       about 148 tracks for about 290 nets.
+     - Serious
+     - The copies sit against the north and south rings with a middle
+       channel in line with both bands, and nets are counted against tracks
+       at every mouth.
+     - congestion run
+   * - DR-9
+     - Macro arrays flush with the core edge left 54 tied port-1 pins with no
+       track in front of them, and south pins over a macro could not reach
+       logic.
+     - Serious
+     - A 20 um routing ring between every macro and the core edge, and all
+       north and south pins over the hub's columns.
+     - floorplan check
+   * - DR-10
+     - The full partial-product reduction, or the 64-bit adder, in E missed
+       the cycle by about 4 ns.
+     - Serious
+     - Booth encoding and four carry-save levels in E, the rest of the tree
+       and the adder in M, and the multiplier beside execute.
+     - placed-timing run
+   * - DR-11
+     - A sleeping thread holding the first word of a handler ran the old word
+       after the host rewrote the handler.
+     - Minor
+     - A thread's code changes only while it is stopped, and START refetches.
+       DR-22 completes the rule.
+     - host
+   * - DR-12
+     - With fewer than eight threads, an event mapped to an absent thread was
+       dropped silently.
+     - Minor
+     - The host gets ERROR for a thread number at or above ``THREADS``, and
+       unused ``deadline_miss`` bits are tied low.
+     - host
+   * - DR-13
+     - Deadline and laxity wrapped at zero, so the thread about to miss
+       ranked last.
+     - Minor
+     - Deadline, laxity and GP budget saturate at zero. Zero deadline or
+       laxity ranks first, and zero GP budget ranks behind any budget left.
+     - edf, llf
+   * - DR-14
+     - The hard-real-time flags sat about 1 mm from the arbiter, so the ECO
+       would route eight nets across the hub.
+     - Minor
+     - The flag bank sits beside the arbiter in the base revision.
+     - floorplan check
+   * - DR-15
+     - The plan's macro pin map was wrong, and it counted too few SRAM clock
+       sinks.
+     - Minor
+     - The pin map is read from the LEF, and the clock tree has 12 SRAM
+       sinks.
+     - placed-timing run
+   * - DR-16
+     - Execute did not fit between the register-file copies.
+     - Minor
+     - Execute sits in the hub's east column.
+     - congestion run
+   * - DR-17
+     - Under FPP a starved low-ranked thread that had started a divide held
+       the divider for as long as it was not selected, since only its own
+       second issue collected the result. A top-ranked woken thread whose
+       first instruction was a divide was refused every time.
+     - Serious
+     - A result register per thread frees the divider when it finishes, and
+       a woken thread's first instruction displaces a running divide, whose
+       owner issues it again.
+     - divide
+   * - DR-18
+     - A fabric-only reset, asserted asynchronously into core-domain bridge
+       flops, could change the address of a host write while its write
+       enable was still active and corrupt another data-memory word.
+     - Serious
+     - Bridge payload registers have no reset. Each domain synchronizes the
+       other's reset, assertion included, and applies it as a synchronous
+       clear of control flops. Flops that drive SRAM address and data pins
+       have no reset.
+     - reset_fabric
+   * - DR-19
+     - After a core-only reset, the response of an old peripheral transfer
+       could complete a new request.
+     - Serious
+     - The master's AHB state is outside the core reset, the open transfer's
+       response is discarded, and no new transfer starts until the master is
+       idle.
+     - reset_core
+   * - DR-20
+     - Under EDF or LLF a background thread that never takes an event sat at
+       zero deadline or laxity and outranked every real-time thread.
+     - Serious
+     - A deadline-valid bit, set when an event is taken. A thread without it
+       ranks below every thread with it.
+     - edf, llf
+   * - DR-21
+     - A first handler load refused in E because the host used data memory in
+       that cycle was issued again and reached E in cycle 10.
+     - Serious
+     - Host accesses are announced three cycles ahead, and S withholds loads
+       and stores only in the colliding cycle, so a withheld first load
+       reaches E in cycle 7.
+     - events (``FIGURE event_latency_cycles``)
+   * - DR-22
+     - A sleeping thread ran one stale instruction after the host replaced
+       its handler, because the buffered word was not refetched on wake.
+     - Minor
+     - The interface requires a stop and a restart for a code change, and
+       START discards all buffered and in-flight words.
+     - host

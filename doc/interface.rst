@@ -1,0 +1,851 @@
+######################
+Railhead-MTC interface
+######################
+
+Railhead-MTC is an RV32IM core with eight hardware threads and a hardware
+real-time scheduler. The host loads its memories, sets up its threads and
+reads their status through an AHB-Lite slave on the north edge. Threads reach
+peripherals through an AHB-Lite master on the south edge, where the event
+inputs and deadline-miss outputs also lie. Clocks, resets and scan are on the
+west edge. Both AHB ports run on ``clk_fabric`` (50 MHz), and the events and
+deadline-miss outputs run on ``clk_core`` (80 MHz).
+
+``THREADS`` is the number of thread contexts (8 planned, 6 to 8 allowed).
+Everything below holds for any legal value, with thread numbers ``t`` from 0
+to ``THREADS - 1``.
+
+
+Ports
+=====
+
+Every input is registered at the block edge, except that the AHB
+address-phase inputs pass one level of decode before their register. Every
+output comes straight from a flop or is a constant. Budgets are the external
+delays at ss, 1.60 V, 100 C, out of the clock period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 5 6 10 13 12 40
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Budget
+     - Reset value
+     - Meaning
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - 12.5 ns period, 40 ns in shift
+     -
+     - Core clock
+   * - ``clk_fabric``
+     - in
+     - 1
+     -
+     - 20 ns period, 40 ns in shift
+     -
+     - AHB clock (HCLK), asynchronous to ``clk_core``
+   * - ``rst_core_n``
+     - in
+     - 1
+     - none
+     - asynchronous
+     -
+     - Core reset, active low, asserted asynchronously and released through
+       ``rh_reset_sync``
+   * - ``rst_fabric_n``
+     - in
+     - 1
+     - ``clk_fabric``
+     - removal timed
+     -
+     - AHB reset (HRESETn), active low, released synchronously to
+       ``clk_fabric`` by the system
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - shift mode
+     -
+     - Scan shift enable and clock-gate test enable. Held at 0 in function.
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - static
+     -
+     - Test mode. With 1 the reset ports drive the resets directly. Held at 0
+       in function.
+   * - ``scan_in``
+     - in
+     - 8
+     - both
+     - shift mode
+     -
+     - Chain inputs, seven chains on ``clk_core`` and one on ``clk_fabric``
+   * - ``scan_out``
+     - out
+     - 8
+     - both
+     - shift mode
+     - 0 before stitching
+     - Chain outputs
+   * - ``hs_hsel``
+     - in
+     - 1
+     - ``clk_fabric``
+     - 10.0 ns of 20
+     -
+     - Slave select (HSEL)
+   * - ``hs_haddr``
+     - in
+     - 16
+     - ``clk_fabric``
+     - 10.0 ns of 20
+     -
+     - Byte address (HADDR[15:0])
+   * - ``hs_htrans``
+     - in
+     - 2
+     - ``clk_fabric``
+     - 10.0 ns of 20
+     -
+     - Transfer type (HTRANS)
+   * - ``hs_hwrite``
+     - in
+     - 1
+     - ``clk_fabric``
+     - 10.0 ns of 20
+     -
+     - Write (HWRITE)
+   * - ``hs_hsize``
+     - in
+     - 3
+     - ``clk_fabric``
+     - 10.0 ns of 20
+     -
+     - Transfer size (HSIZE)
+   * - ``hs_hburst``
+     - in
+     - 3
+     - ``clk_fabric``
+     - 10.0 ns of 20
+     -
+     - Burst type (HBURST), ignored
+   * - ``hs_hprot``
+     - in
+     - 4
+     - ``clk_fabric``
+     - 10.0 ns of 20
+     -
+     - Protection (HPROT), ignored
+   * - ``hs_hwdata``
+     - in
+     - 32
+     - ``clk_fabric``
+     - 10.0 ns of 20
+     -
+     - Write data (HWDATA)
+   * - ``hs_hready``
+     - in
+     - 1
+     - ``clk_fabric``
+     - 10.0 ns of 20
+     -
+     - Previous transfer done on the bus (HREADY)
+   * - ``hs_hreadyout``
+     - out
+     - 1
+     - ``clk_fabric``
+     - 9.0 ns of 20
+     - 1
+     - Transfer done (HREADYOUT)
+   * - ``hs_hresp``
+     - out
+     - 1
+     - ``clk_fabric``
+     - 9.0 ns of 20
+     - 0
+     - Response, 0 OKAY, 1 ERROR (HRESP)
+   * - ``hs_hrdata``
+     - out
+     - 32
+     - ``clk_fabric``
+     - 9.0 ns of 20
+     - see below
+     - Read data (HRDATA)
+   * - ``pm_haddr``
+     - out
+     - 32
+     - ``clk_fabric``
+     - 8.0 ns of 20
+     - see below
+     - Address (HADDR), the thread's full address
+   * - ``pm_htrans``
+     - out
+     - 2
+     - ``clk_fabric``
+     - 8.0 ns of 20
+     - 00
+     - Transfer type, IDLE or NONSEQ only
+   * - ``pm_hwrite``
+     - out
+     - 1
+     - ``clk_fabric``
+     - 8.0 ns of 20
+     - see below
+     - Write (HWRITE)
+   * - ``pm_hsize``
+     - out
+     - 3
+     - ``clk_fabric``
+     - 8.0 ns of 20
+     - see below
+     - Size of the thread's access (HSIZE)
+   * - ``pm_hburst``
+     - out
+     - 3
+     - ``clk_fabric``
+     - 8.0 ns of 20
+     - 000
+     - Always SINGLE
+   * - ``pm_hprot``
+     - out
+     - 4
+     - ``clk_fabric``
+     - 8.0 ns of 20
+     - 0011
+     - Always data, privileged, non-bufferable, non-cacheable
+   * - ``pm_hmastlock``
+     - out
+     - 1
+     - ``clk_fabric``
+     - 8.0 ns of 20
+     - 0
+     - Always 0
+   * - ``pm_hwdata``
+     - out
+     - 32
+     - ``clk_fabric``
+     - 8.0 ns of 20
+     - see below
+     - Store data in the byte lanes of the address (HWDATA)
+   * - ``pm_hrdata``
+     - in
+     - 32
+     - ``clk_fabric``
+     - 8.0 ns of 20
+     -
+     - Read data (HRDATA)
+   * - ``pm_hready``
+     - in
+     - 1
+     - ``clk_fabric``
+     - 8.0 ns of 20
+     -
+     - Transfer done (HREADY)
+   * - ``pm_hresp``
+     - in
+     - 1
+     - ``clk_fabric``
+     - 8.0 ns of 20
+     -
+     - Response, 0 OKAY, 1 ERROR (HRESP)
+   * - ``event_in``
+     - in
+     - 32
+     - ``clk_core``
+     - 5.0 ns of 12.5
+     -
+     - Events, rising edge. They must be synchronous to ``clk_core``, since
+       they are registered once without a synchronizer.
+   * - ``deadline_miss``
+     - out
+     - 8
+     - ``clk_core``
+     - 5.6 ns of 12.5
+     - 0
+     - Miss flag of thread ``t`` on bit ``t``. Bits at and above ``THREADS``
+       are tied low.
+
+The slave's ``hs_hrdata`` and the master's address, control and write data
+carry no meaning while no read data phase or transfer is in progress.
+
+To be confirmed from the RTL: the reset values, if any, of ``hs_hrdata``,
+``pm_haddr``, ``pm_hwrite``, ``pm_hsize`` and ``pm_hwdata``.
+
+To be confirmed from the constraints: the input delay against which the
+removal of ``rst_fabric_n`` is timed, and which ``scan_in`` bit carries the
+``clk_fabric`` chain.
+
+
+Host address map
+================
+
+The slave decodes ``hs_haddr[15:0]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Address
+     - Contents
+     - Sizes
+   * - 0x0000 to 0x1FFF
+     - Instruction memory, 8 KB. Word ``i`` is at ``4*i`` and lies in bank
+       ``addr[3:2]``.
+     - Byte, halfword, word, read and write
+   * - 0x2000 to 0x2FFF
+     - Data memory, 4 KB, the same bytes that threads see at 0x0000_2000
+     - Byte, halfword, word, read and write
+   * - 0x3000 to 0x3037
+     - Global registers
+     - Word
+   * - 0x3100 to 0x31FF
+     - Thread registers, 0x20 bytes per thread at ``0x3100 + 0x20*t``
+     - Word
+   * - All other addresses
+     - None, ERROR response
+     -
+
+Memory is little-endian. Instruction and data memory keep their contents
+through both resets.
+
+
+Global registers
+================
+
+Offsets are from 0x3000. Reserved bits read 0 and writes to them are ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 11 9 12 59
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - CTRL
+     - RW
+     - 0
+     - [1:0] SCHEME, 0 FPP, 1 EDF, 2 LLF, 3 GP. Takes effect in the next core
+       cycle.
+   * - 0x004
+     - STATE
+     - RO
+     - 0
+     - [2t+1:2t] state of thread ``t``, 0 stopped, 1 running, 2 sleeping,
+       3 halted
+   * - 0x008
+     - INFO
+     - RO
+     - ``THREADS``
+     - [3:0] ``THREADS``
+   * - 0x00C
+     - START
+     - WO
+     - reads 0
+     - [t] 1 starts thread ``t``
+   * - 0x010
+     - STOP
+     - WO
+     - reads 0
+     - [t] 1 stops thread ``t``
+   * - 0x014
+     - MISS
+     - RW1C
+     - 0
+     - [t] miss flag of thread ``t``, driving ``deadline_miss[t]``. Writing
+       1 clears it.
+   * - 0x018
+     - PENDING
+     - RO
+     - 0
+     - [e] pending bit of event ``e``
+   * - 0x01C
+     - HRT
+     - RO
+     - 0
+     - [t] active hard-real-time flag of thread ``t``, loaded from HRTFLAG at
+       START and at every event taken
+   * - 0x020
+     - EVMAP0
+     - RW
+     - 0
+     - Events 0 to 7. Event ``e`` uses bits [4j+3:4j] with ``j = e mod 8``.
+       Bit 4j+3 enables the event and bits [4j+2:4j] hold its thread.
+   * - 0x024
+     - EVMAP1
+     - RW
+     - 0
+     - Events 8 to 15, as EVMAP0
+   * - 0x028
+     - EVMAP2
+     - RW
+     - 0
+     - Events 16 to 23, as EVMAP0
+   * - 0x02C
+     - EVMAP3
+     - RW
+     - 0
+     - Events 24 to 31, as EVMAP0
+   * - 0x030
+     - CYCLE
+     - RO
+     - 0
+     - [31:0] core cycle counter, plus 1 every ``clk_core`` cycle, wrapping
+   * - 0x034
+     - INSTRET
+     - RO
+     - 0
+     - [31:0] instructions retired by all threads, wrapping
+
+The hard-real-time flags have no effect on arbitration in the base revision.
+In the ECO revision they give the flagged threads priority over the host at
+data memory.
+
+INSTRET counts each instruction once, when its completing issue reaches W.
+For a divide or a peripheral access this is the second issue, which collects
+the result. The first, accepting issue is not counted, nor are refused or
+trapping issues.
+
+To be confirmed from the RTL: that reserved bits of every register read 0 and
+ignore writes, and whether bits at and above ``THREADS`` in START, STOP and
+MISS writes are ignored or cause an ERROR response.
+
+
+Thread registers
+================
+
+Thread ``t`` has eight registers at ``0x3100 + 0x20*t``. For ``t`` at or above
+``THREADS`` every access gets ERROR. Reserved bits behave as in the global
+registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 11 9 12 59
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - START_PC
+     - RW
+     - 0
+     - [12:2] start address. Bits [1:0] read 0. Used at the next START.
+   * - 0x04
+     - PRIORITY
+     - RW
+     - 0
+     - [2:0] fixed priority, 0 ranks first. Takes effect in the next cycle.
+   * - 0x08
+     - DEADLINE
+     - RW
+     - 0
+     - [15:0] relative deadline in core cycles, loaded when an event is taken
+   * - 0x0C
+     - RUNTIME
+     - RW
+     - 0
+     - [15:0] run time in core cycles for LLF, used when an event is taken
+   * - 0x10
+     - SHARE
+     - RW
+     - 0
+     - [6:0] GP share in cycles per 100-cycle interval. Values above 100 act
+       as 100. Loaded at the start of every interval.
+   * - 0x14
+     - HRTFLAG
+     - RW
+     - 0
+     - [0] hard-real-time parameter, loaded into HRT at START and when an
+       event is taken
+   * - 0x18
+     - CAUSE
+     - RO
+     - 0
+     - [3:0] cause of the last trap, 0 for none. Cleared by START.
+   * - 0x1C
+     - TRAP_PC
+     - RO
+     - see below
+     - [12:2] PC of the trapping instruction
+
+To be confirmed from the RTL: the reset value of TRAP_PC.
+
+Thread control
+--------------
+
+START with bit ``t`` set acts on a stopped or halted thread and does nothing
+to a running or sleeping one. The thread stays in its state until it has
+nothing outstanding (no instruction in the pipeline, no divide and no
+peripheral transfer). It then discards every buffered and in-flight
+instruction word, clears CAUSE and its deadline-valid bit, loads HRT from
+HRTFLAG and becomes running at START_PC. Pending events are kept.
+
+STOP with bit ``t`` set makes a running or sleeping thread stopped at once,
+and it is no longer selected. Instructions already past S complete normally,
+and a divide or peripheral transfer in progress completes with its result
+discarded. STOP clears the deadline-valid bit and does nothing to a stopped or
+halted thread.
+
+To be confirmed from the RTL: the state and CAUSE left by a trap or a WFI
+that reaches E after a STOP of its thread.
+
+
+Thread address map
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Address
+     - Contents
+     - Access
+   * - 0x0000_2000 to 0x0000_2FFF
+     - Data memory, 4 KB
+     - LB, LH, LW, LBU, LHU, SB, SH, SW, naturally aligned
+   * - 0x0000_3000
+     - CYCLE, as the host register
+     - LW only
+   * - 0x0000_3004
+     - INSTRET, as the host register
+     - LW only
+   * - 0x0000_3008
+     - THREAD_ID, the number of the thread that loads it
+     - LW only
+   * - 0x8000_0000 to 0xFFFF_FFFF
+     - Peripheral space, through the master with the full address
+     - All sizes, naturally aligned
+   * - Every other address
+     - Unmapped, traps
+     -
+
+Instruction memory cannot be read or written by loads and stores. The PC has
+13 bits, so fetch covers words 0 to 2047, jump and branch targets are taken
+modulo 8 KB, and sequential fetch wraps from 0x1FFC to 0. A store to
+0x0000_3000 to 0x0000_3FFF, or a load there other than LW of these three
+words, is unmapped. Misaligned loads and stores trap.
+
+Registers x1 to x31 are undefined after reset. x0 reads 0.
+
+Trap causes
+-----------
+
+A trap halts the thread and records its cause in CAUSE and the PC in TRAP_PC.
+The trapping instruction has no effect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - CAUSE
+     - Trap
+     - Raised by
+   * - 1
+     - Illegal instruction
+     - Any encoding outside RV32IM, FENCE, FENCE.I, ECALL, EBREAK and WFI
+       (0x10500073), including every CSR instruction, MRET, SRET and URET
+   * - 2
+     - Misaligned jump or branch target
+     - A taken branch, JAL or JALR whose target has bit 1 set
+   * - 3
+     - Misaligned load
+     - LH, LHU not on 2 bytes, LW not on 4 bytes
+   * - 4
+     - Misaligned store
+     - SH not on 2 bytes, SW not on 4 bytes
+   * - 5
+     - Unmapped load
+     - A load outside the mapped ranges
+   * - 6
+     - Unmapped store
+     - A store outside the mapped ranges
+   * - 7
+     - ECALL
+     - ECALL
+   * - 8
+     - EBREAK
+     - EBREAK
+   * - 9
+     - Peripheral bus error on a load
+     - ERROR response, or a fabric reset, during the load's transfer
+   * - 10
+     - Peripheral bus error on a store
+     - ERROR response, or a fabric reset, during the store's transfer
+
+To be confirmed from the RTL: the cause recorded for an access that is both
+misaligned and unmapped.
+
+
+Host slave
+==========
+
+Transfers
+---------
+
+The slave takes an address phase when ``hs_hsel``, ``hs_hready`` and
+``hs_htrans[1]`` are high (NONSEQ or SEQ). SEQ is treated as NONSEQ, so a
+burst is a series of single transfers, and ``hs_hburst`` and ``hs_hprot`` are
+ignored. IDLE and BUSY get a zero-wait OKAY.
+
+Memory takes byte (``hs_hsize`` 0), halfword (1) and word (2) transfers,
+naturally aligned. Registers take words only. Write data is taken from the
+byte lanes of the address in the data phase. For a read, ``hs_hrdata``
+carries the whole addressed word, so the addressed lanes hold the data.
+
+Every memory and register transfer needs the core and is completed only
+after the core has done it, so an OKAY write is visible to every later read by
+the host or a thread. Such a transfer waits with ``hs_hreadyout`` low while
+its request crosses into ``clk_core`` through ``rh_sync`` and its answer
+crosses back. In the core a register access takes one core cycle. A
+data-memory access is announced three core cycles before its E cycle. An
+instruction-memory access wins its bank's port for one cycle.
+
+To be confirmed from the RTL: the number of wait states of register,
+instruction-memory and data-memory transfers, least and most.
+
+Responses
+---------
+
+An ERROR response takes two cycles as AHB-Lite requires. Except in the last
+case below, a transfer answered with ERROR changes nothing. The slave answers
+ERROR to:
+
+* a misaligned transfer, or ``hs_hsize`` above 2
+* a register transfer that is not a word
+* a write to a read-only register
+* an address outside the map, including the gaps 0x3038 to 0x30FF and
+  0x3200 to 0xFFFF
+* a thread register of a thread at or above ``THREADS``
+* an EVMAP write that enables an event for a thread at or above
+  ``THREADS`` (the whole write is dropped)
+* every NONSEQ or SEQ transfer while the core is in reset, as seen in the
+  fabric domain
+* a transfer that is waiting for the core when the core is reset
+
+In the last case a write may or may not have been done, and the host must
+treat the addressed word as unknown. A read of a write-only register returns 0
+with OKAY.
+
+To be confirmed from the RTL: which of the address, size and alignment errors
+the slave answers without a round trip to the core.
+
+
+Peripheral master
+=================
+
+The master makes one single transfer at a time. It drives NONSEQ in the
+address phase and IDLE otherwise, never BUSY or SEQ. ``pm_hburst`` is
+SINGLE, ``pm_hprot`` is 0011 and ``pm_hmastlock`` is 0. ``pm_haddr`` is the
+thread's full 32-bit address and ``pm_hsize`` its access size. Store data is
+driven in the byte lanes of the address in the data phase. A load takes its
+bytes from the lanes of its address in ``pm_hrdata`` and extends them as the
+load requires. The next address phase begins only after the previous data
+phase has ended.
+
+The slave may insert any number of wait states, and the thread simply waits.
+An ERROR response traps the thread (cause 9 for a load, 10 for a store). A
+store answered with ERROR may or may not have changed the peripheral. Stores
+are not posted, so a thread's next instruction issues only after its store's
+response.
+
+Each thread has one request slot. When the master is free it takes the
+waiting slot of the highest-ranked thread under the current scheme, with ties
+to the lower thread number. A low-ranked thread can therefore wait for as
+long as higher-ranked threads keep requesting.
+
+
+Events
+======
+
+An event is a rising edge of ``event_in[e]``, seen as a 0 followed by a 1 in
+the edge register, which samples every core cycle. The edge is sampled at the
+clock edge that first captures the 1. An input that is high for one cycle
+and low for one cycle between pulses is therefore enough.
+
+* An edge on an enabled event sets its pending bit. An edge on a disabled
+  event is ignored.
+* An edge on an event whose pending bit is still set is an overrun. It sets
+  the miss flag of the event's thread, and the pending bit stays set.
+* Disabling an event leaves its pending bit as it is. Pending bits are
+  cleared only when their event is taken, and by core reset.
+* An event is taken by its thread when the thread wakes from sleep, or at once
+  when the thread's WFI reaches E while the event is pending. The
+  lowest-numbered pending event of the thread is taken first. Taking it
+  clears its pending bit, loads the thread's deadline and laxity counters from
+  DEADLINE and RUNTIME as the specification describes, and loads HRT from
+  HRTFLAG.
+* Events of stopped or halted threads stay pending. A thread takes them after
+  START, at its first WFI.
+
+To be confirmed from the RTL: whether a pending event whose enable was
+cleared still wakes its thread, and the outcome of an edge in the cycle in
+which its pending bit is taken.
+
+Latency
+-------
+
+Event latency is counted in core cycles. Cycle 1 begins at the edge ``n`` that
+samples the event high. If the first handler instruction (the word after the
+thread's WFI) starts E at edge ``k``, the latency is ``k - n + 1``. The goal
+and its cycle budget are given in the specification.
+
+Edges are numbered from edge 0, the first rising ``clk_core`` edge at which
+``rst_core_n`` is sampled high. A load of CYCLE whose E cycle begins at edge
+``k`` returns ``k`` modulo 2^32, so a handler whose first instruction loads
+CYCLE records ``k`` directly.
+
+To be confirmed from the RTL: the exact relation between CYCLE and this edge
+numbering, which the reset synchronizer may shift by a constant, and the
+offset of INSTRET as read by a load relative to the instructions still in the
+pipeline.
+
+
+Deadline miss
+=============
+
+``deadline_miss[t]`` is the MISS flag of thread ``t``, straight from its flop.
+The flag is set when the deadline counter of the thread reaches 0 while its
+deadline is valid (once per job), and by an overrun of any event mapped to the
+thread. It stays set until the host writes 1 to its MISS bit or the core is
+reset. A halted thread keeps counting, so a trapped job also misses its
+deadline.
+
+To be confirmed from the RTL: the cycle in which ``deadline_miss[t]`` rises
+after the counter reaches 0 or after the overrun edge, and the outcome of a
+MISS clear in the same cycle as a new miss of that thread (the new miss is
+meant to win).
+
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - Host and thread on one data-memory word
+     - They never share a cycle. The host access has its own E cycle,
+       announced three cycles ahead, and S withholds loads and stores that
+       would fall on it, so no thread access is refused. The accesses take
+       effect in the order of their E cycles. The host cannot choose its cycle
+       against a thread's, so the order seen at the ports is free. Each access
+       of up to a word is done in one cycle, so neither sees part of the
+       other.
+   * - Host write and fetch on one instruction bank
+     - The host wins the bank for that cycle, and the fetch tries again in the
+       next. A running thread may hold either the old or the new word. The
+       host must stop every thread that may execute the words it changes,
+       write them, and start the threads again. START discards all buffered
+       and in-flight words of the thread. A sleeping thread's buffered word
+       is not refetched on wake.
+   * - Two threads on the divider
+     - The first divide to reach E takes the divider, and a later one is
+       refused and issued again until the divider is free. The first
+       instruction of a woken thread displaces a running divide unless that
+       divide is itself a woken thread's first instruction. The displaced
+       owner issues its divide again and it restarts from the beginning.
+   * - Two threads on the peripheral master
+     - One transfer at a time, taken in rank order when the master is free,
+       ties to the lower thread number
+   * - An event and WFI of its thread in the same cycle
+     - WFI sees the pending bits at the start of its E cycle. If the event is
+       already pending it is taken at once, otherwise the thread sleeps and
+       wakes in the next cycle. The event is neither lost nor taken twice, and
+       the latency is the same either way.
+   * - Two events of one thread pending together
+     - The lower-numbered event is taken first and the other stays pending
+   * - Register-file write and read of one entry in one cycle
+     - The read returns the value being written
+   * - START for a thread with something outstanding
+     - START waits until the thread's instructions, divide and peripheral
+       transfer are done, then applies. STATE shows the old state until then.
+   * - STOP during a peripheral transfer
+     - The thread stops at once. A transfer already on the bus completes, a
+       store takes effect at the peripheral, and load data or an ERROR
+       response is discarded without a trap. START then waits for the
+       transfer to end.
+   * - STOP during a divide
+     - The divide runs to its end and its result is discarded
+   * - EVMAP write and an edge of the same event in one cycle
+     - The edge is handled with the old or the new mapping, so the order is
+       free
+   * - START and an event of the same thread
+     - The event stays pending and is taken at the thread's first WFI
+
+To be confirmed from the RTL: whether a peripheral access that is waiting in
+its slot, not yet on the bus, when STOP arrives is still made on the bus.
+
+
+Resets
+======
+
+Each reset can be asserted alone. No port accepts a transfer while the logic
+behind it is in reset. Instruction and data memory keep their contents
+through both resets, except a word whose write is cut by the reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Ports
+     - While ``rst_core_n`` is low, fabric running
+     - While ``rst_fabric_n`` is low, core running
+   * - ``hs_*``
+     - Every NONSEQ or SEQ transfer gets ERROR once the slave sees the core
+       reset, two ``clk_fabric`` edges after assertion. A transfer already
+       waiting for the core gets ERROR. IDLE and BUSY get OKAY.
+     - ``hs_hreadyout`` is 1 and ``hs_hresp`` 0. Nothing is sampled. A host
+       request that has crossed into the core is dropped, and a write is done
+       in full or not at all, never at another address.
+   * - ``pm_*``
+     - A transfer already on the bus completes and its response is
+       discarded. The master then stays IDLE.
+     - ``pm_htrans`` is IDLE. Every slot with a pending transfer completes
+       with a bus error once the core sees the reset, and its thread traps
+       (cause 9 or 10).
+   * - ``event_in``
+     - Ignored. Edges during reset are lost.
+     - Sampled as usual
+   * - ``deadline_miss``
+     - 0
+     - Follows MISS as usual
+
+A core reset alone returns every core register, counter, pending bit and
+thread state to its reset value, so all threads are stopped and every event is
+disabled. The register file is undefined afterwards. A fabric reset alone
+leaves threads, scheduling and events running. Only peripheral accesses fail,
+with a bus error for every slot with a pending transfer, and the host's own
+request in flight is dropped.
+
+To be confirmed from the RTL: whether a peripheral access accepted while the
+core still sees the fabric in reset also completes with a bus error.
+
+After the reset
+---------------
+
+* After ``rst_fabric_n`` rises, a transfer in the first ``clk_fabric`` cycle
+  is accepted and served, as long as the core is out of reset.
+* After ``rst_core_n`` rises, the release passes ``rh_reset_sync`` (two
+  ``clk_core`` edges) and then an ``rh_sync`` into the fabric domain (two
+  ``clk_fabric`` edges). Until then the slave answers ERROR, so a transfer in
+  the first ``clk_fabric`` cycle after the release gets ERROR. The first
+  transfer after that is served normally.
+* After a core reset, the core accepts peripheral accesses into their slots as
+  usual, but none reaches the bus until the master has finished any transfer
+  it started before the reset.
+* After a fabric reset the master is idle and serves the slots at once.
+
+To be confirmed from the RTL: the number of ``clk_fabric`` cycles from the
+rise of ``rst_core_n`` to the first transfer that is served.
