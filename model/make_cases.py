@@ -1,0 +1,925 @@
+import argparse
+import os
+import sys
+
+from . import machine as mc
+from .asm import Assembler
+from .machine import RUNNING, SLEEPING, HALTED, STOPPED, MASK
+from .script import (Script, GeneratorError, CTRL, STATE, INFO, START, STOP, MISS, PENDING, HRT, EVMAP,
+                     CYCLE, INSTRET, START_PC, PRIORITY, DEADLINE, RUNTIME, SHARE, HRTFLAG, CAUSE, TRAP_PC,
+                     thread_register, CHECK_RESULT)
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+GENERATOR = "model/make_cases.py"
+
+
+def program(name):
+    return os.path.join(CASES, name)
+
+
+def all_threads(threads):
+    return (1 << threads) - 1
+
+
+def expect_trap(script, thread, label, cause, at=None):
+    """Start a thread at a label, wait for its trap and check cause and PC."""
+    s = script
+    if s.machine.threads[thread].state in (RUNNING, SLEEPING):
+        s.stop(1 << thread)
+    s.setup(thread, pc=label)
+    s.start(1 << thread)
+    s.wait_states({thread: HALTED}, comment="thread %d halts at %s" % (thread, label))
+    model = s.machine.threads[thread]
+    if model.cause != cause:
+        raise GeneratorError("%s: model cause %d, expected %d" % (label, model.cause, cause))
+    if at is not None:
+        address = s.symbol(at) if isinstance(at, str) else at
+        if model.trap_pc != address:
+            raise GeneratorError("%s: model trap pc 0x%x, expected 0x%x" % (label, model.trap_pc, address))
+    s.check_thread(thread)
+
+
+# ISA
+def case_isa(threads):
+    s = Script("isa", threads)
+    s.load(program("isa.S"))
+
+    # operands of the arithmetic routine, three pairs a thread
+    pairs = [
+        [(0x00000000, 0x00000000), (0x80000000, 0xFFFFFFFF), (0x7FFFFFFF, 0x00000001)],
+        [(0xFFFFFFFF, 0xFFFFFFFF), (0x80000000, 0x80000000), (0x12345678, 0x0000001F)],
+        [(0xFFFFFF85, 0x00000007), (0x0000007B, 0xFFFFFFF9), (0xDEADBEEF, 0x00000000)],
+        [(0x00000005, 0xFFFFFFE3), (0x80000001, 0x7FFFFFFF), (0xAAAAAAAA, 0x55555555)],
+    ]
+    for thread, table in enumerate(pairs):
+        base = 0x2000 + 0x200 * thread
+        s.fill(base, [word for pair in table for word in pair], comment="operands of thread %d" % thread)
+    s.write(0x2B08, 0xABCD, comment="trap data guard")
+    s.write(0x2A1C, 0, comment="word after ECALL stays 0")
+
+    for thread in range(4):
+        s.setup(thread, pc="operate")
+    s.setup(4, pc="memory")
+    s.setup(5, pc="branches")
+    s.setup(6, pc="misc")
+    s.start(0x7F)
+
+    # first traps while the other threads run
+    expect_trap(s, 7, "trap_zero", mc.CAUSE_ILLEGAL)
+    expect_trap(s, 7, "trap_csr", mc.CAUSE_ILLEGAL, at="trap_csr")
+
+    s.wait_states({0: SLEEPING, 1: SLEEPING, 2: SLEEPING, 3: SLEEPING, 4: SLEEPING, 5: SLEEPING, 6: HALTED},
+                  comment="threads 0 to 5 asleep, thread 6 halted")
+
+    # arithmetic results
+    for thread in range(4):
+        base = 0x2000 + 0x200 * thread + 0x20
+        s.read_words(base, 3 * 28, comment="thread %d arithmetic" % thread)
+
+    # loads and stores
+    s.read_words(0x2800, 1)
+    s.read_words(0x2804, 2)
+    s.read_words(0x2810, 16, comment="thread 4 loads")
+    s.read(0x2802, size=1, comment="half read of the data word")
+    s.read(0x2803, size=0, comment="byte read of the data word")
+    s.read(0x287C, comment="negative offset store")
+
+    # branches and jumps
+    s.read(0x2900, comment="branch outcomes, one bit each")
+    s.read_words(0x2904, 11, comment="jump results")
+
+    # remaining instructions and ECALL
+    s.read_words(0x2A00, 4, comment="lui, x0, thread id")
+    s.read(0x2A18, comment="slli, srai")
+    s.read(0x2A1C, expect=0, comment="no store after ECALL")
+    s.check_thread(6, cause=mc.CAUSE_ECALL, trap_pc=s.symbol("misc_ecall"))
+
+    # remaining traps
+    for label, cause, at in (
+            ("trap_mret", mc.CAUSE_ILLEGAL, "trap_mret"),
+            ("trap_funct7", mc.CAUSE_ILLEGAL, "trap_funct7"),
+            ("trap_shamt", mc.CAUSE_ILLEGAL, "trap_shamt"),
+            ("trap_ld", mc.CAUSE_ILLEGAL, "trap_ld"),
+            ("trap_compressed", mc.CAUSE_ILLEGAL, "trap_compressed"),
+            ("trap_ebreak", mc.CAUSE_EBREAK, "trap_ebreak"),
+            ("trap_branch", mc.CAUSE_TARGET, "trap_branch_taken"),
+            ("trap_jal", mc.CAUSE_TARGET, "trap_jal_at"),
+            ("trap_jalr", mc.CAUSE_TARGET, "trap_jalr_at"),
+            ("trap_load_misaligned", mc.CAUSE_LOAD_MISALIGNED, None),
+            ("trap_half_misaligned", mc.CAUSE_LOAD_MISALIGNED, None),
+            ("trap_store_misaligned", mc.CAUSE_STORE_MISALIGNED, None),
+            ("trap_load_zero", mc.CAUSE_LOAD_UNMAPPED, None),
+            ("trap_load_counter_half", mc.CAUSE_LOAD_UNMAPPED, None),
+            ("trap_load_counter_hole", mc.CAUSE_LOAD_UNMAPPED, None),
+            ("trap_load_gap", mc.CAUSE_LOAD_UNMAPPED, None),
+            ("trap_store_counter", mc.CAUSE_STORE_UNMAPPED, None),
+            ("trap_store_code", mc.CAUSE_STORE_UNMAPPED, None)):
+        expect_trap(s, 7, label, cause, at)
+    s.read(0x2B00, expect=0x2222, comment="not-taken branch with a misaligned target goes on")
+    s.read(0x2B04, expect=0x5555, comment="store after the misaligned load has no effect")
+    s.read(0x2B08, expect=0xABCD, comment="guard word unchanged")
+    s.read(0x0100, expect=s.image[0x100], comment="thread store to code space has no effect")
+
+    # registers kept through the traps
+    s.setup(7, pc="trap_dump")
+    s.start(0x80)
+    s.wait_states({7: SLEEPING})
+    s.read(0x2C00, expect=0x1111, comment="unmapped load leaves rd")
+    s.read(0x2C04, expect=0x3333, comment="misaligned jal leaves rd")
+    s.read(0x2C08, expect=0x4444, comment="misaligned load leaves rd")
+    s.read(0x2C0C, expect=0x6666, comment="misaligned jalr leaves rd")
+    s.read(0x2C10, expect=0x11, comment="illegal word stops the thread")
+
+    # counter samples
+    s.run_checks(7, [(0x2A10, None, 4, 64), (0x2A14, None, 1, 64)], comment="CYCLE and INSTRET steps")
+    s.read(CAUSE + 0x20 * 7, expect=0, comment="START clears CAUSE")
+    s.read(STATE, comment="final states")
+    s.end()
+    return s
+
+
+# WORKLOAD
+def case_workload(threads):
+    s = Script("workload", threads)
+    s.load(program("workload.S"))
+    every = all_threads(threads)
+    for thread in range(threads):
+        s.write(0x2000 + 64 * thread + 4, 0x1000 * thread + 7, comment="seed of thread %d" % thread)
+        s.setup(thread, pc="work", priority=thread)
+    s.write(CTRL, mc.FPP, comment="fixed priority")
+    s.start(every)
+
+    # no host access to data memory until thread 0 has closed its window
+    s.wait(1500, comment="window opens")
+    s.wait_states({0: SLEEPING}, comment="window closed")
+    s.wait_states({thread: SLEEPING for thread in range(threads)}, comment="all loops done")
+    s.figure_ipc(0x2010, 0x2014, 0x2018, 0x201C)
+    for thread in range(threads):
+        s.read_words(0x2000 + 64 * thread + 4, 3, comment="thread %d results" % thread)
+    m = s.machine
+    cycles = m.peek_word(0x2020)
+    retired = m.peek_word(0x2024)
+    s.run_checks(1, [(0x2020, None, cycles * 4 // 5, cycles * 5 // 4),
+                     (0x2024, None, retired * 4 // 5, retired * 5 // 4)], comment="window length")
+    s.read(INSTRET, mask=0, comment="instret")
+    s.read(STATE, comment="final states")
+    s.end()
+    return s
+
+
+# HOST
+PARAMETERS = ((START_PC, 0x1FFC), (PRIORITY, 0x7), (DEADLINE, 0xFFFF), (RUNTIME, 0xFFFF), (SHARE, 0x7F),
+              (HRTFLAG, 0x1))
+
+
+def present_events(pattern, threads):
+    """Clears the enable of every event that names an absent thread."""
+    for slot in range(8):
+        nibble = (pattern >> (4 * slot)) & 0xF
+        if nibble & 8 and (nibble & 7) >= threads:
+            pattern &= ~(8 << (4 * slot))
+    return pattern
+
+
+def case_host(threads):
+    s = Script("host", threads)
+    last = threads - 1
+
+    # reset values
+    s.read(INFO, expect=threads, comment="INFO gives THREADS")
+    for address in (CTRL, STATE, MISS, PENDING, HRT, EVMAP, EVMAP + 4, EVMAP + 8, EVMAP + 12):
+        s.read(address, expect=0, comment="reset value of 0x%04x" % address)
+    for thread in range(threads):
+        for offset in range(0, 0x1C, 4):
+            s.read(0x3100 + 0x20 * thread + offset, expect=0, comment="thread %d register 0x%02x at reset" % (thread, offset))
+    s.read(START, expect=0, comment="START reads 0")
+    s.read(STOP, expect=0, comment="STOP reads 0")
+
+    # register fields
+    s.write(CTRL, 0xFFFFFFFF)
+    s.read(CTRL, expect=3, comment="CTRL keeps two bits")
+    s.write(CTRL, 0x6)
+    s.read(CTRL, expect=2)
+    s.write(CTRL, 0)
+    patterns = [present_events(pattern, threads) for pattern in (0x01234567, 0x89ABCDEF, 0x76543210, 0xFEDCBA98)]
+    for index, pattern in enumerate(patterns):
+        s.write(EVMAP + 4 * index, pattern)
+    for index, pattern in enumerate(patterns):
+        s.read(EVMAP + 4 * index, expect=pattern, comment="evmap%d pattern" % index)
+    for thread in (0, last):
+        for base, mask in PARAMETERS:
+            s.write(thread_register(base, thread), 0xFFFFFFFF)
+            s.read(thread_register(base, thread), expect=mask, comment="field of 0x%04x" % thread_register(base, thread))
+    for thread in range(threads):
+        for index, (base, mask) in enumerate(PARAMETERS):
+            s.write(thread_register(base, thread), (0x35 * thread + 0x1B3 * index + 0x2C4) & mask)
+    for thread in range(threads):
+        for index, (base, mask) in enumerate(PARAMETERS):
+            s.read(thread_register(base, thread), expect=(0x35 * thread + 0x1B3 * index + 0x2C4) & mask,
+                   comment="thread %d parameter %d" % (thread, index))
+    for thread in range(threads):
+        for base, _ in PARAMETERS:
+            s.write(thread_register(base, thread), 0)
+    for index in range(4):
+        s.write(EVMAP + 4 * index, 0)
+
+    # error responses
+    for address in (STATE, INFO, PENDING, HRT, CYCLE, INSTRET, thread_register(CAUSE, 0), thread_register(TRAP_PC, last)):
+        s.expect_error(address, write=True, comment="write to read-only 0x%04x" % address)
+    for address in (0x3038, 0x30FC, 0x3200, 0x3FFC, 0x4000, 0x8000, 0xFFFC):
+        s.expect_error(address, comment="unmapped read 0x%04x" % address)
+        s.expect_error(address, write=True, comment="unmapped write 0x%04x" % address)
+    for address in (0x0002, 0x2001, 0x2FFE, 0x3002, 0x3101):
+        s.expect_error(address, write=True, comment="misaligned 0x%04x" % address)
+    if threads < 8:
+        s.expect_error(thread_register(PRIORITY, threads), write=True, comment="absent thread")
+        s.expect_error(thread_register(START_PC, 7), comment="absent thread read")
+    s.read(STATE, expect=0, comment="nothing changed")
+    s.read(INFO, expect=threads)
+
+    # memory sizes
+    s.write(0x1F00, 0x11223344)
+    s.write(0x1F04, 0x55667788)
+    s.write(0x1F01, 0xAA, size=0)
+    s.write(0x1F06, 0xBBCC, size=1)
+    s.write(0x1F07, 0xDD, size=0)
+    s.read(0x1F00, expect=0x1122AA44, comment="instruction word after a byte write")
+    s.read(0x1F04, expect=0xDDCC7788, comment="instruction word after half and byte writes")
+    s.read(0x1F02, size=1, expect=0x1122)
+    s.read(0x1F04, size=1, expect=0x7788)
+    s.read(0x1F03, size=0, expect=0x11)
+    s.read(0x1F05, size=0, expect=0x77)
+    s.write(0x2100, 0x99AABBCC)
+    s.write(0x2102, 0x1357, size=1)
+    s.write(0x2100, 0x02, size=0)
+    s.read(0x2100, expect=0x1357BB02, comment="data word after half and byte writes")
+    s.read(0x2101, size=0, expect=0xBB)
+    s.read(0x2102, size=1, expect=0x1357)
+    s.read(0x2100, size=1, expect=0xBB02)
+
+    # programs and data
+    s.load(program("host.S"))
+    for thread in (0, 1):
+        base = 0x2200 + 0x100 * thread
+        s.fill(base, [(0x01000193 * (index + 1) + thread * 0x77) & MASK for index in range(32)],
+               comment="block of thread %d" % thread)
+        s.fill(base + 0x80, [0xC0DE0000 + 0x111 * index + thread for index in range(32)],
+               comment="second block of thread %d" % thread)
+    s.fill(0x2600, [0, 0, 5, 0], comment="mailbox")
+    s.write(0x2690, 0, comment="marks")
+    s.setup(0, pc="rewrite", hrtflag=1)
+    s.setup(1, pc="rewrite", hrtflag=1)
+    s.setup(3, pc="handler_entry", deadline=0xFFFF)
+    s.setup(4, pc="mailbox")
+    s.setup(5, pc="fresh")
+    s.setup(6, pc="spin")
+    s.setup(7, pc="illegal")
+    s.evmap({4: 3})
+    s.start(0xFB)
+
+    # host data traffic beside the rewriting threads
+    for index in range(24):
+        s.write(0x2400 + 4 * index, 0x5A5A0000 + index * 0x01010101)
+    for index in range(24):
+        s.read(0x2400 + 4 * index, comment="host data word %d" % index)
+    for index in range(0, 24, 3):
+        s.write(0x2400 + 4 * index + 1, 0x80 | index, size=0)
+        s.write(0x2400 + 4 * index + 2, 0x8000 | index, size=1)
+    for index in range(0, 24, 3):
+        s.read(0x2400 + 4 * index, comment="host data word %d after sub-word writes" % index)
+
+    # mailbox rounds
+    for request in (1, 0x100, 0x12345):
+        s.write(0x2600, request, comment="mailbox request")
+        s.poll(0x2604, 3 * request + 5, comment="mailbox answer")
+    s.write(0x2608, 0x40, size=1, comment="mailbox addend")
+    s.write(0x2600, 7, comment="mailbox request")
+    s.poll(0x2604, 3 * 7 + 0x40, comment="mailbox answer")
+    for address in (0x0000, 0x0004, 0x0040):
+        s.read(address, expect=s.image[address], comment="code read while threads run")
+    s.read(0x0042, size=1, expect=s.image[0x40] >> 16)
+    s.read(0x0041, size=0, expect=(s.image[0x40] >> 8) & 0xFF)
+
+    # states and flags
+    s.wait_states({5: SLEEPING, 6: RUNNING, 7: HALTED, 2: STOPPED}, comment="spin runs, illegal halts")
+    s.check_thread(7, cause=mc.CAUSE_ILLEGAL, trap_pc=s.symbol("illegal"))
+    s.read(HRT, expect=0x03, comment="hard real-time flags of threads 0 and 1")
+    s.start(0x40)
+    s.stop(0x80)
+    s.read(STATE, mask=0xF000, expect=(HALTED << 14) | (RUNNING << 12), comment="START of a running and STOP of a halted thread do nothing")
+    s.check_thread(7, cause=mc.CAUSE_ILLEGAL)
+    s.expect_error(thread_register(CAUSE, 7), write=True)
+    s.read(thread_register(CAUSE, 7), expect=mc.CAUSE_ILLEGAL, comment="CAUSE kept after a refused write")
+
+    # mailbox end, with its word built from byte and half writes
+    s.write(0x260C, 0x11, size=0)
+    s.write(0x260D, 0x92, size=0)
+    s.write(0x260E, 0xBEEF, size=1)
+    s.write(0x2600, 0x7FFFFFFF, comment="mailbox finish")
+    s.wait_states({4: SLEEPING, 0: SLEEPING, 1: SLEEPING})
+    s.read(0x2610, expect=0xBEEF9211, comment="thread reads host byte and half writes")
+    s.read(0x2614, expect=0xFFFFFF92, comment="thread byte load sign-extends")
+
+    # rewritten blocks
+    for thread in (0, 1):
+        base = 0x2200 + 0x100 * thread
+        s.read_words(base, 32, comment="block of thread %d" % thread)
+        s.read_words(base + 0x80, 8, comment="second block of thread %d" % thread)
+        s.read(base + 0xFC, comment="checksum of thread %d" % thread)
+    for index in range(0, 24, 3):
+        s.read(0x2400 + 4 * index, comment="host data word %d kept" % index)
+
+    # handler replaced while stopped
+    s.write(thread_register(HRTFLAG, 3), 1)
+    s.event(1 << 4)
+    s.poll(0x2684, 1, comment="handler ran once")
+    s.read(0x2680, expect=0xA1, comment="first handler")
+    s.read(HRT, expect=0x0B, comment="wake loads the hard real-time flag")
+    s.wait_states({3: SLEEPING})
+    s.stop(1 << 3)
+    s.wait_states({3: STOPPED})
+    replacement, _ = Assembler().assemble_text(".org %d\nli t1, 0xB2\n" % s.symbol("handler_first"))
+    for address, word in replacement.items():
+        s.write(address, word, comment="new first handler word")
+    s.start(1 << 3)
+    s.wait_states({3: SLEEPING}, comment="thread 3 waits again")
+    s.event(1 << 4)
+    s.poll(0x2684, 1, mask=0xFFFF, comment="handler ran once after the start")
+    s.read(0x2680, expect=0xB2, comment="replaced handler runs")
+    s.read(PENDING, expect=0)
+
+    # code replaced while stopped
+    s.read(0x2688, expect=0x51, comment="original code")
+    s.stop(1 << 5)
+    replacement, _ = Assembler().assemble_text(".org %d\nli t1, 0x52\n" % s.symbol("fresh"))
+    for address, word in replacement.items():
+        s.write(address, word, comment="new first word")
+    s.start(1 << 5)
+    s.wait_states({5: SLEEPING})
+    s.read(0x2688, expect=0x52, comment="replaced code runs")
+
+    # last states
+    s.stop(1 << 6)
+    s.setup(7, pc="fresh")
+    s.start(1 << 7)
+    s.wait_states({7: SLEEPING})
+    s.check_thread(7, cause=0, trap_pc=s.symbol("illegal"))
+    s.read(STATE, comment="final states")
+    s.read(CYCLE, mask=0xFFF00000, expect=0, comment="cycle counter")
+    s.read(INSTRET, mask=0xFFF00000, expect=0, comment="retired counter")
+    s.end()
+    return s
+
+
+# EVENTS
+RACE_WAIT = 44
+
+
+def record(thread, offset=0):
+    return 0x2000 + 64 * thread + offset
+
+
+def case_events(threads):
+    s = Script("events", threads)
+    s.load(program("events.S"))
+    s.write(CTRL, mc.FPP)
+    for thread in range(threads):
+        s.fill(record(thread), [0, 0, 0, 0, 0], comment="record of thread %d" % thread)
+        s.setup(thread, priority=thread, deadline=0xFFFF)
+    s.evmap({0: 0, 5: 1, 9: 1, 12: 2, 16: 3, 20: 4})
+    s.setup(0, pc="latency_entry", hrtflag=1)
+    s.setup(1, pc="hold_entry")
+    s.setup(3, pc="illegal")
+    s.start(0x0B)
+    s.wait_states({0: SLEEPING, 1: SLEEPING, 3: HALTED})
+    s.read(HRT, expect=0x01, comment="START loads the hard real-time flag")
+
+    # latency with an idle core
+    count = 0
+
+    def latency_case(comment, after=None):
+        nonlocal count
+        count += 1
+        s.event(1 << 0, comment="event 0: " + comment)
+        if after:
+            after()
+        s.poll(record(0, 4), count, comment="handler %d done" % count)
+        s.figure_latency(0, record(0), limit=9, comment="latency, " + comment)
+
+    latency_case("idle core")
+    s.read(record(0, 12), expect=record(0), comment="peripheral store and load in the handler")
+
+    # latency under bank pressure
+    s.setup(6, pc="spin_bank_entry")
+    s.setup(7, pc="spin_bank_entry")
+    s.start(0xC0)
+    s.wait(20)
+    latency_case("threads 6 and 7 redirect to the handler's bank")
+
+    # latency with the master busy
+    s.setup(5, pc="slow_entry")
+    s.start(1 << 5)
+    s.poll(record(5, 4), 4, mask=0xFFFFFFFC, comment="slow loads under way")
+    latency_case("master busy with 40 wait states")
+    s.read(record(0, 12), expect=record(0))
+    s.periph_expect(0x80000020, record(0), comment="handler's peripheral store")
+
+    # latency with host data traffic
+    def hammer():
+        for index in range(6):
+            s.write(0x2800 + 4 * index, 0xA0000000 + index)
+
+    for index in range(4):
+        s.write(0x2820 + 4 * index, 0xB0000000 + index, comment="host traffic up to the event")
+    latency_case("host writes data memory", after=hammer)
+    for index in range(4):
+        s.write(0x2830 + 4 * index, 0xC0000000 + index, comment="host traffic up to the event")
+    s.wait(2)
+    latency_case("host writes data memory, later", after=hammer)
+    s.read_words(0x2800, 6, comment="host traffic kept")
+    s.stop(0xE0)
+
+    # two events at once, the lower first
+    s.event((1 << 5) | (1 << 9), comment="events 5 and 9 together")
+    s.poll(record(1, 4), 1, comment="hold handler entered")
+    s.read(PENDING, expect=1 << 9, comment="event 9 still pending")
+    s.write(record(1, 8), 1, comment="release")
+    s.poll(record(1, 4), 2, comment="WFI takes event 9 at once")
+    s.read(PENDING, expect=0)
+
+    # event during the handler
+    s.event(1 << 5, comment="event 5 while its handler runs")
+    s.read(PENDING, expect=1 << 5, comment="kept pending")
+    s.read(MISS, expect=0, comment="no overrun")
+    s.write(record(1, 8), 2, comment="release")
+    s.poll(record(1, 4), 3, comment="handler runs again")
+    s.read(PENDING, expect=0)
+
+    # overrun
+    s.event(1 << 9, comment="event 9 while its handler runs")
+    s.event(1 << 9, comment="event 9 again: overrun")
+    s.read(MISS, expect=0x02, comment="overrun sets MISS of thread 1")
+    s.miss_expect(0x02)
+    s.read(PENDING, expect=1 << 9)
+    s.write(record(1, 8), 3)
+    s.poll(record(1, 4), 4)
+    s.write(record(1, 8), 4)
+    s.wait_states({1: SLEEPING}, comment="hold handler asleep")
+    s.write(MISS, 0x01, comment="clearing another bit leaves it")
+    s.read(MISS, expect=0x02)
+    s.write(MISS, 0x02, comment="write 1 clears")
+    s.read(MISS, expect=0)
+    s.miss_expect(0)
+
+    # disabled events, halted and stopped threads
+    s.event(1 << 21, comment="event 21 is not enabled")
+    s.event(1 << 16, comment="event for halted thread 3")
+    s.event(1 << 20, comment="event for stopped thread 4")
+    s.read(PENDING, expect=(1 << 16) | (1 << 20), comment="both stay pending")
+    s.evmap({0: 0, 5: 1, 9: 1, 12: 2, 16: 3})
+    s.read(PENDING, expect=(1 << 16) | (1 << 20), comment="disabling leaves the pending bit")
+    s.read(STATE, mask=0x3F0, expect=(HALTED << 6) | (STOPPED << 8))
+    s.evmap({0: 0, 5: 1, 9: 1, 12: 2, 16: 3, 20: 4})
+    s.setup(3, pc="count_entry")
+    s.setup(4, pc="count_entry")
+    s.start(0x18)
+    s.poll(record(3, 4), 1, comment="thread 3 takes its pending event at WFI")
+    s.poll(record(4, 4), 1, comment="thread 4 takes its pending event at WFI")
+    s.wait_states({3: SLEEPING, 4: SLEEPING})
+    s.read(PENDING, expect=0)
+    s.read(thread_register(CAUSE, 3), expect=0, comment="START cleared the cause")
+
+    # WFI racing its event
+    s.setup(2, pc="race_entry")
+    outcomes = ""
+    racer = s.machine.threads[2]
+    for trial in range(20):
+        s.write(record(2, 16), trial, comment="sled of %d" % trial)
+        if racer.state != STOPPED:
+            s.stop(1 << 2)
+        s.start(1 << 2)
+        s.wait(RACE_WAIT)
+        takes = racer.wfi_takes
+        s.event(1 << 12, comment="event 12 near the WFI")
+        s.poll(record(2, 4), trial + 1, comment="handled once")
+        outcomes += "t" if racer.wfi_takes > takes else "s"
+    s.notes["race, t = WFI took the event, s = slept first"] = outcomes
+    s.wait_states({2: SLEEPING})
+    s.read(PENDING, expect=0, comment="no event left over")
+    s.read(MISS, expect=0, comment="no overrun in the race")
+
+    s.read(record(0, 4), expect=count)
+    for thread in (3, 4):
+        s.read(record(thread, 4), expect=1, comment="thread %d handled once" % thread)
+    s.read(STATE, comment="final states")
+    s.miss_expect(0)
+    s.end()
+    return s
+
+
+# SCHEDULING
+def sched_script(name, threads, scheme):
+    s = Script(name, threads)
+    s.load(program("sched.S"))
+    s.write(CTRL, scheme, comment="scheme %d" % scheme)
+    for thread in range(threads):
+        s.fill(record(thread), [0, 0, 0, 0, 30, 0], comment="record of thread %d" % thread)
+    return s
+
+
+def finish_order(s, order):
+    """Checks that the threads' jobs ended in this order; returns the check entries."""
+    ends = [s.machine.peek_word(record(thread, 4)) for thread in order]
+    for earlier, later, first, second in zip(ends, ends[1:], order, order[1:]):
+        if later <= earlier:
+            raise GeneratorError("%s: thread %d ends at %d, not after thread %d at %d"
+                                 % (s.name, second, later, first, earlier))
+    s.notes.setdefault("finish gaps", []).extend(later - earlier for earlier, later in zip(ends, ends[1:]))
+    return [(record(later, 4), record(earlier, 4), 1, 0x7FFFFFFF) for earlier, later in zip(order, order[1:])]
+
+
+def read_jobs(s, threads_list, jobs):
+    for thread in threads_list:
+        s.read(record(thread, 8), comment="checksum of thread %d" % thread)
+        s.read(record(thread, 12), expect=jobs, comment="jobs of thread %d" % thread)
+
+
+def case_fpp(threads):
+    s = sched_script("fpp", threads, mc.FPP)
+    priorities = [5, 2, 7, 0, 3, 3]
+    for thread, priority in enumerate(priorities):
+        s.setup(thread, pc="job_entry", priority=priority, deadline=0xFFFF)
+    s.evmap({event: event for event in range(6)})
+    s.start(0x3F)
+    s.wait_states({thread: SLEEPING for thread in range(6)}, comment="jobs wait")
+
+    s.event(0x3F, comment="six jobs at once")
+    s.wait(1500)
+    s.wait_states({thread: SLEEPING for thread in range(6)}, comment="jobs done")
+    read_jobs(s, range(6), 1)
+    s.run_checks(7, finish_order(s, [3, 1, 4, 5, 0, 2]), comment="finish order")
+
+    # new priorities take effect at once
+    s.write(thread_register(PRIORITY, 2), 0, comment="thread 2 to the top")
+    s.write(thread_register(PRIORITY, 3), 6, comment="thread 3 down")
+    s.write(thread_register(PRIORITY, 0), 1)
+    s.event(0x3F, comment="six jobs again")
+    s.wait(1500)
+    s.wait_states({thread: SLEEPING for thread in range(6)}, comment="jobs done")
+    read_jobs(s, range(6), 2)
+    s.run_checks(7, finish_order(s, [2, 0, 1, 4, 5, 3]), comment="finish order, new priorities")
+    s.read(MISS, expect=0)
+    s.miss_expect(0)
+    s.end()
+    return s
+
+
+def case_deadline(name, threads, scheme, params, order, missed):
+    s = sched_script(name, threads, scheme)
+    for thread in range(5):
+        s.setup(thread, priority=thread)
+    for thread, (deadline, runtime) in params.items():
+        s.setup(thread, pc="job_entry", deadline=deadline, runtime=runtime)
+    s.setup(0, pc="job_direct")
+    s.evmap({event: event for event in params})
+    mask = sum(1 << thread for thread in params)
+    s.start(mask)
+    s.wait_states({thread: SLEEPING for thread in params}, comment="jobs wait")
+
+    s.start(0x01)
+    s.event(mask, comment="jobs with deadlines at once")
+    s.wait(1500)
+    s.wait_states({thread: SLEEPING for thread in range(5)}, comment="jobs done")
+    read_jobs(s, range(1, 5), 1)
+    s.read(record(0, 8), comment="checksum of thread 0")
+    s.read(MISS, expect=missed, comment="deadline misses")
+    s.miss_expect(missed)
+    s.run_checks(7, finish_order(s, order), comment="finish order")
+    if missed:
+        s.write(MISS, missed)
+        s.read(MISS, expect=0)
+        s.miss_expect(0)
+    s.end()
+    return s
+
+
+def case_edf(threads):
+    # thread 0 has no valid deadline, thread 4's deadline is too short
+    params = {1: (3000, 0), 2: (1000, 0), 3: (2000, 0), 4: (400, 0)}
+    return case_deadline("edf", threads, mc.EDF, params, [4, 2, 3, 1, 0], 0x10)
+
+
+def case_llf(threads):
+    # laxities 1000, 3000, 6000 and 0 (run time beyond the deadline)
+    params = {1: (4000, 3000), 2: (3500, 500), 3: (8000, 2000), 4: (1500, 2000)}
+    return case_deadline("llf", threads, mc.LLF, params, [4, 1, 2, 3, 0], 0)
+
+
+def case_gp(threads):
+    s = sched_script("gp", threads, mc.GP)
+
+    # the lower remaining budget ranks first
+    s.write(record(1, 16), 3)
+    s.write(record(2, 16), 3)
+    s.setup(1, pc="job_entry", share=100, deadline=0xFFFF)
+    s.setup(2, pc="job_entry", share=80, deadline=0xFFFF)
+    s.evmap({1: 1, 2: 2})
+    s.start(0x06)
+    s.wait_states({1: SLEEPING, 2: SLEEPING})
+    s.wait(200, comment="budgets reloaded")
+    s.event(0x06, comment="two short jobs at once")
+    s.wait_states({1: SLEEPING, 2: SLEEPING})
+    s.read_words(record(1, 8), 2)
+    s.read_words(record(2, 8), 2)
+    s.run_checks(7, finish_order(s, [2, 1]), comment="budget order")
+    checks = []
+
+    # shares over twenty intervals
+    shares = {0: 0, 1: 50, 2: 30, 3: 20}
+    for thread, share in shares.items():
+        s.setup(thread, pc="share_entry", share=share)
+    s.stop(0x06)
+    s.start(0x0F)
+    s.wait(2000, comment="twenty intervals")
+    s.stop(0x0F)
+    s.wait_states({thread: STOPPED for thread in shares})
+    m = s.machine
+    counts = {thread: m.peek_word(record(thread, 20)) for thread in shares}
+    s.notes["share loops"] = counts
+    # thread 0 lives on what the budgets leave, so only its presence is checked
+    for thread in shares:
+        value = counts[thread]
+        if shares[thread]:
+            checks.append((record(thread, 20), None, value * 7 // 10, value * 3 // 2 + 2))
+        else:
+            checks.append((record(thread, 20), None, 1, value * 3))
+    for larger, smaller in ((1, 2), (2, 3)):
+        checks.append((record(larger, 20), record(smaller, 20), 1, 0x7FFFFFFF))
+    s.run_checks(7, checks, comment="shares")
+    s.end()
+    return s
+
+
+# PERIPHERAL PORT
+def case_periph(threads):
+    s = Script("periph", threads)
+    s.load(program("periph.S"))
+    s.write(CTRL, mc.FPP)
+    for thread in range(4):
+        s.setup(thread, pc="slice", priority=thread)
+    s.setup(4, pc="slow", priority=4)
+    s.setup(5, pc="compute", priority=5)
+    s.start(0x3F)
+    s.wait(1000)
+    s.wait_states({thread: SLEEPING for thread in range(6)}, comment="peripheral traffic done")
+
+    for thread in range(4):
+        s.read_words(record(thread), 12, comment="thread %d peripheral results" % thread)
+        base = 0x80000000 + 0x100 * thread
+        for offset in (0x00, 0x14, 0x28, 0x3C, 0x40, 0x70, 0x74):
+            s.periph_expect(base + offset)
+    for thread in (4, 5):
+        s.read(record(thread, 8), comment="sum of thread %d" % thread)
+    for index in range(5):
+        s.periph_expect(0x80000800 + 0x10 * index)
+    s.run_checks(7, finish_order(s, [5, 4]), comment="slow reads do not hold the pipeline")
+
+    # bus errors and address checks
+    for label, cause in (("trap_bus_load", mc.CAUSE_LOAD_BUS), ("trap_bus_store", mc.CAUSE_STORE_BUS),
+                         ("trap_misaligned_load", mc.CAUSE_LOAD_MISALIGNED),
+                         ("trap_misaligned_store", mc.CAUSE_STORE_MISALIGNED),
+                         ("trap_below", mc.CAUSE_LOAD_UNMAPPED), ("trap_below_store", mc.CAUSE_STORE_UNMAPPED)):
+        expect_trap(s, 7, label, cause)
+    s.setup(7, pc="trap_dump")
+    s.start(0x80)
+    s.wait_states({7: SLEEPING})
+    s.read(thread_register(CAUSE, 7), expect=0, comment="START cleared the cause")
+    s.read(0x2F00, expect=0x77, comment="bus error leaves rd")
+    s.read(0x2F04, expect=0x55, comment="misaligned load leaves rd")
+    s.periph_expect(0x80000800, 5, comment="misaligned store made no transfer")
+    s.read(STATE, comment="final states")
+    s.end()
+    return s
+
+
+# DIVIDER
+DIVIDE_WAKE_LOW = 30     # CYCLE after the woken divide less the sampler's CYCLE
+DIVIDE_WAKE_HIGH = 52
+
+
+def case_divide(threads):
+    s = Script("divide", threads)
+    s.load(program("divide.S"))
+    s.write(CTRL, mc.FPP)
+    s.fill(0x2800, [100, 7, 0xFFFFFF9C, 7, 0x7FFFFFFE, 0xFFFFFFFF, 12345, 0], comment="operands")
+    for thread in range(threads):
+        s.setup(thread, priority=thread, deadline=0xFFFF)
+    for thread in (2, 3, 4, 5):
+        s.setup(thread, pc="series")
+    s.start(0x3C)
+    s.wait(1500)
+    s.wait_states({thread: SLEEPING for thread in (2, 3, 4, 5)}, comment="divides done")
+    for thread in (2, 3, 4, 5):
+        s.read_words(0x2000 + 128 * thread, 16, comment="thread %d quotients and remainders" % thread)
+
+    # woken divide against a low-ranked one
+    s.setup(0, pc="waker")
+    s.setup(1, pc="sampler")
+    s.setup(7, pc="grind")
+    s.evmap({0: 0, 1: 1})
+    s.start(0x83)
+    s.wait_states({0: SLEEPING, 1: SLEEPING})
+    for trial in range(4):
+        s.wait(150 + 37 * trial, comment="divider busy with thread 7")
+        s.event(0x3, comment="events 0 and 1 together")
+        s.poll(0x2004, trial + 1, comment="woken divide %d done" % trial)
+        s.figure_latency(0, 0x2008, limit=0, exception=True, comment="CYCLE after a woken divide")
+    s.wait_states({7: SLEEPING}, comment="low-ranked divides done")
+    s.read_words(0x2380, 2, comment="thread 7 checksum")
+    s.read_words(0x2010, 4, comment="woken quotients")
+    s.read(0x2084, expect=4, comment="sampler count")
+    checks = []
+    delays = []
+    for trial in range(4):
+        delay = s.machine.peek_word(0x2020 + 4 * trial)
+        delays.append(delay)
+        checks.append((0x2020 + 4 * trial, None, DIVIDE_WAKE_LOW, DIVIDE_WAKE_HIGH))
+    s.notes["woken divide delays"] = delays
+    s.run_checks(6, checks, comment="woken divide finishes without waiting for thread 7")
+    s.read(STATE, comment="final states")
+    s.end()
+    return s
+
+
+# RESETS
+COUNTERS = (2, 3)
+SLOW_THREAD = 0
+JOB_THREAD = 1
+
+
+def reset_script(name, threads):
+    s = Script(name, threads)
+    s.load(program("reset.S"))
+    for thread in range(threads):
+        s.fill(record(thread), [0, 0, 0, 0, 0], comment="record of thread %d" % thread)
+    s.fill(0x2800, [0x0DD00000 + 0x10001 * index for index in range(16)], comment="host words")
+    s.write(0x1F00, 0x13579BDF, comment="spare instruction word")
+    s.write(CTRL, mc.LLF)
+    s.evmap({3: 7, 30: 2})
+    for thread in range(threads):
+        s.setup(thread, priority=7 - thread, deadline=0x1000 + thread, runtime=0x20 + thread,
+                share=10 + thread, hrtflag=thread & 1)
+    s.event(1 << 3, comment="event for stopped thread 7")
+    s.event(1 << 3, comment="again: overrun")
+    s.read(MISS, expect=0x80)
+    s.miss_expect(0x80)
+    return s
+
+
+def check_kept(s, threads):
+    s.read(CTRL, expect=mc.LLF, comment="CTRL kept")
+    s.read(EVMAP, expect=0x0000F000, comment="evmap0 kept")
+    s.read(EVMAP + 12, expect=0x0A000000, comment="evmap3 kept")
+    for thread in range(threads):
+        s.read(thread_register(DEADLINE, thread), expect=0x1000 + thread)
+        s.read(thread_register(SHARE, thread), expect=10 + thread)
+    s.read(PENDING, expect=1 << 3, comment="pending kept")
+    s.read(MISS, expect=0x80, comment="MISS kept")
+    s.miss_expect(0x80)
+
+
+def case_reset_core(threads):
+    s = reset_script("reset_core", threads)
+    for thread in COUNTERS:
+        s.setup(thread, pc="counter")
+    s.setup(SLOW_THREAD, pc="slow_writer")
+    s.setup(JOB_THREAD, pc="job")
+    s.start(0x0F)
+    s.poll(record(SLOW_THREAD, 4), 1, comment="second slow store accepted")
+    s.wait(20, comment="second slow store on the bus")
+    s.write(0x2840, 0x600DF00D, comment="host write just before the reset")
+    s.reset_core(10)
+
+    # first access, while the host port still sees the core in reset
+    s.expect_error(0x1F00, write=True, comment="first access after the core reset")
+    s.wait(16)
+    s.read(0x1F00, expect=0x13579BDF, comment="refused write changed nothing")
+
+    # reset values
+    s.read(INFO, expect=threads)
+    for address in (CTRL, STATE, MISS, PENDING, HRT, EVMAP, EVMAP + 4, EVMAP + 8, EVMAP + 12):
+        s.read(address, expect=0, comment="0x%04x after the core reset" % address)
+    for thread in range(threads):
+        for base, _ in PARAMETERS:
+            s.read(thread_register(base, thread), expect=0)
+        s.read(thread_register(CAUSE, thread), expect=0)
+    s.read(INSTRET, expect=0, comment="nothing retired since the reset")
+    s.read(CYCLE, mask=0xFFFF0000, expect=0, comment="cycle counter restarted")
+    s.miss_expect(0)
+
+    # memories kept
+    for address in sorted(s.image):
+        s.read(address, expect=s.image[address], comment="code kept")
+    s.read_words(0x2800, 16, comment="host words kept")
+    s.read(0x2840, expect=0x600DF00D)
+    s.periph_expect(0x80000040, 0xCAFE0001, comment="first slow store")
+    s.periph_expect(0x80000044, 0xCAFE0002, comment="slow store under way at the reset finished on the bus")
+
+    # threads run again from the kept code
+    s.write(CTRL, mc.FPP)
+    s.setup(5, pc="periph_check")
+    s.setup(JOB_THREAD, pc="job")
+    s.start((1 << 5) | (1 << JOB_THREAD))
+    s.wait_states({5: SLEEPING, JOB_THREAD: SLEEPING})
+    s.read_words(record(5, 8), 3, comment="peripheral words after the reset")
+    s.read(record(JOB_THREAD, 8), comment="job result")
+    s.read(STATE, comment="final states")
+    s.end()
+    return s
+
+
+def case_reset_fabric(threads):
+    s = reset_script("reset_fabric", threads)
+    for thread in COUNTERS:
+        s.setup(thread, pc="counter")
+    s.setup(SLOW_THREAD, pc="slow_reader")
+    s.setup(JOB_THREAD, pc="job")
+    s.start(0x0F)
+    s.poll(record(SLOW_THREAD, 4), 2, comment="second slow load done")
+    s.wait(10, comment="third slow load on the bus")
+    s.write(0x1F00, 0x2468ACE0, comment="host write just before the reset")
+    s.reset_fabric(20)
+
+    # first access in the first cycle after the reset
+    s.write(0x1F04, 0x0F1E2D3C, comment="first access after the fabric reset")
+    s.read(0x1F04, expect=0x0F1E2D3C)
+    s.read(0x1F00, expect=0x2468ACE0)
+
+    # the core went on
+    expected, mask = s.state_mask({2: RUNNING, 3: RUNNING, SLOW_THREAD: HALTED})
+    s.read(STATE, mask=mask, expect=expected, comment="counters run, slow reader halted")
+    s.check_thread(SLOW_THREAD, cause=mc.CAUSE_LOAD_BUS, trap_pc=s.symbol("slow_reader_loop"))
+    check_kept(s, threads)
+    s.wait_states({JOB_THREAD: SLEEPING}, comment="job done")
+    s.read(record(JOB_THREAD, 8), comment="job result")
+    s.read_words(0x2800, 16, comment="host words kept")
+
+    # new peripheral transfers
+    s.setup(4, pc="slow_writer")
+    s.start(1 << 4)
+    s.wait_states({4: SLEEPING})
+    s.setup(5, pc="periph_check")
+    s.start(1 << 5)
+    s.wait_states({5: SLEEPING})
+    s.read_words(record(5, 8), 3, comment="peripheral words after the reset")
+    s.periph_expect(0x80000048)
+    s.stop(sum(1 << thread for thread in COUNTERS))
+    m = s.machine
+    s.run_checks(7, [(record(thread), None, m.peek_word(record(thread)) // 2, 0x7FFFFFFF) for thread in COUNTERS],
+                 comment="counters ran through the reset")
+    s.end()
+    return s
+
+
+RUNS = [
+    ("isa", case_isa),
+    ("workload", case_workload),
+    ("host", case_host),
+    ("events", case_events),
+    ("fpp", case_fpp),
+    ("edf", case_edf),
+    ("llf", case_llf),
+    ("gp", case_gp),
+    ("periph", case_periph),
+    ("divide", case_divide),
+    ("reset_core", case_reset_core),
+    ("reset_fabric", case_reset_fabric),
+]
+
+
+def main(arguments):
+    parser = argparse.ArgumentParser(prog="python3 -m model.make_cases")
+    parser.add_argument("--threads", type=int, default=8)
+    parser.add_argument("--out", default=CASES)
+    parser.add_argument("runs", nargs="*")
+    options = parser.parse_args(arguments)
+    total = 0
+    for name, builder in RUNS:
+        if options.runs and name not in options.runs:
+            continue
+        script = builder(options.threads)
+        path = script.write_file(options.out, GENERATOR)
+        words = sum(len(words) for words, _ in script.entries)
+        print("%-13s %7d cycles %6d words" % (name, script.machine.cycle, words))
+        if script.latencies:
+            print("    event latencies %s" % script.latencies)
+        for key, value in script.notes.items():
+            print("    %s: %s" % (key, value))
+        total += script.machine.cycle
+    print("%-13s %7d cycles" % ("total", total))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))

@@ -1,0 +1,80 @@
+        .equ CYCLE, 0x3000
+        .equ THREAD_ID, 0x3008
+        .equ RECORDS, 0x2000            # 64 bytes a thread: start, end, checksum, jobs, loops, share count
+
+        .org 0x000
+prologue:
+        li t0, THREAD_ID
+        lw s0, 0(t0)
+        slli s0, s0, 6
+        li t0, RECORDS
+        add s0, s0, t0
+        li t6, CYCLE
+        ret
+
+# JOB, WOKEN BY AN EVENT OR STARTED DIRECTLY
+job_entry:
+        call prologue
+job_wait:
+        wfi
+job_first:
+        lw t2, 0(t6)
+        sw t2, 0(s0)
+        lw s1, 16(s0)
+        mv a0, s0
+job_loop:
+        addi a0, a0, 3
+        xor a1, a0, s1
+        slli a2, a1, 2
+        add a0, a0, a2
+        srli a3, a0, 7
+        sub a0, a0, a3
+        or a4, a0, s1
+        and a5, a4, a1
+        add a0, a0, a5
+        addi s1, s1, -1
+        bnez s1, job_loop
+        lw t3, 0(t6)
+        sw t3, 4(s0)
+        sw a0, 8(s0)
+        lw t4, 12(s0)
+        addi t4, t4, 1
+        sw t4, 12(s0)
+        j job_wait
+
+job_direct:
+        call prologue
+        j job_first
+
+# SHARE LOOP
+share_entry:
+        call prologue
+        li s1, 0
+        li a0, 0
+share_loop:
+        addi s1, s1, 1
+        sw s1, 20(s0)
+        addi a0, a0, 1
+        addi a0, a0, 2
+        addi a0, a0, 3
+        addi a0, a0, 4
+        addi a0, a0, 5
+        addi a0, a0, 6
+        addi a0, a0, 7
+        addi a0, a0, 8
+        addi a0, a0, 9
+        addi a0, a0, 10
+        addi a0, a0, 11
+        addi a0, a0, 12
+        addi a0, a0, 13
+        addi a0, a0, 14
+        addi a0, a0, 15
+        addi a0, a0, 16
+        addi a0, a0, 17
+        addi a0, a0, 18
+        addi a0, a0, 19
+        addi a0, a0, 20
+        xor a0, a0, s1
+        j share_loop
+
+        .include "check.S"
