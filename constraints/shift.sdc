@@ -1,0 +1,90 @@
+# CLOCKS
+# The tester drives both clock ports at 25 MHz during shift
+create_clock -name clk_core -period 40.0 [get_ports clk_core]
+create_clock -name clk_fabric -period 40.0 [get_ports clk_fabric]
+set_clock_uncertainty -setup 1.2 [get_clocks {clk_core clk_fabric}]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk_core clk_fabric}]
+
+# ON-CHIP VARIATION
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAMs have only a typical view, so their own delays take twice the derate
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_*]
+
+# TEST CONTROLS
+# Shift mode: every scan flop takes its scan input and every clock gate is open
+set_case_analysis 1 [get_ports scan_en]
+# Shift mode: the reset ports drive the flops directly, so the tester holds them inactive
+set_case_analysis 1 [get_ports scan_mode]
+
+# PORT DRIVE AND LOAD
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 [all_inputs]
+set_load 0.010 [all_inputs]
+set_load 0.010 [all_outputs]
+
+# SLEW LIMIT
+# The SRAM address and mask pins carry a 0.04 ns limit that no cell meets. They are
+# held to this design limit instead, which the flow repairs against.
+set_max_transition 0.75 [current_design]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk_core]
+set fabric [at_mean_arrival clk_fabric]
+
+# Scan ports: chains 0 to 6 run on clk_core, chain 7 on clk_fabric
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core -max 20.0 $core_scan_inputs
+set_input_delay {*}$core -min 0.0 $core_scan_inputs
+set_output_delay {*}$core -max 20.0 $core_scan_outputs
+set_output_delay {*}$core -min 0.0 $core_scan_outputs
+set_input_delay {*}$fabric -max 20.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$fabric -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$fabric -max 20.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[7]}]
+
+# Host slave, clk_fabric
+set host_inputs [get_ports {hs_hsel hs_haddr[*] hs_htrans[*] hs_hwrite hs_hsize[*] hs_hburst[*] hs_hprot[*] hs_hwdata[*] hs_hready}]
+set host_outputs [get_ports {hs_hreadyout hs_hresp hs_hrdata[*]}]
+set_input_delay {*}$fabric -max 10.0 $host_inputs
+set_input_delay {*}$fabric -min 0.0 $host_inputs
+set_output_delay {*}$fabric -max 9.0 $host_outputs
+set_output_delay {*}$fabric -min 0.0 $host_outputs
+
+# Peripheral master, clk_fabric
+set peripheral_inputs [get_ports {pm_hrdata[*] pm_hready pm_hresp}]
+set peripheral_outputs [get_ports {pm_haddr[*] pm_htrans[*] pm_hwrite pm_hsize[*] pm_hburst[*] pm_hprot[*] pm_hmastlock pm_hwdata[*]}]
+set_input_delay {*}$fabric -max 8.0 $peripheral_inputs
+set_input_delay {*}$fabric -min 0.0 $peripheral_inputs
+set_output_delay {*}$fabric -max 8.0 $peripheral_outputs
+set_output_delay {*}$fabric -min 0.0 $peripheral_outputs
+
+# Events and deadline misses, clk_core
+set_input_delay {*}$core -max 5.0 [get_ports {event_in[*]}]
+set_input_delay {*}$core -min 0.0 [get_ports {event_in[*]}]
+set_output_delay {*}$core -max 5.6 [get_ports {deadline_miss[*]}]
+set_output_delay {*}$core -min 0.0 [get_ports {deadline_miss[*]}]
+
+# Fabric reset
+set_input_delay {*}$fabric -max 10.0 [get_ports rst_fabric_n]
+set_input_delay {*}$fabric -min 0.0 [get_ports rst_fabric_n]
+
+# ASYNCHRONOUS CORE RESET
+# With scan_mode high rst_core_n reaches every core flop directly. The tester changes
+# it only outside shift, so a bound of one period is kept on it, and no hold check.
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_core_n]
+set_false_path -hold -from [get_ports rst_core_n]
+
+# CLOCK DOMAIN CROSSINGS
+# No chain mixes the clocks, and the functional crossings end on rh_sync first stages
+# or qualified words as in functional mode, so each is bounded by one period and has
+# no hold check.
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
