@@ -49,6 +49,8 @@ def periph_waits(address):
         return (address >> 4) & 3, "ram"
     if 0x90000000 <= address <= 0x90000FFF:
         return 40, "ram"
+    if 0xB0000000 <= address <= 0xB0000FFF:
+        return 24, "ticket"
     if 0xE0000000 <= address <= 0xEFFFFFFF:
         return 1, "error"
     return 0, "none"
@@ -59,6 +61,7 @@ class PeriphSlave:
 
     def __init__(self):
         self.ram = [0] * 1024
+        self.ticket = 0
 
     def access(self, address, write, size, data):
         waits, kind = periph_waits(address)
@@ -66,6 +69,12 @@ class PeriphSlave:
             return True, 0
         if kind == "none":
             return False, 0
+        if kind == "ticket":
+            if write:
+                self.ticket = data & MASK
+                return False, 0
+            self.ticket = (self.ticket + 1) & MASK
+            return False, (self.ticket - 1) & MASK
         index = (address >> 2) & 0x3FF
         if not write:
             return False, self.ram[index]
@@ -537,7 +546,6 @@ class Machine:
         thread.cause = cause
         thread.trap_pc = pc & 0x1FFC
         thread.next_s = NEVER
-        thread.valid = False
         self.note("thread %d traps, cause %d at 0x%x" % (thread.number, cause, pc))
 
     def execute(self, thread, pc, instruction, collect):

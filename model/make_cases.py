@@ -5,6 +5,7 @@ import sys
 from . import machine as mc
 from .asm import Assembler
 from .machine import RUNNING, SLEEPING, HALTED, STOPPED, MASK
+from .script import (RESET_AT_HOST, RESET_AT_PERIPH, CORE, FABRIC)
 from .script import (Script, GeneratorError, CTRL, STATE, INFO, START, STOP, MISS, PENDING, HRT, EVMAP,
                      CYCLE, INSTRET, START_PC, PRIORITY, DEADLINE, RUNTIME, SHARE, HRTFLAG, CAUSE, TRAP_PC,
                      thread_register, CHECK_RESULT)
@@ -56,6 +57,7 @@ def case_isa(threads):
         base = 0x2000 + 0x200 * thread
         s.fill(base, [word for pair in table for word in pair], comment="operands of thread %d" % thread)
     s.write(0x2B08, 0xABCD, comment="trap data guard")
+    s.fill(0x2B0C, [0xAB0C, 0xAB10], comment="words the stores behind illegal words must not change")
     s.write(0x2A1C, 0, comment="word after ECALL stays 0")
 
     for thread in range(4):
@@ -114,11 +116,20 @@ def case_isa(threads):
             ("trap_load_counter_hole", mc.CAUSE_LOAD_UNMAPPED, None),
             ("trap_load_gap", mc.CAUSE_LOAD_UNMAPPED, None),
             ("trap_store_counter", mc.CAUSE_STORE_UNMAPPED, None),
-            ("trap_store_code", mc.CAUSE_STORE_UNMAPPED, None)):
+            ("trap_store_code", mc.CAUSE_STORE_UNMAPPED, None),
+            ("trap_float_load", mc.CAUSE_ILLEGAL, None),
+            ("trap_float_store", mc.CAUSE_ILLEGAL, None)):
         expect_trap(s, 7, label, cause, at)
+    # every thread predecodes its own buffer head
+    for thread in range(threads - 1):
+        if thread != 6:
+            expect_trap(s, thread, "trap_float_load", mc.CAUSE_ILLEGAL)
+            expect_trap(s, thread, "trap_float_store", mc.CAUSE_ILLEGAL)
     s.read(0x2B00, expect=0x2222, comment="not-taken branch with a misaligned target goes on")
     s.read(0x2B04, expect=0x5555, comment="store after the misaligned load has no effect")
     s.read(0x2B08, expect=0xABCD, comment="guard word unchanged")
+    s.read(0x2B0C, expect=0xAB0C, comment="no store after the illegal float load")
+    s.read(0x2B10, expect=0xAB10, comment="no store after the illegal float store")
     s.read(0x0100, expect=s.image[0x100], comment="thread store to code space has no effect")
 
     # registers kept through the traps
@@ -134,6 +145,35 @@ def case_isa(threads):
     # counter samples
     s.run_checks(7, [(0x2A10, None, 4, 64), (0x2A14, None, 1, 64)], comment="CYCLE and INSTRET steps")
     s.read(CAUSE + 0x20 * 7, expect=0, comment="START clears CAUSE")
+
+    # high products, with bit 31 set in both operands for most pairs
+    products = [(0x80000000, 0x80000000), (0xFFFFFFFF, 0x80000000), (0x80000001, 0xFFFFFFFF),
+                (0xC0000000, 0xA0000000), (0xAAAAAAAB, 0xD5555555), (0x92492492, 0xB6DB6DB6),
+                (0xF0F0F0F0, 0x8F0F0F0F), (0xCCCCCCCC, 0xE6666667), (0x87654321, 0xFEDCBA98),
+                (0xBFFFFFFF, 0xC0000001), (0x9E3779B9, 0x7F4A7C15), (0x00000003, 0xDEADBEEF)]
+    s.fill(0x2D00, [len(products)] + [word for pair in products for word in pair], comment="product operands")
+    s.setup(7, pc="products")
+    s.stop(0x80)
+    s.start(0x80)
+    s.wait_states({7: SLEEPING}, comment="products done")
+    s.read_words(0x2000, 8 * len(products), comment="products")
+
+    # LUI and AUIPC issue like any ALU instruction, so for every thread alone
+    # their blocks take as long as its ADDI block
+    for thread in range(threads - 1):
+        state = s.machine.threads[thread].state
+        if state in (RUNNING, SLEEPING):
+            s.stop(1 << thread)
+        s.setup(thread, pc="timing")
+        s.start(1 << thread)
+        s.wait_states({thread: SLEEPING}, comment="thread %d timed its blocks" % thread)
+    checks = []
+    for thread in range(threads):
+        base = 0x2D80 + 16 * thread
+        for index, name in enumerate(("ADDI", "LUI", "AUIPC")):
+            s.read(base + 4 * index, mask=0, comment="cycles of the %s block of thread %d" % (name, thread))
+        checks += [(base + 4, base, -2, 2), (base + 8, base, -2, 2)]
+    s.run_checks(6, checks, comment="LUI and AUIPC blocks against ADDI")
     s.read(STATE, comment="final states")
     s.end()
     return s
@@ -235,6 +275,21 @@ def case_host(threads):
     if threads < 8:
         s.expect_error(thread_register(PRIORITY, threads), write=True, comment="absent thread")
         s.expect_error(thread_register(START_PC, 7), comment="absent thread read")
+        s.expect_error(EVMAP + 4, write=True, data=0x00080000 | (threads << 16), comment="EVMAP naming an absent thread")
+        s.read(EVMAP + 4, expect=0, comment="refused EVMAP write changed nothing")
+    for address, size in ((CTRL, 0), (CTRL + 2, 1), (INFO, 1), (START, 0), (MISS + 1, 0), (EVMAP + 3, 0),
+                          (thread_register(PRIORITY, 0), 0), (thread_register(DEADLINE, last) + 2, 1)):
+        s.expect_error(address, size=size, comment="%s read of register 0x%04x" % (("byte", "half")[size], address))
+        s.expect_error(address, write=True, size=size, data=0xFFFFFFFF,
+                       comment="%s write of register 0x%04x" % (("byte", "half")[size], address))
+    for address in (0x0000, 0x2000, 0x3000):
+        s.expect_error(address, size=3, comment="doubleword read 0x%04x" % address)
+        s.expect_error(address, write=True, size=3, data=0x5A5A5A5A, comment="doubleword write 0x%04x" % address)
+    s.read(CTRL, expect=0, comment="refused byte and half writes changed nothing")
+    s.read(EVMAP, expect=0)
+    s.read(thread_register(PRIORITY, 0), expect=0)
+    s.read(thread_register(DEADLINE, last), expect=0)
+    s.read(MISS, expect=0)
     s.read(STATE, expect=0, comment="nothing changed")
     s.read(INFO, expect=threads)
 
@@ -365,6 +420,20 @@ def case_host(threads):
     s.start(1 << 7)
     s.wait_states({7: SLEEPING})
     s.check_thread(7, cause=0, trap_pc=s.symbol("illegal"))
+
+    # With seven threads on a one-word jump loop a redirect leaves E in every
+    # cycle, and a restarted thread still starts once its own work is done.
+    every = all_threads(threads)
+    s.stop(every)
+    for thread in range(threads):
+        s.setup(thread, pc="spin")
+    s.start(every)
+    s.wait_states({thread: RUNNING for thread in range(threads)}, comment="every thread jumps")
+    for thread in range(threads):
+        s.stop(1 << thread)
+        s.start(1 << thread)
+        s.wait_states({thread: RUNNING}, comment="thread %d restarts beside the jumping threads" % thread)
+    s.stop(every)
     s.read(STATE, comment="final states")
     s.read(CYCLE, mask=0xFFF00000, expect=0, comment="cycle counter")
     s.read(INSTRET, mask=0xFFF00000, expect=0, comment="retired counter")
@@ -374,6 +443,7 @@ def case_host(threads):
 
 # EVENTS
 RACE_WAIT = 44
+HOST_SWEEP = 14
 
 
 def record(thread, offset=0):
@@ -398,10 +468,10 @@ def case_events(threads):
     # latency with an idle core
     count = 0
 
-    def latency_case(comment, after=None):
+    def latency_case(comment, after=None, delay=0, keep_host=False):
         nonlocal count
         count += 1
-        s.event(1 << 0, comment="event 0: " + comment)
+        s.event(1 << 0, comment="event 0: " + comment, delay=delay, keep_host=keep_host)
         if after:
             after()
         s.poll(record(0, 4), count, comment="handler %d done" % count)
@@ -438,6 +508,14 @@ def case_events(threads):
     s.wait(2)
     latency_case("host writes data memory, later", after=hammer)
     s.read_words(0x2800, 6, comment="host traffic kept")
+
+    # A host data-memory write in flight as the event rises. Over the sweep of
+    # delays its announced slot meets the handler's first load, which S then
+    # withholds for one cycle.
+    for delay in range(HOST_SWEEP):
+        s.write(0x2840 + 4 * (delay % 4), 0xD0000000 + delay, comment="host write in flight")
+        latency_case("host slot near the first handler load, delay %d" % delay, delay=delay, keep_host=True)
+    s.read_words(0x2840, 4, comment="host writes of the sweep")
     s.stop(0xE0)
 
     # two events at once, the lower first
@@ -514,8 +592,36 @@ def case_events(threads):
         s.read(record(thread, 4), expect=1, comment="thread %d handled once" % thread)
     s.read(STATE, comment="final states")
     s.miss_expect(0)
+    event_map_rounds(s, threads)
     s.end()
     return s
+
+
+# Eight rounds map event e to thread (e + round) mod THREADS, so every event
+# meets every thread number once. All 32 events rise together in each round,
+# and an event that no thread takes stays pending and overruns in the next.
+def event_map_rounds(s, threads):
+    every = all_threads(threads)
+    s.stop(every)
+    s.wait_states({thread: STOPPED for thread in range(threads)}, comment="threads stopped for the map rounds")
+    for thread in range(threads):
+        s.write(record(thread, 20), 0, comment="tally of thread %d" % thread)
+        s.setup(thread, pc="tally_entry")
+    s.evmap({})
+    s.start(every)
+    s.wait_states({thread: SLEEPING for thread in range(threads)}, comment="tally threads wait")
+    for shift in range(8):
+        s.evmap({event: (event + shift) % threads for event in range(32)})
+        s.event(0xFFFFFFFF, comment="all events, map round %d" % shift)
+        s.wait(150)
+        s.wait_states({thread: SLEEPING for thread in range(threads)}, comment="round %d taken" % shift)
+        s.read(PENDING, expect=0, comment="every event taken in round %d" % shift)
+    m = s.machine
+    for thread in range(threads):
+        s.read(record(thread, 20), comment="events taken by thread %d" % thread)
+    s.notes["events taken"] = [m.peek_word(record(thread, 20)) for thread in range(threads)]
+    s.read(MISS, expect=0, comment="no overrun in the map rounds")
+    s.miss_expect(0)
 
 
 # SCHEDULING
@@ -604,10 +710,54 @@ def case_deadline(name, threads, scheme, params, order, missed):
     return s
 
 
+# Every thread holds its job past a deadline above 0x8000, so each deadline
+# counter passes every power of two on its way down. The checks fall midway
+# between two thread deadlines, MISS_MARGIN cycles from each.
+LATE_FIRST = 0x8000 + 64
+LATE_STEP = 48
+MISS_MARGIN = LATE_STEP // 2
+
+
+def late_jobs(s, threads):
+    every = all_threads(threads)
+    s.stop(every)
+    s.wait_states({thread: STOPPED for thread in range(threads)})
+    s.write(CTRL, mc.EDF)
+    for thread in range(threads):
+        s.write(record(thread, 24), 0, comment="release word of thread %d" % thread)
+        s.setup(thread, pc="late_entry", deadline=LATE_FIRST + LATE_STEP * thread, runtime=0)
+    s.evmap({event: event for event in range(threads)})
+    s.write(MISS, 0xFF)
+    s.start(every)
+    s.wait_states({thread: SLEEPING for thread in range(threads)}, comment="late jobs wait")
+
+    s.event(every, comment="every late job starts")
+    m = s.machine
+    elapsed = 2
+    for thread in range(threads):
+        target = LATE_FIRST + LATE_STEP * thread + MISS_MARGIN
+        s.wait(target - elapsed)
+        elapsed = target
+        expected = (1 << (thread + 1)) - 1
+        if m.miss != expected:
+            raise GeneratorError("edf: model misses 0x%x, expected 0x%x" % (m.miss, expected))
+        s.miss_expect(expected, comment="deadlines of threads 0 to %d have run out" % thread)
+    for thread in range(threads):
+        s.write(record(thread, 24), 1, comment="release thread %d" % thread)
+    s.wait_states({thread: SLEEPING for thread in range(threads)}, comment="late jobs done")
+    s.read(MISS, expect=every, comment="one miss a thread")
+    s.write(MISS, every)
+    s.read(MISS, expect=0)
+
+
 def case_edf(threads):
     # thread 0 has no valid deadline, thread 4's deadline is too short
     params = {1: (3000, 0), 2: (1000, 0), 3: (2000, 0), 4: (400, 0)}
-    return case_deadline("edf", threads, mc.EDF, params, [4, 2, 3, 1, 0], 0x10)
+    s = case_deadline("edf", threads, mc.EDF, params, [4, 2, 3, 1, 0], 0x10)
+    s.entries.pop()
+    late_jobs(s, threads)
+    s.end()
+    return s
 
 
 def case_llf(threads):
@@ -635,28 +785,29 @@ def case_gp(threads):
     s.run_checks(7, finish_order(s, [2, 1]), comment="budget order")
     checks = []
 
-    # shares over twenty intervals
+    # Shares over twenty intervals. The loop pairs each ALU instruction with a
+    # multiply, so a thread never waits on fetch and every cycle of a running
+    # thread is an issue or a wait that the budget rule names. The counts then
+    # follow from the rules alone, to within the part loop at the start and
+    # the stop, which the host's timing places.
+    m = s.machine
     shares = {0: 0, 1: 50, 2: 30, 3: 20}
     for thread, share in shares.items():
-        s.setup(thread, pc="share_entry", share=share)
+        s.write(record(thread, 20), 0)
+        s.setup(thread, pc="pairs_entry", share=share)
     s.stop(0x06)
     s.start(0x0F)
     s.wait(2000, comment="twenty intervals")
     s.stop(0x0F)
     s.wait_states({thread: STOPPED for thread in shares})
-    m = s.machine
     counts = {thread: m.peek_word(record(thread, 20)) for thread in shares}
-    s.notes["share loops"] = counts
-    # thread 0 lives on what the budgets leave, so only its presence is checked
+    s.notes["pair loops"] = counts
     for thread in shares:
-        value = counts[thread]
-        if shares[thread]:
-            checks.append((record(thread, 20), None, value * 7 // 10, value * 3 // 2 + 2))
-        else:
-            checks.append((record(thread, 20), None, 1, value * 3))
+        s.read(record(thread, 20), mask=0, comment="loops of thread %d" % thread)
+        checks.append((record(thread, 20), None, counts[thread] - 1, counts[thread] + 1))
     for larger, smaller in ((1, 2), (2, 3)):
         checks.append((record(larger, 20), record(smaller, 20), 1, 0x7FFFFFFF))
-    s.run_checks(7, checks, comment="shares")
+    s.run_checks(7, checks, comment="loops within one of the budget rules")
     s.end()
     return s
 
@@ -699,8 +850,77 @@ def case_periph(threads):
     s.read(0x2F04, expect=0x55, comment="misaligned load leaves rd")
     s.periph_expect(0x80000800, 5, comment="misaligned store made no transfer")
     s.read(STATE, comment="final states")
+    service_order(s, threads)
     s.end()
     return s
+
+
+# Every thread wakes at once and loads the ticket word first. The first load
+# goes to the bus at once, and the others wait in their slots, so the tickets
+# give the order in which the master took them. Under LLF and EDF the waiting
+# slots count down together, so the order holds unless a counter stalls.
+TICKETS = 0x2C00
+
+
+def order_keys(order, first, step):
+    return {thread: first + step * position for position, thread in enumerate(order)}
+
+
+def bit_split(threads, bit):
+    later = [thread for thread in range(threads) if not thread >> bit & 1]
+    return [thread for thread in range(threads) if thread >> bit & 1] + later
+
+
+def service_order(s, threads):
+    every = all_threads(threads)
+    s.stop(every)
+    s.wait_states({thread: STOPPED for thread in range(threads)}, comment="threads stopped for the ticket rounds")
+    for thread in range(threads):
+        s.setup(thread, pc="queue_entry", deadline=0xFFFF)
+    s.evmap({event: event for event in range(threads)})
+    s.start(every)
+    s.wait_states({thread: SLEEPING for thread in range(threads)}, comment="ticket threads wait")
+
+    rounds = []
+    # FPP, rank against thread number, then ties
+    rounds.append((mc.FPP, {thread: 7 - thread for thread in range(threads)}, "priority against thread number"))
+    rounds.append((mc.FPP, {thread: 0 if thread >= threads // 2 else 2 for thread in range(threads)}, "tied priorities"))
+    # LLF, laxity from DEADLINE - RUNTIME, first and last threads inside the order in the second round
+    rounds.append((mc.LLF, order_keys(list(range(threads)), 1000, 12), "laxity in thread order"))
+    rounds.append((mc.LLF, order_keys([3, 7, 0, 5, 1, 6, 2, 4][:threads], 1000, 12), "laxity shuffled"))
+    # EDF, deadline counters on both sides of 0x4000, split by each bit of the thread number
+    for bit in (2, 1, 0):
+        order = bit_split(threads, bit)
+        keys = {thread: (0x3C00 if thread >> bit & 1 else 0x4400) + 16 * thread for thread in order}
+        rounds.append((mc.EDF, keys, "deadlines split by thread bit %d" % bit))
+    # GP, lowest remaining budget first and an empty budget last
+    rounds.append((mc.GP, dict(enumerate([50, 20, 70, 10, 0, 40, 30, 60][:threads])), "budgets"))
+
+    for scheme, keys, comment in rounds:
+        s.write(CTRL, scheme, comment="ticket round: " + comment)
+        for thread, key in keys.items():
+            if scheme == mc.FPP:
+                s.write(thread_register(PRIORITY, thread), key)
+            elif scheme == mc.LLF:
+                s.write(thread_register(RUNTIME, thread), 2000 + 7 * thread)
+                s.write(thread_register(DEADLINE, thread), key + 2000 + 7 * thread)
+            elif scheme == mc.EDF:
+                s.write(thread_register(RUNTIME, thread), 0)
+                s.write(thread_register(DEADLINE, thread), key)
+            else:
+                s.write(thread_register(SHARE, thread), key)
+        if scheme == mc.GP:
+            s.wait(110, comment="budgets load at the next interval")
+        s.event(every, comment="every thread loads a ticket")
+        s.wait(400)
+        s.wait_states({thread: SLEEPING for thread in range(threads)}, comment="tickets taken")
+
+    m = s.machine
+    for index in range(len(rounds)):
+        tickets = [m.peek_word(TICKETS + 32 * index + 4 * thread) - 8 * index for thread in range(threads)]
+        s.notes.setdefault("ticket order", []).append(sorted(range(threads), key=lambda thread: tickets[thread]))
+        s.read_words(TICKETS + 32 * index, threads, comment="tickets, " + rounds[index][2])
+    s.read(MISS, expect=0, comment="no deadline ran out")
 
 
 # DIVIDER
@@ -797,12 +1017,11 @@ def case_reset_core(threads):
     s.setup(JOB_THREAD, pc="job")
     s.start(0x0F)
     s.poll(record(SLOW_THREAD, 4), 1, comment="second slow store accepted")
-    s.wait(20, comment="second slow store on the bus")
     s.write(0x2840, 0x600DF00D, comment="host write just before the reset")
-    s.reset_core(10)
+    s.reset_at(RESET_AT_PERIPH, CORE, 10, comment="core reset in the wait states of the second slow store")
 
     # first access, while the host port still sees the core in reset
-    s.expect_error(0x1F00, write=True, comment="first access after the core reset")
+    s.expect_error(0x1F00, write=True, data=0x0BAD0BAD, comment="first access after the core reset")
     s.wait(16)
     s.read(0x1F00, expect=0x13579BDF, comment="refused write changed nothing")
 
@@ -834,6 +1053,18 @@ def case_reset_core(threads):
     s.wait_states({5: SLEEPING, JOB_THREAD: SLEEPING})
     s.read_words(record(5, 8), 3, comment="peripheral words after the reset")
     s.read(record(JOB_THREAD, 8), comment="job result")
+
+    # a core reset while a host write waits for the core, which answers ERROR
+    s.fill(0x2860, [0x5EED0001, 0x5EED1001, 0x5EED2001], comment="words around the cut write")
+    s.reset_at(RESET_AT_HOST, CORE, 10, comment="core reset while the next host write waits")
+    s.expect_error(0x2864, write=True, data=0x5EED1002, comment="write cut by the core reset")
+    s.expect_error(0x3000, write=True, size=0, data=3, comment="first access after the core reset")
+    s.wait(16)
+    s.read(CTRL, expect=0)
+    s.read(0x2860, expect=0x5EED0001, comment="word below the cut write kept")
+    s.read(0x2868, expect=0x5EED2001, comment="word above the cut write kept")
+    s.read(0x2864, mask=0, comment="cut write, done or not")
+    s.run_checks(7, [(0x2864, None, 0x5EED1001, 0x5EED1002)], comment="cut write done in full or not at all")
     s.read(STATE, comment="final states")
     s.end()
     return s
@@ -847,9 +1078,8 @@ def case_reset_fabric(threads):
     s.setup(JOB_THREAD, pc="job")
     s.start(0x0F)
     s.poll(record(SLOW_THREAD, 4), 2, comment="second slow load done")
-    s.wait(10, comment="third slow load on the bus")
     s.write(0x1F00, 0x2468ACE0, comment="host write just before the reset")
-    s.reset_fabric(20)
+    s.reset_at(RESET_AT_PERIPH, FABRIC, 20, comment="fabric reset in the wait states of a slow load")
 
     # first access in the first cycle after the reset
     s.write(0x1F04, 0x0F1E2D3C, comment="first access after the fabric reset")
@@ -874,10 +1104,21 @@ def case_reset_fabric(threads):
     s.wait_states({5: SLEEPING})
     s.read_words(record(5, 8), 3, comment="peripheral words after the reset")
     s.periph_expect(0x80000048)
+
+    # a fabric reset while a host write waits for the core
+    s.fill(0x2860, [0x5EED0001, 0x5EED1001, 0x5EED2001], comment="words around the cut write")
+    s.reset_at(RESET_AT_HOST, FABRIC, 20, comment="fabric reset while the next host write waits")
+    s.write(0x2864, 0x5EED1002, comment="write cut by the fabric reset")
+    s.read(INFO, expect=threads, comment="first access after the fabric reset")
+    s.read(0x2860, expect=0x5EED0001, comment="word below the cut write kept")
+    s.read(0x2868, expect=0x5EED2001, comment="word above the cut write kept")
+    s.read(0x2864, mask=0, comment="cut write, done or not")
+
     s.stop(sum(1 << thread for thread in COUNTERS))
     m = s.machine
-    s.run_checks(7, [(record(thread), None, m.peek_word(record(thread)) // 2, 0x7FFFFFFF) for thread in COUNTERS],
-                 comment="counters ran through the reset")
+    checks = [(record(thread), None, m.peek_word(record(thread)) // 2, 0x7FFFFFFF) for thread in COUNTERS]
+    checks.append((0x2864, None, 0x5EED1001, 0x5EED1002))
+    s.run_checks(7, checks, comment="counters ran through the reset, cut write done in full or not at all")
     s.end()
     return s
 

@@ -24,6 +24,8 @@ class Replay:
         self.host_effect = min(host_effect or mc.HOST_EFFECT, self.host_cycles)
         self.figures = []
         self.errors = []
+        self.armed_core = None
+        self.armed_fabric = None
 
     def host(self, address, write, size, data=0):
         m = self.machine
@@ -48,7 +50,14 @@ class Replay:
             start = position
             if op == sc.OP_END:
                 return not self.errors
-            if op == sc.OP_WRITE:
+            if op == sc.OP_WRITE and self.armed_fabric is not None:
+                core_cycles = int(self.armed_fabric * mc.FABRIC_RATIO + 0.999)
+                self.armed_fabric = None
+                m.run(self.host_effect)
+                m.reset_fabric(core_cycles)
+                m.run(core_cycles + 2)
+                position += 3
+            elif op == sc.OP_WRITE:
                 address, data = words[position + 1:position + 3]
                 error, _ = self.host(address, True, argument & 3, data)
                 if error:
@@ -75,14 +84,39 @@ class Replay:
                 m.run(argument)
                 position += 1
             elif op == sc.OP_EVENT:
-                m.raise_event(words[position + 1], max(1, argument))
-                m.run(max(1, argument) + 1)
+                length = max(1, argument & 0xFF)
+                m.run((argument >> 8) & 0xFF)
+                m.raise_event(words[position + 1], length)
+                m.run(length + 1)
                 position += 2
             elif op == sc.OP_EXPECT_ERROR:
-                error, _ = self.host(words[position + 1], bool(argument & 1), 2, 0)
-                if not error:
-                    self.fail(start, "0x%x answered OKAY" % words[position + 1])
-                position += 2
+                address, data = words[position + 1:position + 3]
+                if self.armed_core is not None:
+                    m.reset_core(self.armed_core)
+                    self.armed_core = None
+                else:
+                    error, _ = self.host(address, bool(argument & 1), (argument >> 4) & 3, data)
+                    if not error:
+                        self.fail(start, "0x%x answered OKAY" % address)
+                position += 3
+            elif op == sc.OP_RESET_AT:
+                place, domain, cycles = argument >> 20, (argument >> 16) & 0xF, argument & 0xFFFF
+                if place == sc.RESET_AT_HOST and domain == sc.CORE:
+                    self.armed_core = cycles
+                elif place == sc.RESET_AT_HOST:
+                    self.armed_fabric = cycles
+                else:
+                    for _ in range(100000):
+                        if m.master_active is not None and sc.periph_waits_of(m) > 0 and m.master_done - m.cycle > 4:
+                            break
+                        m.step()
+                    if domain == sc.CORE:
+                        m.reset_core(cycles)
+                    else:
+                        core_cycles = int(cycles * mc.FABRIC_RATIO + 0.999)
+                        m.reset_fabric(core_cycles)
+                        m.run(core_cycles + 2)
+                position += 1
             elif op == sc.OP_FIGURE_IPC:
                 values = [m.peek_word(address) for address in words[position + 1:position + 5]]
                 permille = 1000 * ((values[3] - values[1]) & MASK) // max(1, (values[2] - values[0]) & MASK)

@@ -5,6 +5,28 @@ from .asm import assemble
 from .machine import Machine, ModelError, MASK
 
 # SCRIPT OPCODES
+# One operation is a first word (opcode in bits 31:24, argument below) and its
+# operand words, one hex word a line in the .script.hex file:
+#   END              0x00                  stop after the host port drains
+#   WRITE            0x01, size            address, data (right-aligned)
+#   READ             0x02, size            address, expected, mask
+#   POLL             0x03, reads           address, expected, mask (word reads until equal)
+#   WAIT             0x04, core cycles
+#   EVENT            0x05, keep_host<<23 | delay<<8 | high cycles   event mask
+#   EXPECT_ERROR     0x06, size<<4 | write address, data (size 3 asks for a doubleword)
+#   FIGURE_IPC       0x07                  CYCLE and INSTRET words at the start, then at the end
+#   FIGURE_LATENCY   0x08, exception<<8 | limit   event, address of the CYCLE the handler stored
+#   RESET_CORE       0x09, core cycles     (the reset lands in a bench read of INFO)
+#   RESET_FABRIC     0x0A, fabric cycles
+#   PERIPH_EXPECT    0x0B                  address, word of the bench's peripheral RAM
+#   MISS_EXPECT      0x0C                  deadline_miss
+#   RESET_AT         0x0D, place<<20 | domain<<16 | cycles
+# RESET_AT place 1 resets while the next operation's host transfer waits, so that
+# operation must be WRITE, READ or EXPECT_ERROR. Place 2 resets in the next
+# peripheral data phase with wait states still to come. Domain 0 is the core
+# (cycles of clk_core), 1 the fabric (cycles of clk_fabric). After every reset the
+# bench makes a host transfer in the first fabric cycle, the script's next
+# operation if that is a host transfer.
 OP_END = 0x00
 OP_WRITE = 0x01
 OP_READ = 0x02
@@ -18,6 +40,12 @@ OP_RESET_CORE = 0x09
 OP_RESET_FABRIC = 0x0A
 OP_PERIPH_EXPECT = 0x0B
 OP_MISS_EXPECT = 0x0C
+OP_RESET_AT = 0x0D
+
+RESET_AT_HOST = 1
+RESET_AT_PERIPH = 2
+CORE = 0
+FABRIC = 1
 
 # HOST REGISTERS
 CTRL = 0x3000
@@ -57,6 +85,11 @@ class GeneratorError(Exception):
     pass
 
 
+def periph_waits_of(machine):
+    slot = machine.slots.get(machine.master_active)
+    return 0 if slot is None else mc.periph_waits(slot["address"])[0]
+
+
 class Script:
     def __init__(self, name, threads=8, source=None):
         self.name = name
@@ -68,6 +101,9 @@ class Script:
         self.image = {}
         self.latencies = []
         self.notes = {}
+        self.armed_core = False
+        self.armed_cycles = 0
+        self.armed_fabric = 0
 
     # OUTPUT
     def emit(self, words, comment):
@@ -106,8 +142,21 @@ class Script:
         return result
 
     # OPERATIONS
+    def cut_by_fabric_reset(self):
+        """The armed fabric reset cuts this transfer. The model leaves memory as it was."""
+        cycles = self.armed_fabric
+        self.armed_fabric = 0
+        core_cycles = int(cycles * mc.FABRIC_RATIO + 0.999)
+        self.machine.run(mc.HOST_EFFECT)
+        self.machine.reset_fabric(core_cycles)
+        self.machine.run(core_cycles + 2)
+
     def write(self, address, data, size=2, comment=""):
         data &= SIZE_MASK[size]
+        if self.armed_fabric:
+            self.cut_by_fabric_reset()
+            self.emit([(OP_WRITE << 24) | size, address, data], comment or "write 0x%04x, cut" % address)
+            return
         error, _ = self.host(address, True, size, data)
         if error:
             raise GeneratorError("%s: write 0x%x gets ERROR in the model" % (self.name, address))
@@ -153,16 +202,25 @@ class Script:
         self.machine.run(cycles)
         self.emit([(OP_WAIT << 24) | cycles], comment or "wait %d" % cycles)
 
-    def event(self, mask, length=1, comment=""):
+    def event(self, mask, length=1, comment="", delay=0, keep_host=False):
+        """keep_host: the bench does not wait for host transfers to end first. The
+        model has already run them, so its timing of the overlap is not the bench's."""
+        self.machine.run(delay)
         self.machine.raise_event(mask, length)
         self.machine.run(length + 1)
-        self.emit([(OP_EVENT << 24) | length, mask & MASK], comment or "event 0x%08x" % mask)
+        argument = (0x800000 if keep_host else 0) | (delay << 8) | length
+        self.emit([(OP_EVENT << 24) | argument, mask & MASK], comment or "event 0x%08x" % mask)
 
-    def expect_error(self, address, write=False, comment=""):
-        error, _ = self.host(address, write, 2, 0)
-        if not error:
-            raise GeneratorError("%s: 0x%x is answered OKAY by the model" % (self.name, address))
-        self.emit([(OP_EXPECT_ERROR << 24) | int(write), address],
+    def expect_error(self, address, write=False, size=2, data=0, comment=""):
+        if self.armed_core:
+            # the transfer that the core reset cuts: the model only runs the reset
+            self.armed_core = False
+            self.machine.reset_core(self.armed_cycles)
+        else:
+            error, _ = self.host(address, write, size, data)
+            if not error:
+                raise GeneratorError("%s: 0x%x is answered OKAY by the model" % (self.name, address))
+        self.emit([(OP_EXPECT_ERROR << 24) | (size << 4) | int(write), address, data & MASK],
                   comment or "expect ERROR at 0x%04x" % address)
 
     def figure_ipc(self, cycle0, instret0, cycle1, instret1):
@@ -198,6 +256,32 @@ class Script:
         self.machine.reset_fabric(core_cycles)
         self.machine.run(core_cycles + 2)
         self.emit([(OP_RESET_FABRIC << 24) | fabric_cycles], comment or "fabric reset")
+
+    def reset_at(self, place, domain, cycles, comment=""):
+        """Place 1: the next host operation is cut. Place 2: the model runs until a
+        peripheral transfer with wait states is on the bus, then resets."""
+        m = self.machine
+        if place == RESET_AT_HOST:
+            if domain == CORE:
+                self.armed_core = True
+                self.armed_cycles = cycles
+            else:
+                self.armed_fabric = cycles
+        else:
+            for _ in range(100000):
+                if m.master_active is not None and periph_waits_of(m) > 0 and m.master_done - m.cycle > 4:
+                    break
+                m.step()
+            else:
+                raise GeneratorError("%s: no peripheral transfer with wait states" % self.name)
+            if domain == CORE:
+                m.reset_core(cycles)
+            else:
+                core_cycles = int(cycles * mc.FABRIC_RATIO + 0.999)
+                m.reset_fabric(core_cycles)
+                m.run(core_cycles + 2)
+        self.emit([(OP_RESET_AT << 24) | (place << 20) | (domain << 16) | cycles],
+                  comment or "reset of the %s at place %d" % ("core" if domain == CORE else "fabric", place))
 
     def periph_expect(self, address, expected=None, comment=""):
         value = self.machine.periph.ram[(address >> 2) & 0x3FF]

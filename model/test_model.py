@@ -186,7 +186,7 @@ class ScriptTest(unittest.TestCase):
                 continue
             with self.subTest(run=name):
                 script = builder(8)
-                self.assertLess(script.machine.cycle, 30000)
+                self.assertLess(script.machine.cycle, 45000)
                 self.assertEqual(script.entries[-1][0], [0])
 
     def test_event_latencies(self):

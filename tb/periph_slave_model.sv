@@ -20,6 +20,11 @@ module periph_slave_model #(
   localparam logic [1:0] IDLE   = 2'b00;
   localparam logic [1:0] NONSEQ = 2'b10;
   localparam int ALIAS_WAITS = 40;
+  localparam int TICKET_WAITS = 24;
+
+  // A read of the ticket word returns the number of ticket reads served
+  // before it, so each thread's value shows the order of the transfers.
+  logic [31:0] ticket = 32'h0;
 
   logic [31:0] ram [0:1023];
 
@@ -57,6 +62,7 @@ module periph_slave_model #(
   logic        data_write;
   logic [1:0]  data_size;
   logic        data_ram;
+  logic        data_ticket;
   logic        data_error;
   int          data_waits = 0;          // wait states still to come
   int          error_cycle = 0;
@@ -173,7 +179,10 @@ module periph_slave_model #(
                 word[8*lane +: 8] = sampled_wdata[8*lane +: 8];
             ram[data_addr[11:2]] = word;
           end
-        end
+          if (data_ticket)
+            ticket = sampled_wdata;
+        end else if (!data_write && data_ticket)
+          ticket++;
         data_valid = 1'b0;
       end else if (data_valid) begin
         if (data_write && !data_error) begin
@@ -198,8 +207,10 @@ module periph_slave_model #(
         data_write = sampled_write;
         data_size = sampled_size[1:0];
         data_ram = sampled_addr[31:12] == 20'h80000 || sampled_addr[31:12] == 20'h90000;
+        data_ticket = sampled_addr[31:12] == 20'hB0000;
         data_error = sampled_addr[31:28] == 4'hE;
         data_waits = sampled_addr[31:12] == 20'h90000 ? ALIAS_WAITS
+                   : sampled_addr[31:12] == 20'hB0000 ? TICKET_WAITS
                    : sampled_addr[31:12] == 20'h80000 ? int'(sampled_addr[5:4]) : 0;
         error_cycle = 0;
         wdata_held = 1'b0;
@@ -228,7 +239,7 @@ module periph_slave_model #(
     end else begin
       hready = 1'b1;
       hresp = 1'b0;
-      hrdata = data_write ? noise : data_ram ? ram[data_addr[11:2]] : 32'h0;
+      hrdata = data_write ? noise : data_ram ? ram[data_addr[11:2]] : data_ticket ? ticket : 32'h0;
     end
   end
 

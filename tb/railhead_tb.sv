@@ -406,10 +406,11 @@ module railhead_tb;
 
   function automatic int operation_words(logic [7:0] op);
     case (op)
-      OP_WRITE, OP_FIGURE_LATENCY, OP_PERIPH_EXPECT: return 3;
+      OP_WRITE, OP_FIGURE_LATENCY, OP_PERIPH_EXPECT,
+      OP_EXPECT_ERROR:                               return 3;
       OP_READ, OP_POLL:                              return 4;
       OP_FIGURE_IPC:                                 return 5;
-      OP_EVENT, OP_EXPECT_ERROR, OP_MISS_EXPECT:     return 2;
+      OP_EVENT, OP_MISS_EXPECT:                      return 2;
       default:                                       return 1;
     endcase
   endfunction
@@ -429,7 +430,7 @@ module railhead_tb;
         OP_WRITE, OP_READ, OP_EXPECT_ERROR: cycles += 40;
         OP_POLL:           cycles += 40 * longint'(arg);
         OP_WAIT:           cycles += longint'(arg);
-        OP_EVENT:          cycles += longint'(arg) + 2;
+        OP_EVENT:          cycles += longint'(arg[7:0]) + longint'(arg[15:8]) + 2;
         OP_FIGURE_IPC:     cycles += 160;
         OP_FIGURE_LATENCY: cycles += 40;
         OP_RESET_CORE:     cycles += longint'(arg) + 100;
@@ -532,23 +533,28 @@ module railhead_tb;
           pc += 1;
         end
 
+        // arg[7:0] cycles high, arg[15:8] cycles before the rise, and arg[23]
+        // keeps host transfers going, so that one can meet the handler.
         OP_EVENT: begin
-          drain_host();
+          if (!arg[23])
+            drain_host();
           @(posedge clk_core);
+          repeat (arg[15:8]) @(posedge clk_core);
           #(EVENT_DELAY);
           event_in = event_in | script[pc+1];
           for (int bit_index = 0; bit_index < 32; bit_index++)
             if (script[pc+1][bit_index])
               event_edge[bit_index] = core_edge + 1;
-          repeat (arg == 0 ? 1 : arg) @(posedge clk_core);
+          repeat (arg[7:0] == 0 ? 1 : arg[7:0]) @(posedge clk_core);
           #(EVENT_DELAY);
           event_in = event_in & ~script[pc+1];
           pc += 2;
         end
 
+        // arg[0] write, arg[5:4] size (3 asks for a doubleword, which the slave must refuse)
         OP_EXPECT_ERROR: begin
-          host_access(script[pc+1], arg[0], 2'd2, 32'h0, EXPECT_ERROR, 1'b0, data, code);
-          pc += 2;
+          host_access(script[pc+1], arg[0], arg[5:4], script[pc+2], EXPECT_ERROR, 1'b0, data, code);
+          pc += 3;
         end
 
         OP_FIGURE_IPC: begin

@@ -1,6 +1,6 @@
         .equ CYCLE, 0x3000
         .equ THREAD_ID, 0x3008
-        .equ RECORDS, 0x2000            # 64 bytes a thread: CYCLE, count, release, peripheral word, sled
+        .equ RECORDS, 0x2000            # 64 bytes a thread: CYCLE, count, release, peripheral word, sled, tally
         .equ SHARED, 0x90000020
         .equ FAST, 0x80000020
 
@@ -131,5 +131,15 @@ spin_bank:
 
 illegal:
         .word 0x00000000
+
+# COUNTING EVERY EVENT TAKEN, EVERY THREAD
+tally_entry:
+        call prologue
+tally_wait:
+        wfi
+        lw t4, 20(s0)
+        addi t4, t4, 1
+        sw t4, 20(s0)
+        j tally_wait
 
         .include "check.S"

@@ -7,6 +7,9 @@
         .equ MISC, 0x2A00
         .equ TRAPDATA, 0x2B00
         .equ DUMP, 0x2C00
+        .equ PRODUCTS, 0x2D00
+        .equ PRODUCT_RESULTS, 0x2000
+        .equ TIMES, 0x2D80              # 16 bytes a thread
 
         .org 0x000
 # ARITHMETIC, THREADS 0 TO 3
@@ -382,6 +385,17 @@ trap_store_counter:
 trap_store_code:
         li t0, 0x100
         sw a5, 0(t0)
+# Floating-point loads and stores are illegal, and the store behind each must not happen.
+trap_float_load:
+        li t1, TRAPDATA
+        li t2, 0x7777
+        .word 0x00002007
+        sw t2, 12(t1)
+trap_float_store:
+        li t1, TRAPDATA
+        li t2, 0x8888
+        .word 0x00002027
+        sw t2, 16(t1)
 trap_dump:
         li t0, DUMP
         sw a1, 0(t0)
@@ -391,6 +405,135 @@ trap_dump:
         sw a0, 16(t0)
 trap_dump_sleep:
         wfi
+        j trap_dump_sleep
+
+# PRODUCTS OF LARGE OPERANDS, BOTH ORDERS
+products:
+        li s1, PRODUCTS
+        li s2, PRODUCT_RESULTS
+        lw s3, 0(s1)
+        addi s1, s1, 4
+products_loop:
+        lw a0, 0(s1)
+        lw a1, 4(s1)
+        mul t0, a0, a1
+        sw t0, 0(s2)
+        mulh t0, a0, a1
+        sw t0, 4(s2)
+        mulhsu t0, a0, a1
+        sw t0, 8(s2)
+        mulhu t0, a0, a1
+        sw t0, 12(s2)
+        mul t0, a1, a0
+        sw t0, 16(s2)
+        mulh t0, a1, a0
+        sw t0, 20(s2)
+        mulhsu t0, a1, a0
+        sw t0, 24(s2)
+        mulhu t0, a1, a0
+        sw t0, 28(s2)
+        addi s1, s1, 8
+        addi s2, s2, 32
+        addi s3, s3, -1
+        bnez s3, products_loop
+
+# ONE THREAD ALONE, BLOCKS OF ONE ISSUE CLASS
+# Each block is 28 words, so all three start at the same place in the banks.
+timing:
+        li t0, THREAD_ID
+        lw s2, 0(t0)
+        slli s2, s2, 4
+        li t0, TIMES
+        add s2, s2, t0
+        li t6, CYCLE
+        li a0, 0
+timing_addi:
+        lw t0, 0(t6)
+        addi a0, a0, 1
+        addi a0, a0, 1
+        addi a0, a0, 1
+        addi a0, a0, 1
+        addi a0, a0, 1
+        addi a0, a0, 1
+        addi a0, a0, 1
+        addi a0, a0, 1
+        addi a0, a0, 1
+        addi a0, a0, 1
+        addi a0, a0, 1
+        addi a0, a0, 1
+        addi a0, a0, 1
+        addi a0, a0, 1
+        addi a0, a0, 1
+        addi a0, a0, 1
+        addi a0, a0, 1
+        addi a0, a0, 1
+        addi a0, a0, 1
+        addi a0, a0, 1
+        addi a0, a0, 1
+        addi a0, a0, 1
+        addi a0, a0, 1
+        addi a0, a0, 1
+        lw t1, 0(t6)
+        sub t1, t1, t0
+        sw t1, 0(s2)
+timing_lui:
+        lw t0, 0(t6)
+        lui a0, 0x12345
+        lui a0, 0x12345
+        lui a0, 0x12345
+        lui a0, 0x12345
+        lui a0, 0x12345
+        lui a0, 0x12345
+        lui a0, 0x12345
+        lui a0, 0x12345
+        lui a0, 0x12345
+        lui a0, 0x12345
+        lui a0, 0x12345
+        lui a0, 0x12345
+        lui a0, 0x12345
+        lui a0, 0x12345
+        lui a0, 0x12345
+        lui a0, 0x12345
+        lui a0, 0x12345
+        lui a0, 0x12345
+        lui a0, 0x12345
+        lui a0, 0x12345
+        lui a0, 0x12345
+        lui a0, 0x12345
+        lui a0, 0x12345
+        lui a0, 0x12345
+        lw t1, 0(t6)
+        sub t1, t1, t0
+        sw t1, 4(s2)
+timing_auipc:
+        lw t0, 0(t6)
+        auipc a0, 0x54321
+        auipc a0, 0x54321
+        auipc a0, 0x54321
+        auipc a0, 0x54321
+        auipc a0, 0x54321
+        auipc a0, 0x54321
+        auipc a0, 0x54321
+        auipc a0, 0x54321
+        auipc a0, 0x54321
+        auipc a0, 0x54321
+        auipc a0, 0x54321
+        auipc a0, 0x54321
+        auipc a0, 0x54321
+        auipc a0, 0x54321
+        auipc a0, 0x54321
+        auipc a0, 0x54321
+        auipc a0, 0x54321
+        auipc a0, 0x54321
+        auipc a0, 0x54321
+        auipc a0, 0x54321
+        auipc a0, 0x54321
+        auipc a0, 0x54321
+        auipc a0, 0x54321
+        auipc a0, 0x54321
+        lw t1, 0(t6)
+        sub t1, t1, t0
+        sw t1, 8(s2)
         j trap_dump_sleep
 
         .include "check.S"

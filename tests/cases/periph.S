@@ -6,6 +6,8 @@
         .equ QUIET, 0xA0000000
         .equ FAULT, 0xE0000000
         .equ DUMP, 0x2F00
+        .equ TICKET, 0xB0000000
+        .equ TICKETS, 0x2C00            # 32 bytes a round, a word a thread
 
         .org 0x000
 prologue:
@@ -141,5 +143,19 @@ trap_dump:
 trap_sleep:
         wfi
         j trap_sleep
+
+# ORDER OF SERVICE, EVERY THREAD
+queue_entry:
+        call prologue
+        li a3, TICKET
+        li a4, TICKETS
+        slli t0, s1, 2
+        add a4, a4, t0
+queue_wait:
+        wfi
+        lw t1, 0(a3)
+        sw t1, 0(a4)
+        addi a4, a4, 32
+        j queue_wait
 
         .include "check.S"

@@ -46,35 +46,39 @@ job_direct:
         call prologue
         j job_first
 
-# SHARE LOOP
-share_entry:
+# SHARE LOOP OF MULTIPLY AND ALU PAIRS
+# A multiply lets the prefetch keep up, so the loop never waits on fetch.
+pairs_entry:
         call prologue
         li s1, 0
-        li a0, 0
-share_loop:
+        li a0, 1
+pairs_loop:
+        mul a1, a0, a0
+        addi a0, a0, 1
+        mul a1, a0, a0
+        addi a0, a0, 1
+        mul a1, a0, a0
+        addi a0, a0, 1
+        mul a1, a0, a0
+        addi a0, a0, 1
+        mul a1, a0, a0
+        addi a0, a0, 1
+        mul a1, a0, a0
+        addi a0, a0, 1
+        mul a1, a0, a0
         addi s1, s1, 1
         sw s1, 20(s0)
-        addi a0, a0, 1
-        addi a0, a0, 2
-        addi a0, a0, 3
-        addi a0, a0, 4
-        addi a0, a0, 5
-        addi a0, a0, 6
-        addi a0, a0, 7
-        addi a0, a0, 8
-        addi a0, a0, 9
-        addi a0, a0, 10
-        addi a0, a0, 11
-        addi a0, a0, 12
-        addi a0, a0, 13
-        addi a0, a0, 14
-        addi a0, a0, 15
-        addi a0, a0, 16
-        addi a0, a0, 17
-        addi a0, a0, 18
-        addi a0, a0, 19
-        addi a0, a0, 20
-        xor a0, a0, s1
-        j share_loop
+        j pairs_loop
+
+# JOB HELD PAST ITS DEADLINE UNTIL RELEASED
+late_entry:
+        call prologue
+late_wait:
+        wfi
+late_spin:
+        lw t0, 24(s0)
+        beqz t0, late_spin
+        sw zero, 24(s0)
+        j late_wait
 
         .include "check.S"
