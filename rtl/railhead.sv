@@ -358,6 +358,8 @@ module railhead
     .redirect_thread(redirect_thread),
     .redirect_pc    (redirect_pc),
     .unit_release   (unit_release),
+    .trap_valid     (trap_valid),
+    .trap_thread    (trap_thread),
     .divider_busy   (div_busy),
     .host_imem_valid(host_imem_valid),
     .host_write     (host_write),
@@ -510,6 +512,7 @@ module railhead
   rh_div u_div (
     .clk         (clk_core),
     .rst_n       (rst_core_sync_n),
+    .scan_en     (scan_en),
     .start       (div_start),
     .start_thread(div_thread),
     .operation   (div_operation),

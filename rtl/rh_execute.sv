@@ -105,7 +105,7 @@ module rh_execute
   logic         w_load;
 
   // per-thread results of the divider and peripheral master
-  logic [THREADS-1:0][31:0] result_q;
+  logic [31:0]              result_q [THREADS];
   logic [THREADS-1:0]       result_ready_q;
   logic [THREADS-1:0]       result_error_q;
   logic [THREADS-1:0]       result_arrive;
@@ -134,6 +134,7 @@ module rh_execute
   logic         in_dmem;
   logic         in_counter;
   logic         in_periph;
+  logic         carry_12;
   logic         result_ready;
   logic         result_error;
   logic [31:0]  result_data;
@@ -144,13 +145,28 @@ module rh_execute
   logic         div_first;
   logic         div_grant;
   logic         div_refused;
-  logic         periph_first;
   logic         unit;
   logic         completes;
   logic [31:0]  e_result;
   logic [31:0]  mul_result;
   logic         unused_carry;
   logic         unused_fields;
+
+  // a + b + carry == value, decided per bit from the carry each bit needs
+  // and the carry the bit below makes, without waiting for the carry chain.
+  function automatic logic sum_equals(input logic [19:0] a,
+                                      input logic [19:0] b,
+                                      input logic        carry,
+                                      input logic [19:0] value);
+    logic [19:0] needed;
+    logic [19:0] made;
+    needed = a ^ b ^ value;
+    made[0] = carry;
+    for (int index = 1; index < 20; index++) begin
+      made[index] = (a[index-1] & b[index-1]) | ((a[index-1] ^ b[index-1]) & ~value[index-1]);
+    end
+    return needed == made;
+  endfunction
 
   function automatic logic [31:0] reverse(input logic [31:0] value);
     logic [31:0] result;
@@ -253,8 +269,10 @@ module rh_execute
   assign memory = e_control.load | e_control.store;
   assign misaligned = ((e_control.funct3[1:0] == 2'b01) & sum[0])
                     | ((e_control.funct3[1:0] == 2'b10) & (sum[1:0] != 2'b00));
-  assign in_dmem = sum[31:12] == 20'h00002;
-  assign in_counter = (sum[31:12] == 20'h00003) & (sum[11:4] == 8'h00) & (sum[3:2] != 2'b11)
+  assign carry_12 = sum[12] ^ operand_a[12] ^ operand_b[12];
+  assign in_dmem = sum_equals(operand_a[31:12], operand_b[31:12], carry_12, 20'h00002);
+  assign in_counter = sum_equals(operand_a[31:12], operand_b[31:12], carry_12, 20'h00003)
+                    & (sum[11:4] == 8'h00) & (sum[3:2] != 2'b11)
                     & e_control.load & (e_control.funct3 == 3'b010);
   assign in_periph = sum[31];
 
@@ -286,31 +304,32 @@ module rh_execute
   assign trap = e_valid & (cause != 4'd0);
 
   // ACCEPT OR REFUSE
+  // A jump can only trap on an illegal encoding or its target, and a load or
+  // store in its region only when illegal or misaligned, so these skip the
+  // cause chain.
+  assign redirect = e_valid & ~e_control.illegal & jump & ~jump_target[1];
+  assign dmem_request = e_valid & memory & ~e_control.illegal & ~misaligned & in_dmem;
+  assign periph_request = e_valid & memory & ~e_control.illegal & ~misaligned & in_periph & ~result_ready;
+
   // A divide displaces a running one only for the first instruction after a
   // wake, and never a divide that is itself such an instruction.
-  assign redirect = e_valid & ~trap & jump;
-  assign dmem_request = e_valid & ~trap & memory & in_dmem;
-  assign periph_request = e_valid & ~trap & memory & in_periph & ~result_ready;
   assign div_first = e_valid & e_control.div & ~result_ready;
   assign div_grant = div_first & (~div_busy | (wake_first[e_thread] & ~wake_first[div_owner]));
   assign div_refused = div_first & ~div_grant;
-  assign periph_first = periph_request;
-  assign unit = periph_first | div_grant;
+  assign unit = periph_request | div_grant;
   assign completes = e_valid & ~trap & ~unit & ~div_refused & ~dmem_refused;
 
+  // A trapping instruction may pop too, since its thread halts and START
+  // discards the buffer. That keeps the cause chain off the fetch path.
   assign decide_valid = e_valid & e_held & ~redirect;
   assign decide_thread = e_thread;
-  assign decide_pop = completes;
+  assign decide_pop = ~unit & ~div_refused & ~dmem_refused;
   assign decide_unit = unit;
   assign decide_divider = div_refused;
 
-  assign trap_valid = trap;
-  assign trap_thread = e_thread;
-  assign trap_cause = cause;
-  assign trap_pc = e_pc;
-  assign wfi_valid = completes & e_control.wfi;
+  assign wfi_valid = e_valid & e_control.wfi;
   assign wfi_thread = e_thread;
-  assign accept_valid = completes | trap;
+  assign accept_valid = e_valid & ~unit & ~div_refused & ~dmem_refused;
   assign accept_thread = e_thread;
 
   // DIVIDER AND LOAD/STORE REQUESTS
@@ -326,11 +345,13 @@ module rh_execute
   assign access_store_value = store_value;
 
   // RESULT REGISTERS
+  // A thread with a result waiting has nothing in flight, so the next
+  // instruction of that thread in E is the collecting issue.
   always_comb begin
     for (int thread = 0; thread < THREADS; thread++) begin
       div_arrive[thread] = div_done & (div_done_thread == 3'(thread));
       result_arrive[thread] = div_arrive[thread] | (periph_done & (periph_done_thread == 3'(thread)));
-      collect[thread] = completes & (e_thread == 3'(thread)) & result_ready;
+      collect[thread] = e_valid & (e_thread == 3'(thread)) & result_ready;
       displaced[thread] = div_grant & div_busy & (div_owner == 3'(thread));
     end
   end
@@ -362,7 +383,7 @@ module rh_execute
       end else if (result_arrive[thread]) begin
         result_ready_q[thread] <= 1'b1;
         result_error_q[thread] <= ~div_arrive[thread] & periph_done_error;
-      end else if (collect[thread] || start_apply[thread] || (trap && (e_thread == 3'(thread)))) begin
+      end else if (collect[thread] || start_apply[thread]) begin
         result_ready_q[thread] <= 1'b0;
         result_error_q[thread] <= 1'b0;
       end
@@ -385,6 +406,7 @@ module rh_execute
   // MULTIPLIER
   rh_mul u_mul (
     .clk      (clk),
+    .scan_en  (scan_en),
     .enable   (e_valid & e_control.mul),
     .operand_a(operand_a),
     .operand_b(operand_b),
@@ -393,14 +415,19 @@ module rh_execute
   );
 
   // E TO M
+  // A trap reaches the scheduler and the trap registers from M, which keeps
+  // the cause chain off every path that leaves this unit. Fetch holds the
+  // thread out of S for that cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       m_valid <= 1'b0;
       m_write <= 1'b0;
       m_retire <= 1'b0;
       redirect_valid <= 1'b0;
+      trap_valid <= 1'b0;
     end else begin
       m_valid <= e_valid;
+      trap_valid <= trap;
       m_write <= completes & e_control.writes_rd;
       m_retire <= completes;
       redirect_valid <= redirect;
@@ -418,6 +445,9 @@ module rh_execute
     m_funct3 <= e_control.funct3;
     redirect_thread <= e_thread;
     redirect_pc <= jump_target[12:2];
+    trap_thread <= e_thread;
+    trap_cause <= cause;
+    trap_pc <= e_pc;
   end
 
   // M TO W

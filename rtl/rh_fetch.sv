@@ -34,6 +34,8 @@ module rh_fetch
   input  logic [2:0]            redirect_thread,
   input  logic [12:2]           redirect_pc,
   input  logic [THREADS-1:0]    unit_release,
+  input  logic                  trap_valid,         // from M, the thread halts at the end of this cycle
+  input  logic [2:0]            trap_thread,
   input  logic                  divider_busy,
   // host
   input  logic                  host_imem_valid,
@@ -45,71 +47,54 @@ module rh_fetch
 );
 
   // thread context
-  logic [THREADS-1:0][1:0][31:0] buffer_q;
-  logic [THREADS-1:0][1:0]       valid_q;
-  logic [THREADS-1:0][12:2]      issue_pc_q;
-  logic [THREADS-1:0][12:2]      fetch_pc_q;
+  logic [31:0]                   buffer_q [2*THREADS];   // thread t, entry e at 2t+e
+  logic [1:0]                    valid_q [THREADS];
+  logic [12:2]                   issue_pc_q [THREADS];
+  logic [12:2]                   fetch_pc_q [THREADS];
   logic [THREADS-1:0]            priority_q;        // fetch claims a bank ahead of prefetches
   logic [THREADS-1:0]            wait_decide_q;
   logic [THREADS-1:0]            wait_mul_q;
   logic [THREADS-1:0]            wait_unit_q;
   logic [THREADS-1:0]            wait_divider_q;
 
-  // second fetch stage, one per bank
-  logic [3:0]                    f2_valid_q;
-  logic [3:0][2:0]               f2_thread_q;
+  // second fetch stage, one word per thread at most
+  logic [THREADS-1:0]            fetched_q;
+  logic [1:0]                    fetched_bank_q [THREADS];
   logic                          host_f2_q;
   logic [3:0]                    host_bank_q;
-  logic [2:0]                    rotate_q;
+  logic [THREADS-1:0]            rotate_mask_q;     // prefetch search starts at the lowest set bit
 
   logic [3:0]                    bank_enable;
   logic [3:0]                    bank_write;
-  logic [3:0][8:0]               bank_row;
+  logic [8:0]                    bank_row [4];
   logic [3:0][31:0]              bank_rdata;
 
   logic [THREADS-1:0]            head;
   logic [THREADS-1:0]            head_valid;
   logic [THREADS-1:0]            next_valid;
-  logic [THREADS-1:0][31:0]      head_word;
-  predecode_t [THREADS-1:0]      head_class;
+  logic [31:0]                   head_word [THREADS];
+  predecode_t                    head_class;
+  logic [THREADS-1:0]            head_held;
+  logic [THREADS-1:0]            head_mul;
+  logic [THREADS-1:0]            head_memory;
+  logic [THREADS-1:0]            head_system;
   logic [THREADS-1:0]            selected;
   logic [THREADS-1:0]            pop;
   logic [THREADS-1:0]            decided;
   logic [THREADS-1:0]            redirected;
+  logic [THREADS-1:0]            trapped;
   logic [THREADS-1:0]            kill;
-  logic [THREADS-1:0][1:0]       inflight;
-  logic [THREADS-1:0][1:0]       high_bank;         // the write comes from bank 2 or 3
-  logic [THREADS-1:0][1:0]       buffer_write;
+  logic [1:0]                    inflight [THREADS];
+  logic [THREADS-1:0]            high_bank;         // the word in flight comes from bank 2 or 3
+  logic [1:0]                    buffer_write [THREADS];
   logic [THREADS-1:0]            want;
   logic [3:0]                    host_hit;
   logic [3:0]                    redirect_hit;
   logic                          redirect_fetched;
-  logic [3:0][THREADS-1:0]       priority_request;
-  logic [3:0][THREADS-1:0]       normal_request;
-  logic [3:0][THREADS-1:0]       grant;
+  logic [THREADS-1:0]            priority_request [4];
+  logic [THREADS-1:0]            normal_request [4];
+  logic [THREADS-1:0]            grant [4];
   logic [THREADS-1:0]            granted;
-  logic [3:0][2:0]               grant_thread;
-
-  // Lowest set bit, starting the search at position first and wrapping.
-  function automatic logic [THREADS-1:0] rotate_pick(input logic [THREADS-1:0] request,
-                                                     input logic [2:0]         first);
-    logic [THREADS-1:0] pick;
-    logic               found;
-    int                 index;
-    pick = '0;
-    found = 1'b0;
-    for (int offset = 0; offset < THREADS; offset++) begin
-      index = int'(first) + offset;
-      if (index >= THREADS) begin
-        index = index - THREADS;
-      end
-      if (request[index] && !found) begin
-        pick[index] = 1'b1;
-        found = 1'b1;
-      end
-    end
-    return pick;
-  endfunction
 
   function automatic logic [THREADS-1:0] lowest_pick(input logic [THREADS-1:0] request);
     logic [THREADS-1:0] pick;
@@ -132,26 +117,32 @@ module rh_fetch
   always_comb begin
     for (int thread = 0; thread < THREADS; thread++) begin
       head[thread] = issue_pc_q[thread][2];
-      head_valid[thread] = valid_q[thread][head[thread]];
-      next_valid[thread] = valid_q[thread][~head[thread]];
-      head_word[thread] = buffer_q[thread][head[thread]];
-      head_class[thread] = predecode(head_word[thread][6:0], head_word[thread][14:12], head_word[thread][31:25]);
+      head_valid[thread] = head[thread] ? valid_q[thread][1] : valid_q[thread][0];
+      next_valid[thread] = head[thread] ? valid_q[thread][0] : valid_q[thread][1];
+      head_word[thread] = head[thread] ? buffer_q[2*thread+1] : buffer_q[2*thread];
+      head_class = predecode(head_word[thread][6:0], head_word[thread][14:12], head_word[thread][31:25]);
+      head_held[thread] = head_class.held;
+      head_mul[thread] = head_class.mul;
+      head_memory[thread] = head_class.memory;
+      head_system[thread] = head_class.system;
     end
   end
 
   // ISSUE READINESS
   always_comb begin
     for (int thread = 0; thread < THREADS; thread++) begin
+      trapped[thread] = trap_valid & (trap_thread == 3'(thread));
       issue_ready[thread] = head_valid[thread]
+                          & ~trapped[thread]
                           & ~wait_decide_q[thread]
                           & ~wait_mul_q[thread]
                           & ~wait_unit_q[thread]
                           & ~wait_divider_q[thread]
-                          & (~head_class[thread].system | next_valid[thread]);
+                          & (~head_system[thread] | next_valid[thread]);
       latency_wait[thread] = (wait_decide_q[thread] | wait_mul_q[thread] | ~head_valid[thread])
                            & ~wait_unit_q[thread]
                            & ~wait_divider_q[thread];
-      withhold[thread] = host_slot & head_valid[thread] & head_class[thread].memory;
+      withhold[thread] = host_slot & head_valid[thread] & head_memory[thread];
     end
   end
 
@@ -161,7 +152,7 @@ module rh_fetch
       selected[thread] = select_valid & select_onehot[thread];
       decided[thread] = decide_valid & (decide_thread == 3'(thread));
       redirected[thread] = redirect_valid & (redirect_thread == 3'(thread));
-      pop[thread] = (selected[thread] & ~head_class[thread].held) | (decided[thread] & decide_pop);
+      pop[thread] = (selected[thread] & ~head_held[thread]) | (decided[thread] & decide_pop);
       kill[thread] = redirected[thread] | start_apply[thread];
     end
   end
@@ -169,14 +160,13 @@ module rh_fetch
   // WORDS IN FLIGHT
   always_comb begin
     for (int thread = 0; thread < THREADS; thread++) begin
+      high_bank[thread] = fetched_bank_q[thread][1];
       for (int entry = 0; entry < 2; entry++) begin
-        high_bank[thread][entry] = f2_valid_q[entry+2] & (f2_thread_q[entry+2] == 3'(thread));
-        inflight[thread][entry] = high_bank[thread][entry]
-                                | (f2_valid_q[entry] & (f2_thread_q[entry] == 3'(thread)));
+        inflight[thread][entry] = fetched_q[thread] & (fetched_bank_q[thread][0] == 1'(entry));
         buffer_write[thread][entry] = inflight[thread][entry] & ~kill[thread];
       end
       want[thread] = running[thread]
-                   & ~kill[thread]
+                   & ~redirected[thread]
                    & ~valid_q[thread][fetch_pc_q[thread][2]]
                    & ~inflight[thread][fetch_pc_q[thread][2]];
     end
@@ -199,8 +189,10 @@ module rh_fetch
         grant[bank] = '0;
       end else if (|priority_request[bank]) begin
         grant[bank] = lowest_pick(priority_request[bank]);
+      end else if (|(normal_request[bank] & rotate_mask_q)) begin
+        grant[bank] = lowest_pick(normal_request[bank] & rotate_mask_q);
       end else begin
-        grant[bank] = rotate_pick(normal_request[bank], rotate_q);
+        grant[bank] = lowest_pick(normal_request[bank]);
       end
     end
   end
@@ -211,11 +203,9 @@ module rh_fetch
     granted = '0;
     for (int bank = 0; bank < 4; bank++) begin
       granted = granted | grant[bank];
-      grant_thread[bank] = '0;
       bank_row[bank] = '0;
       for (int thread = 0; thread < THREADS; thread++) begin
         if (grant[bank][thread]) begin
-          grant_thread[bank] = grant_thread[bank] | 3'(thread);
           bank_row[bank] = bank_row[bank] | fetch_pc_q[thread][12:4];
         end
       end
@@ -223,7 +213,6 @@ module rh_fetch
         bank_row[bank] = host_addr[12:4];
       end else if (redirect_hit[bank]) begin
         bank_row[bank] = redirect_pc[12:4];
-        grant_thread[bank] = redirect_thread;
       end
       bank_enable[bank] = host_hit[bank] | redirect_hit[bank] | (|grant[bank]);
       bank_write[bank] = host_hit[bank] & host_write;
@@ -234,7 +223,7 @@ module rh_fetch
     .clk       (clk),
     .enable    (bank_enable),
     .write     (bank_write),
-    .row       (bank_row),
+    .row       ({bank_row[3], bank_row[2], bank_row[1], bank_row[0]}),
     .write_mask(host_mask),
     .write_data(host_wdata),
     .read_data (bank_rdata)
@@ -243,20 +232,20 @@ module rh_fetch
   // F2 STAGE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      f2_valid_q <= '0;
+      fetched_q <= '0;
       host_f2_q <= 1'b0;
-      rotate_q <= '0;
+      rotate_mask_q <= '1;
     end else begin
-      for (int bank = 0; bank < 4; bank++) begin
-        f2_valid_q[bank] <= (redirect_hit[bank] & ~host_hit[bank]) | (|grant[bank]);
-      end
+      fetched_q <= granted | (redirected & {THREADS{redirect_fetched}});
       host_f2_q <= host_imem_valid & ~host_write;
-      rotate_q <= (32'(rotate_q) == THREADS - 1) ? 3'd0 : rotate_q + 3'd1;
+      rotate_mask_q <= (rotate_mask_q == {1'b1, {(THREADS-1){1'b0}}}) ? '1 : (rotate_mask_q << 1);
     end
   end
 
   always_ff @(posedge clk) begin
-    f2_thread_q <= grant_thread;
+    for (int thread = 0; thread < THREADS; thread++) begin
+      fetched_bank_q[thread] <= redirected[thread] ? redirect_pc[3:2] : fetch_pc_q[thread][3:2];
+    end
     host_bank_q <= host_hit;
   end
 
@@ -295,10 +284,10 @@ module rh_fetch
       logic [31:0] word_q;
 
       always_ff @(posedge entry_clk[entry]) begin
-        word_q <= high_bank[thread][entry] ? bank_rdata[entry+2] : bank_rdata[entry];
+        word_q <= high_bank[thread] ? bank_rdata[entry+2] : bank_rdata[entry];
       end
 
-      assign buffer_q[thread][entry] = word_q;
+      assign buffer_q[2*thread+entry] = word_q;
     end
 
     // program counters
@@ -371,11 +360,11 @@ module rh_fetch
 
         if (kill[thread] || decided[thread]) begin
           wait_decide_q[thread] <= 1'b0;
-        end else if (selected[thread] && head_class[thread].held) begin
+        end else if (selected[thread] && head_held[thread]) begin
           wait_decide_q[thread] <= 1'b1;
         end
 
-        wait_mul_q[thread] <= selected[thread] & head_class[thread].mul;
+        wait_mul_q[thread] <= selected[thread] & head_mul[thread];
 
         if (start_apply[thread] || unit_release[thread]) begin
           wait_unit_q[thread] <= 1'b0;
@@ -393,7 +382,7 @@ module rh_fetch
       end
     end
 
-    assign buffer_words[64*thread +: 64] = {buffer_q[thread][1], buffer_q[thread][0]};
+    assign buffer_words[64*thread +: 64] = {buffer_q[2*thread+1], buffer_q[2*thread]};
   end
 
   // S TO D
@@ -413,7 +402,7 @@ module rh_fetch
     select_held = 1'b0;
     for (int thread = 0; thread < THREADS; thread++) begin
       select_pc = select_pc | ({11{select_onehot[thread]}} & issue_pc_q[thread]);
-      select_held = select_held | (select_onehot[thread] & head_class[thread].held);
+      select_held = select_held | (select_onehot[thread] & head_held[thread]);
     end
   end
 

@@ -88,9 +88,9 @@ module rh_host_regs #(
   logic                      own_error;
   logic [31:0]               own_rdata;
   logic                      start_pc_write;
-  logic [THREADS-1:0][3:0]   cause_q;
-  logic [THREADS-1:0][12:2]  trap_pc_q;
-  logic [THREADS-1:0][12:2]  start_pc_q;
+  logic [3:0]                cause_q [THREADS];
+  logic [12:2]               trap_pc_q [THREADS];
+  logic [12:2]               start_pc_q [THREADS];
 
   // ADDRESS DECODE
   assign in_imem = host_addr[15:13] == 3'b000;

@@ -177,19 +177,11 @@ module rh_operand
                             o_control.mul, o_control.div, o_control.wfi, o_control.ecall, o_control.ebreak,
                             o_control.illegal};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      source_a_q <= '0;
-      source_b_q <= '0;
-      source_store_q <= '0;
-    end else begin
-      source_a_q <= o_valid ? source_a : '0;
-      source_b_q <= o_valid ? source_b : '0;
-      source_store_q <= (o_valid & o_control.store) ? source_rs2 : '0;
-    end
-  end
-
+  // The selects steer the data-memory address, so they have no reset.
   always_ff @(posedge clk) begin
+    source_a_q <= o_valid ? source_a : '0;
+    source_b_q <= o_valid ? source_b : '0;
+    source_store_q <= (o_valid & o_control.store) ? source_rs2 : '0;
     constant_a_q <= constant_a;
     constant_b_q <= o_imm;
   end
