@@ -4,13 +4,14 @@ Railhead-MTC design review
 
 The plan of Railhead-MTC was reviewed before design work by working concrete
 cases through it, and every fault that held is listed below with its fix and
-the testbench run, flow run or floorplan check that covers it. DR-1 to DR-16
+the testbench run, flow run or floorplan check that covers it, or the
+reason it is not yet covered. DR-1 to DR-16
 come from the first review, and DR-17 to DR-22 from a second review of the
 corrected plan.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 9 35 16
+   :widths: 6 30 9 30 25
 
    * - No.
      - Failing case
@@ -26,15 +27,19 @@ corrected plan.
      - Loads, stores, divides, ECALL, EBREAK, WFI and encodings that
        predecode cannot clear keep their thread out of S until E has decided
        them. A refused access is dropped and its PC kept.
-     - isa
+     - isa run (no store behind a misaligned load), periph run (use of a
+       peripheral load one instruction later), events run host-slot sweep
+       and host run (host data-memory traffic beside thread loads and
+       stores)
    * - DR-2
      - Two threads dividing a cycle apart both reached the shared divider,
        and a divide result had no free register-file write slot.
      - Serious
-     - A busy divider refuses the divide and the thread retries. The result
-       is collected by a second issue of the instruction, in the thread's own
-       W slot.
-     - divide
+     - A busy divider refuses the divide, and the thread is kept out of S
+       until the divider is free. The result is collected by a second issue
+       of the instruction, in the thread's own W slot.
+     - divide run, four threads dividing together, results checked against
+       the model
    * - DR-3
      - A second event arriving during its thread's handler was lost when the
        thread reached WFI, a reload on the edge hid the first job's miss, and
@@ -43,7 +48,8 @@ corrected plan.
      - A pending bit per event, four thread states, WFI that sleeps only with
        nothing pending, parameters loaded when the event is taken, an overrun
        raising the miss flag, and a halted state left only by START.
-     - events
+     - events run: event during its handler, overrun, WFI racing its event
+       (20 trials), events for a halted and a stopped thread
    * - DR-4
      - The 9-cycle event latency was not guaranteed. A redirect on wake put
        fetch on the path (10 cycles with a bank collision), WFI could issue as
@@ -53,7 +59,8 @@ corrected plan.
      - No redirect on wake, WFI selectable only with its successor buffered,
        redirects first at the banks, and one peripheral request slot per
        thread. The divider case is settled by DR-17.
-     - events
+     - events run, idle core, bank pressure, master busy and host-slot
+       sweep (``FIGURE event_latency_cycles``)
    * - DR-5
      - Six threads spinning on taken branches issued 6 instructions in 7
        cycles (857 per mille), because a redirect was buffered one cycle
@@ -62,7 +69,9 @@ corrected plan.
      - F2 writes the buffer directly, so a thread loses at most five cycles.
        Two redirects on one bank still cost a cycle, which the workload
        cannot cause.
-     - workload
+     - workload run at eight threads (``FIGURE ipc_permille``). The
+       rate of all threads spinning on taken branches is not yet covered:
+       the host run spins every thread on a jump but reports no rate.
    * - DR-6
      - After an odd number of transfers a fabric-only reset put the bridge
        toggles out of step and a peripheral load returned 0. A core-only
@@ -72,7 +81,9 @@ corrected plan.
      - Either reset clears the bridge control of both domains. The slave
        answers ERROR while the core is in reset, and pending peripheral
        accesses end in a bus-error trap on a fabric reset.
-     - reset_fabric
+     - reset_core and reset_fabric runs, each reset in the wait states of
+       a peripheral transfer and while a host write waits, with a host
+       transfer in the first fabric cycle after it
    * - DR-7
      - A host write in the first cycle after the fabric reset was dropped
        with OKAY while a reset synchronizer still held the slave.
@@ -80,7 +91,8 @@ corrected plan.
      - ``rst_fabric_n`` is released synchronously by the system and taken
        directly by fabric flops, with its removal timed. Only ``rst_core_n``
        passes a reset synchronizer.
-     - reset_fabric
+     - reset_fabric run, host write in the first fabric cycle after
+       ``rst_fabric_n`` rises, read back
    * - DR-8
      - A register-file copy blocked the instruction band's mouth, leaving
        about 148 tracks for about 290 nets.
@@ -88,7 +100,7 @@ corrected plan.
      - The copies sit against the north and south rings with a middle
        channel in line with both bands, and nets are counted against tracks
        at every mouth.
-     - congestion run
+     - global-route congestion of the trial placement (runs/)
    * - DR-9
      - Macro arrays flush with the core edge left 54 tied port-1 pins with no
        track in front of them, and south pins over a macro could not reach
@@ -96,53 +108,65 @@ corrected plan.
      - Serious
      - A 20 um routing ring between every macro and the core edge, and all
        north and south pins over the hub's columns.
-     - floorplan check
+     - scripts/check_floorplan.py (ring, keep-outs, pin sides). Every macro
+       input on a driven, routed net is not yet covered, because routing has
+       not been run.
    * - DR-10
      - The full partial-product reduction, or the 64-bit adder, in E missed
        the cycle by about 4 ns.
      - Serious
      - Booth encoding and four carry-save levels in E, the rest of the tree
        and the adder in M, and the multiplier beside execute.
-     - placed-timing run
+     - placed timing report of the trial placement (runs/), worst
+       multiplier path
    * - DR-11
      - A sleeping thread holding the first word of a handler ran the old word
        after the host rewrote the handler.
      - Minor
      - A thread's code changes only while it is stopped, and START refetches.
        DR-22 completes the rule.
-     - host
+     - host run, code replaced while its thread is stopped, then START
    * - DR-12
      - With fewer than eight threads, an event mapped to an absent thread was
        dropped silently.
      - Minor
      - The host gets ERROR for a thread number at or above ``THREADS``, and
        unused ``deadline_miss`` bits are tied low.
-     - host
+     - host run, absent-thread accesses. They are made only when
+       ``THREADS`` is below 8, so at eight threads this is not yet covered
+       (no thread number is out of range).
    * - DR-13
      - Deadline and laxity wrapped at zero, so the thread about to miss
        ranked last.
      - Minor
      - Deadline, laxity and GP budget saturate at zero. Zero deadline or
        laxity ranks first, and zero GP budget ranks behind any budget left.
-     - edf, llf
+     - edf run (a deadline that runs out, and eight jobs held past their
+       deadlines), llf run (a laxity of 0), periph run ticket round with a
+       GP budget of 0
    * - DR-14
      - The hard-real-time flags sat about 1 mm from the arbiter, so the ECO
        would route eight nets across the hub.
      - Minor
      - The flag bank sits beside the arbiter in the base revision.
-     - floorplan check
+     - placement of the flag bank beside the arbiter in the trial
+       placement (runs/), and later the ECO's cell count, which has not yet
+       been run
    * - DR-15
      - The plan's macro pin map was wrong, and it counted too few SRAM clock
        sinks.
      - Minor
      - The pin map is read from the LEF, and the clock tree has 12 SRAM
        sinks.
-     - placed-timing run
+     - flow/scripts/macros.tcl, which reads the pin map from the LEF, and
+       the clock-tree report with its 12 SRAM sinks, which has not yet been
+       run
    * - DR-16
      - Execute did not fit between the register-file copies.
      - Minor
      - Execute sits in the hub's east column.
-     - congestion run
+     - global-route congestion and placed timing report of the trial
+       placement (runs/)
    * - DR-17
      - Under FPP a starved low-ranked thread that had started a divide held
        the divider for as long as it was not selected, since only its own
@@ -151,8 +175,14 @@ corrected plan.
      - Serious
      - A result register per thread frees the divider when it finishes, and
        a woken thread's first instruction displaces a running divide, whose
-       owner issues it again.
-     - divide
+       owner issues it again. A woken thread's divide keeps its wake-first
+       flag until collected and cannot be displaced, so a second woken divide
+       waits for it. The specification states this as the one exception to
+       the latency goal.
+     - divide run, woken divides against thread 7's low-ranked divides
+       (``FIGURE event_latency_exception_cycles``). A woken divide behind
+       another woken thread's divide is not yet covered, since no run wakes
+       two threads that both start with a divide.
    * - DR-18
      - A fabric-only reset, asserted asynchronously into core-domain bridge
        flops, could change the address of a host write while its write
@@ -162,7 +192,8 @@ corrected plan.
        other's reset, assertion included, and applies it as a synchronous
        clear of control flops. Flops that drive SRAM address and data pins
        have no reset.
-     - reset_fabric
+     - reset_fabric run, fabric reset while a host write waits, with the
+       words around it checked
    * - DR-19
      - After a core-only reset, the response of an old peripheral transfer
        could complete a new request.
@@ -170,14 +201,15 @@ corrected plan.
      - The master's AHB state is outside the core reset, the open transfer's
        response is discarded, and no new transfer starts until the master is
        idle.
-     - reset_core
+     - reset_core run, core reset in the wait states of a peripheral
+       store, then new peripheral accesses
    * - DR-20
      - Under EDF or LLF a background thread that never takes an event sat at
        zero deadline or laxity and outranked every real-time thread.
      - Serious
      - A deadline-valid bit, set when an event is taken. A thread without it
        ranks below every thread with it.
-     - edf, llf
+     - edf and llf runs, thread 0 without a valid deadline finishes last
    * - DR-21
      - A first handler load refused in E because the host used data memory in
        that cycle was issued again and reached E in cycle 10.
@@ -185,11 +217,12 @@ corrected plan.
      - Host accesses are announced three cycles ahead, and S withholds loads
        and stores only in the colliding cycle, so a withheld first load
        reaches E in cycle 7.
-     - events (``FIGURE event_latency_cycles``)
+     - events run, host-slot sweep (``FIGURE event_latency_cycles``)
    * - DR-22
      - A sleeping thread ran one stale instruction after the host replaced
        its handler, because the buffered word was not refetched on wake.
      - Minor
      - The interface requires a stop and a restart for a code change, and
        START discards all buffered and in-flight words.
-     - host
+     - host run, handler replaced while its thread is stopped, then START
+       and a new event

@@ -60,7 +60,7 @@ delays at ss, 1.60 V, 100 C, out of the clock period.
      - in
      - 1
      - ``clk_fabric``
-     - removal timed
+     - removal, 10.0 ns of 20
      -
      - AHB reset (HRESETn), active low, released synchronously to
        ``clk_fabric`` by the system
@@ -85,14 +85,15 @@ delays at ss, 1.60 V, 100 C, out of the clock period.
      - both
      - shift mode
      -
-     - Chain inputs, seven chains on ``clk_core`` and one on ``clk_fabric``
+     - Chain inputs. Chains 0 to 6 are on ``clk_core`` and chain 7 on
+       ``clk_fabric``.
    * - ``scan_out``
      - out
      - 8
      - both
      - shift mode
      - 0 before stitching
-     - Chain outputs
+     - Chain outputs, numbered as ``scan_in``
    * - ``hs_hsel``
      - in
      - 1
@@ -175,14 +176,14 @@ delays at ss, 1.60 V, 100 C, out of the clock period.
      - 32
      - ``clk_fabric``
      - 9.0 ns of 20
-     - see below
+     - 0
      - Read data (HRDATA)
    * - ``pm_haddr``
      - out
      - 32
      - ``clk_fabric``
      - 8.0 ns of 20
-     - see below
+     - 0
      - Address (HADDR), the thread's full address
    * - ``pm_htrans``
      - out
@@ -196,14 +197,14 @@ delays at ss, 1.60 V, 100 C, out of the clock period.
      - 1
      - ``clk_fabric``
      - 8.0 ns of 20
-     - see below
+     - 0
      - Write (HWRITE)
    * - ``pm_hsize``
      - out
      - 3
      - ``clk_fabric``
      - 8.0 ns of 20
-     - see below
+     - 000
      - Size of the thread's access (HSIZE)
    * - ``pm_hburst``
      - out
@@ -231,7 +232,7 @@ delays at ss, 1.60 V, 100 C, out of the clock period.
      - 32
      - ``clk_fabric``
      - 8.0 ns of 20
-     - see below
+     - 0
      - Store data in the byte lanes of the address (HWDATA)
    * - ``pm_hrdata``
      - in
@@ -271,15 +272,11 @@ delays at ss, 1.60 V, 100 C, out of the clock period.
      - Miss flag of thread ``t`` on bit ``t``. Bits at and above ``THREADS``
        are tied low.
 
-The slave's ``hs_hrdata`` and the master's address, control and write data
-carry no meaning while no read data phase or transfer is in progress.
-
-To be confirmed from the RTL: the reset values, if any, of ``hs_hrdata``,
-``pm_haddr``, ``pm_hwrite``, ``pm_hsize`` and ``pm_hwdata``.
-
-To be confirmed from the constraints: the input delay against which the
-removal of ``rst_fabric_n`` is timed, and which ``scan_in`` bit carries the
-``clk_fabric`` chain.
+Reset values are those held while ``rst_fabric_n`` is low for the fabric
+ports and while ``rst_core_n`` is low for ``deadline_miss``. After reset
+``hs_hrdata`` changes only when a transfer that needed the core ends, and the
+master's address, control and write data change only when a transfer starts.
+They carry no meaning outside a read data phase or a transfer.
 
 
 Host address map
@@ -397,7 +394,7 @@ Offsets are from 0x3000. Reserved bits read 0 and writes to them are ignored.
    * - 0x030
      - CYCLE
      - RO
-     - 0
+     - 1
      - [31:0] core cycle counter, plus 1 every ``clk_core`` cycle, wrapping
    * - 0x034
      - INSTRET
@@ -409,14 +406,14 @@ The hard-real-time flags have no effect on arbitration in the base revision.
 In the ECO revision they give the flagged threads priority over the host at
 data memory.
 
-INSTRET counts each instruction once, when its completing issue reaches W.
-For a divide or a peripheral access this is the second issue, which collects
-the result. The first, accepting issue is not counted, nor are refused or
-trapping issues.
+INSTRET counts each instruction once, at the end of the W cycle of its
+completing issue. For a divide or a peripheral access this is the second
+issue, which collects the result. The first, accepting issue is not counted,
+nor are refused or trapping issues.
 
-To be confirmed from the RTL: that reserved bits of every register read 0 and
-ignore writes, and whether bits at and above ``THREADS`` in START, STOP and
-MISS writes are ignored or cause an ERROR response.
+Bits at and above ``THREADS`` in START, STOP and MISS are ignored on a write,
+without an ERROR response, and MISS reads them as 0. The relation of CYCLE
+and INSTRET to the pipeline is given under Events.
 
 
 Thread registers
@@ -475,10 +472,8 @@ registers.
    * - 0x1C
      - TRAP_PC
      - RO
-     - see below
-     - [12:2] PC of the trapping instruction
-
-To be confirmed from the RTL: the reset value of TRAP_PC.
+     - 0
+     - [12:2] PC of the last trapping instruction. Kept by START.
 
 Thread control
 --------------
@@ -490,14 +485,23 @@ peripheral transfer). It then discards every buffered and in-flight
 instruction word, clears CAUSE and its deadline-valid bit, loads HRT from
 HRTFLAG and becomes running at START_PC. Pending events are kept.
 
-STOP with bit ``t`` set makes a running or sleeping thread stopped at once,
-and it is no longer selected. Instructions already past S complete normally,
-and a divide or peripheral transfer in progress completes with its result
-discarded. STOP clears the deadline-valid bit and does nothing to a stopped or
-halted thread.
+A START for a running or sleeping thread is dropped, not held, so it does
+not apply when the thread stops later.
 
-To be confirmed from the RTL: the state and CAUSE left by a trap or a WFI
-that reaches E after a STOP of its thread.
+STOP with bit ``t`` set makes a running or sleeping thread stopped at the end
+of the core cycle in which the register write is done. The thread can still
+be selected in that cycle, and not after it. Instructions already past S
+complete normally, and a divide or peripheral transfer in progress completes
+with its result discarded. STOP clears the deadline-valid bit and the
+wake-first flag. A STOP of a stopped or halted thread does not change its
+state, but it cancels a START that is still waiting for the thread to become
+quiet.
+
+Traps and WFI act only on running threads. A trap that reaches M after its
+thread was stopped is not recorded, so the thread stays stopped and CAUSE and
+TRAP_PC keep their values. A WFI that reaches E after the STOP neither sleeps
+nor takes an event. If the trap reaches M in the very cycle of the STOP write,
+CAUSE and TRAP_PC are written but the thread still ends stopped.
 
 
 Thread address map
@@ -582,8 +586,11 @@ The trapping instruction has no effect.
      - Peripheral bus error on a store
      - ERROR response, or a fabric reset, during the store's transfer
 
-To be confirmed from the RTL: the cause recorded for an access that is both
-misaligned and unmapped.
+An instruction with more than one cause records the first in this order:
+illegal instruction, ECALL, EBREAK, misaligned target, misaligned access, bus
+error, unmapped access. An access that is both misaligned and unmapped
+therefore records the misaligned cause. A trap is found in E and reaches
+CAUSE, TRAP_PC and STATE from M, one cycle later.
 
 
 Host slave
@@ -606,12 +613,38 @@ Every memory and register transfer needs the core and is completed only
 after the core has done it, so an OKAY write is visible to every later read by
 the host or a thread. Such a transfer waits with ``hs_hreadyout`` low while
 its request crosses into ``clk_core`` through ``rh_sync`` and its answer
-crosses back. In the core a register access takes one core cycle. A
-data-memory access is announced three core cycles before its E cycle. An
-instruction-memory access wins its bank's port for one cycle.
+crosses back. A write crosses one ``clk_fabric`` cycle later than a read,
+because its data phase must deliver ``hs_hwdata`` first.
 
-To be confirmed from the RTL: the number of wait states of register,
-instruction-memory and data-memory transfers, least and most.
+The core takes one request at a time. Core cycles are counted from the cycle
+in which the core takes the request, which is cycle 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Request
+     - Answered in cycle
+     - Work
+   * - Error found by the core
+     - 1
+     - None
+   * - Register
+     - 2
+     - Register read or write in cycle 1
+   * - Instruction memory
+     - 3
+     - The host wins its bank's port in cycle 1
+   * - Data memory
+     - 6
+     - Announced in cycle 1, data-memory port 0 in cycle 4
+
+One guard cycle follows every answer before the core takes the next request.
+With a 12.5 ns core clock and a 20 ns fabric clock, a read that the core
+answers in one cycle sees 7 wait states (a data phase of 8 fabric cycles,
+160 ns). Longer core work adds to this, rounded to whole fabric cycles, and
+the synchronizers add or remove a cycle with the phase of the two clocks. The
+data phases of the testbench's host transfers average about 10 fabric cycles.
 
 Responses
 ---------
@@ -632,12 +665,14 @@ ERROR to:
   fabric domain
 * a transfer that is waiting for the core when the core is reset
 
-In the last case a write may or may not have been done, and the host must
-treat the addressed word as unknown. A read of a write-only register returns 0
-with OKAY.
+In the last case a write may or may not have been done, even if the core had
+already done it, and the host must treat the addressed word as unknown. A read
+of a write-only register returns 0 with OKAY.
 
-To be confirmed from the RTL: which of the address, size and alignment errors
-the slave answers without a round trip to the core.
+The slave answers a misaligned transfer, an ``hs_hsize`` above 2 and every
+transfer while the core is in reset by itself, with the two-cycle ERROR
+response starting in the first cycle of the data phase. Every other ERROR is
+decided by the core and comes after the round trip of the table above.
 
 
 Peripheral master
@@ -649,8 +684,10 @@ SINGLE, ``pm_hprot`` is 0011 and ``pm_hmastlock`` is 0. ``pm_haddr`` is the
 thread's full 32-bit address and ``pm_hsize`` its access size. Store data is
 driven in the byte lanes of the address in the data phase. A load takes its
 bytes from the lanes of its address in ``pm_hrdata`` and extends them as the
-load requires. The next address phase begins only after the previous data
-phase has ended.
+load requires. Every address phase follows at least one IDLE cycle, and it
+never overlaps the previous transfer's data phase. The master assumes that
+the address phase ends after one cycle, so every slave on this bus must
+answer IDLE transfers with zero wait states, as AHB-Lite requires.
 
 The slave may insert any number of wait states, and the thread simply waits.
 An ERROR response traps the thread (cause 9 for a load, 10 for a store). A
@@ -686,10 +723,13 @@ and low for one cycle between pulses is therefore enough.
   HRTFLAG.
 * Events of stopped or halted threads stay pending. A thread takes them after
   START, at its first WFI.
-
-To be confirmed from the RTL: whether a pending event whose enable was
-cleared still wakes its thread, and the outcome of an edge in the cycle in
-which its pending bit is taken.
+* A pending event whose enable has been cleared wakes nobody and stays
+  pending. An edge on it is ignored.
+* An edge in the cycle in which its event is taken is a new event. The
+  pending bit is set again and no overrun is raised.
+* The edge register resets to 0, so an input that is already high when the
+  core reset ends gives an edge in the first cycle. It is ignored, since
+  every event is disabled after a core reset.
 
 Latency
 -------
@@ -700,30 +740,36 @@ thread's WFI) starts E at edge ``k``, the latency is ``k - n + 1``. The goal
 and its cycle budget are given in the specification.
 
 Edges are numbered from edge 0, the first rising ``clk_core`` edge at which
-``rst_core_n`` is sampled high. A load of CYCLE whose E cycle begins at edge
-``k`` returns ``k`` modulo 2^32, so a handler whose first instruction loads
-CYCLE records ``k`` directly.
+``rst_core_n`` is sampled high (with ``scan_mode`` low). A load of CYCLE
+whose E cycle begins at edge ``k`` returns exactly ``k`` modulo 2^32, so a
+handler whose first instruction loads CYCLE records ``k`` directly. The reset
+synchronizer holds the core for one more edge, which is why CYCLE resets
+to 1. A host read of CYCLE has no fixed offset to this numbering, because
+of the crossing.
 
-To be confirmed from the RTL: the exact relation between CYCLE and this edge
-numbering, which the reset synchronizer may shift by a constant, and the
-offset of INSTRET as read by a load relative to the instructions still in the
-pipeline.
+A load of INSTRET in E returns the count of the completing issues whose W
+cycle has ended. Instructions of any thread that are in M or W during the
+load's E cycle are not yet counted.
 
 
 Deadline miss
 =============
 
-``deadline_miss[t]`` is the MISS flag of thread ``t``, straight from its flop.
-The flag is set when the deadline counter of the thread reaches 0 while its
-deadline is valid (once per job), and by an overrun of any event mapped to the
-thread. It stays set until the host writes 1 to its MISS bit or the core is
-reset. A halted thread keeps counting, so a trapped job also misses its
-deadline.
+``deadline_miss[t]`` follows the MISS flag of thread ``t`` through one more
+flop, so it rises and falls one core cycle after the flag. The flag is set:
 
-To be confirmed from the RTL: the cycle in which ``deadline_miss[t]`` rises
-after the counter reaches 0 or after the overrun edge, and the outcome of a
-MISS clear in the same cycle as a new miss of that thread (the new miss is
-meant to win).
+* at the edge at which a valid deadline counter steps from 1 to 0, unless in
+  that cycle the job ends (WFI sleeps), the thread takes a new event, or START
+  or STOP clears the deadline. This is DEADLINE edges after the end of the
+  cycle in which the event was taken. For an event that wakes a sleeping
+  thread and is sampled at edge ``n``, MISS is set at edge ``n + 2 +
+  DEADLINE``.
+* at the end of the take cycle when the event is taken with DEADLINE 0
+* at the end of cycle 1 of an overrun edge, so at edge ``n + 1``
+
+The flag stays set until the host writes 1 to its MISS bit or the core is
+reset. A trap leaves the deadline valid and the counter running, so a halted
+job also misses its deadline.
 
 
 Requests that meet
@@ -751,11 +797,13 @@ Requests that meet
        and in-flight words of the thread. A sleeping thread's buffered word
        is not refetched on wake.
    * - Two threads on the divider
-     - The first divide to reach E takes the divider, and a later one is
-       refused and issued again until the divider is free. The first
-       instruction of a woken thread displaces a running divide unless that
-       divide is itself a woken thread's first instruction. The displaced
-       owner issues its divide again and it restarts from the beginning.
+     - The first divide to reach E takes the divider. A later one is refused,
+       and its thread is kept out of S until the divider is free. The first
+       instruction of a woken thread displaces a running divide, unless that
+       divide is the first instruction of another woken thread and has not
+       yet been collected.
+       The displaced owner issues its divide again and it restarts from the
+       beginning.
    * - Two threads on the peripheral master
      - One transfer at a time, taken in rank order when the master is free,
        ties to the lower thread number
@@ -766,16 +814,28 @@ Requests that meet
        the latency is the same either way.
    * - Two events of one thread pending together
      - The lower-numbered event is taken first and the other stays pending
+   * - Events of several sleeping threads pending together
+     - Every thread wakes in the same cycle with its own lowest-numbered event
+   * - An edge of an event in the cycle in which it is taken
+     - The event is taken and is pending again, with no overrun
+   * - MISS clear and a new miss of the same thread in one cycle
+     - The new miss wins, and the flag stays set
    * - Register-file write and read of one entry in one cycle
      - The read returns the value being written
    * - START for a thread with something outstanding
      - START waits until the thread's instructions, divide and peripheral
        transfer are done, then applies. STATE shows the old state until then.
-   * - STOP during a peripheral transfer
-     - The thread stops at once. A transfer already on the bus completes, a
-       store takes effect at the peripheral, and load data or an ERROR
-       response is discarded without a trap. START then waits for the
-       transfer to end.
+   * - STOP and a START that is waiting for the same thread
+     - STOP cancels the START. If the START applies in the cycle of the STOP
+       write, the START wins and the thread is running.
+   * - STOP and an event taken by the same thread in one cycle
+     - STOP wins. The thread is stopped and the event stays pending.
+   * - STOP during a peripheral access
+     - The thread stops at once. The access is still made on the bus, even if
+       it was waiting in its slot and had not started, so a store takes
+       effect at the peripheral. Load data or an ERROR response is discarded
+       without a trap. The slot stays busy until the transfer ends, and START
+       waits for that.
    * - STOP during a divide
      - The divide runs to its end and its result is discarded
    * - EVMAP write and an edge of the same event in one cycle
@@ -783,9 +843,10 @@ Requests that meet
        free
    * - START and an event of the same thread
      - The event stays pending and is taken at the thread's first WFI
-
-To be confirmed from the RTL: whether a peripheral access that is waiting in
-its slot, not yet on the bus, when STOP arrives is still made on the bus.
+   * - DEADLINE or RUNTIME write and an event taken by the same thread
+     - The laxity load value is recomputed in the cycle after the write. An
+       event taken in that cycle loads the new DEADLINE into the deadline
+       counter but the old laxity value.
 
 
 Resets
@@ -793,7 +854,9 @@ Resets
 
 Each reset can be asserted alone. No port accepts a transfer while the logic
 behind it is in reset. Instruction and data memory keep their contents
-through both resets, except a word whose write is cut by the reset.
+through both resets, except a word whose write is cut by the reset. Each
+reset must be held low for at least four cycles of the slower clock
+(``clk_fabric``), so that the other domain's synchronizer sees it.
 
 .. list-table::
    :header-rows: 1
@@ -812,9 +875,10 @@ through both resets, except a word whose write is cut by the reset.
    * - ``pm_*``
      - A transfer already on the bus completes and its response is
        discarded. The master then stays IDLE.
-     - ``pm_htrans`` is IDLE. Every slot with a pending transfer completes
-       with a bus error once the core sees the reset, and its thread traps
-       (cause 9 or 10).
+     - ``pm_htrans`` is IDLE. Every slot that is busy when the core sees the
+       reset completes with a bus error, and its thread traps (cause 9 or
+       10). An access accepted after that waits in its slot and is served
+       once the reset ends.
    * - ``event_in``
      - Ignored. Edges during reset are lost.
      - Sampled as usual
@@ -825,12 +889,9 @@ through both resets, except a word whose write is cut by the reset.
 A core reset alone returns every core register, counter, pending bit and
 thread state to its reset value, so all threads are stopped and every event is
 disabled. The register file is undefined afterwards. A fabric reset alone
-leaves threads, scheduling and events running. Only peripheral accesses fail,
-with a bus error for every slot with a pending transfer, and the host's own
-request in flight is dropped.
-
-To be confirmed from the RTL: whether a peripheral access accepted while the
-core still sees the fabric in reset also completes with a bus error.
+leaves threads, scheduling and events running. Only peripheral accesses that
+are pending when the core sees the reset fail, and the host's own request in
+flight is dropped.
 
 After the reset
 ---------------
@@ -839,13 +900,12 @@ After the reset
   is accepted and served, as long as the core is out of reset.
 * After ``rst_core_n`` rises, the release passes ``rh_reset_sync`` (two
   ``clk_core`` edges) and then an ``rh_sync`` into the fabric domain (two
-  ``clk_fabric`` edges). Until then the slave answers ERROR, so a transfer in
-  the first ``clk_fabric`` cycle after the release gets ERROR. The first
-  transfer after that is served normally.
+  ``clk_fabric`` edges). Until then the slave answers ERROR, for about 2
+  ``clk_core`` cycles plus 2 to 3 ``clk_fabric`` cycles after the rise, or
+  about 4 ``clk_fabric`` cycles at 80 and 50 MHz. A transfer in the first
+  ``clk_fabric`` cycle after the release therefore gets ERROR. The first
+  transfer after that time is served normally.
 * After a core reset, the core accepts peripheral accesses into their slots as
   usual, but none reaches the bus until the master has finished any transfer
   it started before the reset.
 * After a fabric reset the master is idle and serves the slots at once.
-
-To be confirmed from the RTL: the number of ``clk_fabric`` cycles from the
-rise of ``rst_core_n`` to the first transfer that is served.

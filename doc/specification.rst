@@ -91,8 +91,9 @@ A thread is in one of four states.
 The host starts a stopped or halted thread with START, which takes effect
 once nothing of the thread is outstanding. The thread then discards every
 buffered and in-flight instruction word and runs from START_PC. STOP makes a
-running or sleeping thread stopped at once, while its instructions already
-past S complete. The interface specification gives the full rules of both.
+running or sleeping thread stopped at the end of the cycle of its register
+write, while its instructions already past S complete. The interface
+specification gives the full rules of both.
 
 A trap halts the thread, and the trapping instruction has no effect. Only
 START leaves the halted state, and events never wake a halted thread. There
@@ -126,6 +127,10 @@ pending, the lowest-numbered one is taken at once in the same way and the
 thread continues. Otherwise the thread sleeps and its deadline-valid bit
 clears, since its job is done. WFI is selectable only when the word after it
 is buffered as well. Events for stopped or halted threads stay pending.
+
+Several threads can wake in the same cycle, each taking its own
+lowest-numbered pending event. Every take, including one made by WFI, sets
+the thread's wake-first flag, which the divider uses (see Divider).
 
 
 Scheduling
@@ -171,23 +176,39 @@ when the thread sleeps, and by START and STOP. Under EDF and LLF a thread
 without a valid deadline ranks below every thread with one, so a background
 thread that never takes an event cannot outrank a real-time job. When the
 deadline counter of a thread with a valid deadline reaches 0, the thread's
-miss flag is set, once per job.
+miss flag is set, once per job. A job taken with a DEADLINE of 0 misses at
+once. A trap leaves the deadline valid, so a halted job still misses. The
+interface specification gives the cycle of every miss.
 
-To be confirmed from the RTL: whether a DEADLINE of 0 sets the miss flag at
-the wake.
+When the deadline-valid bit clears, the thread's deadline and laxity counters
+clear with it. Under EDF and LLF all threads without a valid deadline
+therefore tie, and the lower thread number goes first.
 
 GP divides time into intervals of 100 core cycles, counted from core reset, so
-SHARE is a percentage (values above 100 act as 100). In the first cycle of an
-interval every budget loads its SHARE. In every other cycle the selected
-thread's budget drops by one, and so does the budget of every running thread
-that waits on pipeline latency (branch, load, store or multiply wait, but not
-a divide or a peripheral transfer). This follows the same paper (section 4),
-in which a thread in latency counts as executing. A thread with no budget left
-still issues when no thread with budget is ready.
+SHARE is a percentage (values above 100 act as 100). Budgets reload at the end
+of the last cycle of an interval, so every budget equals its SHARE in the
+first cycle of the next one. An interval begins in every cycle whose CYCLE
+value, as a thread's load reads it in E, is 1 modulo 100. Budgets are 0 until
+the end of the first interval after core reset.
+
+The selected thread's budget drops by one in every cycle except the last of
+the interval, whose selection is not charged. A running thread that is not
+selectable because it waits on pipeline latency is charged one unit in the
+same way. This covers the wait after a held instruction until E decides it,
+the multiply wait, and a buffer with no word at its head (after a redirect,
+a START or a refill). Waits for the divider or for a peripheral transfer are
+not charged, and neither is a ready thread that another thread outranks.
+This follows the same paper (section 4), in which a thread in latency counts
+as executing. A thread with no budget left still issues when no thread with
+budget is ready.
 
 Selection uses all pairwise comparisons of the keys in parallel (28 at eight
 threads) and one AND per thread over its comparisons, not a comparator tree.
 LLF keeps laxity as its own down-counter, so no subtraction sits in the loop.
+Its load value, DEADLINE minus RUNTIME (0 if negative), is kept per thread
+and is recomputed by one shared subtractor in the cycle after a DEADLINE or
+RUNTIME write. The keys are registered from the next values of the counters,
+the scheme and the priority, so the select logic starts from flops.
 The select-and-update loop closes in one cycle. The scheduler also exports the
 comparison matrix (keys only, without readiness), and the peripheral master
 uses it to serve its slots in rank order.
@@ -206,8 +227,8 @@ Stages
    * - Stage
      - Work
    * - F1
-     - Each of the four instruction banks serves one thread whose buffer has
-       room, redirects first. The bank address goes to the macro.
+     - Each of the four instruction banks serves one request, and the bank
+       address goes to the macro.
    * - F2
      - Read data arrives after the falling edge and is written at once into the
        thread's buffer, which sits in the instruction-memory band.
@@ -231,6 +252,13 @@ Stages
    * - W
      - Load alignment, and the register-file write through port 0 of both
        copies.
+
+Each bank serves, in this order: the host, the redirect leaving E, threads
+that were started or whose redirect lost its bank (lowest thread number
+first), and then prefetches in rotating thread order. A buffer holds two
+words, and entry ``pc[2]`` holds the word at ``pc``. A thread's two buffered
+words therefore sit in different entries, and each entry is written from two
+banks only.
 
 Results are forwarded by thread tag from execute, memory and write-back. A
 register-file write and a read of the same entry in one cycle are resolved by
@@ -259,13 +287,14 @@ A thread's wait after it is selected at S in cycle ``t``:
    * - JAL, JALR, branch taken
      - t+6 (E at t+3, F1 at t+4, buffer written at the end of t+5)
    * - DIV, DIVU, REM, REMU
-     - Issued again to collect once the divide is done, or at t+4 if refused
+     - Issued again to collect once the divide is done. If refused, kept out
+       of S until the divider is free.
    * - Load or store to peripheral space
      - Issued again to collect once the transfer is done
    * - WFI
      - t+4 if it takes an event at once, otherwise after the wake
    * - ECALL, EBREAK, and encodings that predecode cannot clear
-     - The thread halts in E
+     - The thread halts (see below)
 
 Nothing is cancelled after S. Every instruction that can still be refused,
 trap or redirect after S (loads, stores, branches, jumps, divides, ECALL,
@@ -273,6 +302,16 @@ EBREAK, WFI and any encoding that predecode cannot clear) keeps its thread out
 of S until E has decided it, so no younger instruction of the same thread is
 ever behind it. A refused instruction is dropped without write-back and the
 thread's PC stays on it, so it is simply issued again.
+
+A trap is found in E and acts from M, one cycle later. The scheduler, CAUSE
+and TRAP_PC see it in that cycle, and the thread is kept out of S in between.
+
+The table gives the earliest next issue. The buffer adds a limit of its own:
+a word consumed at S in cycle ``t`` is replaced by F1 in ``t+1`` and the
+buffer write at the end of ``t+2``. A single thread running straight-line ALU
+code therefore issues in two of every three cycles. With several threads
+running the other threads fill those cycles, so the pipeline still issues
+every cycle (see Throughput).
 
 Results that finish outside the pipeline are collected by a second issue of
 the same instruction, which writes in the thread's own W slot. The first,
@@ -283,22 +322,28 @@ Divider
 -------
 
 The divider is shared by all threads and produces one quotient bit per cycle.
-A divide accepted in E starts it. When it finishes, the result goes into the
-owner's own result register and the divider is free at once. The owner then
-issues the instruction again and takes the result from its register. A divide
-that reaches E while the divider is busy is refused and the thread tries
-again. Divide by zero and overflow give the standard RISC-V results.
+A divide accepted in E in cycle ``s`` starts it. The divider is busy in cycles
+``s`` to ``s+33`` (32 quotient bits and a sign fix-up) and takes a new divide
+from ``s+34``. In ``s+34`` the result is written into the owner's own result
+register, and the owner's second issue, which takes the result from that
+register, can be selected from ``s+35``. Divide by zero and overflow give the
+standard RISC-V results.
+
+A divide that reaches E while the divider is busy is refused, and its thread
+is kept out of S until the divider is free. It then issues the divide again.
 
 The first instruction of a thread after a wake displaces a running divide,
-unless that divide is itself the first instruction of a woken thread. The
-displaced owner issues its divide again later and the divide restarts from
-the beginning. The result registers keep a starved low-ranked thread under
-FPP from holding the divider after its divide has finished, and the
-displacement keeps a woken thread's first divide inside the event-latency
-budget.
-
-To be confirmed from the RTL: the number of cycles from acceptance of a
-divide to its result (about 34, one per quotient bit plus setup and finish).
+unless that divide is the first instruction of another woken thread and has
+not yet been collected. To decide this, each thread has a wake-first flag. It
+is set when the thread takes an event, and it is cleared when an instruction
+of the thread leaves E without being refused and without waiting on the
+divider or a peripheral transfer, and by START and STOP. A woken thread's divide
+therefore keeps the flag until its result is collected, and no other woken
+thread can displace it. The displaced owner issues its divide again later and
+the divide restarts from the beginning. The result registers keep a starved
+low-ranked thread under FPP from holding the divider after its divide has
+finished, and the displacement keeps a woken thread's first divide inside the
+event-latency budget.
 
 Peripheral accesses
 -------------------
@@ -593,17 +638,27 @@ matters as follows.
 
 * A peripheral access is accepted in cycle 6 into the thread's own slot, and
   its bus transfer follows the one in progress.
-* A divide displaces a running divide and is accepted in cycle 6. The one
-  exception is a running divide that is itself the first instruction of
-  another woken thread. The new divide is then refused until that one is done,
-  up to a full divide later, and we state this as a limit of the design.
+* A divide displaces a running divide and is accepted in cycle 6.
 * A load or store selected in the one cycle announced for a host data-memory
   access is withheld for that cycle and reaches E in cycle 7. A refusal in E
   would instead have cost a full reissue (E in cycle 10), which the
   announcement avoids.
 
+There is one exception to the goal, which we state as a limit of the design.
+When the first handler instruction is a divide and the divider is running
+the first instruction of another woken thread, also a divide, the new divide
+is refused. Its thread is kept out of S until the divider is free, and the
+divide reaches E again 38 cycles after the running divide was accepted, at
+the earliest.
+
 The events run prints ``FIGURE event_latency_cycles N`` for each event it
-measures, and sign-off holds the largest to the goal.
+measures, and sign-off holds the largest to the goal. The divide run wakes a
+thread whose first instruction is a divide while a low-ranked thread's
+divides hold the divider, and takes the latency at the load of CYCLE that
+follows the divide. It prints ``FIGURE event_latency_exception_cycles N``,
+which is kept out of the worst case, and measured 48 cycles: the divide is
+accepted in cycle 6 and the load reaches E 42 cycles later, after the divide,
+its second issue and the load's own wait.
 
 Throughput
 ----------
@@ -613,8 +668,10 @@ latest, unless it divides or accesses a peripheral, so it loses at most five
 cycles on its own. Only one thread is selected per cycle, so in any cycle at
 most five threads are still inside such a wait. With eight threads at least
 three are past it, and one of them issues as long as its buffer holds a whole
-instruction. The four banks fetch up to four words per cycle against one
-consumed, and a redirect claims its bank ahead of prefetches. Only one
+instruction. A single thread refills its buffer only fast enough for two
+issues in three cycles, but the other threads issue in the cycle it misses.
+The four banks fetch up to four words per cycle against one consumed, and a
+redirect claims its bank ahead of prefetches. Only one
 redirect leaves E per cycle, so two redirects can meet on one bank only with a
 START or a host instruction-memory access, neither of which happens in the
 workload. Rank decides only which ready thread issues, so this holds under
@@ -625,7 +682,7 @@ The workload run has every thread looping over ALU, load, store, multiply and
 branch instructions, with no divide, no peripheral access and no host access
 in the measured window. It prints ``FIGURE ipc_permille N``, instructions
 retired per 1,000 cycles taken from CYCLE and INSTRET, and the goal is
-1,000 per mille.
+1,000 per mille. The run measured 1,000 per mille at eight threads.
 
 Size
 ----
