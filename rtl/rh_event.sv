@@ -51,9 +51,11 @@ module rh_event #(
   assign rising = event_q & ~event_previous_q;
 
   // EVENT MAP
+  // The gate is held open during reset, so that the map is also cleared by a
+  // clock edge. A simulator that starts with the reset already low sees no edge on it.
   rh_clock_gate u_map_gate (
     .clk        (clk),
-    .enable     (|map_write),
+    .enable     ((|map_write) | ~rst_n),
     .test_enable(scan_en),
     .gated_clk  (map_clk)
   );

@@ -237,9 +237,11 @@ module rh_host_regs #(
     logic trap_pc_clk;
     logic trapped;
 
+    // Both gates are held open during reset, so that the registers are also
+    // cleared by a clock edge. A simulator that starts with the reset already low sees no edge on it.
     rh_clock_gate u_start_pc_gate (
       .clk        (clk),
-      .enable     (start_pc_write & (field_thread == 3'(thread))),
+      .enable     ((start_pc_write & (field_thread == 3'(thread))) | ~rst_n),
       .test_enable(scan_en),
       .gated_clk  (start_pc_clk)
     );
@@ -264,7 +266,7 @@ module rh_host_regs #(
 
     rh_clock_gate u_trap_pc_gate (
       .clk        (clk),
-      .enable     (trapped),
+      .enable     (trapped | ~rst_n),
       .test_enable(scan_en),
       .gated_clk  (trap_pc_clk)
     );

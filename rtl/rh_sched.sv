@@ -348,30 +348,32 @@ module rh_sched #(
 
     assign thread_write = host_write & field_hit & (field_thread == 3'(thread));
 
+    // Every gate is held open during reset, so that the fields are also cleared
+    // by a clock edge. A simulator that starts with the reset already low sees no edge on it.
     rh_clock_gate u_deadline_gate (
       .clk        (clk),
-      .enable     (thread_write & (field == FIELD_DEADLINE)),
+      .enable     ((thread_write & (field == FIELD_DEADLINE)) | ~rst_n),
       .test_enable(scan_en),
       .gated_clk  (deadline_clk)
     );
 
     rh_clock_gate u_runtime_gate (
       .clk        (clk),
-      .enable     (thread_write & (field == FIELD_RUNTIME)),
+      .enable     ((thread_write & (field == FIELD_RUNTIME)) | ~rst_n),
       .test_enable(scan_en),
       .gated_clk  (runtime_clk)
     );
 
     rh_clock_gate u_laxity_gate (
       .clk        (clk),
-      .enable     (laxity_refresh_q & (laxity_thread_q == 3'(thread))),
+      .enable     ((laxity_refresh_q & (laxity_thread_q == 3'(thread))) | ~rst_n),
       .test_enable(scan_en),
       .gated_clk  (laxity_clk)
     );
 
     rh_clock_gate u_control_gate (
       .clk        (clk),
-      .enable     (thread_write & ((field == FIELD_PRIORITY) | (field == FIELD_SHARE) | (field == FIELD_HRTFLAG))),
+      .enable     ((thread_write & ((field == FIELD_PRIORITY) | (field == FIELD_SHARE) | (field == FIELD_HRTFLAG))) | ~rst_n),
       .test_enable(scan_en),
       .gated_clk  (control_clk)
     );
