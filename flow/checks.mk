@@ -1,0 +1,36 @@
+# OWN CHECKS
+# Each runs from the project root on the newest database of its stage: scan and macro
+# pins on 6_final.odb, else 3_place.odb; clocks on 6_final.odb, else 4_cts.odb; x
+# propagation and size on the synthesized netlist. --db or --netlist in CHECK_ARGS picks another.
+CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+CHECKS_PYTHON ?= python3
+CHECKS_OPENROAD = openroad -python -no_splash -exit
+
+.PHONY: checks check-scan check-xprop check-macro-pins check-clocks check-cells check-self-test
+
+checks: check-scan check-xprop check-macro-pins check-clocks check-cells
+
+check-scan:
+	cd $(CHECKS_ROOT) && $(CHECKS_OPENROAD) scripts/scan_shift.py -- $(CHECK_ARGS)
+
+check-xprop:
+	cd $(CHECKS_ROOT) && $(CHECKS_PYTHON) scripts/xprop.py $(CHECK_ARGS)
+
+check-macro-pins:
+	cd $(CHECKS_ROOT) && $(CHECKS_OPENROAD) scripts/check_macro_pins.py -- $(CHECK_ARGS)
+
+check-clocks:
+	cd $(CHECKS_ROOT) && $(CHECKS_OPENROAD) scripts/check_clocks.py -- $(CHECK_ARGS)
+
+check-cells:
+	cd $(CHECKS_ROOT) && $(CHECKS_PYTHON) scripts/check_cells.py $(CHECK_ARGS)
+
+# SELF-TESTS
+# Every check runs clean first, then on a damaged copy under build/checks, and the
+# target fails unless the clean run passes and the copy fails.
+check-self-test:
+	cd $(CHECKS_ROOT) && $(CHECKS_OPENROAD) scripts/scan_shift.py -- --self-test
+	cd $(CHECKS_ROOT) && $(CHECKS_PYTHON) scripts/xprop.py --self-test
+	cd $(CHECKS_ROOT) && $(CHECKS_OPENROAD) scripts/check_macro_pins.py -- --self-test
+	cd $(CHECKS_ROOT) && $(CHECKS_OPENROAD) scripts/check_clocks.py -- --self-test
+	cd $(CHECKS_ROOT) && $(CHECKS_PYTHON) scripts/check_cells.py --self-test
