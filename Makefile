@@ -1,0 +1,143 @@
+PROJECT_ROOT := $(CURDIR)
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+PYTHON_EXE ?= python3
+
+# Fixed, so that runs repeat exactly
+NUM_CORES = 8
+
+FLOW_SDC = $(PROJECT_ROOT)/constraints/func.sdc
+WORK = $(PROJECT_ROOT)/build/railhead
+STAMPS = $(WORK)/stamps
+VIEWS = $(WORK)/views
+SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAMS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8
+RTL_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
+  WORK_HOME=$(WORK) \
+  PROJECT_ROOT=$(PROJECT_ROOT) \
+  FLOW_SDC=$(abspath $(FLOW_SDC)) \
+  RTL_FILES="$(RTL_FILES)" \
+  NUM_CORES=$(NUM_CORES)
+
+.PHONY: all synth floorplan place cts route final gds ci-flow place-report congestion picture views clean-flow FORCE
+all: final
+
+# SRAM VIEWS
+# The Liberty copies drop the 0.04 ns pin transition limit, which no driver meets at
+# the slow corner. The LEF copies give every input a gate area, so the flow repairs
+# antennas on nets into the macros.
+views: $(foreach sram,$(SRAMS),$(VIEWS)/$(sram).lib $(VIEWS)/$(sram).lef)
+
+$(VIEWS)/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib Makefile
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+$(VIEWS)/%.lef: $(SRAM_DIR)/lef/%.lef Makefile
+	@mkdir -p $(@D)
+	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
+# STAGE INPUTS
+# Each stage reruns when the content of its inputs changes: the sections of
+# flow/config.mk that it reads, its hook scripts and the inputs of the stages before
+# it. A stamp is rewritten only when that content differs.
+config_section = sed -n '/^\# $(subst _, ,$(1))$$/,/^\# [A-Z ]*$$/p' flow/config.mk | grep -v '^\# [A-Z ]*$$'
+
+INPUTS_synth = $(RTL_FILES) $(FLOW_SDC) $(foreach sram,$(SRAMS),$(VIEWS)/$(sram).lib)
+SECTIONS_synth = DESIGN CORNERS SYNTHESIS
+INPUTS_floorplan = $(foreach sram,$(SRAMS),$(VIEWS)/$(sram).lef) flow/scripts/scan_replace.tcl flow/scripts/macros.tcl flow/scripts/tapcell.tcl flow/scripts/pdn.tcl
+SECTIONS_floorplan = FLOORPLAN
+INPUTS_place = flow/scripts/pins.tcl flow/scripts/scan_stitch.tcl flow/scripts/supplies.tcl flow/scripts/place_repair.tcl flow/scripts/pre_detail_place.tcl
+SECTIONS_place = PLACEMENT
+INPUTS_cts = flow/scripts/tie_padding.tcl flow/scripts/post_cts.tcl
+SECTIONS_cts = CLOCK_TREE
+INPUTS_route = flow/scripts/pre_global_route.tcl flow/scripts/antennas.tcl
+SECTIONS_route = ROUTING
+INPUTS_final =
+SECTIONS_final =
+
+PREVIOUS_floorplan = synth
+PREVIOUS_place = floorplan
+PREVIOUS_cts = place
+PREVIOUS_route = cts
+PREVIOUS_final = route
+
+define stage_inputs
+$(STAMPS)/$(1).inputs: $(if $(PREVIOUS_$(1)),$(STAMPS)/$(PREVIOUS_$(1)).inputs) views FORCE
+	@mkdir -p $$(@D)
+	@{ $(if $(PREVIOUS_$(1)),cat $(STAMPS)/$(PREVIOUS_$(1)).inputs;) \
+	   $(if $(strip $(INPUTS_$(1))),sha256sum $(INPUTS_$(1));) \
+	   $$(foreach section,$$(SECTIONS_$(1)),$$(call config_section,$$(section));) \
+	   echo "NUM_CORES=$(NUM_CORES) FLOW_SDC=$(FLOW_SDC)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+$(foreach stage,synth floorplan place cts route final,$(eval $(call stage_inputs,$(stage))))
+
+# STAGES
+synth: $(STAMPS)/synth.done
+floorplan: $(STAMPS)/floorplan.done
+place: $(STAMPS)/place.done
+cts: $(STAMPS)/cts.done
+route: $(STAMPS)/route.done
+final: $(STAMPS)/final.done
+
+$(STAMPS)/synth.done: $(STAMPS)/synth.inputs
+	@test -n "$(RTL_FILES)" || { echo "no RTL in rtl/"; exit 1; }
+	$(ORFS) do-yosys-canonicalize do-yosys
+	touch $@
+
+# The netlist goes into a database with the LEFs here, so a LEF change reruns no synthesis
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.inputs $(STAMPS)/synth.done
+	$(ORFS) do-1_synth do-floorplan
+	touch $@
+
+$(STAMPS)/place.done: $(STAMPS)/place.inputs $(STAMPS)/floorplan.done
+	$(ORFS) do-place
+	touch $@
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.inputs $(STAMPS)/place.done
+	$(ORFS) do-cts
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/route.inputs $(STAMPS)/cts.done
+	$(ORFS) do-route
+	touch $@
+
+$(STAMPS)/final.done: $(STAMPS)/final.inputs $(STAMPS)/route.done
+	$(ORFS) do-finish
+	touch $@
+
+gds: final
+	$(ORFS) do-gds
+
+# CI
+# Through global placement, then the checks that must hold before anything else:
+# every endpoint constrained, every SDC name found, macros legal, supplies connected.
+ci-flow: $(STAMPS)/floorplan.done
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks \
+	  CHECK_DB=3_3_place_gp.odb
+
+# Timing, cell counts and density of the placed database
+place-report: place
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=place_report \
+	  REPORT_DB=3_place.odb
+
+# Global route of the placed database, for congestion at the band mouths
+congestion: place
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/congestion.tcl RUN_LOG_NAME_STEM=congestion
+
+# Layout picture of a database: make picture DB=3_place
+DB = 3_place
+picture:
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/write_def.tcl RUN_LOG_NAME_STEM=picture \
+	  PICTURE_DB=$(DB).odb PICTURE_DEF=$(WORK)/pictures/$(DB).def
+	$(PYTHON_EXE) flow/scripts/render.py $(WORK)/pictures/$(DB).def $(WORK)/pictures/$(DB).png \
+	  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	  $(foreach sram,$(SRAMS),$(VIEWS)/$(sram).lef)
+
+clean-flow:
+	rm -rf $(WORK)

@@ -1,0 +1,522 @@
+#########
+Floorplan
+#########
+
+Railhead-MTC is a strip of 3.5:1 between the flash controller to the north and
+the motor-timer block to the south. Ten SRAM macros take two thirds of the core,
+and the logic lives in the bands and columns that they leave. Data flows west to
+east along a middle spine: instruction memory band, scheduler and decode,
+register-file read, execute, data memory band. The flow scripts in ``flow/``
+place every macro, pin, strap and placement cap by querying the database and
+the macro LEFs, so the figures below follow from the rules stated here.
+
+
+Core size
+=========
+
+The core is 7,610 sites by 369 rows, 3,500.6 x 1,003.7 um, in a die of
+3,519.9 x 1,025.4 um (about 10 um all round for the pins).
+
+The height is set by the two-high macro stacks. Each stack needs its two
+macros, the band between them and a 20 um routing ring at both core edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Column
+     - Macros (um)
+     - Band or channel (um)
+     - Stack with rings (um)
+   * - Instruction memory, 2 x 416.54
+     - 833.1
+     - 128.6
+     - 1,003.7
+   * - Register file, 2 x 397.5
+     - 795.0
+     - 168.3
+     - 1,003.7
+   * - Data memory, 2 x 446.46
+     - 892.9
+     - 64.1
+     - 1,003.7
+
+369 rows (1,003.7 um) is the least height that keeps every ring at 20 um or
+more once the macro top edges sit on their routing grid (below). The width is
+the sum of the columns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Column
+     - Width (um)
+     - x from (um)
+   * - West ring
+     - 20.2
+     - 9.7
+   * - Instruction memory, 2 x 683.1 and a 40 um gap
+     - 1,406.2
+     - 29.9
+   * - Hub west column
+     - 304.1
+     - 1,436.1
+   * - Register file, 479.78
+     - 479.8
+     - 1,740.2
+   * - Hub east column
+     - 319.2
+     - 2,220.0
+   * - Data memory, 2 x 455.3 and a 40 um gap
+     - 950.7
+     - 2,539.2
+   * - East ring
+     - 20.3
+     - 3,489.9
+
+The core is 3.49:1. It is no smaller than the macros, rings and hub columns
+need, so it stays fixed when the cell area moves.
+
+
+Macros
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 15 15 30
+
+   * - Instance
+     - Orient
+     - x (um)
+     - y (um)
+     - Faces
+   * - ``u_fetch.u_imem.u_bank0``
+     - MY
+     - 29.90
+     - 577.86
+     - port 0 south, left-edge pins east
+   * - ``u_fetch.u_imem.u_bank1``
+     - R0
+     - 753.02
+     - 577.86
+     - port 0 south, left-edge pins west
+   * - ``u_fetch.u_imem.u_bank2``
+     - R180
+     - 29.90
+     - 32.76
+     - port 0 north, left-edge pins east
+   * - ``u_fetch.u_imem.u_bank3``
+     - MX
+     - 753.02
+     - 32.76
+     - port 0 north, left-edge pins west
+   * - ``u_operand.u_regfile.u_copy_a``
+     - MX
+     - 1,740.18
+     - 596.90
+     - read port south
+   * - ``u_operand.u_regfile.u_copy_b``
+     - R0
+     - 1,740.18
+     - 31.10
+     - read port north
+   * - ``u_lsu.u_dmem.u_lane0``
+     - R0
+     - 2,539.20
+     - 547.94
+     - port 0 south
+   * - ``u_lsu.u_dmem.u_lane1``
+     - R0
+     - 3,034.62
+     - 547.94
+     - port 0 south
+   * - ``u_lsu.u_dmem.u_lane2``
+     - MX
+     - 2,539.20
+     - 37.34
+     - port 0 north
+   * - ``u_lsu.u_dmem.u_lane3``
+     - MX
+     - 3,034.62
+     - 37.34
+     - port 0 north
+
+``flow/scripts/macros.tcl`` reads the side of ``din0``, ``dout1`` and ``csb0``
+from each master and picks the orientation that turns them as listed:
+
+- Port 0 of each instruction bank faces the band between the rows, where fetch
+  arbitration, the prefetch buffers and the instruction select sit.
+- The west column of banks is mirrored, so the left-edge pins of both columns
+  (``addr0`` high bits, ``csb0``, ``web0``, ``clk0``) face the 40 um column gap.
+- Copy A of the register file stands against the north ring in MX and copy B
+  against the south ring in R0, so both read ports face the middle channel in
+  line with the bands. The write-back bus reaches each port 0 through the ring.
+- The data lanes face the data band with port 0. The left-edge pins of the west
+  lanes face the hub's east column, where the arbiter sits.
+
+Each macro is flush with its ring. Every macro top edge lies 0.8 um above a
+multiple of 6.9 um in die coordinates, the offset with which sky130hd SRAM
+blocks have routed clean (offsets of 2.5 and 3.6 um overflowed). x origins are
+on the 0.46 um site grid.
+
+Rings and keep-outs
+-------------------
+
+- The 20 um ring between every macro and the core edge carries routing only.
+  The tied port 1 inputs that face the edge (3 on each instruction bank's top
+  edge, 6 on the right edge of each mirrored bank, 3 on each data lane's top edge
+  and 9 on the right edge of the east lanes) are reached through it.
+- A 10 um keep-out surrounds every macro. ``flow/scripts/tapcell.tcl`` cuts the
+  rows under each macro and its keep-out, and runs the cut on to the core edge
+  where only the ring would be left, so the ring has no rows and no row shorter
+  than 14 um stays beside a macro.
+- Soft placement blockages cover the two 40 um column gaps of each array. Global
+  placement leaves them to the left-edge pin wiring, and the legalizer may still
+  use them.
+
+Placement caps
+--------------
+
+Partial blockages cap what global placement may put in the bands and the
+channel. The placer reads a cap as a share of its target density (0.5), so a cap
+of 70% allows 35% of the rows. The legalizer would treat them as hard blockages,
+so they are removed before legalization.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Region
+     - Cap
+     - Meant for
+   * - Instruction band
+     - 70%
+     - fetch and the D-stage instruction select, about 50,000 um2
+   * - Register channel
+     - 40%
+     - operand capture and forwarding, about 12,000 um2
+   * - Data band
+     - 50%
+     - lane drivers and capture flops
+   * - Arbiter region, 160 x 160 um
+     - 50%
+     - data-memory arbiter, with room for the ECO
+
+Without the caps the placer used the bands as overflow space for hub logic (the
+scheduler's parameter registers ended up in the instruction band), which added
+both cell pins and crossing nets where the tracks are fewest. In run place-4 the
+arbiter region was placed at 32.7%.
+
+
+Mouths and channels
+===================
+
+Every net between a band and the hub crosses the band mouth on a horizontal
+layer, since the SRAMs block met1 to met4 over their whole area. A mouth offers
+met1 at 0.34 um and met3 at 0.68 um. The routing stage derates met1 by 45% and
+met3 by 10% (``flow/scripts/pre_global_route.tcl``), so a mouth of height h
+carries about 1.6 h + 1.3 h tracks. The net count below takes every net with
+pins on both sides of the mouth and at least one pin within its height.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 14 22
+
+   * - Mouth
+     - Height (um)
+     - met1 tracks
+     - met3 tracks
+     - Derated total
+     - Nets (run place-4)
+   * - Instruction band, east end
+     - 128.6
+     - 378
+     - 189
+     - 378
+     - 640
+   * - Register channel, west side
+     - 168.3
+     - 494
+     - 247
+     - 494
+     - 575
+   * - Register channel, east side
+     - 168.3
+     - 494
+     - 247
+     - 494
+     - 444
+   * - Data band, west end
+     - 64.1
+     - 188
+     - 94
+     - 188
+     - 278
+
+The instruction band mouth carries 1.7 times its tracks and the register
+channel's west side 1.2 times. Global routing of the placed database with the
+routing stage's layer settings (``make congestion``, ten rip-up rounds, clock
+nets left out until the tree exists) gives this overflow, in gcells of 6.9 um:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Region
+     - Overflow, no caps (nocaps-4)
+     - Overflow, caps (place-4)
+     - Overflowed gcells (place-4)
+   * - Instruction band mouth
+     - 503
+     - 460
+     - 119
+   * - Instruction band
+     - 5,258
+     - 2,901
+     - 1,309
+   * - Register channel
+     - 4,366
+     - 864
+     - 561
+   * - Data band mouth
+     - 29
+     - 64
+     - 37
+   * - Data band
+     - 79
+     - 261
+     - 180
+   * - Hub west column
+     - 590
+     - 803
+     - 640
+   * - Hub east column
+     - 291
+     - 76
+     - 59
+   * - Over macros and rings
+     - 23,281
+     - 11,272
+     - 8,552
+   * - Total
+     - 36,885
+     - 16,701
+     -
+
+The caps halve the overflow, but the instruction band and its mouth still
+overflow, and the overflow over the macros is the router's detour for the nets
+that found no track in the bands. The band's traffic runs along its length: the
+four banks' port 0 buses (about 80 nets each) meet the eight threads' two-word
+buffers, and the 512 buffered bits go on to the instruction select at the
+mouth. The band cannot be made taller inside a 1,000 um core, since the
+register-file and data-memory stacks already fill the height. Closing it needs
+less traffic along the band (the instruction select inside fetch next to the
+buffers, or buffers grouped by bank) or a taller core. This is open.
+
+
+Utilization
+===========
+
+Utilization is the standard-cell area (taps, ties, clock and repair buffers
+included, fill and decap excluded) over the rows that remain after the macros,
+their keep-outs, the ring and the short rows are cut, 0.8863 mm2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Database (run place-4)
+     - Cells
+     - Area (um2)
+     - Utilization
+   * - Synthesis netlist, no taps
+     - 35,529
+     - 247,700
+     - 27.9%
+   * - Placed, with 12,001 taps
+     - 52,054
+     - 340,556
+     - 38.4%
+
+The tree, hold repair and routing repair will add 7 to 10 points, which brings
+the routed database near the 45% that the plan assumes. The outline is fixed by
+the macros and does not follow the cell area.
+
+
+Pins
+====
+
+Pins are placed by ``flow/scripts/pins.tcl`` as constraints for the pin placer,
+on met3 on the west edge and on met2 on the north and south edges. Each span is
+taken from the placed macros, with 15 um kept clear at both ends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Edge
+     - Ports
+     - Span
+   * - West
+     - ``clk_core``, ``clk_fabric``, ``rst_core_n``, ``rst_fabric_n``,
+       ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - instruction band mouth, y 464.3 to 562.9
+   * - North
+     - ``hs_*`` (97)
+     - hub west column, x 1,451.1 to 1,725.2
+   * - South
+     - ``event_in[31:0]``, ``deadline_miss[7:0]``
+     - hub west column, x 1,451.1 to 1,725.2
+   * - South
+     - ``pm_*`` (112)
+     - hub east column, x 2,235.0 to 2,524.2
+
+No signal is routed above met4 (``MAX_ROUTING_LAYER``). met5 carries only the
+power grid.
+
+
+Power grid
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 16 36
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - met1
+     - horizontal
+     - 0.48
+     - 2.72
+     - followpins on every row
+   * - met4
+     - vertical
+     - 1.6
+     - 54.4
+     - from the rails to met5, cut around the macros
+   * - met5
+     - horizontal
+     - 1.6
+     - 54.4
+     - block supply pins, 18 a rail, to the die edge
+
+The met5 straps run the whole length of the block and are its supply pins. The
+chip grid feeds each rail at both ends of every strap and nowhere else. Where a
+strap crosses a macro it is joined to the macro's met4 ring, so the SRAMs draw
+their current straight from met5.
+
+The drop estimate takes 80 mW at 1.8 V (44.4 mA a rail) shared by 18 straps,
+with the macros at their budgets (5 mW for each 512x32 and 256x32, 2 mW for each
+1024x8) over their columns, and the logic split 25% in the instruction band,
+65% in the hub and 10% in the data band. A 1.6 um met5 strap has 17.8 mohm/um,
+so a 3.5 mm strap fed at both ends drops 22.7 mV (1.26%) at x = 1,820 um. With
+all the logic in the hub it would be 1.44%, and with a uniform load 1.07%. The
+met4 straps add about 0.05 mV over their 27 um to the next met5 strap, and the
+met1 rails about 0.01 mV between met4 straps. The total stays under half of the
+3% that the specification allows, so we keep the narrowest met5 strap (1.6 um)
+at 18 a rail. The met4 pitch is twice the stock one, because met4 only carries
+the current over 27 um and its tracks are needed for signals.
+
+
+Taps
+====
+
+``sky130_fd_sc_hd__tapvpwrvgnd_1`` cells are placed by the tapcell command at a
+distance of 14 um, staggered between alternate rows, so that every cell lies
+within 15 um of a tap along both of its wells. The row cutting above leaves no
+row shorter than 14 um, so no row beside a macro goes without a tap. The early
+sign-off run judges the rule on the placed database.
+
+
+Scan
+====
+
+Every flop is replaced by its ``sky130_fd_sc_hd__sdf*`` twin right after the
+floorplan is made (``flow/scripts/scan_replace.tcl``), with ``SCE`` on
+``scan_en``. Enable flops (``edfxtp``) are kept out of synthesis, because their
+scan twin puts a second mux in the data path. Clock gates come from the
+``rh_clock_gate`` wrappers with ``scan_en`` as test enable, so the flow infers
+none.
+
+The chains are stitched after the first global placement
+(``flow/scripts/scan_stitch.tcl``). The flops of each clock are sorted into
+horizontal bands of equal count, one a chain. A chain runs east along the lower
+half of its band and back west along the upper half, so both of its ends lie
+near the west edge, where ``scan_in`` and ``scan_out`` are. A chain never ends on
+an ``rh_sync`` or ``rh_reset_sync`` first stage (``meta_q``). ``scan_out`` is
+tied low in the RTL, and the stitch moves it from its tie cell to the last flop
+of its chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 14 56
+
+   * - Chain
+     - Clock
+     - Flops
+     - Band (south to north)
+   * - 0 to 6
+     - ``clk_core``
+     - 587 or 588
+     - seven bands of equal count over the 4,111 core flops
+   * - 7
+     - ``clk_fabric``
+     - 206
+     - all fabric flops
+
+The counts are from run place-4. Chain lengths within a clock differ by one
+flop at most. Every flop is in a chain, and the flow stops if a flop is clocked
+by neither clock.
+
+
+Clock structure
+===============
+
+Both clock pins enter on the west edge in the instruction band mouth, and each
+clock gets its own tree from ORFS's tree builder.
+
+- ``clk_core`` clocks 4,111 flops, 109 clock gates (``rh_clock_gate``) and 12
+  SRAM clock pins: ``clk0`` of all ten macros and ``clk1`` of both register-file
+  copies. The instruction and data memories' ``clk1`` are tied low in the RTL and
+  stay off the tree.
+- ``clk_fabric`` clocks 206 flops and 5 clock gates in the host slave and the
+  peripheral master.
+- Every SRAM read is captured half a cycle after the falling edge, so the SRAM
+  clock pins must be balanced with the flops that capture their data.
+
+The tree step is followed by ``flow/scripts/post_cts.tcl``, which reads the SDC
+again with the tree built (the port budgets then count from the mean clock
+arrival), repairs setup and hold at both corners with a 0.05 ns hold margin and
+legalizes.
+
+The stock tree step, run on the place-4 database (run cts-4), shows what the
+clock round has to fix. The tree builder put the SRAM pins and the clock gates on
+one macro tree (121 sinks on ``clk_core``) beside the register tree, and balanced
+them with delay buffers. Latency reached 4.1 to 7.1 ns, and the setup skew between
+a clock gate and the flops that drive its enable was 3.47 ns. After the repair in
+``post_cts.tcl`` (980 hold buffers) the worst ``clk_core`` setup paths end on
+clock-gate enables (-0.18 ns), ``clk_fabric`` keeps 4.59 ns and hold is met at
+the fast corner (0.04 ns).
+
+
+Runs quoted here
+================
+
+All runs are at full size on eight threads, with the slow and fast corners, and
+on the same RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Flow
+   * - place-4
+     - ``make place`` as committed (a rerun gave the same figures)
+   * - nocaps-4
+     - as place-4, with every placement cap off
+   * - cts-4
+     - ``make cts`` on the place-4 database

@@ -1,0 +1,86 @@
+# DESIGN
+export DESIGN_NAME = railhead
+export DESIGN_NICKNAME = railhead
+export PLATFORM = sky130hd
+
+export RAILHEAD_FLOW_DIR = $(PROJECT_ROOT)/flow
+VIEWS_DIR = $(WORK_HOME)/views
+SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAMS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8
+SRAM_LIBS = $(foreach sram,$(SRAMS),$(VIEWS_DIR)/$(sram).lib)
+STDCELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+RTL_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export VERILOG_FILES = $(RTL_FILES)
+export SDC_FILE = $(FLOW_SDC)
+
+# The SDC is read again after the clock tree, under a name the flow does not unset
+export RAILHEAD_SDC = $(FLOW_SDC)
+
+# The flow leaves scan_en and scan_mode free, so that shift paths get buffered and repaired
+export RAILHEAD_SCAN_FREE = 1
+
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(VIEWS_DIR)/$(sram).lef)
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+
+# CORNERS
+# The SRAMs have only a typical view, used at both corners with the SDC's 10% derate.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(STDCELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
+export FAST_LIB_FILES = $(STDCELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
+
+# Enable flops have a scan twin with a second mux in the data path, so plain muxes are used instead.
+export DONT_USE_CELLS += sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export ABC_AREA = 1
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# FLOORPLAN
+# Core of 7,610 sites by 369 rows (3,500.6 x 1,003.7 um), with about 10 um for pins
+export DIE_AREA = 0 0 3519.92 1025.44
+export CORE_AREA = 9.66 10.88 3510.26 1014.56
+export MACRO_PLACEMENT_TCL = $(RAILHEAD_FLOW_DIR)/scripts/macros.tcl
+export TAPCELL_TCL = $(RAILHEAD_FLOW_DIR)/scripts/tapcell.tcl
+export PDN_TCL = $(RAILHEAD_FLOW_DIR)/scripts/pdn.tcl
+export POST_FLOORPLAN_TCL = $(RAILHEAD_FLOW_DIR)/scripts/scan_replace.tcl
+export MAX_ROUTING_LAYER = met4
+
+# Caps on global placement in the bands and the register channel, in percent of
+# PLACE_DENSITY: room for fetch and decode (50k um2) in the instruction band, operand
+# capture with forwarding (12k um2) in the channel and the lane drivers in the data
+# band, with buffers.
+export RAILHEAD_BAND_DENSITY = 70
+export RAILHEAD_CHANNEL_DENSITY = 40
+export RAILHEAD_DATA_BAND_DENSITY = 50
+
+# Without wires the floorplan's timing repair can only size cells, and it stalls on
+# the unbuffered core reset (1,800 loads). Synthesis buffers are removed instead and
+# placement buffers every net from real distances.
+export REMOVE_ABC_BUFFERS = 1
+
+# PLACEMENT
+export PLACE_DENSITY = 0.50
+# The SRAMs take two thirds of the core and all of met1 to met4 above them, so the
+# routability mode sees half the tiles overflowed and inflates cells to no purpose.
+export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_IO_PLACEMENT_TCL = $(RAILHEAD_FLOW_DIR)/scripts/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RAILHEAD_FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(RAILHEAD_FLOW_DIR)/scripts/supplies.tcl
+export POST_RESIZE_TCL = $(RAILHEAD_FLOW_DIR)/scripts/place_repair.tcl
+export PRE_DETAIL_PLACE_TCL = $(RAILHEAD_FLOW_DIR)/scripts/pre_detail_place.tcl
+export RAILHEAD_SCAN_CHAINS = clk_core 7 clk_fabric 1
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 0.05
+export PRE_CTS_TCL = $(RAILHEAD_FLOW_DIR)/scripts/tie_padding.tcl
+export POST_CTS_TCL = $(RAILHEAD_FLOW_DIR)/scripts/post_cts.tcl
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(RAILHEAD_FLOW_DIR)/scripts/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(RAILHEAD_FLOW_DIR)/scripts/antennas.tcl
+
