@@ -141,3 +141,13 @@ picture:
 
 clean-flow:
 	rm -rf $(WORK)
+
+# SIGN-OFF
+# The whole run of the sign-off command on the final database and GDS, then the
+# project's own checks. Open items stand in signoff/pending.
+.PHONY: signoff
+signoff: gds
+	signoff run signoff/railhead.toml; status=$$?; \
+	$(MAKE) --no-print-directory checks && exit $$status
+
+include flow/checks.mk

@@ -96,3 +96,8 @@ set_max_delay 20.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_cl
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+
+# The fabric reset reaches the core-side synchronizers as a level, and its 10 ns input
+# delay is the system's release time within the fabric cycle. The bound is one core
+# period after that release, so the wire from the west edge to the hub fits.
+set_max_delay 22.5 -ignore_clock_latency -from [get_ports rst_fabric_n] -to [get_pins -hierarchical {*u_fabric_running_sync.meta_q*/D}]

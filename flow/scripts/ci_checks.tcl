@@ -24,7 +24,28 @@ sta::redirect_file_begin $setup_log
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 sta::redirect_file_end
 set setup_report [string trim [read [open $setup_log]]]
-if {$setup_report ne ""} {
+
+# Tied port 1 clocks of the memories are constant by design, so an unclocked
+# pin is a fault only when a tie cell does not drive it.
+set kept {}
+set tied 0
+foreach line [split $setup_report "\n"] {
+  set pin_name [string trim $line]
+  if {[string match "*/clk1" $pin_name]} {
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    set driver [get_pins -of_objects $net -filter "direction==output"]
+    if {[llength $driver] == 1 && [string match "*__conb_1" [get_property [get_cells -of_objects $driver] ref_name]]} {
+      incr tied
+      continue
+    }
+  }
+  if {[regexp {There are ([0-9]+) unclocked register/latch pins} $line]} {
+    continue
+  }
+  lappend kept $line
+}
+puts "check_setup: $tied tied memory clock pins left unclocked by design"
+if {[string trim [join $kept "\n"]] ne ""} {
   fail "check_setup reports problems (see $setup_log)"
 }
 
