@@ -71,7 +71,8 @@ module railhead
   logic                         reg_hit;
   logic [31:0]                  reg_rdata;
   logic                         reg_error;
-  logic [THREADS*11-1:0]        start_pc;
+  logic                         start_pc_access;
+  logic                         start_pc_write;
 
   // scheduler
   logic [THREADS-1:0]           issue_ready;
@@ -96,7 +97,7 @@ module railhead
   logic [2:0]                   d_thread;
   logic [12:2]                  d_pc;
   logic                         d_held;
-  logic [THREADS*64-1:0]        buffer_words;
+  logic [31:0]                  d_word;
   logic                         read_a_enable;
   logic [7:0]                   read_a_addr;
   logic                         read_b_enable;
@@ -235,39 +236,40 @@ module railhead
   rh_host_regs #(
     .THREADS(THREADS)
   ) u_host_regs (
-    .clk          (clk_core),
-    .rst_n        (rst_core_sync_n),
-    .scan_en      (scan_en),
-    .host_valid   (host_valid),
-    .host_addr    (host_addr),
-    .host_write   (host_write),
-    .host_size    (host_size),
-    .host_wdata   (host_wdata),
-    .host_done    (host_done),
-    .host_rdata   (host_rdata),
-    .host_error   (host_error),
-    .host_live    (host_live),
-    .host_mask    (host_mask),
-    .imem_valid   (host_imem_valid),
-    .imem_rdata   (host_imem_rdata),
-    .dmem_announce(host_dmem_announce),
-    .dmem_rdata   (host_dmem_rdata),
-    .reg_valid    (reg_valid),
-    .reg_addr     (reg_addr),
-    .reg_write    (reg_write),
-    .reg_wdata    (reg_wdata),
-    .reg_hit      (reg_hit),
-    .reg_rdata    (reg_rdata),
-    .reg_error    (reg_error),
-    .start_pc     (start_pc),
-    .trap_valid   (trap_record),
-    .trap_thread  (trap_thread),
-    .trap_cause   (trap_cause),
-    .trap_pc      (trap_pc),
-    .start_apply  (start_apply),
-    .hrt_flags    (hrt_flags),
-    .cycle_count  (cycle_count),
-    .instret_count(instret_count)
+    .clk            (clk_core),
+    .rst_n          (rst_core_sync_n),
+    .scan_en        (scan_en),
+    .host_valid     (host_valid),
+    .host_addr      (host_addr),
+    .host_write     (host_write),
+    .host_size      (host_size),
+    .host_wdata     (host_wdata),
+    .host_done      (host_done),
+    .host_rdata     (host_rdata),
+    .host_error     (host_error),
+    .host_live      (host_live),
+    .host_mask      (host_mask),
+    .imem_valid     (host_imem_valid),
+    .imem_rdata     (host_imem_rdata),
+    .dmem_announce  (host_dmem_announce),
+    .dmem_rdata     (host_dmem_rdata),
+    .reg_valid      (reg_valid),
+    .reg_addr       (reg_addr),
+    .reg_write      (reg_write),
+    .reg_wdata      (reg_wdata),
+    .reg_hit        (reg_hit),
+    .reg_rdata      (reg_rdata),
+    .reg_error      (reg_error),
+    .start_pc_access(start_pc_access),
+    .start_pc_write (start_pc_write),
+    .trap_valid     (trap_record),
+    .trap_thread    (trap_thread),
+    .trap_cause     (trap_cause),
+    .trap_pc        (trap_pc),
+    .start_apply    (start_apply),
+    .hrt_flags      (hrt_flags),
+    .cycle_count    (cycle_count),
+    .instret_count  (instret_count)
   );
 
   // SCHEDULER AND EVENTS
@@ -339,7 +341,6 @@ module railhead
     .select_onehot  (select_onehot),
     .select_thread  (select_thread),
     .start_apply    (start_apply),
-    .start_pc       (start_pc),
     .issue_ready    (issue_ready),
     .latency_wait   (latency_wait),
     .withhold       (withhold),
@@ -348,7 +349,7 @@ module railhead
     .d_thread       (d_thread),
     .d_pc           (d_pc),
     .d_held         (d_held),
-    .buffer_words   (buffer_words),
+    .d_word         (d_word),
     .decide_valid   (decide_valid),
     .decide_thread  (decide_thread),
     .decide_pop     (decide_pop),
@@ -366,20 +367,20 @@ module railhead
     .host_addr      (host_addr[12:2]),
     .host_mask      (host_mask),
     .host_wdata     (host_wdata),
+    .start_pc_access(start_pc_access),
+    .start_pc_write (start_pc_write),
     .host_imem_rdata(host_imem_rdata)
   );
 
   // DECODE
-  rh_decode #(
-    .THREADS(THREADS)
-  ) u_decode (
+  rh_decode u_decode (
     .clk          (clk_core),
     .rst_n        (rst_core_sync_n),
     .d_valid      (d_valid),
     .d_thread     (d_thread),
     .d_pc         (d_pc),
     .d_held       (d_held),
-    .buffer_words (buffer_words),
+    .d_word       (d_word),
     .read_a_enable(read_a_enable),
     .read_a_addr  (read_a_addr),
     .read_b_enable(read_b_enable),

@@ -1,32 +1,30 @@
-// Instruction select by thread tag, RV32IM decode and register-file read addresses.
+// RV32IM decode of the selected instruction and register-file read addresses.
 module rh_decode
   import rh_pkg::*;
-#(
-  parameter int THREADS = 8
-) (
-  input  logic                  clk,
-  input  logic                  rst_n,
+(
+  input  logic        clk,
+  input  logic        rst_n,
   // D stage
-  input  logic                  d_valid,
-  input  logic [2:0]            d_thread,
-  input  logic [12:2]           d_pc,
-  input  logic                  d_held,
-  input  logic [THREADS*64-1:0] buffer_words,
+  input  logic        d_valid,
+  input  logic [2:0]  d_thread,
+  input  logic [12:2] d_pc,
+  input  logic        d_held,
+  input  logic [31:0] d_word,
   // register-file read addresses
-  output logic                  read_a_enable,
-  output logic [7:0]            read_a_addr,
-  output logic                  read_b_enable,
-  output logic [7:0]            read_b_addr,
+  output logic        read_a_enable,
+  output logic [7:0]  read_a_addr,
+  output logic        read_b_enable,
+  output logic [7:0]  read_b_addr,
   // O stage
-  output logic                  o_valid,
-  output logic [2:0]            o_thread,
-  output logic [12:2]           o_pc,
-  output logic                  o_held,
-  output control_t              o_control,
-  output logic [31:0]           o_imm,
-  output logic [4:0]            o_rd,
-  output logic [4:0]            o_rs1,
-  output logic [4:0]            o_rs2
+  output logic        o_valid,
+  output logic [2:0]  o_thread,
+  output logic [12:2] o_pc,
+  output logic        o_held,
+  output control_t    o_control,
+  output logic [31:0] o_imm,
+  output logic [4:0]  o_rd,
+  output logic [4:0]  o_rs1,
+  output logic [4:0]  o_rs2
 );
 
   logic [31:0] word;
@@ -45,18 +43,8 @@ module rh_decode
   logic        writes;
   control_t    control;
 
-  // INSTRUCTION SELECT
-  always_comb begin
-    word = '0;
-    for (int thread = 0; thread < THREADS; thread++) begin
-      for (int entry = 0; entry < 2; entry++) begin
-        if ((d_thread == 3'(thread)) && (d_pc[2] == 1'(entry))) begin
-          word = word | buffer_words[64*thread+32*entry +: 32];
-        end
-      end
-    end
-  end
-
+  // FIELDS
+  assign word = d_word;
   assign opcode = word[6:0];
   assign rd = word[11:7];
   assign funct3 = word[14:12];

@@ -1,4 +1,4 @@
-// Per-thread program counters and prefetch buffers, and instruction-bank arbitration.
+// Per-thread program counters and prefetch buffers, instruction-bank arbitration and the D-stage instruction select.
 module rh_fetch
   import rh_pkg::*;
 #(
@@ -13,7 +13,6 @@ module rh_fetch
   input  logic [THREADS-1:0]    select_onehot,
   input  logic [2:0]            select_thread,
   input  logic [THREADS-1:0]    start_apply,
-  input  logic [THREADS*11-1:0] start_pc,
   output logic [THREADS-1:0]    issue_ready,
   output logic [THREADS-1:0]    latency_wait,
   output logic [THREADS-1:0]    withhold,
@@ -23,7 +22,7 @@ module rh_fetch
   output logic [2:0]            d_thread,
   output logic [12:2]           d_pc,
   output logic                  d_held,
-  output logic [THREADS*64-1:0] buffer_words,
+  output logic [31:0]           d_word,
   // decisions from E
   input  logic                  decide_valid,       // a held instruction leaves E without redirect
   input  logic [2:0]            decide_thread,
@@ -43,6 +42,8 @@ module rh_fetch
   input  logic [12:2]           host_addr,
   input  logic [3:0]            host_mask,
   input  logic [31:0]           host_wdata,
+  input  logic                  start_pc_access,    // START_PC of thread host_addr[7:5]
+  input  logic                  start_pc_write,
   output logic [31:0]           host_imem_rdata
 );
 
@@ -51,6 +52,7 @@ module rh_fetch
   logic [1:0]                    valid_q [THREADS];
   logic [12:2]                   issue_pc_q [THREADS];
   logic [12:2]                   fetch_pc_q [THREADS];
+  logic [12:2]                   start_pc_q [THREADS];
   logic [THREADS-1:0]            priority_q;        // fetch claims a bank ahead of prefetches
   logic [THREADS-1:0]            wait_decide_q;
   logic [THREADS-1:0]            wait_mul_q;
@@ -95,6 +97,7 @@ module rh_fetch
   logic [THREADS-1:0]            normal_request [4];
   logic [THREADS-1:0]            grant [4];
   logic [THREADS-1:0]            granted;
+  logic [12:2]                   start_pc_readback;
 
   function automatic logic [THREADS-1:0] lowest_pick(input logic [THREADS-1:0] request);
     logic [THREADS-1:0] pick;
@@ -250,20 +253,35 @@ module rh_fetch
   end
 
   // HOST READ CAPTURE
+  // A START_PC access is captured here as well, so its read-back returns to
+  // the host registers on the instruction-memory read bus.
+  always_comb begin
+    start_pc_readback = '0;
+    for (int thread = 0; thread < THREADS; thread++) begin
+      if (host_addr[7:5] == 3'(thread)) begin
+        start_pc_readback = start_pc_q[thread];
+      end
+    end
+  end
+
   logic host_capture_clk;
 
   rh_clock_gate u_host_capture_gate (
     .clk        (clk),
-    .enable     (host_f2_q),
+    .enable     (host_f2_q | start_pc_access),
     .test_enable(scan_en),
     .gated_clk  (host_capture_clk)
   );
 
   always_ff @(posedge host_capture_clk) begin
-    host_imem_rdata <= ({32{host_bank_q[0]}} & bank_rdata[0])
-                     | ({32{host_bank_q[1]}} & bank_rdata[1])
-                     | ({32{host_bank_q[2]}} & bank_rdata[2])
-                     | ({32{host_bank_q[3]}} & bank_rdata[3]);
+    if (host_f2_q) begin
+      host_imem_rdata <= ({32{host_bank_q[0]}} & bank_rdata[0])
+                       | ({32{host_bank_q[1]}} & bank_rdata[1])
+                       | ({32{host_bank_q[2]}} & bank_rdata[2])
+                       | ({32{host_bank_q[3]}} & bank_rdata[3]);
+    end else begin
+      host_imem_rdata <= {19'd0, start_pc_readback, 2'b00};
+    end
   end
 
   // PER-THREAD CONTEXT
@@ -271,6 +289,29 @@ module rh_fetch
     logic [1:0] entry_clk;
     logic       issue_clk;
     logic       fetch_clk;
+    logic       start_pc_clk;
+
+    // START_PC, written by the host
+    // The gate is held open during reset, so that the register is also
+    // cleared by a clock edge. A simulator that starts with the reset already low sees no edge on it.
+    rh_clock_gate u_start_pc_gate (
+      .clk        (clk),
+      .enable     ((start_pc_write & (host_addr[7:5] == 3'(thread))) | ~rst_n),
+      .test_enable(scan_en),
+      .gated_clk  (start_pc_clk)
+    );
+
+    logic [12:2] start_q;
+
+    always_ff @(posedge start_pc_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        start_q <= '0;
+      end else begin
+        start_q <= host_wdata[12:2];
+      end
+    end
+
+    assign start_pc_q[thread] = start_q;
 
     // buffer entries, written straight from the banks
     for (genvar entry = 0; entry < 2; entry++) begin : g_entry
@@ -303,7 +344,7 @@ module rh_fetch
 
     always_ff @(posedge issue_clk) begin
       if (start_apply[thread]) begin
-        issue_q <= start_pc[11*thread +: 11];
+        issue_q <= start_pc_q[thread];
       end else if (redirected[thread]) begin
         issue_q <= redirect_pc;
       end else begin
@@ -322,7 +363,7 @@ module rh_fetch
 
     always_ff @(posedge fetch_clk) begin
       if (start_apply[thread]) begin
-        fetch_q <= start_pc[11*thread +: 11];
+        fetch_q <= start_pc_q[thread];
       end else if (redirected[thread]) begin
         fetch_q <= redirect_pc + 11'(redirect_fetched);
       end else begin
@@ -381,8 +422,6 @@ module rh_fetch
         end
       end
     end
-
-    assign buffer_words[64*thread +: 64] = {buffer_q[2*thread+1], buffer_q[2*thread]};
   end
 
   // S TO D
@@ -410,6 +449,20 @@ module rh_fetch
     d_thread <= select_thread;
     d_pc <= select_pc;
     d_held <= select_held;
+  end
+
+  // D-STAGE INSTRUCTION SELECT
+  // The select is placed here beside the buffers, so that one word rather
+  // than every buffer crosses the band mouth to decode.
+  always_comb begin
+    d_word = '0;
+    for (int thread = 0; thread < THREADS; thread++) begin
+      for (int entry = 0; entry < 2; entry++) begin
+        if ((d_thread == 3'(thread)) && (d_pc[2] == 1'(entry))) begin
+          d_word = d_word | buffer_q[2*thread+entry];
+        end
+      end
+    end
   end
 
 endmodule

@@ -30,7 +30,8 @@ module rh_host_regs #(
   input  logic [31:0]           reg_rdata,
   input  logic                  reg_error,
   // pipeline registers
-  output logic [THREADS*11-1:0] start_pc,
+  output logic                  start_pc_access,    // START_PC of thread host_addr[7:5], kept in fetch
+  output logic                  start_pc_write,
   input  logic                  trap_valid,
   input  logic [2:0]            trap_thread,
   input  logic [3:0]            trap_cause,
@@ -87,10 +88,9 @@ module rh_host_regs #(
   logic                      own;
   logic                      own_error;
   logic [31:0]               own_rdata;
-  logic                      start_pc_write;
+  logic                      start_pc_access_q;
   logic [3:0]                cause_q [THREADS];
   logic [12:2]               trap_pc_q [THREADS];
-  logic [12:2]               start_pc_q [THREADS];
 
   // ADDRESS DECODE
   assign in_imem = host_addr[15:13] == 3'b000;
@@ -181,9 +181,7 @@ module rh_host_regs #(
     own_rdata = '0;
     for (int thread = 0; thread < THREADS; thread++) begin
       if (field_thread == 3'(thread)) begin
-        if (own_start_pc) begin
-          own_rdata = {19'd0, start_pc_q[thread], 2'b00};
-        end else if (own_cause) begin
+        if (own_cause) begin
           own_rdata = {28'd0, cause_q[thread]};
         end else if (own_trap_pc) begin
           own_rdata = {19'd0, trap_pc_q[thread], 2'b00};
@@ -210,8 +208,15 @@ module rh_host_regs #(
     if (reg_step) begin
       reg_data_q <= own ? own_rdata : reg_rdata;
       reg_error_q <= ~word_size | (own ? own_error : ~reg_hit | reg_error);
+      start_pc_access_q <= own_start_pc & ~thread_absent;
     end
   end
+
+  // START_PC
+  // The registers sit in fetch, which takes the write from host_wdata and
+  // returns the read-back on imem_rdata in the same cycle as reg_data_q.
+  assign start_pc_access = reg_step & own_start_pc & ~thread_absent;
+  assign start_pc_write = start_pc_access & host_live & word_size & host_write;
 
   // ANSWER
   assign host_done = busy_q & last & host_live;
@@ -223,47 +228,22 @@ module rh_host_regs #(
     end else if (kind_dmem_q) begin
       host_rdata = dmem_rdata;
     end else if (kind_reg_q) begin
-      host_rdata = reg_data_q;
+      host_rdata = start_pc_access_q ? imem_rdata : reg_data_q;
     end
   end
 
   assign host_error = kind_error_q | (kind_reg_q & reg_error_q);
 
-  // START_PC
-  assign start_pc_write = reg_step & host_live & word_size & own_start_pc & host_write & ~thread_absent;
-
+  // TRAP RECORD
   for (genvar thread = 0; thread < THREADS; thread++) begin : g_thread
-    logic start_pc_clk;
     logic trap_pc_clk;
     logic trapped;
-
-    // Both gates are held open during reset, so that the registers are also
-    // cleared by a clock edge. A simulator that starts with the reset already low sees no edge on it.
-    rh_clock_gate u_start_pc_gate (
-      .clk        (clk),
-      .enable     ((start_pc_write & (field_thread == 3'(thread))) | ~rst_n),
-      .test_enable(scan_en),
-      .gated_clk  (start_pc_clk)
-    );
-
-    logic [12:2] start_q;
     logic [12:2] trap_q;
 
-    always_ff @(posedge start_pc_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        start_q <= '0;
-      end else begin
-        start_q <= host_wdata[12:2];
-      end
-    end
-
-    assign start_pc_q[thread] = start_q;
-
-    assign start_pc[11*thread +: 11] = start_pc_q[thread];
-
-    // trap record
     assign trapped = trap_valid & (trap_thread == 3'(thread));
 
+    // The gate is held open during reset, so that the register is also
+    // cleared by a clock edge. A simulator that starts with the reset already low sees no edge on it.
     rh_clock_gate u_trap_pc_gate (
       .clk        (clk),
       .enable     (trapped | ~rst_n),
