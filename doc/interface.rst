@@ -608,6 +608,7 @@ Memory takes byte (``hs_hsize`` 0), halfword (1) and word (2) transfers,
 naturally aligned. Registers take words only. Write data is taken from the
 byte lanes of the address in the data phase. For a read, ``hs_hrdata``
 carries the whole addressed word, so the addressed lanes hold the data.
+``hs_hrdata`` carries no meaning in the data phase of a write.
 
 Every memory and register transfer needs the core and is completed only
 after the core has done it, so an OKAY write is visible to every later read by

@@ -33,11 +33,11 @@ Units
      - Thread states, rank keys and counters, selection of one thread per
        cycle, ``deadline_miss``, and the host's thread-control registers
    * - ``rh_fetch``
-     - Per-thread PC and two-word prefetch buffer with predecode bits, and
-       arbitration of the four instruction banks
+     - Per-thread PC, start PC and two-word prefetch buffer with predecode
+       bits, arbitration of the four instruction banks, and the D-stage
+       instruction select by thread tag
    * - ``rh_decode``
-     - Instruction select by thread tag, RV32IM decode, register-file read
-       addresses
+     - RV32IM decode and register-file read addresses
    * - ``rh_operand``
      - Register-file read capture and forwarding by thread tag
    * - ``rh_execute``, ``rh_mul``
