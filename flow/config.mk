@@ -52,10 +52,13 @@ export MAX_ROUTING_LAYER = met4
 # Caps on global placement in the bands and the register channel, in percent of
 # PLACE_DENSITY: room for fetch and decode (50k um2) in the instruction band, operand
 # capture with forwarding (12k um2) in the channel and the lane drivers in the data
-# band, with buffers.
-export RAILHEAD_BAND_DENSITY = 70
-export RAILHEAD_CHANNEL_DENSITY = 40
-export RAILHEAD_DATA_BAND_DENSITY = 50
+# band, with buffers. They allow about the same share of rows as before, while the hub
+# columns may fill to PLACE_DENSITY. At 0.50 the scheduler spilled into the band and
+# the channel, and its own nets then filled the band mouth.
+export RAILHEAD_BAND_DENSITY = 55
+export RAILHEAD_CHANNEL_DENSITY = 15
+export RAILHEAD_DATA_BAND_DENSITY = 45
+export RAILHEAD_ARBITER_DENSITY = 45
 
 # Without wires the floorplan's timing repair can only size cells, and it stalls on
 # the unbuffered core reset (1,800 loads). Synthesis buffers are removed instead and
@@ -63,7 +66,7 @@ export RAILHEAD_DATA_BAND_DENSITY = 50
 export REMOVE_ABC_BUFFERS = 1
 
 # PLACEMENT
-export PLACE_DENSITY = 0.50
+export PLACE_DENSITY = 0.55
 # The SRAMs take two thirds of the core and all of met1 to met4 above them, so the
 # routability mode sees half the tiles overflowed and inflates cells to no purpose.
 export GPL_ROUTABILITY_DRIVEN = 0

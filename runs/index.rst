@@ -73,5 +73,16 @@ are placed standard cells without taps, and area is their area without taps.
      - 325,721
      - 40,148
 
-Records: ``place-1.rst``, ``place-4.rst``, ``cts-1.rst``, ``place-6.rst``. The
-layout picture ``layout.png`` is of place-6.
+   * - place-7
+     - this commit
+     - detailed placement
+     - +0.95 / +6.02
+     - 0
+     - +0.14
+     - 8,575
+     - not run
+     - 320,564
+     - 39,648
+
+Records: ``place-1.rst``, ``place-4.rst``, ``cts-1.rst``, ``place-6.rst``,
+``place-7.rst``. The layout picture ``layout.png`` is of place-7.

@@ -176,7 +176,7 @@ foreach {west east} [list $bank_nw $bank_ne $bank_sw $bank_se $lane_nw $lane_ne 
 # legalizer would treat them as hard, so pre_detail_place.tcl removes them before
 # legalization. The caps keep hub logic out of the bands and the register
 # channel, whose tracks are needed for the traffic through them. The
-# data-memory arbiter region is held to half density, which leaves room for the ECO.
+# data-memory arbiter region is held to a quarter of its rows, which leaves room for the ECO.
 proc partial_blockage {name x1 y1 x2 y2 density} {
   create_blockage -region [list $x1 $y1 $x2 $y2] -max_density $density
   puts [format "%-18s %8.2f %8.2f %8.2f %8.2f at %d%%" $name $x1 $y1 $x2 $y2 $density]
@@ -198,4 +198,4 @@ partial_blockage "data band" [expr {$lane_west_x - $keepout}] [expr {$data_botto
 
 set data_middle [expr {($data_bottom + $data_top) / 2.0}]
 partial_blockage "arbiter region" [expr {$lane_west_x - $keepout - 160.0}] [expr {$data_middle - 80.0}] \
-  [expr {$lane_west_x - $keepout}] [expr {$data_middle + 80.0}] 50
+  [expr {$lane_west_x - $keepout}] [expr {$data_middle + 80.0}] $::env(RAILHEAD_ARBITER_DENSITY)
