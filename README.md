@@ -9,11 +9,11 @@ and sets up threads through an AHB-Lite slave, and threads reach peripherals
 through an AHB-Lite master. The block is implemented flat on sky130hd at 80 MHz
 with ten SRAM macros. It is not signed off yet: the flow has reached placement.
 
-![Placed block, run place-6](runs/layout.png)
+![Placed block, run place-7](runs/layout.png)
 
 ## Targets and results
 
-Figures come from the runs named in the last column, on commit `e92ad00` unless
+Figures come from the runs named in the last column, on commit `3dd22c0` unless
 the run says otherwise. Placement figures rest on the SRAMs' typical-only
 Liberty with a 10% derate and are estimates.
 
@@ -23,15 +23,15 @@ Liberty with a 10% derate and are estimates.
 | Event latency, top-ranked thread | 9 cycles at most | 7 | bench, events run |
 | Line and branch coverage | 90% | 99.6% and 99.3% | `signoff --only coverage` |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 27, 20 | `signoff --only mutants` |
-| Core clock, 12.5 ns at ss with OCV | setup slack 0 or more | +1.08 ns placed, -0.18 ns after a trial tree | place-6, cts-1 (be0e78a) |
-| Fabric clock, 20 ns | setup slack 0 or more | +6.37 ns placed | place-6 |
-| Hold at the fast corner | 0 or more | +0.14 ns placed, ideal clocks | place-6 |
-| Port budgets, SDC and exceptions | as locked | pass before routing | `signoff --early` on place-6 |
-| Routing on met1 to met4, no overflow | 0 | 17,014 at global route | place-6 |
-| Utilization (plan's definition) | 45% routed | 38.4% placed | place-6 |
+| Core clock, 12.5 ns at ss with OCV | setup slack 0 or more | +0.95 ns placed, -0.18 ns after a trial tree | place-7, cts-1 (be0e78a) |
+| Fabric clock, 20 ns | setup slack 0 or more | +6.02 ns placed | place-7 |
+| Hold at the fast corner | 0 or more | +0.14 ns placed, ideal clocks | place-7 |
+| Port budgets, SDC and exceptions | as locked | pass before routing | `signoff --early` on place-7 |
+| Routing on met1 to met4, no overflow | 0 | 8,575 at global route | place-7 |
+| Utilization (plan's definition) | 45% routed | 37.9% placed | place-7 |
 | Outline | 3.5:1 | core 3,500.6 x 1,003.7 um (3.49:1) | doc/floorplan.rst |
 | Static IR drop per rail | 3% | 1.26% hand estimate, met5 only | doc/floorplan.rst |
-| Synthesized cells | about 38,000 planned | 35,539 (32,586 logic) | synthesis of place-6 |
+| Synthesized cells | about 38,000 planned | 35,586 (32,619 logic) | synthesis of place-7 |
 | Scan | 8 chains | 7 of 587 or 588 on clk_core, 1 of 206 on clk_fabric | `scripts/scan_shift.py` on place-4 |
 
 ## Status
@@ -56,7 +56,7 @@ Open (each stands in `signoff/pending`):
   DRC, LVS) have not run.
 - The stock clock tree had 3.47 ns of skew; a tree designed along the spine is
   still to be written.
-- Utilization is 38.4% at placement against 45% at the routed database.
+- Utilization is 37.9% at placement against 45% at the routed database.
 - The locked cell limit reads as a planned size of 76,000; the project holds
   synthesis to 1.5 times the planned 38,000 with its own check.
 - The RTL is not frozen.
