@@ -74,7 +74,7 @@ are placed standard cells without taps, and area is their area without taps.
      - 40,148
 
    * - place-7
-     - this commit
+     - 3dd22c0
      - detailed placement
      - +0.95 / +6.02
      - 0
@@ -83,6 +83,16 @@ are placed standard cells without taps, and area is their area without taps.
      - not run
      - 320,564
      - 39,648
+   * - cts-2
+     - 3dd22c0
+     - clock tree and repair
+     - +0.02 (worst of both)
+     - not read
+     - +0.05
+     - not run
+     - not run
+     - not read
+     - not read
 
 Records: ``place-1.rst``, ``place-4.rst``, ``cts-1.rst``, ``place-6.rst``,
-``place-7.rst``. The layout picture ``layout.png`` is of place-7.
+``place-7.rst``, ``cts-2.rst``. The layout picture ``layout.png`` is of place-7.
