@@ -100,7 +100,10 @@ corrected plan.
      - The copies sit against the north and south rings with a middle
        channel in line with both bands, and nets are counted against tracks
        at every mouth.
-     - global-route congestion of the trial placement (runs/)
+     - global-route congestion of runs place-4, place-6 and place-7
+       (``make congestion``). It still fails: the mouth holds 561 nets and
+       overflows by 369 in place-7, because the banks' port 0 buses run along
+       the band
    * - DR-9
      - Macro arrays flush with the core edge left 54 tied port-1 pins with no
        track in front of them, and south pins over a macro could not reach
@@ -108,9 +111,10 @@ corrected plan.
      - Serious
      - A 20 um routing ring between every macro and the core edge, and all
        north and south pins over the hub's columns.
-     - scripts/check_floorplan.py (ring, keep-outs, pin sides). Every macro
-       input on a driven, routed net is not yet covered, because routing has
-       not been run.
+     - scripts/check_floorplan.py (ring, keep-outs, pin sides) and
+       scripts/check_macro_pins.py (every macro input driven, on the placed
+       database). That each input net is also routed is not yet covered,
+       because routing has not been run.
    * - DR-10
      - The full partial-product reduction, or the 64-bit adder, in E missed
        the cycle by about 4 ns.
