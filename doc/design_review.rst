@@ -69,9 +69,9 @@ corrected plan.
      - F2 writes the buffer directly, so a thread loses at most five cycles.
        Two redirects on one bank still cost a cycle, which the workload
        cannot cause.
-     - workload run at eight threads (``FIGURE ipc_permille``). The
-       rate of all threads spinning on taken branches is not yet covered:
-       the host run spins every thread on a jump but reports no rate.
+     - workload run at eight threads (``FIGURE ipc_permille``), and its two
+       windows of six and then eight threads spinning on taken branches
+       (``FIGURE branch_ipc_permille``, which must be 1,000)
    * - DR-6
      - After an odd number of transfers a fabric-only reset put the bridge
        toggles out of step and a peripheral load returned 0. A core-only
@@ -184,9 +184,9 @@ corrected plan.
        waits for it. The specification states this as the one exception to
        the latency goal.
      - divide run, woken divides against thread 7's low-ranked divides
-       (``FIGURE event_latency_exception_cycles``). A woken divide behind
-       another woken thread's divide is not yet covered, since no run wakes
-       two threads that both start with a divide.
+       (``FIGURE event_latency_exception_cycles``), and two woken threads
+       that both start with a divide, the second held to its limit of 82
+       cycles
    * - DR-18
      - A fabric-only reset, asserted asynchronously into core-domain bridge
        flops, could change the address of a host write while its write

@@ -658,7 +658,13 @@ divides hold the divider, and takes the latency at the load of CYCLE that
 follows the divide. It prints ``FIGURE event_latency_exception_cycles N``,
 which is kept out of the worst case, and measured 48 cycles: the divide is
 accepted in cycle 6 and the load reaches E 42 cycles later, after the divide,
-its second issue and the load's own wait.
+its second issue and the load's own wait. The same run then wakes two
+top-ranked threads, 4 cycles apart, whose first instructions are both divides.
+The second one's divide is refused and reaches E again 38 cycles after the
+first was accepted, and its CYCLE load follows 42 cycles after that, so the
+limit of this case is 6 + 38 + 42 - 4 = 82 cycles. The run checks that bound
+and prints it as the last ``event_latency_exception_cycles`` figure, so
+sign-off records 82.
 
 Throughput
 ----------

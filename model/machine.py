@@ -30,7 +30,7 @@ REG_END = 0x3200
 # TIMING ASSUMPTIONS (core cycles)
 START_DELAY = 3         # start applied in c, first S in c+3 (F1, F2, buffer)
 REDIRECT_DELAY = 3      # redirect decided in E at c, next S at c+3
-DIVIDE_CYCLES = 34      # accepted in E at e: busy through e+33, collect from e+34
+DIVIDE_CYCLES = 34      # accepted in E at e: busy through e+33, result in e+34, collect from e+35
 HOST_CYCLES = 12        # one host transfer as the bench sees it
 HOST_EFFECT = 7         # core cycle of the transfer in which the access takes place
 HOST_RESET_SHADOW = 4   # a transfer starting this soon after a core reset still sees the core in reset
@@ -110,7 +110,7 @@ class Thread:
         self.wake_first = False
         self.wake_first_divide = False
         self.next_s = NEVER
-        self.wait = None          # 'div' or 'periph' while the unit works
+        self.wait = None          # 'div' or 'periph' while the unit works, 'free' after a refused divide
         self.collect = False      # the next issue of the held instruction collects
         self.result = None
         self.result_error = False
@@ -401,6 +401,9 @@ class Machine:
         for thread in self.threads:
             thread.loaded_this_cycle = False
 
+        # divider, free for a new divide in the cycle of its result
+        self.divider_step()
+
         # E stage
         entry = self.pipe.pop(cycle, None)
         if entry is not None:
@@ -409,8 +412,7 @@ class Machine:
         # W stage
         self.instret += self.retire.pop(cycle, 0)
 
-        # divider and peripheral master
-        self.divider_step()
+        # peripheral master
         self.master_step()
 
         # wake
@@ -669,14 +671,15 @@ class Machine:
                     holder.next_s = cycle + 1
                 self.divider_owner = None
             else:
-                thread.next_s = cycle + 1
+                thread.wait = "free"
+                thread.next_s = NEVER
                 self.finish(thread)
                 self.note("thread %d divide refused" % thread.number)
                 return
         thread.wake_first_divide = thread.wake_first
         thread.wake_first = False
         self.divider_owner = thread.number
-        self.divider_done = cycle + DIVIDE_CYCLES - 1
+        self.divider_done = cycle + DIVIDE_CYCLES
         self.divider_operands = (instruction.operation, a, b)
         thread.wait = "div"
         thread.next_s = NEVER
@@ -689,6 +692,11 @@ class Machine:
         operation, a, b = self.divider_operands
         self.divider_owner = None
         thread.wake_first_divide = False
+        for waiting in self.threads:
+            if waiting.wait == "free":
+                waiting.wait = None
+                if waiting.state == RUNNING:
+                    waiting.next_s = self.cycle + 1
         if thread.state == RUNNING and thread.wait == "div":
             thread.result = isa.divide(operation, a, b)
             thread.collect = True

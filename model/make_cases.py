@@ -194,7 +194,6 @@ def case_workload(threads):
     s.wait(1500, comment="window opens")
     s.wait_states({0: SLEEPING}, comment="window closed")
     s.wait_states({thread: SLEEPING for thread in range(threads)}, comment="all loops done")
-    s.figure_ipc(0x2010, 0x2014, 0x2018, 0x201C)
     for thread in range(threads):
         s.read_words(0x2000 + 64 * thread + 4, 3, comment="thread %d results" % thread)
     m = s.machine
@@ -203,9 +202,49 @@ def case_workload(threads):
     s.run_checks(1, [(0x2020, None, cycles * 4 // 5, cycles * 5 // 4),
                      (0x2024, None, retired * 4 // 5, retired * 5 // 4)], comment="window length")
     s.read(INSTRET, mask=0, comment="instret")
+
+    # taken-branch windows
+    s.evmap({0: 0})
+    if threads >= 7:
+        branch_window(s, threads, 6, sleep=True)
+    branch_window(s, threads, threads, sleep=False)
+
+    s.figure_ipc(0x2010, 0x2014, 0x2018, 0x201C)
     s.read(STATE, comment="final states")
     s.end()
     return s
+
+
+# A thread is selectable again six cycles after a taken branch, and with no START
+# and no host fetch in the window no redirect loses its bank. Six threads that
+# spin on taken branches therefore fill every S cycle, so the floor is exact.
+BRANCH_FLOOR = 1000
+BRANCH_WINDOW = 2000      # cycles the timer sleeps through
+BRANCH_LOOPS = 300        # loops of the timer's own branch
+
+
+def branch_window(s, threads, spinning, sleep):
+    """Thread 0 times the window, either asleep beside the spinning threads or as one of them."""
+    timer = s.symbol("TIMER")
+    spinners = range(1, spinning + 1 if sleep else spinning)
+    mask = sum(1 << thread for thread in spinners)
+    s.stop(all_threads(threads))
+    s.write(timer, 0 if sleep else BRANCH_LOOPS, comment="timer loops")
+    for thread in spinners:
+        s.setup(thread, pc="spin")
+    s.setup(0, pc="timer")
+    s.start(mask)
+    s.start(1)
+
+    # no host access to memory until the timer is done
+    if sleep:
+        s.wait_states({0: SLEEPING}, comment="timer asleep")
+        s.wait(BRANCH_WINDOW, comment="%d threads spin" % spinning)
+        s.event(1 << 0, comment="window closes")
+    s.wait_states({0: SLEEPING}, comment="timer done")
+    s.stop(mask | 1)
+    s.figure_ipc(timer + 4, timer + 8, timer + 12, timer + 16, branch=True, floor=BRANCH_FLOOR,
+                 comment="figure ipc with %d threads on taken branches" % spinning)
 
 
 # HOST
@@ -927,6 +966,13 @@ def service_order(s, threads):
 DIVIDE_WAKE_LOW = 30     # CYCLE after the woken divide less the sampler's CYCLE
 DIVIDE_WAKE_HIGH = 52
 
+# The first woken divide is accepted in cycle 6 at s, and the second, refused
+# behind it, reaches E again at s+38. Ranked first, the second thread loads CYCLE
+# 42 cycles after that, as a single woken divide does.
+SECOND_DIVIDE_GAP = 4                              # cycles from the first event to the second
+SECOND_DIVIDE_LATENCY = 6 + 38 + 42 - SECOND_DIVIDE_GAP
+FIRST_DIVIDE_LEAD = (37, 38)                       # the first thread's load at s+42, or s+43 behind the second's issue
+
 
 def case_divide(threads):
     s = Script("divide", threads)
@@ -967,6 +1013,29 @@ def case_divide(threads):
         checks.append((0x2020 + 4 * trial, None, DIVIDE_WAKE_LOW, DIVIDE_WAKE_HIGH))
     s.notes["woken divide delays"] = delays
     s.run_checks(6, checks, comment="woken divide finishes without waiting for thread 7")
+
+    # a woken divide behind another woken thread's divide
+    first, second = 2, 3
+    s.stop((1 << first) | (1 << second))
+    s.setup(first, pc="waker", priority=1)
+    s.setup(second, pc="waker", priority=0)
+    for thread in (first, second):
+        s.fill(0x2000 + 128 * thread + 4, [0, 0], comment="count and CYCLE of thread %d" % thread)
+    s.evmap({0: 0, 1: 1, 2: first, 3: second})
+    s.start((1 << first) | (1 << second))
+    s.wait_states({first: SLEEPING, second: SLEEPING})
+    s.event(1 << 2, comment="thread %d wakes to a divide" % first)
+    s.event(1 << 3, delay=SECOND_DIVIDE_GAP - 2,
+            comment="thread %d wakes to a divide %d cycles later" % (second, SECOND_DIVIDE_GAP))
+    s.poll(0x2000 + 128 * second + 4, 1, comment="second woken divide done")
+    s.figure_latency(3, 0x2000 + 128 * second + 8, limit=SECOND_DIVIDE_LATENCY, exception=True,
+                     comment="CYCLE after the second woken divide")
+    s.read(0x2000 + 128 * first + 4, expect=1, comment="first woken divide done")
+    for thread in (first, second):
+        s.read(0x2000 + 128 * thread + 16, comment="quotient of thread %d" % thread)
+    low, high = FIRST_DIVIDE_LEAD
+    s.run_checks(6, [(0x2000 + 128 * second + 8, 0x2000 + 128 * first + 8, low, high)],
+                 comment="first woken divide kept the divider")
     s.read(STATE, comment="final states")
     s.end()
     return s

@@ -120,7 +120,9 @@ class Replay:
             elif op == sc.OP_FIGURE_IPC:
                 values = [m.peek_word(address) for address in words[position + 1:position + 5]]
                 permille = 1000 * ((values[3] - values[1]) & MASK) // max(1, (values[2] - values[0]) & MASK)
-                self.figures.append(("ipc_permille", permille))
+                self.figures.append(("branch_ipc_permille" if argument & 0x1000 else "ipc_permille", permille))
+                if permille < argument & 0xFFF:
+                    self.fail(start, "%d per mille under %d" % (permille, argument & 0xFFF))
                 position += 5
             elif op == sc.OP_FIGURE_LATENCY:
                 event, address = words[position + 1:position + 3]

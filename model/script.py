@@ -14,13 +14,15 @@ from .machine import Machine, ModelError, MASK
 #   WAIT             0x04, core cycles
 #   EVENT            0x05, keep_host<<23 | delay<<8 | high cycles   event mask
 #   EXPECT_ERROR     0x06, size<<4 | write address, data (size 3 asks for a doubleword)
-#   FIGURE_IPC       0x07                  CYCLE and INSTRET words at the start, then at the end
+#   FIGURE_IPC       0x07, branch<<12 | floor   CYCLE and INSTRET words at the start, then at the end
 #   FIGURE_LATENCY   0x08, exception<<8 | limit   event, address of the CYCLE the handler stored
 #   RESET_CORE       0x09, core cycles     (the reset lands in a bench read of INFO)
 #   RESET_FABRIC     0x0A, fabric cycles
 #   PERIPH_EXPECT    0x0B                  address, word of the bench's peripheral RAM
 #   MISS_EXPECT      0x0C                  deadline_miss
 #   RESET_AT         0x0D, place<<20 | domain<<16 | cycles
+# FIGURE_IPC prints ipc_permille, or branch_ipc_permille with the branch bit, and
+# fails below a floor in per mille unless the floor is 0.
 # RESET_AT place 1 resets while the next operation's host transfer waits, so that
 # operation must be WRITE, READ or EXPECT_ERROR. Place 2 resets in the next
 # peripheral data phase with wait states still to come. Domain 0 is the core
@@ -223,14 +225,19 @@ class Script:
         self.emit([(OP_EXPECT_ERROR << 24) | (size << 4) | int(write), address, data & MASK],
                   comment or "expect ERROR at 0x%04x" % address)
 
-    def figure_ipc(self, cycle0, instret0, cycle1, instret1):
+    def figure_ipc(self, cycle0, instret0, cycle1, instret1, branch=False, floor=0, comment=""):
         m = self.machine
         values = [m.peek_word(address) for address in (cycle0, instret0, cycle1, instret1)]
         for _ in range(4):
             self.host(cycle0, False, 2)
         permille = 1000 * ((values[3] - values[1]) & MASK) // ((values[2] - values[0]) & MASK)
-        self.emit([OP_FIGURE_IPC << 24, cycle0, instret0, cycle1, instret1],
-                  "figure ipc, model %d per mille" % permille)
+        if permille < floor:
+            raise GeneratorError("%s: model gives %d per mille, under the floor of %d" % (self.name, permille, floor))
+        text = comment or ("figure branch ipc" if branch else "figure ipc")
+        if floor:
+            text += ", at least %d" % floor
+        self.emit([(OP_FIGURE_IPC << 24) | (0x1000 if branch else 0) | floor, cycle0, instret0, cycle1, instret1],
+                  "%s, model %d per mille" % (text, permille))
         return permille
 
     def figure_latency(self, event, address, limit=9, exception=False, comment=""):

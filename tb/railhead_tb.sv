@@ -398,6 +398,7 @@ module railhead_tb;
   int          pc = 0;
   longint      event_edge [32];
   int          latency_max = -1;
+  int          branch_ipc_min = -1;
   logic        verbose = 1'b0;          // +verbose prints every value read
 
   // The watchdog allows twice what the script's own operations need, with
@@ -486,6 +487,7 @@ module railhead_tb;
     longint      latency;
     longint      cycles;
     longint      retired;
+    int          permille;
 
     forever begin
       word = script[pc];
@@ -557,6 +559,8 @@ module railhead_tb;
           pc += 3;
         end
 
+        // arg[12] selects the taken-branch window, whose figure is the worst
+        // so far. arg[11:0] is a floor in per mille, 0 for none.
         OP_FIGURE_IPC: begin
           for (int index = 0; index < 4; index++)
             host_read_word(script[pc+1+index], values[index], code);
@@ -565,8 +569,16 @@ module railhead_tb;
           if (cycles == 0)
             fail("FIGURE_IPC: the two CYCLE values are equal");
           else begin
-            $display("ipc window: %0d instructions in %0d cycles", retired, cycles);
-            $display("FIGURE ipc_permille %0d", (1000 * retired) / cycles);
+            permille = int'((1000 * retired) / cycles);
+            $display("%0s window: %0d instructions in %0d cycles, %0d per mille, floor %0d",
+                     arg[12] ? "branch" : "ipc", retired, cycles, permille, arg[11:0]);
+            if (arg[11:0] != 0 && permille < int'(arg[11:0]))
+              fail($sformatf("FIGURE_IPC: %0d per mille is under the floor of %0d", permille, arg[11:0]));
+            if (arg[12]) begin
+              branch_ipc_min = branch_ipc_min < 0 || permille < branch_ipc_min ? permille : branch_ipc_min;
+              $display("FIGURE branch_ipc_permille %0d", branch_ipc_min);
+            end else
+              $display("FIGURE ipc_permille %0d", permille);
           end
           pc += 5;
         end

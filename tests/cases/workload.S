@@ -5,6 +5,7 @@
         .equ WARM, 5                    # thread 0 loops before its window
         .equ WINDOW, 100                # thread 0 loops in its window
         .equ OTHERS, 112                # loops of every other thread
+        .equ TIMER, 0x2400              # loops of the timer, then its counter samples
 
         .org 0x000
 # SET-UP
@@ -50,6 +51,39 @@ measure:
         sw s5, 36(s2)
         sw a0, 8(s2)
         sw a1, 12(s2)
+        j work_done
+
+# TAKEN-BRANCH WINDOWS
+spin:
+        li a0, 1
+spin_loop:
+        bnez a0, spin_loop
+
+# With a loop count of 0 the timer sleeps through the window and an event
+# ends it. Otherwise it spins on a branch of its own for that many loops.
+timer:
+        li t0, CYCLE
+        li t4, INSTRET
+        li s2, TIMER
+        lw s3, 0(s2)
+        lw t5, 0(t0)
+        lw t6, 0(t4)
+        beqz s3, timer_sleep
+timer_loop:
+        addi s3, s3, -1
+        bnez s3, timer_loop
+        lw s4, 0(t0)
+        lw s5, 0(t4)
+        j timer_store
+timer_sleep:
+        wfi
+        lw s4, 0(t0)
+        lw s5, 0(t4)
+timer_store:
+        sw t5, 4(s2)
+        sw t6, 8(s2)
+        sw s4, 12(s2)
+        sw s5, 16(s2)
         j work_done
 
 # LOOP BODY
