@@ -13,14 +13,16 @@ with ten SRAM macros. It is not signed off yet: the flow has reached placement.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, on commit `1e249e0` unless
+Figures come from the runs named in the last column, on commit `76e9e99` unless
 the run says otherwise. Placement figures rest on the SRAMs' typical-only
 Liberty with a 10% derate and are estimates.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, eight threads | 1,000 per mille | 1,000 | bench, workload run |
+| Taken branches, six and eight threads spinning | 1,000 per mille | 1,000 | bench, workload run |
 | Event latency, top-ranked thread | 9 cycles at most | 7 | bench, events run |
+| Woken divide behind another woken divide | 82 cycles, the stated exception | 82 | bench, divide run |
 | Line and branch coverage | 90% | 99.6% and 99.3% | `signoff --only coverage` |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 27, 20 | `signoff --only mutants` |
 | Core clock, 12.5 ns at ss with OCV | setup slack 0 or more | +0.95 ns placed, +0.02 ns after the stock tree and repair | place-7, cts-2 |
