@@ -62,7 +62,10 @@ Units
 
 The number of thread contexts is the parameter ``THREADS``. We plan 8, and 6
 to 8 are accepted at the same throughput. The value is fixed from the cell
-count of the trial synthesis run and is then used for every later run. Unused
+count of the trial synthesis and is then used for every later run. At 8 the
+synthesized netlist has 35,586 cells (32,619 without buffers and ties, run
+place-7), and scan, the clock tree and repair bring the placed block to about
+40,000, so 8 is the value nearest the planned 38,000 and we keep it. Unused
 thread numbers are refused by the host interface, and their
 ``deadline_miss`` bits are tied low.
 
