@@ -94,5 +94,16 @@ are placed standard cells without taps, and area is their area without taps.
      - not read
      - not read
 
+   * - grt-2
+     - 3dd22c0
+     - global route, stopped
+     - 
+     - 
+     - 
+     - not converging after 30 min
+     - not run
+     - 
+     - 
+
 Records: ``place-1.rst``, ``place-4.rst``, ``cts-1.rst``, ``place-6.rst``,
-``place-7.rst``, ``cts-2.rst``. The layout picture ``layout.png`` is of place-7.
+``place-7.rst``, ``cts-2.rst``, ``grt-2.rst``. The layout picture ``layout.png`` is of place-7.
