@@ -478,8 +478,7 @@ by neither clock.
 Clock structure
 ===============
 
-Both clock pins enter on the west edge in the instruction band mouth, and each
-clock gets its own tree from ORFS's tree builder.
+Both clock pins enter on the west edge in the instruction band mouth.
 
 - ``clk_core`` clocks 4,111 flops, 109 clock gates (``rh_clock_gate``) and 12
   SRAM clock pins: ``clk0`` of all ten macros and ``clk1`` of both register-file
@@ -487,22 +486,39 @@ clock gets its own tree from ORFS's tree builder.
   stay off the tree.
 - ``clk_fabric`` clocks 206 flops and 5 clock gates in the host slave and the
   peripheral master.
-- Every SRAM read is captured half a cycle after the falling edge, so the SRAM
-  clock pins must be balanced with the flops that capture their data.
+- Every SRAM read is captured half a cycle after the falling edge, so an SRAM
+  clock pin must never be clocked after the flops that capture its data, or the
+  half-cycle path loses the difference.
 
-The tree step is followed by ``flow/scripts/post_cts.tcl``, which reads the SDC
-again with the tree built (the port budgets then count from the mean clock
-arrival), repairs setup and hold at both corners with a 0.05 ns hold margin and
-legalizes.
+The tree is built in three steps around ORFS's tree builder:
 
-The stock tree step, run on the place-4 database (run cts-4), shows what the
-clock round has to fix. The tree builder put the SRAM pins and the clock gates on
-one macro tree (121 sinks on ``clk_core``) beside the register tree, and balanced
-them with delay buffers. Latency reached 4.1 to 7.1 ns, and the setup skew between
-a clock gate and the flops that drive its enable was 3.47 ns. After the repair in
-``post_cts.tcl`` (980 hold buffers) the worst ``clk_core`` setup paths end on
-clock-gate enables (-0.18 ns), ``clk_fabric`` keeps 4.59 ns and hold is met at
-the fast corner (0.04 ns).
+- ``flow/scripts/pre_cts.tcl`` puts a ``clkbuf_16`` at each clock pin, because
+  the port's ``buf_2`` driver cannot drive a net across the strip, takes the 12
+  SRAM clock pins off the clock and hands the builder the root nets and every
+  clock-gate output (``-clk_nets``), with sink clustering.
+- The builder makes the leaf trees of the registers.
+- ``flow/scripts/clock_taps.tcl`` puts the root buffers back at the pins, drives
+  each tree's first buffer through a straight trunk from the pin with a
+  ``clkbuf_16`` at most every 500 um, hangs each SRAM pin on the nearest ungated
+  leaf through its own buffer with up to three ``clkbuf_8`` of delay so that it
+  is clocked 0.15 to 0.45 ns ahead of its earliest capture flop, and splits leaves
+  whose sinks spread over 250 um.
+
+``flow/scripts/post_cts.tcl`` then reads the SDC again with the tree built (the
+port budgets then count from the mean clock arrival), repairs setup and hold at
+both corners with a 0.05 ns hold margin and legalizes.
+
+The stock builder alone (runs cts-1 and cts-2) put the SRAM pins and the clock
+gates on one macro tree that it never balanced against the registers. It gave
+6.7 ns of mean insertion delay on ``clk_core`` at the slow corner, with the
+instruction banks clocked up to 1.1 ns after their capture flops. The present
+tree (run cts-3) brings the mean to 5.0 ns, clocks every SRAM ahead of its
+capture flops and needs 569 hold buffers against 730, but its spread over the
+registers is 2.5 ns on ``clk_core`` and 2.4 ns on ``clk_fabric``, against 1.4 and
+0.8 ns for the stock tree. The spread is gated flops against free ones: a gate
+with its own subtree clocks its flops about 1.2 ns after the free flops. Building
+the gated subtrees first and joining each gate to the tree at an arrival chosen
+for its subtree is the next step.
 
 
 Runs quoted here
@@ -521,5 +537,5 @@ on the same RTL.
      - ``make place`` as committed (a rerun gave the same figures)
    * - nocaps-4
      - as place-4, with every placement cap off
-   * - cts-4
-     - ``make cts`` on the place-4 database
+   * - cts-1, cts-2, cts-3
+     - ``make cts``, see runs/

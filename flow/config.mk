@@ -80,7 +80,9 @@ export RAILHEAD_SCAN_CHAINS = clk_core 7 clk_fabric 1
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.05
-export PRE_CTS_TCL = $(RAILHEAD_FLOW_DIR)/scripts/tie_padding.tcl
+# One tree for registers and clock gates. pre_cts.tcl adds the list of tree nets.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
+export PRE_CTS_TCL = $(RAILHEAD_FLOW_DIR)/scripts/pre_cts.tcl
 export POST_CTS_TCL = $(RAILHEAD_FLOW_DIR)/scripts/post_cts.tcl
 
 # ROUTING

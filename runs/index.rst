@@ -105,5 +105,16 @@ are placed standard cells without taps, and area is their area without taps.
      - 
      - 
 
+   * - cts-3
+     - (next commit)
+     - clock tree and repair
+     - -0.01 (worst of both)
+     - not read
+     - +0.02
+     - not run
+     - not run
+     - not read
+     - not read
+
 Records: ``place-1.rst``, ``place-4.rst``, ``cts-1.rst``, ``place-6.rst``,
-``place-7.rst``, ``cts-2.rst``, ``grt-2.rst``. The layout picture ``layout.png`` is of place-7.
+``place-7.rst``, ``cts-2.rst``, ``grt-2.rst``, ``cts-3.rst``. The layout picture ``layout.png`` is of place-7.

@@ -1,3 +1,5 @@
+source $::env(RAILHEAD_FLOW_DIR)/scripts/clock_taps.tcl
+
 # TIMING AFTER THE TREE
 # Port budgets count from the mean clock arrival, which the SDC can only find once
 # the tree is built, so the SDC is read again here and timing is repaired after it.

@@ -1,0 +1,153 @@
+set block [ord::get_db_block]
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+proc arrival {iterm} {
+  set value [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+  return [expr {$value eq "" ? 0.0 : $value}]
+}
+
+proc distance {iterm x y} {
+  set box [$iterm getBBox]
+  return [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+}
+
+# TRUNKS
+# The tree builder moves each root buffer to the middle of its sinks. It goes back
+# beside its pin, and clkbuf_16 repeaters at most 500 um apart carry the clock along
+# a straight trunk to the tree's first buffer. repair_clock_nets would also buffer
+# long branches inside the tree, one branch at a time, which skews it.
+foreach clock {clk_core clk_fabric} {
+  set box [[$block findBTerm $clock] getBBox]
+  set x0 [expr {max([$box xMax], [[$block getCoreArea] xMin] + 2000)}]
+  set y0 [expr {([$box yMin] + [$box yMax]) / 2 - 1360}]
+  [$block findInst ${clock}_root] setLocation $x0 $y0
+  set location [[$block findInst clkbuf_0_${clock}_root] getLocation]
+  set x1 [lindex $location 0]
+  set y1 [lindex $location 1]
+  set stages [expr {int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / 500000.0))}]
+  for {set stage 1} {$stage < $stages} {incr stage} {
+    set x [expr {($x0 + ($x1 - $x0) * $stage / $stages) / 1000.0}]
+    set y [expr {($y0 + ($y1 - $y0) * $stage / $stages) / 1000.0}]
+    insert_buffer -net ${clock}_root -buffer_cell sky130_fd_sc_hd__clkbuf_16 -location [list $x $y] \
+      -buffer_name ${clock}_trunk_$stage -net_name ${clock}_trunk_$stage
+  }
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SRAM CLOCK PINS
+# Each SRAM clock pin joins the nearest ungated leaf net. A read port whose leaf
+# arrives less than 0.15 ns ahead of its earliest capture flop moves up the tree
+# until it does.
+set leaves {}
+foreach net [$block getNets] {
+  if {[regexp {^clknet_.*leaf.*_clk_core_root$} [$net getName]]} { lappend leaves $net }
+}
+set early [dict create]
+foreach {memory pin} $::sram_clock_pins {
+  set iterm [[$block findInst $memory] findITerm $pin]
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 1e12
+  foreach net $leaves {
+    set span [distance [driver_of $net] $x $y]
+    if {$span < $best_distance} { set best $net; set best_distance $span }
+  }
+  set flops [dict get $::sram_capture $memory/$pin]
+  if {$flops ne {}} {
+    set earliest 1e9
+    foreach flop $flops {
+      set earliest [expr {min($earliest, [arrival [[$block findInst $flop] findITerm CLK]])}]
+    }
+    while {[arrival [driver_of $best]] > $earliest - 0.15} {
+      set inst [[driver_of $best] getInst]
+      if {[$inst getName] eq "clk_core_root"} { break }
+      set best [[$inst findITerm A] getNet]
+    }
+    dict set early $memory/$pin $earliest
+  }
+  $iterm connect $best
+  puts [format "%s/%s on %s, %.0f um from its driver" $memory $pin [$best getName] \
+    [expr {[distance [driver_of $best] $x $y] / 1000.0}]]
+}
+estimate_parasitics -placement
+
+# A clkbuf_16 of its own beside the leaf driver keeps the long wire to the macro
+# edge off the leaf, whose flops otherwise see up to 0.34 ns of slew at typical.
+foreach {memory pin} $::sram_clock_pins {
+  set location [[[driver_of [[[$block findInst $memory] findITerm $pin] getNet]] getInst] getLocation]
+  insert_buffer -load_pins [get_pins $memory/$pin] -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+    -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]] \
+    -buffer_name sram_clock -net_name sram_clock
+}
+estimate_parasitics -placement
+
+# Most capture flops sit behind clock gates, so even a leaf can be 1 ns early. Such
+# a read port gets up to three clkbuf_8 beside its pin, about 0.3 ns each.
+for {set round 1} {$round <= 3} {incr round} {
+  set added 0
+  dict for {name earliest} $early {
+    set iterm [[$block findInst [file dirname $name]] findITerm [file tail $name]]
+    if {$earliest - [arrival $iterm] > 0.45} {
+      set box [$iterm getBBox]
+      insert_buffer -load_pins [get_pins $name] -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
+        -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
+        -buffer_name sram_clock_delay -net_name sram_clock_delay
+      incr added
+    }
+  }
+  if {$added == 0} { break }
+  estimate_parasitics -placement
+}
+
+# LEAF SLEW
+# A leaf whose sinks spread over more than 250 um (half perimeter) leaves its far
+# sinks over 150 ps of slew at typical. Its sinks are split in two along the longer
+# side, and each half gets a clkbuf_16 at its centre, so the leaf stays balanced.
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} { continue }
+  set driver [driver_of $net]
+  if {$driver eq "" || ![string match "*clkbuf*" [[[$driver getInst] getMaster] getName]]} { continue }
+  set sinks {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    if {[string match "clkbuf_*" [[$iterm getInst] getName]]} { set leaf 0 }
+    set box [$iterm getBBox]
+    lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  if {!$leaf || [llength $sinks] < 4} { continue }
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height < 250000} { continue }
+  set sorted [lsort -integer -index [expr {$width > $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+    set pins {}
+    set x 0
+    set y 0
+    foreach sink $part {
+      set iterm [lindex $sink 0]
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set x [expr {$x + [lindex $sink 1]}]
+      set y [expr {$y + [lindex $sink 2]}]
+    }
+    insert_buffer -load_pins $pins -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+      -location [list [expr {$x / [llength $part] / 1000.0}] [expr {$y / [llength $part] / 1000.0}]] \
+      -buffer_name leaf_split -net_name leaf_split
+  }
+  incr split
+}
+puts "Leaf slew: $split leaves split"
+estimate_parasitics -placement

@@ -25,9 +25,9 @@ Liberty with a 10% derate and are estimates.
 | Woken divide behind another woken divide | 82 cycles, the stated exception | 82 | bench, divide run |
 | Line and branch coverage | 90% | 99.6% and 99.3% | `signoff --only coverage` |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 27, 20 | `signoff --only mutants` |
-| Core clock, 12.5 ns at ss with OCV | setup slack 0 or more | +0.95 ns placed, +0.02 ns after the stock tree and repair | place-7, cts-2 |
-| Fabric clock, 20 ns | setup slack 0 or more | +6.02 ns placed, +0.02 ns worst of both after the tree | place-7, cts-2 |
-| Hold at the fast corner | 0 or more | +0.05 ns after the tree and repair | cts-2 |
+| Core clock, 12.5 ns at ss with OCV | setup slack 0 or more | +0.95 ns placed, -0.01 ns after the tree and repair | place-7, cts-3 |
+| Fabric clock, 20 ns | setup slack 0 or more | +6.02 ns placed, -0.01 ns worst of both after the tree | place-7, cts-3 |
+| Hold at the fast corner | 0 or more | +0.02 ns after the tree and repair | cts-3 |
 | Port budgets, SDC and exceptions | as locked | pass before routing | `signoff --early` on place-7 |
 | Routing on met1 to met4, no overflow | 0 | 8,575 at global route | place-7 |
 | Utilization (plan's definition) | 45% routed | 37.9% placed | place-7 |
@@ -56,9 +56,10 @@ Open (each stands in `signoff/pending`):
   GDS and every check that needs them (timing with extracted parasitics,
   gate-level simulation of the final netlist, equivalence, IR drop, antennas,
   DRC, LVS) have not run.
-- The stock clock tree has 6.7 ns of insertion delay and 1.4 ns of spread on
-  `clk_core` at the slow corner; a tree designed along the spine is still to be
-  written.
+- The clock tree (pin buffers, trunks, SRAM pins hung ahead of their capture
+  flops) has 5.0 ns of mean insertion delay but 2.5 ns of spread on `clk_core`
+  at the slow corner, gated flops against free ones; the gated subtrees still
+  have to be balanced.
 - Utilization is 37.9% at placement against 45% at the routed database.
 - The locked cell limit reads as a planned size of 76,000; the project holds
   synthesis to 1.5 times the planned 38,000 with its own check.
