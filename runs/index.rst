@@ -106,7 +106,7 @@ are placed standard cells without taps, and area is their area without taps.
      - 
 
    * - cts-3
-     - (next commit)
+     - 6f2fc14
      - clock tree and repair
      - -0.01 (worst of both)
      - not read

@@ -13,7 +13,7 @@ with ten SRAM macros. It is not signed off yet: the flow has reached placement.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, on commit `76e9e99` unless
+Figures come from the runs named in the last column, on commit `6f2fc14` unless
 the run says otherwise. Placement figures rest on the SRAMs' typical-only
 Liberty with a 10% derate and are estimates.
 
