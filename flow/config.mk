@@ -86,6 +86,9 @@ export PRE_CTS_TCL = $(RAILHEAD_FLOW_DIR)/scripts/pre_cts.tcl
 export POST_CTS_TCL = $(RAILHEAD_FLOW_DIR)/scripts/post_cts.tcl
 
 # ROUTING
+# Global routing stops after 30 rounds even with overflow left, so that detailed
+# routing and the sign-off report every remaining miss.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(RAILHEAD_FLOW_DIR)/scripts/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(RAILHEAD_FLOW_DIR)/scripts/antennas.tcl
 

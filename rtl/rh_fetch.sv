@@ -74,8 +74,7 @@ module rh_fetch
   logic [THREADS-1:0]            head;
   logic [THREADS-1:0]            head_valid;
   logic [THREADS-1:0]            next_valid;
-  logic [31:0]                   head_word [THREADS];
-  predecode_t                    head_class;
+  predecode_t                    entry_class [THREADS][2];
   logic [THREADS-1:0]            head_held;
   logic [THREADS-1:0]            head_mul;
   logic [THREADS-1:0]            head_memory;
@@ -116,18 +115,24 @@ module rh_fetch
   // BUFFER HEAD AND PREDECODE
   // Entry e of a buffer holds the words whose pc[2] is e, so a thread's two
   // words always sit in different entries and each entry is written from two
-  // banks only.
+  // banks only. Entry 0 is written from the west banks and entry 1 from the
+  // east banks. Each entry is predecoded on its own and only the class bits
+  // are muxed, so the two halves of the band exchange four bits per thread
+  // and not the words.
   always_comb begin
     for (int thread = 0; thread < THREADS; thread++) begin
+      for (int entry = 0; entry < 2; entry++) begin
+        entry_class[thread][entry] = predecode(buffer_q[2*thread+entry][6:0],
+                                               buffer_q[2*thread+entry][14:12],
+                                               buffer_q[2*thread+entry][31:25]);
+      end
       head[thread] = issue_pc_q[thread][2];
       head_valid[thread] = head[thread] ? valid_q[thread][1] : valid_q[thread][0];
       next_valid[thread] = head[thread] ? valid_q[thread][0] : valid_q[thread][1];
-      head_word[thread] = head[thread] ? buffer_q[2*thread+1] : buffer_q[2*thread];
-      head_class = predecode(head_word[thread][6:0], head_word[thread][14:12], head_word[thread][31:25]);
-      head_held[thread] = head_class.held;
-      head_mul[thread] = head_class.mul;
-      head_memory[thread] = head_class.memory;
-      head_system[thread] = head_class.system;
+      head_held[thread] = head[thread] ? entry_class[thread][1].held : entry_class[thread][0].held;
+      head_mul[thread] = head[thread] ? entry_class[thread][1].mul : entry_class[thread][0].mul;
+      head_memory[thread] = head[thread] ? entry_class[thread][1].memory : entry_class[thread][0].memory;
+      head_system[thread] = head[thread] ? entry_class[thread][1].system : entry_class[thread][0].system;
     end
   end
 
@@ -453,16 +458,23 @@ module rh_fetch
 
   // D-STAGE INSTRUCTION SELECT
   // The select is placed here beside the buffers, so that one word rather
-  // than every buffer crosses the band mouth to decode.
+  // than every buffer crosses the band mouth to decode. Each entry is
+  // selected in its own half of the band, and the two words are kept apart
+  // until the last mux so that synthesis cannot mix the halves.
+  (* keep *) logic [31:0] even_word;
+  (* keep *) logic [31:0] odd_word;
+
   always_comb begin
-    d_word = '0;
+    even_word = '0;
+    odd_word = '0;
     for (int thread = 0; thread < THREADS; thread++) begin
-      for (int entry = 0; entry < 2; entry++) begin
-        if ((d_thread == 3'(thread)) && (d_pc[2] == 1'(entry))) begin
-          d_word = d_word | buffer_q[2*thread+entry];
-        end
+      if (d_thread == 3'(thread)) begin
+        even_word = even_word | buffer_q[2*thread];
+        odd_word = odd_word | buffer_q[2*thread+1];
       end
     end
   end
+
+  assign d_word = d_pc[2] ? odd_word : even_word;
 
 endmodule

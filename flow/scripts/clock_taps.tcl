@@ -41,6 +41,90 @@ foreach clock {clk_core clk_fabric} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# GATED BRANCHES
+# The tree builder takes every clock gate as a sink beside the flops, so a gate's
+# own subtree comes on top, and its flops are clocked up to 2 ns after the free
+# flops of the same clock. Each gate moves up the tree by as much as its flops
+# are late, to the ancestor net that arrives closest to that. Two rounds, since a
+# moved gate loads its new net with a longer wire.
+proc branch_flops {net} {
+  set flops {}
+  set nets [list $net]
+  while {$nets ne {}} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match "*sdlclkp*" $master] || [[$inst getMaster] isBlock]} { continue }
+        if {[$inst findITerm Q] ne "NULL"} {
+          lappend flops $iterm
+        } elseif {[string match "*clk*" $master] || [string match "*buf*" $master]} {
+          set output [$inst findITerm X]
+          if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $flops
+}
+
+proc root_of {net} {
+  while 1 {
+    set driver [[driver_of $net] getInst]
+    if {[regexp {^(clk_core|clk_fabric)_root$} [$driver getName] - clock]} { return $clock }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} { set input [$driver findITerm CLK] }
+    set net [$input getNet]
+  }
+}
+
+proc mean_arrival {iterms} {
+  set sum 0.0
+  foreach iterm $iterms { set sum [expr {$sum + [arrival $iterm]}] }
+  return [expr {$sum / max(1, [llength $iterms])}]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match "*__sdlclkp_*" [[$inst getMaster] getName]]} { lappend gates $inst }
+}
+foreach round {1 2} {
+  set free_mean [dict create]
+  foreach clock {clk_core clk_fabric} {
+    dict set free_mean $clock [mean_arrival [branch_flops [$block findNet ${clock}_root]]]
+  }
+  set moved 0
+  foreach gate $gates {
+    set input [$gate findITerm CLK]
+    set flops [branch_flops [[$gate findITerm GCLK] getNet]]
+    if {$flops eq {}} { continue }
+    set clock [root_of [$input getNet]]
+    set late [expr {[mean_arrival $flops] - [dict get $free_mean $clock]}]
+    if {$late < 0.15} { continue }
+    set wanted [expr {[arrival $input] - $late}]
+    set net [$input getNet]
+    while 1 {
+      set driver [[driver_of $net] getInst]
+      if {[$driver getName] eq "${clock}_root" || [$driver findITerm A] eq "NULL"} { break }
+      set parent [[$driver findITerm A] getNet]
+      set here [arrival [driver_of $net]]
+      set above [arrival [$driver findITerm A]]
+      if {abs($above - $wanted) >= abs($here - $wanted)} { break }
+      set net $parent
+    }
+    if {$net ne [$input getNet]} {
+      $input disconnect
+      $input connect $net
+      incr moved
+    }
+  }
+  puts "Gated branches, round $round: $moved gates moved up"
+  estimate_parasitics -placement
+}
+
 # SRAM CLOCK PINS
 # Each SRAM clock pin joins the nearest ungated leaf net. A read port whose leaf
 # arrives less than 0.15 ns ahead of its earliest capture flop moves up the tree

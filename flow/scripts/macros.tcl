@@ -10,8 +10,8 @@ set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double(
 # FLOORPLAN FIGURES
 set ring 20.0                   ;# routing only, between macros and the core edge
 set column_gap 40.0             ;# between the columns of each macro array
-set hub_west_width 304.0        ;# sched, event, host slave, decode
-set hub_east_width 319.0        ;# execute, mul, div, lsu, periph master
+set hub_west_width 364.0        ;# sched, event, host slave, decode
+set hub_east_width 259.0        ;# execute, mul, div, lsu, periph master
 
 proc find_macro {pattern} {
   foreach inst [[ord::get_db_block] getInsts] {
