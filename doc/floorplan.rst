@@ -59,14 +59,14 @@ the sum of the columns:
      - 1,406.2
      - 29.9
    * - Hub west column
-     - 304.1
+     - 364.3
      - 1,436.1
    * - Register file, 479.78
      - 479.8
-     - 1,740.2
+     - 1,800.4
    * - Hub east column
-     - 319.2
-     - 2,220.0
+     - 259.0
+     - 2,280.2
    * - Data memory, 2 x 455.3 and a 40 um gap
      - 950.7
      - 2,539.2
@@ -76,6 +76,12 @@ the sum of the columns:
 
 The core is 3.49:1. It is no smaller than the macros, rings and hub columns
 need, so it stays fixed when the cell area moves.
+
+The register-file column divides the hub between its west and east columns. At
+widths of 304 and 319 um the west column held 148,000 um2 of cells (54% of its
+rows) and the east column 119,000 um2 (41%) in run place-8, and the west
+column overflowed in global routing while the east one did not. The column
+therefore moved 60 um east, which brings them to about 45% and 52%.
 
 
 Macros
@@ -112,12 +118,12 @@ Macros
      - port 0 north, left-edge pins west
    * - ``u_operand.u_regfile.u_copy_a``
      - MX
-     - 1,740.18
+     - 1,800.44
      - 596.90
      - read port south
    * - ``u_operand.u_regfile.u_copy_b``
      - R0
-     - 1,740.18
+     - 1,800.44
      - 31.10
      - read port north
    * - ``u_lsu.u_dmem.u_lane0``
@@ -366,13 +372,13 @@ taken from the placed macros, with 15 um kept clear at both ends.
      - instruction band mouth, y 464.3 to 562.9
    * - North
      - ``hs_*`` (97)
-     - hub west column, x 1,451.1 to 1,725.2
+     - hub west column, x 1,451.1 to 1,785.4
    * - South
      - ``event_in[31:0]``, ``deadline_miss[7:0]``
-     - hub west column, x 1,451.1 to 1,725.2
+     - hub west column, x 1,451.1 to 1,785.4
    * - South
      - ``pm_*`` (112)
-     - hub east column, x 2,235.0 to 2,524.2
+     - hub east column, x 2,295.2 to 2,524.2
 
 No signal is routed above met4 (``MAX_ROUTING_LAYER``). met5 carries only the
 power grid.

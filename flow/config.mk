@@ -81,7 +81,10 @@ export RAILHEAD_SCAN_CHAINS = clk_core 7 clk_fabric 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.05
 # One tree for registers and clock gates. pre_cts.tcl adds the list of tree nets.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
+# The root nets get no double-spacing rule: the clock gates hang on the upper levels
+# with long wires, and with the rule the global router spent round after round
+# dropping it net by net in the crowded hub.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay -apply_ndr none
 export PRE_CTS_TCL = $(RAILHEAD_FLOW_DIR)/scripts/pre_cts.tcl
 export POST_CTS_TCL = $(RAILHEAD_FLOW_DIR)/scripts/post_cts.tcl
 
