@@ -258,8 +258,11 @@ Stages
 
 Each bank serves, in this order: the host, the redirect leaving E, threads
 that were started or whose redirect lost its bank (lowest thread number
-first), and then prefetches in rotating thread order. A buffer holds two
-words, and entry ``pc[2]`` holds the word at ``pc``. A thread's two buffered
+first), and then prefetches in rotating thread order. A thread whose START
+applies in cycle ``c`` fetches its first word in ``c+1`` and is selectable
+from ``c+3``, one cycle later for each lower-numbered thread started on the
+same bank in that cycle. A buffer holds two words, and entry ``pc[2]`` holds
+the word at ``pc``. A thread's two buffered
 words therefore sit in different entries, and each entry is written from two
 banks only.
 

@@ -28,7 +28,8 @@ REG_BASE = 0x3000
 REG_END = 0x3200
 
 # TIMING ASSUMPTIONS (core cycles)
-START_DELAY = 3         # start applied in c, first S in c+3 (F1, F2, buffer)
+START_FETCH = 1         # start applied in c, first word asks for its bank from c+1
+FETCH_DELAY = 2         # word fetched in F1 at c, selectable at S in c+2
 REDIRECT_DELAY = 3      # redirect decided in E at c, next S at c+3
 DIVIDE_CYCLES = 34      # accepted in E at e: busy through e+33, result in e+34, collect from e+35
 HOST_CYCLES = 12        # one host transfer as the bench sees it
@@ -116,6 +117,7 @@ class Thread:
         self.result_error = False
         self.inflight = 0
         self.start_pending = False
+        self.start_fetch = NEVER   # first cycle in which the start word may claim its bank
         self.loaded_this_cycle = False
         self.issued = 0
         self.retired = 0
@@ -160,6 +162,7 @@ class Machine:
         self.pipe = {}             # E cycle -> (thread, pc, instruction, collect)
         self.retire = {}           # W cycle -> count
         self.withhold_cycles = set()
+        self.bank_taken = {}       # cycle -> banks claimed by the host or a redirect
         self.divider_owner = None
         self.divider_done = 0
         self.divider_operands = None
@@ -267,6 +270,7 @@ class Machine:
         if size > 2 or address & ((1 << size) - 1):
             return True, 0
         if address < IMEM_BYTES:
+            self.claim_bank(self.cycle, address)
             index = address >> 2
             shift = 8 * (address & 3)
             lanes = lane_mask(address, size)
@@ -385,11 +389,32 @@ class Machine:
                 thread.valid = False
                 thread.next_s = NEVER
                 thread.start_pending = False
+                thread.start_fetch = NEVER
                 thread.collect = False
                 thread.result = None
                 if thread.number in self.slots:
                     self.slots[thread.number]["discard"] = True
                 self.note("thread %d stopped" % thread.number)
+
+    # FETCH AFTER A START
+    # Only the first word of a started thread is modelled. The host and a
+    # redirect leaving E take their bank first, then started threads claim
+    # theirs, lowest thread number first. Prefetches never hold them back.
+    def claim_bank(self, cycle, address):
+        self.bank_taken.setdefault(cycle, set()).add((address >> 2) & 3)
+
+    def start_fetch_step(self):
+        cycle = self.cycle
+        taken = self.bank_taken.pop(cycle, set())
+        for thread in self.threads:
+            if thread.state != RUNNING or thread.start_fetch > cycle:
+                continue
+            bank = (thread.pc >> 2) & 3
+            if bank in taken:
+                continue
+            taken.add(bank)
+            thread.start_fetch = NEVER
+            thread.next_s = cycle + FETCH_DELAY
 
     def quiet(self, thread):
         return (thread.inflight == 0 and self.divider_owner != thread.number
@@ -424,6 +449,9 @@ class Machine:
                     thread.state = RUNNING
                     thread.next_s = cycle + 1
 
+        # first fetch after a start
+        self.start_fetch_step()
+
         # start
         for thread in self.threads:
             if thread.start_pending and self.quiet(thread):
@@ -436,7 +464,8 @@ class Machine:
                 thread.wake_first = False
                 thread.wait = None
                 thread.collect = False
-                thread.next_s = cycle + START_DELAY
+                thread.next_s = NEVER
+                thread.start_fetch = cycle + START_FETCH
                 self.note("thread %d starts at 0x%x" % (thread.number, thread.pc))
 
         # S stage
@@ -614,6 +643,7 @@ class Machine:
                 self.write_register(thread, instruction.rd, pc + 4)
             if taken:
                 thread.pc = target % IMEM_BYTES
+                self.claim_bank(cycle + 1, thread.pc)
                 thread.next_s = cycle + REDIRECT_DELAY
             else:
                 thread.pc = (pc + 4) % IMEM_BYTES

@@ -158,8 +158,9 @@ def case_isa(threads):
     s.wait_states({7: SLEEPING}, comment="products done")
     s.read_words(0x2000, 8 * len(products), comment="products")
 
-    # LUI and AUIPC issue like any ALU instruction, so for every thread alone
-    # their blocks take as long as its ADDI block
+    # LUI, AUIPC and the register and immediate shifts and subtracts issue like
+    # any ALU instruction, so for every thread alone their blocks take as long
+    # as its ADDI block
     for thread in range(threads - 1):
         state = s.machine.threads[thread].state
         if state in (RUNNING, SLEEPING):
@@ -170,10 +171,10 @@ def case_isa(threads):
     checks = []
     for thread in range(threads):
         base = 0x2D80 + 16 * thread
-        for index, name in enumerate(("ADDI", "LUI", "AUIPC")):
+        for index, name in enumerate(("ADDI", "LUI", "AUIPC", "SRAI, SUB and SRA")):
             s.read(base + 4 * index, mask=0, comment="cycles of the %s block of thread %d" % (name, thread))
-        checks += [(base + 4, base, -2, 2), (base + 8, base, -2, 2)]
-    s.run_checks(6, checks, comment="LUI and AUIPC blocks against ADDI")
+        checks += [(base + 4 * index, base, -2, 2) for index in (1, 2, 3)]
+    s.run_checks(6, checks, comment="LUI, AUIPC and shift blocks against ADDI")
     s.read(STATE, comment="final states")
     s.end()
     return s
@@ -473,11 +474,50 @@ def case_host(threads):
         s.start(1 << thread)
         s.wait_states({thread: RUNNING}, comment="thread %d restarts beside the jumping threads" % thread)
     s.stop(every)
+    start_probe(s)
     s.read(STATE, comment="final states")
     s.read(CYCLE, mask=0xFFF00000, expect=0, comment="cycle counter")
     s.read(INSTRET, mask=0xFFF00000, expect=0, comment="retired counter")
     s.end()
     return s
+
+
+# Threads 5 and 7 start on one bank in the same cycle and thread 5 wins it.
+# Thread 7 claims it again in the next cycle, against the prefetch of thread
+# 6, which started one word lower. A started thread is served ahead of every
+# prefetch, so thread 7, which ranks first, loads CYCLE exactly one cycle
+# after thread 5. Each round takes another bank and another row of words.
+PROBES = 0x2700
+PROBE_THREADS = (5, 6, 7)
+
+
+def start_probe(s):
+    m = s.machine
+    mask = sum(1 << thread for thread in PROBE_THREADS)
+    for thread in PROBE_THREADS:
+        s.setup(thread, pc="probe_setup")
+    s.start(mask)
+    s.wait_states({thread: SLEEPING for thread in PROBE_THREADS}, comment="probe registers set")
+    checks = []
+    for bank in range(4):
+        probe = s.symbol("probe_%d" % bank)
+        if (probe >> 2) & 3 != bank:
+            raise GeneratorError("%s: probe_%d is not in bank %d" % (s.name, bank, bank))
+        row = PROBES + 32 * bank
+        s.stop(mask)
+        s.setup(5, pc=probe, priority=1)
+        s.setup(6, pc=probe - 4, priority=2)
+        s.setup(7, pc=probe, priority=0)
+        s.start(mask)
+        s.wait(40, comment="no host access while the probes start on bank %d" % bank)
+        s.wait_states({thread: SLEEPING for thread in PROBE_THREADS}, comment="probes on bank %d done" % bank)
+        gap = (m.peek_word(row + 28) - m.peek_word(row + 20)) & MASK
+        if gap != 1:
+            raise GeneratorError("%s: thread 7 loads CYCLE %d cycles after thread 5 in the model" % (s.name, gap))
+        for thread in (5, 7):
+            s.read(row + 4 * thread, mask=0, comment="CYCLE at the first load of thread %d, bank %d" % (thread, bank))
+        checks.append((row + 28, row + 20, gap, gap))
+    s.run_checks(4, checks, comment="thread 7 starts one cycle after thread 5 on every bank")
 
 
 # EVENTS
@@ -496,7 +536,7 @@ def case_events(threads):
     for thread in range(threads):
         s.fill(record(thread), [0, 0, 0, 0, 0], comment="record of thread %d" % thread)
         s.setup(thread, priority=thread, deadline=0xFFFF)
-    s.evmap({0: 0, 5: 1, 9: 1, 12: 2, 16: 3, 20: 4})
+    s.evmap({0: 0, 5: 1, 9: 1, 12: 2, 16: 3, 20: 4, 28: 6})
     s.setup(0, pc="latency_entry", hrtflag=1)
     s.setup(1, pc="hold_entry")
     s.setup(3, pc="illegal")
@@ -593,17 +633,29 @@ def case_events(threads):
     s.event(1 << 21, comment="event 21 is not enabled")
     s.event(1 << 16, comment="event for halted thread 3")
     s.event(1 << 20, comment="event for stopped thread 4")
-    s.read(PENDING, expect=(1 << 16) | (1 << 20), comment="both stay pending")
-    s.evmap({0: 0, 5: 1, 9: 1, 12: 2, 16: 3})
-    s.read(PENDING, expect=(1 << 16) | (1 << 20), comment="disabling leaves the pending bit")
-    s.read(STATE, mask=0x3F0, expect=(HALTED << 6) | (STOPPED << 8))
-    s.evmap({0: 0, 5: 1, 9: 1, 12: 2, 16: 3, 20: 4})
-    s.setup(3, pc="count_entry")
-    s.setup(4, pc="count_entry")
-    s.start(0x18)
+    s.event(1 << 28, comment="event for stopped thread 6")
+    kept = (1 << 16) | (1 << 20) | (1 << 28)
+    s.read(PENDING, expect=kept, comment="all three stay pending")
+    s.evmap({0: 0, 5: 1, 9: 1, 12: 2, 16: 3}, disabled={20: 4, 28: 6})
+    s.read(PENDING, expect=kept, comment="disabling leaves the pending bit")
+    s.read(STATE, mask=0x33F0, expect=(HALTED << 6) | (STOPPED << 8) | (STOPPED << 12))
+    s.event(1 << 28, comment="edge on a disabled event that is pending")
+    s.read(MISS, expect=0, comment="no overrun from a disabled event")
+
+    # Event 28 keeps its thread number but not its enable, so thread 6 must
+    # sleep at its first WFI with event 28 still pending.
+    s.evmap({0: 0, 5: 1, 9: 1, 12: 2, 16: 3, 20: 4}, disabled={28: 6})
+    for thread in (3, 4, 6):
+        s.setup(thread, pc="count_entry")
+    s.start(0x58)
     s.poll(record(3, 4), 1, comment="thread 3 takes its pending event at WFI")
     s.poll(record(4, 4), 1, comment="thread 4 takes its pending event at WFI")
-    s.wait_states({3: SLEEPING, 4: SLEEPING})
+    s.wait_states({3: SLEEPING, 4: SLEEPING, 6: SLEEPING})
+    s.read(PENDING, expect=1 << 28, comment="disabled event 28 wakes nobody")
+    s.read(record(6, 4), expect=0, comment="thread 6 took no event")
+    s.evmap({0: 0, 5: 1, 9: 1, 12: 2, 16: 3, 20: 4, 28: 6})
+    s.poll(record(6, 4), 1, comment="enabled again, event 28 wakes thread 6")
+    s.wait_states({6: SLEEPING})
     s.read(PENDING, expect=0)
     s.read(thread_register(CAUSE, 3), expect=0, comment="START cleared the cause")
 
@@ -627,7 +679,7 @@ def case_events(threads):
     s.read(MISS, expect=0, comment="no overrun in the race")
 
     s.read(record(0, 4), expect=count)
-    for thread in (3, 4):
+    for thread in (3, 4, 6):
         s.read(record(thread, 4), expect=1, comment="thread %d handled once" % thread)
     s.read(STATE, comment="final states")
     s.miss_expect(0)
@@ -972,6 +1024,10 @@ DIVIDE_WAKE_HIGH = 52
 SECOND_DIVIDE_GAP = 4                              # cycles from the first event to the second
 SECOND_DIVIDE_LATENCY = 6 + 38 + 42 - SECOND_DIVIDE_GAP
 FIRST_DIVIDE_LEAD = (37, 38)                       # the first thread's load at s+42, or s+43 behind the second's issue
+WAKER = 7                                          # ranks first, so its divide displaces the grinder's
+GRINDER = 0
+FOLLOWER = 2                                       # wakes with the waker and the sampler, ranked below both
+FOLLOWER_QUIET = 20                                # cycles after the events without a host slot
 
 
 def case_divide(threads):
@@ -990,29 +1046,41 @@ def case_divide(threads):
         s.read_words(0x2000 + 128 * thread, 16, comment="thread %d quotients and remainders" % thread)
 
     # woken divide against a low-ranked one
-    s.setup(0, pc="waker")
+    waker = 0x2000 + 128 * WAKER
+    s.stop(1 << FOLLOWER)
+    s.setup(WAKER, pc="waker", priority=0)
     s.setup(1, pc="sampler")
-    s.setup(7, pc="grind")
-    s.evmap({0: 0, 1: 1})
-    s.start(0x83)
-    s.wait_states({0: SLEEPING, 1: SLEEPING})
+    s.setup(FOLLOWER, pc="follower")
+    s.setup(GRINDER, pc="grind", priority=7)
+    s.evmap({0: WAKER, 1: 1, 2: FOLLOWER})
+    s.start((1 << WAKER) | (1 << 1) | (1 << FOLLOWER) | (1 << GRINDER))
+    s.wait_states({WAKER: SLEEPING, 1: SLEEPING, FOLLOWER: SLEEPING})
     for trial in range(4):
-        s.wait(150 + 37 * trial, comment="divider busy with thread 7")
-        s.event(0x3, comment="events 0 and 1 together")
-        s.poll(0x2004, trial + 1, comment="woken divide %d done" % trial)
-        s.figure_latency(0, 0x2008, limit=0, exception=True, comment="CYCLE after a woken divide")
-    s.wait_states({7: SLEEPING}, comment="low-ranked divides done")
-    s.read_words(0x2380, 2, comment="thread 7 checksum")
-    s.read_words(0x2010, 4, comment="woken quotients")
+        s.wait(150 + 37 * trial, comment="divider busy with thread %d" % GRINDER)
+        s.event(0x7, comment="events 0 to 2 together")
+        s.wait(FOLLOWER_QUIET, comment="no host slot while the woken threads issue")
+        s.poll(waker + 4, trial + 1, comment="woken divide %d done" % trial)
+        s.figure_latency(0, waker + 8, limit=0, exception=True, comment="CYCLE after a woken divide")
+    s.wait_states({GRINDER: SLEEPING}, comment="low-ranked divides done")
+    s.read_words(0x2000 + 128 * GRINDER, 2, comment="thread %d checksum" % GRINDER)
+    s.read_words(waker + 16, 4, comment="woken quotients")
     s.read(0x2084, expect=4, comment="sampler count")
     checks = []
     delays = []
     for trial in range(4):
-        delay = s.machine.peek_word(0x2020 + 4 * trial)
+        delay = s.machine.peek_word(waker + 32 + 4 * trial)
         delays.append(delay)
-        checks.append((0x2020 + 4 * trial, None, DIVIDE_WAKE_LOW, DIVIDE_WAKE_HIGH))
+        checks.append((waker + 32 + 4 * trial, None, DIVIDE_WAKE_LOW, DIVIDE_WAKE_HIGH))
     s.notes["woken divide delays"] = delays
-    s.run_checks(6, checks, comment="woken divide finishes without waiting for thread 7")
+    s.read(0x2000 + 128 * FOLLOWER + 4, expect=4, comment="follower count")
+    follower = []
+    for trial in range(4):
+        address = 0x2000 + 128 * FOLLOWER + 32 + 4 * trial
+        gap = s.machine.peek_word(address)
+        follower.append(gap)
+        checks.append((address, None, gap, gap))
+    s.notes["follower gaps"] = follower
+    s.run_checks(6, checks, comment="woken divide finishes without waiting for thread %d, follower on time" % GRINDER)
 
     # a woken divide behind another woken thread's divide
     first, second = 2, 3
@@ -1021,7 +1089,7 @@ def case_divide(threads):
     s.setup(second, pc="waker", priority=0)
     for thread in (first, second):
         s.fill(0x2000 + 128 * thread + 4, [0, 0], comment="count and CYCLE of thread %d" % thread)
-    s.evmap({0: 0, 1: 1, 2: first, 3: second})
+    s.evmap({0: WAKER, 1: 1, 2: first, 3: second})
     s.start((1 << first) | (1 << second))
     s.wait_states({first: SLEEPING, second: SLEEPING})
     s.event(1 << 2, comment="thread %d wakes to a divide" % first)

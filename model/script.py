@@ -341,11 +341,13 @@ class Script:
     def stop(self, mask):
         self.write(STOP, mask, comment="stop 0x%02x" % mask)
 
-    def evmap(self, mapping):
-        """mapping: event number -> thread; other events disabled."""
+    def evmap(self, mapping, disabled=None):
+        """mapping: event number -> thread; disabled: event number -> thread, with the enable bit clear."""
         words = [0, 0, 0, 0]
         for event, thread in mapping.items():
             words[event // 8] |= (8 | thread) << (4 * (event % 8))
+        for event, thread in (disabled or {}).items():
+            words[event // 8] |= thread << (4 * (event % 8))
         for index, word in enumerate(words):
             self.write(EVMAP + 4 * index, word, comment="evmap%d" % index)
 

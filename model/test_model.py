@@ -133,9 +133,10 @@ class MachineTest(unittest.TestCase):
         self.assertEqual(m.miss, 1 << 5)
 
     def test_fixed_priority_selection(self):
-        m, _ = machine_with("spin: addi x0, x0, 0\nj spin\n")
+        m, symbols = machine_with("spin: addi x0, x0, 0\nj spin\nother: addi x0, x0, 0\nj other\n")
         m.host_access(0x3104, True, 2, 3)
         m.host_access(0x3124, True, 2, 1)
+        m.host_access(0x3120, True, 2, symbols["other"])
         m.host_access(0x300C, True, 2, 0x3)
         m.run(40)
         chosen = [number for number in m.selected_history[-20:] if number is not None]

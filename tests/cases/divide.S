@@ -39,7 +39,7 @@ series_done:
         wfi
         j series_done
 
-# LOW-RANKED DIVIDES, THREAD 7
+# LOW-RANKED DIVIDES, THREAD 0
 grind:
         call prologue
         li s2, 40
@@ -59,7 +59,7 @@ grind_loop:
         sw a0, 4(s0)
         j series_done
 
-# WOKEN DIVIDE, THREAD 0
+# WOKEN DIVIDE, THREAD 7
 waker:
         call prologue
         li s2, 0
@@ -95,5 +95,26 @@ sampler_first:
         addi s2, s2, 1
         sw s2, 4(s0)
         j sampler_wait
+
+# WOKEN BESIDE THE DIVIDE, THREAD 2
+# The load of CYCLE follows a multiply, so it is selectable in cycle 7 of the
+# wake, one cycle after the woken divide was accepted in E.
+follower:
+        call prologue
+        li s2, 0
+        li s5, RECORDS + 128
+follower_wait:
+        wfi
+follower_first:
+        mul t3, s2, s2
+        lw t2, 0(t6)
+        lw t3, 0(s5)
+        sub t4, t2, t3
+        slli t5, s2, 2
+        add t5, t5, s0
+        sw t4, 32(t5)
+        addi s2, s2, 1
+        sw s2, 4(s0)
+        j follower_wait
 
         .include "check.S"

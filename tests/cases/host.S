@@ -1,7 +1,9 @@
+        .equ CYCLE, 0x3000
         .equ THREAD_ID, 0x3008
         .equ BLOCKS, 0x2200
         .equ MAILBOX, 0x2600
         .equ MARKS, 0x2680
+        .equ PROBES, 0x2700
         .equ FINISH, 0x7FFFFFFF
 
         .org 0x000
@@ -90,5 +92,41 @@ spin:
         j spin
 illegal:
         .word 0xFFFFFFFF
+
+# FIRST FETCH AFTER START, THREADS 5 TO 7
+# Threads 5 and 7 start at one probe and thread 6 one word before it, so that
+# thread 6 prefetches the probe in the cycle in which thread 7 claims its bank
+# again. The probes take three words each and so fall in all four banks.
+probe_setup:
+        li t0, THREAD_ID
+        lw s0, 0(t0)
+        slli s0, s0, 2
+        li t0, PROBES
+        add s0, s0, t0
+        li t6, CYCLE
+        j probe_sleep
+        .align 4
+probe_sleep:
+        wfi
+        j probe_sleep
+probe_2:
+        lw t2, 0(t6)
+        sw t2, 0(s0)
+        j probe_next
+probe_1:
+        lw t2, 0(t6)
+        sw t2, 0(s0)
+        j probe_next
+probe_0:
+        lw t2, 0(t6)
+        sw t2, 0(s0)
+        j probe_next
+probe_3:
+        lw t2, 0(t6)
+        sw t2, 0(s0)
+        j probe_next
+probe_next:
+        addi s0, s0, 32
+        j probe_sleep
 
         .include "check.S"

@@ -438,7 +438,7 @@ products_loop:
         bnez s3, products_loop
 
 # ONE THREAD ALONE, BLOCKS OF ONE ISSUE CLASS
-# Each block is 28 words, so all three start at the same place in the banks.
+# Each block is 28 words, so all four start at the same place in the banks.
 timing:
         li t0, THREAD_ID
         lw s2, 0(t0)
@@ -534,6 +534,35 @@ timing_auipc:
         lw t1, 0(t6)
         sub t1, t1, t0
         sw t1, 8(s2)
+timing_shift:
+        lw t0, 0(t6)
+        srai a0, a0, 1
+        sub a0, t0, a0
+        sra a0, a0, s2
+        srai a0, a0, 1
+        sub a0, t0, a0
+        sra a0, a0, s2
+        srai a0, a0, 1
+        sub a0, t0, a0
+        sra a0, a0, s2
+        srai a0, a0, 1
+        sub a0, t0, a0
+        sra a0, a0, s2
+        srai a0, a0, 1
+        sub a0, t0, a0
+        sra a0, a0, s2
+        srai a0, a0, 1
+        sub a0, t0, a0
+        sra a0, a0, s2
+        srai a0, a0, 1
+        sub a0, t0, a0
+        sra a0, a0, s2
+        srai a0, a0, 1
+        sub a0, t0, a0
+        sra a0, a0, s2
+        lw t1, 0(t6)
+        sub t1, t1, t0
+        sw t1, 12(s2)
         j trap_dump_sleep
 
         .include "check.S"
