@@ -53,7 +53,7 @@ INPUTS_place = flow/scripts/pins.tcl flow/scripts/scan_stitch.tcl flow/scripts/s
 SECTIONS_place = PLACEMENT
 INPUTS_cts = flow/scripts/tie_padding.tcl flow/scripts/pre_cts.tcl flow/scripts/clock_taps.tcl flow/scripts/post_cts.tcl
 SECTIONS_cts = CLOCK_TREE
-INPUTS_route = flow/scripts/pre_global_route.tcl flow/scripts/antennas.tcl
+INPUTS_route = flow/scripts/global_route.tcl flow/scripts/pre_global_route.tcl flow/scripts/antennas.tcl
 SECTIONS_route = ROUTING
 INPUTS_final =
 SECTIONS_final =
@@ -102,7 +102,8 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.inputs $(STAMPS)/place.done
 	touch $@
 
 $(STAMPS)/route.done: $(STAMPS)/route.inputs $(STAMPS)/cts.done
-	$(ORFS) do-route
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.inputs $(STAMPS)/route.done

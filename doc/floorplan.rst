@@ -505,26 +505,30 @@ The tree is built in three steps around ORFS's tree builder:
 - The builder makes the leaf trees of the registers.
 - ``flow/scripts/clock_taps.tcl`` puts the root buffers back at the pins, drives
   each tree's first buffer through a straight trunk from the pin with a
-  ``clkbuf_16`` at most every 500 um, hangs each SRAM pin on the nearest ungated
-  leaf through its own buffer with up to three ``clkbuf_8`` of delay so that it
-  is clocked 0.15 to 0.45 ns ahead of its earliest capture flop, and splits leaves
-  whose sinks spread over 250 um.
+  ``clkbuf_16`` at most every 500 um, moves each clock gate up the tree by as
+  much as its flops arrive after the free flops of its clock, hangs each SRAM pin
+  on the nearest ungated leaf through its own buffer with up to three
+  ``clkbuf_8`` of delay so that it is clocked 0.15 to 0.45 ns ahead of its
+  earliest capture flop, and splits leaves whose sinks spread over 250 um.
+
+The root nets carry no double-spacing rule, because the moved gates hang on
+the upper levels with long wires through the hub (run grt-3).
 
 ``flow/scripts/post_cts.tcl`` then reads the SDC again with the tree built (the
 port budgets then count from the mean clock arrival), repairs setup and hold at
 both corners with a 0.05 ns hold margin and legalizes.
 
 The stock builder alone (runs cts-1 and cts-2) put the SRAM pins and the clock
-gates on one macro tree that it never balanced against the registers. It gave
-6.7 ns of mean insertion delay on ``clk_core`` at the slow corner, with the
-instruction banks clocked up to 1.1 ns after their capture flops. The present
-tree (run cts-3) brings the mean to 5.0 ns, clocks every SRAM ahead of its
-capture flops and needs 569 hold buffers against 730, but its spread over the
-registers is 2.5 ns on ``clk_core`` and 2.4 ns on ``clk_fabric``, against 1.4 and
-0.8 ns for the stock tree. The spread is gated flops against free ones: a gate
-with its own subtree clocks its flops about 1.2 ns after the free flops. Building
-the gated subtrees first and joining each gate to the tree at an arrival chosen
-for its subtree is the next step.
+gates on one macro tree that it never balanced against the registers, with 6.7
+ns of mean insertion delay on ``clk_core`` at the slow corner and the
+instruction banks clocked up to 1.1 ns after their capture flops. Pin buffers,
+trunks and hung SRAMs (run cts-3) brought the mean to 5.0 ns and clocked every
+SRAM ahead of its capture flops. The builder takes every gate as a sink beside
+the flops, so each gate's subtree came on top and its flops were clocked 1.2 to
+2 ns late, a spread of 2.5 ns on ``clk_core``. Moving the gates up (runs cts-4
+and cts-5) cut the spread to about 1.5 ns, with 90% of the registers within
+0.65 ns, and every register on a port path lies within 0.5 ns of its clock's
+mean arrival.
 
 
 Runs quoted here

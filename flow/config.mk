@@ -92,6 +92,12 @@ export POST_CTS_TCL = $(RAILHEAD_FLOW_DIR)/scripts/post_cts.tcl
 # Global routing stops after 30 rounds even with overflow left, so that detailed
 # routing and the sign-off report every remaining miss.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# The repair after global routing buffers long wires along their routes, some of
+# which cross the SRAMs, and its buffers could not be legalized (DPL-0036, run
+# route-1). Timing is repaired after the tree, and what routing adds is read from
+# the extracted database.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(RAILHEAD_FLOW_DIR)/scripts/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(RAILHEAD_FLOW_DIR)/scripts/antennas.tcl
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 

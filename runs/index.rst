@@ -116,5 +116,67 @@ are placed standard cells without taps, and area is their area without taps.
      - not read
      - not read
 
+   * - place-8
+     - a5498ed + rh_fetch of 1ac7907
+     - detailed placement
+     - not read
+     - not read
+     - not read
+     - 7,704
+     - not run
+     - not read
+     - not read
+   * - place-9
+     - 1ac7907
+     - detailed placement
+     - +0.98 (worst of both)
+     - 0
+     - not read
+     - 5,733
+     - not run
+     - not read
+     - not read
+   * - place-10
+     - 1ac7907 + mouth cap
+     - detailed placement
+     - not read
+     - not read
+     - not read
+     - 10,192
+     - not run
+     - not read
+     - not read
+   * - cts-4
+     - 1ac7907 on place-7
+     - clock tree, no repair
+     - -1.37 (worst of both, before repair)
+     - not read
+     - -0.48 (before repair)
+     - not run
+     - not run
+     - not read
+     - not read
+   * - grt-3
+     - 1ac7907
+     - global route, stopped
+     -
+     -
+     -
+     - 33,810 to 68,133, not settling
+     - not run
+     -
+     -
+
+   * - cts-5
+     - 05c5933
+     - clock tree and repair
+     - -0.17 (worst of both, a scan-enable path)
+     - not read
+     - +0.02
+     - not run
+     - not run
+     - not read
+     - not read
+
 Records: ``place-1.rst``, ``place-4.rst``, ``cts-1.rst``, ``place-6.rst``,
-``place-7.rst``, ``cts-2.rst``, ``grt-2.rst``, ``cts-3.rst``. The layout picture ``layout.png`` is of place-7.
+``place-7.rst``, ``cts-2.rst``, ``grt-2.rst``, ``cts-3.rst``, ``place-8.rst``, ``place-9.rst``, ``place-10.rst``, ``cts-4.rst``, ``grt-3.rst``, ``cts-5.rst``. The layout picture ``layout.png`` is of place-7.

@@ -1,6 +1,6 @@
 # ANTENNAS
-# The SRAM inputs carry the gate area of the run-time LEF copies, so nets into them
-# are repaired here too.
-repair_antennas -iterations 5 -ratio_margin 30
+# Repair at global route inserted 2,488 diodes and then spent over half an hour
+# rerouting their nets through the remaining overflow (run route-3), so the
+# repair is left to one round after detailed routing. Here the count is only
+# reported.
 check_antennas
-global_connect
