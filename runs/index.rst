@@ -178,5 +178,36 @@ are placed standard cells without taps, and area is their area without taps.
      - not read
      - not read
 
+   * - route-1
+     - 05c5933
+     - global route and repair, stopped (DPL-0036)
+     -
+     -
+     -
+     - 2,352
+     - not run
+     -
+     -
+   * - route-2
+     - 05c5933 + skipped repair
+     - global route, stopped (GRT-0116)
+     -
+     -
+     -
+     - 2,352
+     - not run
+     -
+     -
+   * - route-3
+     - 4d687e5 with repair at global route
+     - antenna repair at global route, stopped
+     - -8.13 (global-route parasitics)
+     - not read
+     - -1.24 (global-route parasitics)
+     - not read
+     - not run
+     -
+     -
+
 Records: ``place-1.rst``, ``place-4.rst``, ``cts-1.rst``, ``place-6.rst``,
-``place-7.rst``, ``cts-2.rst``, ``grt-2.rst``, ``cts-3.rst``, ``place-8.rst``, ``place-9.rst``, ``place-10.rst``, ``cts-4.rst``, ``grt-3.rst``, ``cts-5.rst``. The layout picture ``layout.png`` is of place-7.
+``place-7.rst``, ``cts-2.rst``, ``grt-2.rst``, ``cts-3.rst``, ``place-8.rst``, ``place-9.rst``, ``place-10.rst``, ``cts-4.rst``, ``grt-3.rst``, ``cts-5.rst``, ``route-1.rst``, ``route-2.rst``, ``route-3.rst``. The layout picture ``layout.png`` is of place-9.

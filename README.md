@@ -7,15 +7,16 @@ cycle by fixed priority, earliest deadline, least laxity or guaranteed
 percentage. Threads wake on 32 event inputs and sleep on WFI. The host loads code
 and sets up threads through an AHB-Lite slave, and threads reach peripherals
 through an AHB-Lite master. The block is implemented flat on sky130hd at 80 MHz
-with ten SRAM macros. It is not signed off yet: the flow has reached placement.
+with ten SRAM macros. It is not signed off: global routing still overflows in
+the hub, and the routed database is the first to be judged as a whole.
 
-![Placed block, run place-7](runs/layout.png)
+![Placed block, run place-9](runs/layout.png)
 
 ## Targets and results
 
-Figures come from the runs named in the last column, on commit `6f2fc14` unless
-the run says otherwise. Placement figures rest on the SRAMs' typical-only
-Liberty with a 10% derate and are estimates.
+Figures come from the runs named in the last column, on commit `4d687e5` unless
+the run says otherwise. Placement and routing figures rest on the SRAMs'
+typical-only Liberty with a 10% derate and are estimates.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -24,12 +25,13 @@ Liberty with a 10% derate and are estimates.
 | Event latency, top-ranked thread | 9 cycles at most | 7 | bench, events run |
 | Woken divide behind another woken divide | 82 cycles, the stated exception | 82 | bench, divide run |
 | Line and branch coverage | 90% | 99.6% and 99.3% | `signoff --only coverage` |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 27, 20 | `signoff --only mutants` |
-| Core clock, 12.5 ns at ss with OCV | setup slack 0 or more | +0.95 ns placed, -0.01 ns after the tree and repair | place-7, cts-3 |
-| Fabric clock, 20 ns | setup slack 0 or more | +6.02 ns placed, -0.01 ns worst of both after the tree | place-7, cts-3 |
-| Hold at the fast corner | 0 or more | +0.02 ns after the tree and repair | cts-3 |
-| Port budgets, SDC and exceptions | as locked | pass before routing | `signoff --early` on place-7 |
-| Routing on met1 to met4, no overflow | 0 | 8,575 at global route | place-7 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 30, 20 | `signoff --only mutants` |
+| Core clock, 12.5 ns at ss with OCV | setup slack 0 or more | +0.98 ns placed; -0.17 ns after the tree (a scan-enable path that `func` does not time); -4.5 to -8.1 ns at global-route parasitics | place-9, cts-5, route-3 |
+| Fabric clock, 20 ns | setup slack 0 or more | met at placement and after the tree | place-9, cts-5 |
+| Hold at the fast corner | 0 or more | +0.02 ns after the tree and repair | cts-5 |
+| Registers on port paths | within 500 ps of the mean arrival | within 0.46 ns at the slow corner, placement parasitics | cts-5 |
+| Port budgets, SDC and exceptions | as locked | pass before routing | `signoff --early` |
+| Routing on met1 to met4, no overflow | 0 | 2,352 at global route | route-1 |
 | Utilization (plan's definition) | 45% routed | 37.9% placed | place-7 |
 | Outline | 3.5:1 | core 3,500.6 x 1,003.7 um (3.49:1) | doc/floorplan.rst |
 | Static IR drop per rail | 3% | 1.26% hand estimate, met5 only | doc/floorplan.rst |
@@ -43,23 +45,24 @@ Closed:
 - RTL of every unit at THREADS = 8, with the specification, interface and
   review table in `doc/`.
 - The self-checking testbench (twelve runs from the reference model's scripts),
-  with coverage and mutants passing in CI.
+  with coverage and mutants in CI. No mutant survives.
 - Constraints for `func` and `shift`, the sign-off configuration, and the flow
   through placement with the designed floorplan, pins, power grid, taps and
   eight scan chains.
+- A clock tree whose gated branches are balanced against the free flops, with
+  the SRAM clocks hung ahead of their capture flops.
 - The project's own checks (scan shift, four-state run, macro pins, clock tree,
   cell count, floorplan and scan targets), each with a self-test.
 
 Open (each stands in `signoff/pending`):
 
-- Global routing overflows in the instruction band and at its mouth, so routing,
-  GDS and every check that needs them (timing with extracted parasitics,
-  gate-level simulation of the final netlist, equivalence, IR drop, antennas,
-  DRC, LVS) have not run.
-- The clock tree (pin buffers, trunks, SRAM pins hung ahead of their capture
-  flops) has 5.0 ns of mean insertion delay but 2.5 ns of spread on `clk_core`
-  at the slow corner, gated flops against free ones; the gated subtrees still
-  have to be balanced.
+- Global routing leaves 2,352 overflow, mostly on met2 in the hub's west column
+  and at the instruction band mouth. Nets routed round it are 2 to 3 mm long,
+  and setup at global-route parasitics is 4.5 to 8 ns short. The hub's west
+  column carries the scheduler, the host slave and the fetch program counters,
+  and the traffic between the band and the hub meets there.
+- Detailed routing, GDS and the whole sign-off run on the routed database are
+  in progress; see `runs/index.rst` for the latest routed run.
 - Utilization is 37.9% at placement against 45% at the routed database.
 - The locked cell limit reads as a planned size of 76,000; the project holds
   synthesis to 1.5 times the planned 38,000 with its own check.
