@@ -4,10 +4,14 @@ design = "design.json"
 # Every tool gets four times its usual time on this flat design of ten SRAMs and about 50,000 cells
 patience = 4
 
+# The flow's build folder; another one is judged with -D work=build/NAME
+[vars]
+work = "build/railhead"
+
 [files]
-synth = "build/railhead/results/sky130hd/railhead/base/1_2_yosys.v"
-odb = "build/railhead/results/sky130hd/railhead/base/6_final.odb"
-gds = "build/railhead/results/sky130hd/railhead/base/6_final.gds"
+synth = "$work/results/sky130hd/railhead/base/1_2_yosys.v"
+odb = "$work/results/sky130hd/railhead/base/6_final.odb"
+gds = "$work/results/sky130hd/railhead/base/6_final.gds"
 
 # MODES
 [[mode]]
@@ -23,15 +27,15 @@ sdc = ["constraints/shift.sdc"]
 # the nets into the macros. Timing uses the kit's typical Liberty.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/railhead/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$work/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/railhead/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "$work/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
-lef = "build/railhead/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+lef = "$work/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 
 # TIMING
 # Both SDCs set this design limit, and the SRAM pins listed below are held to it
