@@ -26,7 +26,7 @@ foreach clock {clk_core clk_fabric} {
   set box [[$block findBTerm $clock] getBBox]
   set x0 [expr {max([$box xMax], [[$block getCoreArea] xMin] + 2000)}]
   set y0 [expr {([$box yMin] + [$box yMax]) / 2 - 1360}]
-  [$block findInst ${clock}_root] setLocation $x0 $y0
+  [$block findInst ${clock}_root_buffer] setLocation $x0 $y0
   set location [[$block findInst clkbuf_0_${clock}_root] getLocation]
   set x1 [lindex $location 0]
   set y1 [lindex $location 1]
@@ -35,7 +35,7 @@ foreach clock {clk_core clk_fabric} {
     set x [expr {($x0 + ($x1 - $x0) * $stage / $stages) / 1000.0}]
     set y [expr {($y0 + ($y1 - $y0) * $stage / $stages) / 1000.0}]
     insert_buffer -net ${clock}_root -buffer_cell sky130_fd_sc_hd__clkbuf_16 -location [list $x $y] \
-      -buffer_name ${clock}_trunk_$stage -net_name ${clock}_trunk_$stage
+      -buffer_name ${clock}_trunk_buffer_$stage -net_name ${clock}_trunk_$stage
   }
 }
 set_propagated_clock [all_clocks]
@@ -74,7 +74,7 @@ proc branch_flops {net} {
 proc root_of {net} {
   while 1 {
     set driver [[driver_of $net] getInst]
-    if {[regexp {^(clk_core|clk_fabric)_root$} [$driver getName] - clock]} { return $clock }
+    if {[regexp {^(clk_core|clk_fabric)_root_buffer$} [$driver getName] - clock]} { return $clock }
     set input [$driver findITerm A]
     if {$input eq "NULL"} { set input [$driver findITerm CLK] }
     set net [$input getNet]
@@ -108,7 +108,7 @@ foreach round {1 2} {
     set net [$input getNet]
     while 1 {
       set driver [[driver_of $net] getInst]
-      if {[$driver getName] eq "${clock}_root" || [$driver findITerm A] eq "NULL"} { break }
+      if {[$driver getName] eq "${clock}_root_buffer" || [$driver findITerm A] eq "NULL"} { break }
       set parent [[$driver findITerm A] getNet]
       set here [arrival [driver_of $net]]
       set above [arrival [$driver findITerm A]]
@@ -153,7 +153,7 @@ foreach {memory pin} $::sram_clock_pins {
     }
     while {[arrival [driver_of $best]] > $earliest - 0.15} {
       set inst [[driver_of $best] getInst]
-      if {[$inst getName] eq "clk_core_root"} { break }
+      if {[$inst getName] eq "clk_core_root_buffer"} { break }
       set best [[$inst findITerm A] getNet]
     }
     dict set early $memory/$pin $earliest
@@ -170,7 +170,7 @@ foreach {memory pin} $::sram_clock_pins {
   set location [[[driver_of [[[$block findInst $memory] findITerm $pin] getNet]] getInst] getLocation]
   insert_buffer -load_pins [get_pins $memory/$pin] -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
     -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]] \
-    -buffer_name sram_clock -net_name sram_clock
+    -buffer_name sram_clock_buffer -net_name sram_clock
 }
 estimate_parasitics -placement
 
@@ -184,7 +184,7 @@ for {set round 1} {$round <= 3} {incr round} {
       set box [$iterm getBBox]
       insert_buffer -load_pins [get_pins $name] -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
         -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
-        -buffer_name sram_clock_delay -net_name sram_clock_delay
+        -buffer_name sram_clock_delay_buffer -net_name sram_clock_delay
       incr added
     }
   }
@@ -229,7 +229,7 @@ foreach net [$block getNets] {
     }
     insert_buffer -load_pins $pins -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
       -location [list [expr {$x / [llength $part] / 1000.0}] [expr {$y / [llength $part] / 1000.0}]] \
-      -buffer_name leaf_split -net_name leaf_split
+      -buffer_name leaf_split_buffer -net_name leaf_split
   }
   incr split
 }

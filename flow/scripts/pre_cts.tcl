@@ -12,9 +12,9 @@ foreach clock {clk_core clk_fabric} {
   set box [[$block findBTerm $clock] getBBox]
   set location [list [expr {[$box xMax] / 1000.0 + 2}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
   insert_buffer -net $clock -buffer_cell sky130_fd_sc_hd__clkbuf_16 -location $location \
-    -buffer_name ${clock}_root -net_name ${clock}_root
+    -buffer_name ${clock}_root_buffer -net_name ${clock}_root
   set buffer [[lindex [[$block findNet $clock] getITerms] 0] getInst]
-  $buffer rename ${clock}_root
+  $buffer rename ${clock}_root_buffer
   $buffer setSourceType NETLIST
   [[$buffer findITerm X] getNet] rename ${clock}_root
 }
