@@ -100,10 +100,12 @@ corrected plan.
      - The copies sit against the north and south rings with a middle
        channel in line with both bands, and nets are counted against tracks
        at every mouth.
-     - global-route congestion of runs place-4, place-6 and place-7
-       (``make congestion``). It still fails: the mouth holds 561 nets and
-       overflows by 369 in place-7, because the banks' port 0 buses run along
-       the band
+     - global-route congestion of runs place-4 to place-9
+       (``make congestion``) and the routing stage of route-5. It still
+       fails: after the instruction select was split by band half and the
+       hub's west column widened, the band mouth still overflows (231 in
+       place-9) and the routing stage leaves 2,352 overflow, most of it in
+       the hub's west column
    * - DR-9
      - Macro arrays flush with the core edge left 54 tied port-1 pins with no
        track in front of them, and south pins over a macro could not reach
@@ -112,9 +114,10 @@ corrected plan.
      - A 20 um routing ring between every macro and the core edge, and all
        north and south pins over the hub's columns.
      - scripts/check_floorplan.py (ring, keep-outs, pin sides) and
-       scripts/check_macro_pins.py (every macro input driven, on the placed
-       database). That each input net is also routed is not yet covered,
-       because routing has not been run.
+       scripts/check_macro_pins.py (every macro input driven and routed: 486
+       of 486 input nets on run route-5). The sign-off's routing check finds
+       no open net on route-5, but its shorts and spacing faults are not yet
+       cleared (DR-8).
    * - DR-10
      - The full partial-product reduction, or the 64-bit adder, in E missed
        the cycle by about 4 ns.

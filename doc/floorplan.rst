@@ -313,14 +313,20 @@ nets left out until the tree exists) gives this overflow, in gcells of 6.9 um:
      -
 
 The caps halve the overflow, but the instruction band and its mouth still
-overflow, and the overflow over the macros is the router's detour for the nets
-that found no track in the bands. The band's traffic runs along its length: the
-four banks' port 0 buses (about 80 nets each) meet the eight threads' two-word
-buffers, and the 512 buffered bits go on to the instruction select at the
-mouth. The band cannot be made taller inside a 1,000 um core, since the
-register-file and data-memory stacks already fill the height. Closing it needs
-less traffic along the band (the instruction select inside fetch next to the
-buffers, or buffers grouped by bank) or a taller core. This is open.
+overflowed, and the overflow over the macros is the router's detour for the
+nets that found no track in the bands. Two changes followed. The instruction
+select and predecode were split by band half, so that entry 0 of every buffer
+stays with the west banks and entry 1 with the east banks (run place-8), and
+the register-file column moved 60 um east to widen the hub's west column (run
+place-9). The total fell from 8,575 (place-7) to 5,733 at placement.
+
+With the clock nets in and met1 and met2 derated by the platform's 20%, thirty
+rounds of the routing stage leave 2,352 overflow (runs grt-3 and route-1),
+mostly on met2 in the hub's west column and at the band mouth. The west column
+holds the scheduler, the host slave and the fetch program counters, and it is
+also where the band's traffic turns towards the register file and the north
+and south pins. Detailed routing then stops short of clean (run route-5). This
+is open, and closing it changes the floorplan or the RTL.
 
 
 Utilization
@@ -346,10 +352,15 @@ their keep-outs, the ring and the short rows are cut, 0.8863 mm2.
      - 52,054
      - 340,556
      - 38.4%
+   * - Routed (run route-5), with taps and fill left out
+     - not read
+     - 364,000
+     - 40.6%
 
-The tree, hold repair and routing repair will add 7 to 10 points, which brings
-the routed database near the 45% that the plan assumes. The outline is fixed by
-the macros and does not follow the cell area.
+The tree and hold repair added about 2 points in route-5, which skipped the
+repair after global routing, so the routed database stands at 40.6% against
+the 45% that the plan assumes. The outline is fixed by the macros and does not
+follow the cell area.
 
 
 Pins

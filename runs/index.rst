@@ -209,5 +209,26 @@ are placed standard cells without taps, and area is their area without taps.
      -
      -
 
+   * - route-4
+     - 4d687e5
+     - detailed route, stopped in iteration 2
+     -
+     -
+     -
+     - 2,352
+     - 55,560 (router)
+     -
+     -
+   * - route-5
+     - 4d687e5, five iterations, renamed
+     - GDS and whole sign-off
+     - -12.92 (ss, extracted)
+     - -1,686 (ss)
+     - -1.93 (ss), -0.75 (ff)
+     - 2,352
+     - 13,772 (checker), 4,518 (deck)
+     - 348,584
+     - 41,205
+
 Records: ``place-1.rst``, ``place-4.rst``, ``cts-1.rst``, ``place-6.rst``,
-``place-7.rst``, ``cts-2.rst``, ``grt-2.rst``, ``cts-3.rst``, ``place-8.rst``, ``place-9.rst``, ``place-10.rst``, ``cts-4.rst``, ``grt-3.rst``, ``cts-5.rst``, ``route-1.rst``, ``route-2.rst``, ``route-3.rst``. The layout picture ``layout.png`` is of place-9.
+``place-7.rst``, ``cts-2.rst``, ``grt-2.rst``, ``cts-3.rst``, ``place-8.rst``, ``place-9.rst``, ``place-10.rst``, ``cts-4.rst``, ``grt-3.rst``, ``cts-5.rst``, ``route-1.rst``, ``route-2.rst``, ``route-3.rst``, ``route-4.rst``, ``route-5.rst``. The layout picture ``layout.png`` is of place-9.

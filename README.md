@@ -8,14 +8,16 @@ percentage. Threads wake on 32 event inputs and sleep on WFI. The host loads cod
 and sets up threads through an AHB-Lite slave, and threads reach peripherals
 through an AHB-Lite master. The block is implemented flat on sky130hd at 80 MHz
 with ten SRAM macros. It is not signed off: global routing still overflows in
-the hub, and the routed database is the first to be judged as a whole.
+the hub, so the routed database fails routing, DRC, LVS and timing.
 
 ![Placed block, run place-9](runs/layout.png)
 
 ## Targets and results
 
 Figures come from the runs named in the last column, on commit `4d687e5` unless
-the run says otherwise. Placement and routing figures rest on the SRAMs'
+the run says otherwise; route-5 is that commit's routing stopped after five
+detailed-route iterations, and it is the database that the whole sign-off
+judged (`runs/signoff.csv`). Timing, power and IR drop rest on the SRAMs'
 typical-only Liberty with a 10% derate and are estimates.
 
 | Target (specification) | Limit | Measured | Run |
@@ -24,19 +26,23 @@ typical-only Liberty with a 10% derate and are estimates.
 | Taken branches, six and eight threads spinning | 1,000 per mille | 1,000 | bench, workload run |
 | Event latency, top-ranked thread | 9 cycles at most | 7 | bench, events run |
 | Woken divide behind another woken divide | 82 cycles, the stated exception | 82 | bench, divide run |
-| Line and branch coverage | 90% | 99.6% and 99.3% | `signoff --only coverage` |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 30, 20 | `signoff --only mutants` |
-| Core clock, 12.5 ns at ss with OCV | setup slack 0 or more | +0.98 ns placed; -0.17 ns after the tree (a scan-enable path that `func` does not time); -4.5 to -8.1 ns at global-route parasitics | place-9, cts-5, route-3 |
-| Fabric clock, 20 ns | setup slack 0 or more | met at placement and after the tree | place-9, cts-5 |
-| Hold at the fast corner | 0 or more | +0.02 ns after the tree and repair | cts-5 |
-| Registers on port paths | within 500 ps of the mean arrival | within 0.46 ns at the slow corner, placement parasitics | cts-5 |
-| Port budgets, SDC and exceptions | as locked | pass before routing | `signoff --early` |
-| Routing on met1 to met4, no overflow | 0 | 2,352 at global route | route-1 |
-| Utilization (plan's definition) | 45% routed | 37.9% placed | place-7 |
+| Line and branch coverage | 90% | 99.6% and 99.3% | sign-off, route-5 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 30, 20 | sign-off, route-5 |
+| Bench on the synthesized and final netlists | pass | pass | sign-off, route-5 |
+| Equivalence, final netlist to synthesis and RTL | pass | pass | sign-off, route-5 |
+| Core clock, 12.5 ns at ss with OCV | setup slack 0 or more | +0.98 ns placed; -12.92 ns extracted | place-9, route-5 |
+| Hold at every corner | 0 or more | +0.02 ns after the tree; -1.93 ns (ss) and -0.75 ns (ff) extracted | cts-5, route-5 |
+| Registers on port paths | within 0.5 ns (clk_core), 0.6 ns (clk_fabric) of the mean | 0.46 ns after the tree; 0.69 and 2.26 ns extracted | cts-5, route-5 |
+| Port budgets, SDC, constraints and exceptions | as locked | pass | sign-off, route-5 |
+| Routing on met1 to met4, zero DRC | 0 | 2,352 global-route overflow; 13,772 router violations, 4,518 in the DRC deck | route-5 |
+| Every macro pin connected | all inputs on routed nets | 486 of 486 | `scripts/check_macro_pins.py`, route-5 |
+| Antennas | 0 | 693 nets | route-5 |
+| LVS | clean | 445 shorts | route-5 |
+| Utilization (plan's definition) | 45% routed | 40.6% | route-5 |
 | Outline | 3.5:1 | core 3,500.6 x 1,003.7 um (3.49:1) | doc/floorplan.rst |
-| Static IR drop per rail | 3% | 1.26% hand estimate, met5 only | doc/floorplan.rst |
-| Synthesized cells | about 38,000 planned | 35,586 (32,619 logic) | synthesis of place-7 |
-| Scan | 8 chains | 7 of 587 or 588 on clk_core, 1 of 206 on clk_fabric | `scripts/scan_shift.py` on place-4 |
+| Static IR drop per rail | 3% | 0.75% at 81.3 mW on the workload | route-5 |
+| Synthesized cells | about 38,000 planned | 35,414 (32,489 logic) | route-5 |
+| Scan | 8 chains | 7 of 587 or 588 on clk_core, 1 of 206 on clk_fabric, flushed | `scripts/scan_shift.py`, route-5 |
 
 ## Status
 
@@ -45,25 +51,28 @@ Closed:
 - RTL of every unit at THREADS = 8, with the specification, interface and
   review table in `doc/`.
 - The self-checking testbench (twelve runs from the reference model's scripts),
-  with coverage and mutants in CI. No mutant survives.
+  with coverage and mutants in CI. No mutant survives, and the bench passes on
+  the synthesized and the final netlists.
 - Constraints for `func` and `shift`, the sign-off configuration, and the flow
-  through placement with the designed floorplan, pins, power grid, taps and
-  eight scan chains.
-- A clock tree whose gated branches are balanced against the free flops, with
-  the SRAM clocks hung ahead of their capture flops.
-- The project's own checks (scan shift, four-state run, macro pins, clock tree,
-  cell count, floorplan and scan targets), each with a self-test.
+  from synthesis to GDS with the designed floorplan, pins, power grid, taps,
+  eight scan chains and a clock tree whose gated branches are balanced against
+  the free flops.
+- On the routed database: equivalence, structure, crossings, placement, macros,
+  supply grid, extraction, power and IR drop pass the sign-off, and the
+  project's own checks (scan shift, four-state run, macro pins, clock tree, cell
+  count, floorplan and scan targets) pass.
 
 Open (each stands in `signoff/pending`):
 
 - Global routing leaves 2,352 overflow, mostly on met2 in the hub's west column
-  and at the instruction band mouth. Nets routed round it are 2 to 3 mm long,
-  and setup at global-route parasitics is 4.5 to 8 ns short. The hub's west
-  column carries the scheduler, the host slave and the fetch program counters,
-  and the traffic between the band and the hub meets there.
-- Detailed routing, GDS and the whole sign-off run on the routed database are
-  in progress; see `runs/index.rst` for the latest routed run.
-- Utilization is 37.9% at placement against 45% at the routed database.
+  and at the instruction band mouth, and five detailed-route iterations left
+  21,260 violations. Routing, DRC, LVS, antennas, slack, clock skew at the port
+  registers and slew all fail from it: nets routed round the overflow run 2 to
+  3 mm and are unbuffered. The hub's west column carries the scheduler, the host
+  slave and the fetch program counters, and the traffic between the band and the
+  hub meets there. Closing it needs a floorplan or RTL change with its review.
+- Utilization is 40.6% at the routed database against the 45% from which the
+  plan derives the outline; the macro stacks fix the outline.
 - The locked cell limit reads as a planned size of 76,000; the project holds
   synthesis to 1.5 times the planned 38,000 with its own check.
 - The RTL is not frozen.
