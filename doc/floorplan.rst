@@ -545,8 +545,9 @@ mean arrival.
 Runs quoted here
 ================
 
-All runs are at full size on eight threads, with the slow and fast corners, and
-on the same RTL.
+All runs are at full size with the slow and fast corners, on eight threads
+unless noted. Runs up to place-7 share one RTL, and later runs the RTL with the
+instruction select split by band half.
 
 .. list-table::
    :header-rows: 1
@@ -560,3 +561,10 @@ on the same RTL.
      - as place-4, with every placement cap off
    * - cts-1, cts-2, cts-3
      - ``make cts``, see runs/
+   * - place-8, place-9
+     - ``make congestion`` in a build folder of its own, see runs/
+   * - cts-4, cts-5, grt-3
+     - the tree step and ``make congestion``'s global route on its database
+   * - route-1 to route-5
+     - the routing stage; route-5 on fourteen threads with five detailed-route
+       iterations, see runs/
