@@ -3,8 +3,10 @@ FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 PYTHON_EXE ?= python3
 
-# Fixed, so that runs repeat exactly
+# Fixed, so that runs repeat exactly. Detailed routing takes most of the run and
+# gets more threads.
 NUM_CORES = 8
+ROUTE_CORES = 10
 
 FLOW_SDC = $(PROJECT_ROOT)/constraints/func.sdc
 WORK = $(PROJECT_ROOT)/build/railhead
@@ -55,6 +57,7 @@ INPUTS_cts = flow/scripts/tie_padding.tcl flow/scripts/pre_cts.tcl flow/scripts/
 SECTIONS_cts = CLOCK_TREE
 INPUTS_route = flow/scripts/global_route.tcl flow/scripts/pre_global_route.tcl flow/scripts/antennas.tcl
 SECTIONS_route = ROUTING
+CORES_route = ROUTE_CORES=$(ROUTE_CORES)
 INPUTS_final =
 SECTIONS_final =
 
@@ -70,7 +73,8 @@ $(STAMPS)/$(1).inputs: $(if $(PREVIOUS_$(1)),$(STAMPS)/$(PREVIOUS_$(1)).inputs) 
 	@{ $(if $(PREVIOUS_$(1)),cat $(STAMPS)/$(PREVIOUS_$(1)).inputs;) \
 	   $(if $(strip $(INPUTS_$(1))),sha256sum $(INPUTS_$(1));) \
 	   $$(foreach section,$$(SECTIONS_$(1)),$$(call config_section,$$(section));) \
-	   echo "NUM_CORES=$(NUM_CORES) FLOW_SDC=$(FLOW_SDC)"; } > $$@.new
+	   echo "NUM_CORES=$(NUM_CORES) FLOW_SDC=$(FLOW_SDC)"; \
+	   $(if $(CORES_$(1)),echo "$(CORES_$(1))";) } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 $(foreach stage,synth floorplan place cts route final,$(eval $(call stage_inputs,$(stage))))
@@ -102,8 +106,8 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.inputs $(STAMPS)/place.done
 	touch $@
 
 $(STAMPS)/route.done: $(STAMPS)/route.inputs $(STAMPS)/cts.done
-	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.inputs $(STAMPS)/route.done

@@ -6,8 +6,8 @@ The plan of Railhead-MTC was reviewed before design work by working concrete
 cases through it, and every fault that held is listed below with its fix and
 the testbench run, flow run or floorplan check that covers it, or the
 reason it is not yet covered. DR-1 to DR-16
-come from the first review, and DR-17 to DR-22 from a second review of the
-corrected plan.
+come from the first review, DR-17 to DR-22 from a second review of the
+corrected plan, and DR-23 from a flow run.
 
 .. list-table::
    :header-rows: 1
@@ -233,3 +233,14 @@ corrected plan.
        START discards all buffered and in-flight words.
      - host run, handler replaced while its thread is stopped, then START
        and a new event
+   * - DR-23
+     - With both columns of instruction banks facing the column gap with their
+       left-edge pins, every bank address ran from the arbitration in the hub
+       along the band to the gap, and global routing detoured 49 such nets
+       over the east banks (1,727 of 2,268 overflow).
+     - Serious
+     - Every bank is mirrored, so the east column's left-edge pins face the
+       hub's west column, where the bank arbitration is placed, and only the
+       west column's face the gap.
+     - run place-11 (598 to 151 overflow at placement), the floorplan check
+       (orientations)

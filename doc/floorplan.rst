@@ -102,20 +102,20 @@ Macros
      - 577.86
      - port 0 south, left-edge pins east
    * - ``u_fetch.u_imem.u_bank1``
-     - R0
+     - MY
      - 753.02
      - 577.86
-     - port 0 south, left-edge pins west
+     - port 0 south, left-edge pins east
    * - ``u_fetch.u_imem.u_bank2``
      - R180
      - 29.90
      - 32.76
      - port 0 north, left-edge pins east
    * - ``u_fetch.u_imem.u_bank3``
-     - MX
+     - R180
      - 753.02
      - 32.76
-     - port 0 north, left-edge pins west
+     - port 0 north, left-edge pins east
    * - ``u_operand.u_regfile.u_copy_a``
      - MX
      - 1,800.44
@@ -152,8 +152,11 @@ from each master and picks the orientation that turns them as listed:
 
 - Port 0 of each instruction bank faces the band between the rows, where fetch
   arbitration, the prefetch buffers and the instruction select sit.
-- The west column of banks is mirrored, so the left-edge pins of both columns
-  (``addr0`` high bits, ``csb0``, ``web0``, ``clk0``) face the 40 um column gap.
+- Every bank is mirrored, so its left-edge pins (``addr0[8:2]``, ``csb0``,
+  ``web0``, ``clk0``) face east. The west column's face the 40 um column gap
+  and the east column's face the hub's west column, where the bank arbitration
+  sits. Until run place-11 the east column faced the gap as well, and its bank
+  addresses ran the length of the band from the hub (see Mouths and channels).
 - Copy A of the register file stands against the north ring in MX and copy B
   against the south ring in R0, so both read ports face the middle channel in
   line with the bands. The write-back bus reaches each port 0 through the ring.
@@ -170,8 +173,9 @@ Rings and keep-outs
 
 - The 20 um ring between every macro and the core edge carries routing only.
   The tied port 1 inputs that face the edge (3 on each instruction bank's top
-  edge, 6 on the right edge of each mirrored bank, 3 on each data lane's top edge
-  and 9 on the right edge of the east lanes) are reached through it.
+  edge, 6 on the right edge of each west bank, 3 on each data lane's top edge
+  and 9 on the right edge of the east lanes) are reached through it. The east
+  banks' 6 right-edge inputs face the column gap.
 - A 10 um keep-out surrounds every macro. ``flow/scripts/tapcell.tcl`` cuts the
   rows under each macro and its keep-out, and runs the cut on to the core edge
   where only the ring would be left, so the ring has no rows and no row shorter
@@ -321,13 +325,16 @@ the register-file column moved 60 um east to widen the hub's west column (run
 place-9). The total fell from 8,575 (place-7) to 5,733 at placement.
 
 With the clock nets in and met1 and met2 derated by the platform's 20%, thirty
-rounds of the routing stage leave 2,352 overflow (runs grt-3 and route-1),
-mostly on met2 in the hub's west column and at the band mouth. The west column
-holds the scheduler, the host slave and the fetch program counters, and it is
-also where the band's traffic turns towards the register file and the north
-and south pins. Detailed routing then stops short of clean (run route-5). This
-is open, and closing it changes the floorplan or the RTL.
-
+rounds of the routing stage left 2,352 overflow (runs grt-3 and route-1), and
+1,727 of it lay inside the east instruction banks, on only 49 nets. Most of
+them were bank addresses from the arbitration in the hub's west column to the
+banks' left-edge pins at the column gap, which the router took over the bank
+rather than along the band. With the east column mirrored so that those pins
+face the hub (run place-11), the same stage leaves 778 overflow, 394 of it on
+25 nets over the banks and most of the rest at the register file's and the
+banks' pin edges (run grt-4). With met1 and met2 derated as detailed routing
+finds them the overflow is still 9,436, so the hub columns stay short of tracks
+once cell pins are counted.
 
 Utilization
 ===========
@@ -568,3 +575,6 @@ instruction select split by band half.
    * - route-1 to route-5
      - the routing stage; route-5 on fourteen threads with five detailed-route
        iterations, see runs/
+   * - place-11, cts-6, grt-4
+     - the floorplan with the east banks facing the hub, its tree and the
+       routing stage's global route, in build folders of their own, see runs/

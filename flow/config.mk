@@ -100,4 +100,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(RAILHEAD_FLOW_DIR)/scripts/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(RAILHEAD_FLOW_DIR)/scripts/antennas.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+# Detailed routing ends after 30 rounds in place of the stock 64, so the stage
+# ends in hours at worst, and the sign-off lists what is left.
+export DETAILED_ROUTE_END_ITERATION = 30
 

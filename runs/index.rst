@@ -230,5 +230,36 @@ are placed standard cells without taps, and area is their area without taps.
      - 348,584
      - 41,205
 
+   * - place-11
+     - d6461cb + east banks mirrored
+     - detailed placement
+     - +0.61 (worst of both)
+     - 0.00
+     - not read
+     - 151
+     - not run
+     - not read
+     - not read
+   * - cts-6
+     - place-11 + gate moves held to enable slack
+     - clock tree and repair
+     - -0.12 (worst of both, a slot gate's enable)
+     - not read
+     - +0.01
+     - not run
+     - not run
+     - not read
+     - 42,158 with hold buffers
+   * - grt-4
+     - cts-6
+     - routing stage's global route
+     - -7.19 (global-route parasitics)
+     - not read
+     - not read
+     - 778 (routing stage, thirty rounds)
+     - not run
+     -
+     -
+
 Records: ``place-1.rst``, ``place-4.rst``, ``cts-1.rst``, ``place-6.rst``,
-``place-7.rst``, ``cts-2.rst``, ``grt-2.rst``, ``cts-3.rst``, ``place-8.rst``, ``place-9.rst``, ``place-10.rst``, ``cts-4.rst``, ``grt-3.rst``, ``cts-5.rst``, ``route-1.rst``, ``route-2.rst``, ``route-3.rst``, ``route-4.rst``, ``route-5.rst``. The layout picture ``layout.png`` is of place-9.
+``place-7.rst``, ``cts-2.rst``, ``grt-2.rst``, ``cts-3.rst``, ``place-8.rst``, ``place-9.rst``, ``place-10.rst``, ``cts-4.rst``, ``grt-3.rst``, ``cts-5.rst``, ``route-1.rst``, ``route-2.rst``, ``route-3.rst``, ``route-4.rst``, ``route-5.rst``, ``place-11.rst``, ``cts-6.rst``, ``grt-4.rst``. The layout picture ``layout.png`` is of place-9.

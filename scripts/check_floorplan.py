@@ -351,8 +351,8 @@ def check_orientations(report, layout):
             x, y = centre(inst)
             north = y > middle
             in_west = x == min(centre(other)[0] for other in banks if (centre(other)[1] > middle) == north)
-            # Port 0 faces the band; the west column is mirrored so its left-edge pins face the gap
-            wanted = {(True, False): "R0", (False, False): "MX", (True, True): "MY", (False, True): "R180"}[north, in_west]
+            # Port 0 faces the band, and every bank is mirrored so its left-edge pins face east
+            wanted = "MY" if north else "R180"
             expect(inst, wanted, f"{'north' if north else 'south'}-{'west' if in_west else 'east'} bank")
 
     copies = layout.macros_of(REGFILE)
@@ -556,7 +556,7 @@ def self_test(database, settings_path, config, work, clean):
         inst = max(layout.macros_of(IMEM), key=lambda inst: inst.getBBox().yMin() - inst.getBBox().xMin())
         was, left, bottom = str(inst.getOrient()), inst.getBBox().xMin(), inst.getBBox().yMin()
         inst.setPlacementStatus("PLACED")
-        inst.setOrient("R0" if was != "R0" else "MY")
+        inst.setOrient("R0" if was != "R0" else "MX")
         x, y = inst.getLocation()
         inst.setLocation(x + left - inst.getBBox().xMin(), y + bottom - inst.getBBox().yMin())
         return f"{inst.getName()} turned from {was} to {inst.getOrient()}"

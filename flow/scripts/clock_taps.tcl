@@ -45,8 +45,10 @@ estimate_parasitics -placement
 # The tree builder takes every clock gate as a sink beside the flops, so a gate's
 # own subtree comes on top, and its flops are clocked up to 2 ns after the free
 # flops of the same clock. Each gate moves up the tree by as much as its flops
-# are late, to the ancestor net that arrives closest to that. Two rounds, since a
-# moved gate loads its new net with a longer wire.
+# are late, to the ancestor net that arrives closest to that. The move takes the
+# same time from the gate's enable path, so it is held to the enable's setup
+# slack less 0.1 ns. Two rounds, since a moved gate loads its new net with a
+# longer wire.
 proc branch_flops {net} {
   set flops {}
   set nets [list $net]
@@ -103,6 +105,10 @@ foreach round {1 2} {
     if {$flops eq {}} { continue }
     set clock [root_of [$input getNet]]
     set late [expr {[mean_arrival $flops] - [dict get $free_mean $clock]}]
+    set slack [get_property [get_pins [$gate getName]/GATE] slack_max]
+    if {$slack ne "" && $slack < 1e10} {
+      set late [expr {min($late, $slack - 0.1)}]
+    }
     if {$late < 0.15} { continue }
     set wanted [expr {[arrival $input] - $late}]
     set net [$input getNet]

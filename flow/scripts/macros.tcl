@@ -86,8 +86,12 @@ proc height_of {inst} {
 set north_limit [expr {$core_top - $ring}]
 
 # INSTRUCTION MEMORY
-# Port 0 of each row faces the band between the rows. The west column is mirrored,
-# so the left-edge pins of both columns face the column gap.
+# Port 0 of each row faces the band between the rows. Every bank is mirrored, so
+# the left-edge pins (upper address bits, csb0, web0, clk0) face east: the west
+# column's face the column gap and the east column's face the hub, where the bank
+# arbitration is placed. With the east column facing the gap, its bank addresses
+# ran the length of the band from the hub, and global routing detoured them over
+# the banks (run place-11).
 set bank_nw [find_macro "*u_imem?u_bank0"]
 set bank_ne [find_macro "*u_imem?u_bank1"]
 set bank_sw [find_macro "*u_imem?u_bank2"]
@@ -102,9 +106,9 @@ set north_top [top_edge $north_limit below]
 set south_top [top_edge [expr {$core_bottom + $ring + $bank_height}] above]
 
 place_at $bank_nw $west_x $north_top [facing_orientation $bank_master din0[0] south csb0 east]
-place_at $bank_ne $east_x $north_top [facing_orientation $bank_master din0[0] south csb0 west]
+place_at $bank_ne $east_x $north_top [facing_orientation $bank_master din0[0] south csb0 east]
 place_at $bank_sw $west_x $south_top [facing_orientation $bank_master din0[0] north csb0 east]
-place_at $bank_se $east_x $south_top [facing_orientation $bank_master din0[0] north csb0 west]
+place_at $bank_se $east_x $south_top [facing_orientation $bank_master din0[0] north csb0 east]
 
 set imem_right [expr {$east_x + $bank_width}]
 
