@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   RTL_FILES="$(RTL_FILES)" \
   NUM_CORES=$(NUM_CORES)
 
-.PHONY: all synth floorplan place cts route final gds ci-flow place-report congestion picture views clean-flow FORCE
+.PHONY: all synth floorplan place cts route repair final gds ci-flow place-report congestion picture views clean-flow FORCE
 all: final
 
 # SRAM VIEWS
@@ -58,6 +58,9 @@ SECTIONS_cts = CLOCK_TREE
 INPUTS_route = flow/scripts/global_route.tcl flow/scripts/pre_global_route.tcl flow/scripts/antennas.tcl
 SECTIONS_route = ROUTING
 CORES_route = ROUTE_CORES=$(ROUTE_CORES)
+INPUTS_repair = flow/scripts/routed_repair.tcl
+SECTIONS_repair =
+CORES_repair = ROUTE_CORES=$(ROUTE_CORES)
 INPUTS_final =
 SECTIONS_final =
 
@@ -65,7 +68,8 @@ PREVIOUS_floorplan = synth
 PREVIOUS_place = floorplan
 PREVIOUS_cts = place
 PREVIOUS_route = cts
-PREVIOUS_final = route
+PREVIOUS_repair = route
+PREVIOUS_final = repair
 
 define stage_inputs
 $(STAMPS)/$(1).inputs: $(if $(PREVIOUS_$(1)),$(STAMPS)/$(PREVIOUS_$(1)).inputs) views FORCE
@@ -77,7 +81,7 @@ $(STAMPS)/$(1).inputs: $(if $(PREVIOUS_$(1)),$(STAMPS)/$(PREVIOUS_$(1)).inputs) 
 	   $(if $(CORES_$(1)),echo "$(CORES_$(1))";) } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
-$(foreach stage,synth floorplan place cts route final,$(eval $(call stage_inputs,$(stage))))
+$(foreach stage,synth floorplan place cts route repair final,$(eval $(call stage_inputs,$(stage))))
 
 # STAGES
 synth: $(STAMPS)/synth.done
@@ -85,6 +89,7 @@ floorplan: $(STAMPS)/floorplan.done
 place: $(STAMPS)/place.done
 cts: $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
+repair: $(STAMPS)/repair.done
 final: $(STAMPS)/final.done
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.inputs
@@ -110,7 +115,19 @@ $(STAMPS)/route.done: $(STAMPS)/route.inputs $(STAMPS)/cts.done
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-$(STAMPS)/final.done: $(STAMPS)/final.inputs $(STAMPS)/route.done
+# Timing, slew and hold repaired on the routed database from its extracted
+# parasitics. 5_route.odb is first restored from the detailed route, so a rerun
+# never repairs its own result, and the finish stage reads the repaired one.
+RESULTS = $(WORK)/results/sky130hd/railhead/base
+
+$(STAMPS)/repair.done: $(STAMPS)/repair.inputs $(STAMPS)/route.done
+	$(ORFS) do-5_route do-5_route.sdc
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/routed_repair.tcl RUN_LOG_NAME_STEM=5_4_repair
+	cp $(RESULTS)/5_4_repair.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_4_repair.sdc $(RESULTS)/5_route.sdc
+	touch $@
+
+$(STAMPS)/final.done: $(STAMPS)/final.inputs $(STAMPS)/repair.done
 	$(ORFS) do-finish
 	touch $@
 

@@ -16,14 +16,18 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_*]
 
 # TEST CONTROLS
-# The flow exports RAILHEAD_SCAN_FREE to leave both controls free, so that placement
-# and repair also buffer and time the scan enable and the reset bypass.
+# The flow exports RAILHEAD_SCAN_FREE to leave the scan enable free, so that
+# placement and repair also buffer it and repair hold on the shift paths.
 if {![info exists ::env(RAILHEAD_SCAN_FREE)]} {
   # Functional mode: every scan flop takes its D input and every clock gate follows its enable
   set_case_analysis 0 [get_ports scan_en]
-  # Functional mode: rst_core_n reaches the core flops only through u_reset_core
-  set_case_analysis 0 [get_ports scan_mode]
 }
+# Functional mode: rst_core_n reaches the core flops only through u_reset_core.
+# scan_mode is held in the flow too. Left free, its half-cycle input budget ran
+# through the reset bypass into clock-gate enables and recovery checks that exist
+# in neither mode of the sign-off, and the tree step held gates back for them
+# (run cts-7).
+set_case_analysis 0 [get_ports scan_mode]
 
 # PORT DRIVE AND LOAD
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 [all_inputs]
@@ -66,7 +70,7 @@ set_output_delay {*}$core -min 0.0 [get_ports {deadline_miss[*]}]
 set_input_delay {*}$fabric -max 10.0 [get_ports rst_fabric_n]
 set_input_delay {*}$fabric -min 0.0 [get_ports rst_fabric_n]
 
-# Test controls, timed only where the flow leaves them free
+# Test controls
 set_input_delay {*}$core -max 6.25 [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core -min 0.0 [get_ports {scan_en scan_mode}]
 

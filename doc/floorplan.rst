@@ -523,8 +523,10 @@ The tree is built in three steps around ORFS's tree builder:
 - The builder makes the leaf trees of the registers.
 - ``flow/scripts/clock_taps.tcl`` puts the root buffers back at the pins, drives
   each tree's first buffer through a straight trunk from the pin with a
-  ``clkbuf_16`` at most every 500 um, moves each clock gate up the tree by as
-  much as its flops arrive after the free flops of its clock, hangs each SRAM pin
+  ``clkbuf_16`` at most every 500 um, repairs slew on the enable nets, moves
+  each clock gate up the tree by as much as its flops arrive after the free
+  flops of its clock but no further than its enable's setup slack less 0.1 ns
+  (runs cts-6 and cts-7), hangs each SRAM pin
   on the nearest ungated leaf through its own buffer with up to three
   ``clkbuf_8`` of delay so that it is clocked 0.15 to 0.45 ns ahead of its
   earliest capture flop, and splits leaves whose sinks spread over 250 um.

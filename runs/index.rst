@@ -261,5 +261,26 @@ are placed standard cells without taps, and area is their area without taps.
      -
      -
 
+   * - place-12
+     - d0b9913 + target density 0.50
+     - clock tree and repair
+     - +0.96 placed, +0.02 after the tree
+     - 0.00
+     - +0.05
+     - 15,113 (met1 and met2 derated 45% and 35%)
+     - not run
+     - not read
+     - 41,474 with hold buffers
+   * - cts-7
+     - d0b9913 + ``scan_mode`` held + slew repair before the gate moves
+     - clock tree and repair
+     - +0.01 (worst of both)
+     - not read
+     - +0.04
+     - 9,920 (derated 45% and 35%, without the slew repair)
+     - not run
+     - not read
+     - not read
+
 Records: ``place-1.rst``, ``place-4.rst``, ``cts-1.rst``, ``place-6.rst``,
-``place-7.rst``, ``cts-2.rst``, ``grt-2.rst``, ``cts-3.rst``, ``place-8.rst``, ``place-9.rst``, ``place-10.rst``, ``cts-4.rst``, ``grt-3.rst``, ``cts-5.rst``, ``route-1.rst``, ``route-2.rst``, ``route-3.rst``, ``route-4.rst``, ``route-5.rst``, ``place-11.rst``, ``cts-6.rst``, ``grt-4.rst``. The layout picture ``layout.png`` is of place-9.
+``place-7.rst``, ``cts-2.rst``, ``grt-2.rst``, ``cts-3.rst``, ``place-8.rst``, ``place-9.rst``, ``place-10.rst``, ``cts-4.rst``, ``grt-3.rst``, ``cts-5.rst``, ``route-1.rst``, ``route-2.rst``, ``route-3.rst``, ``route-4.rst``, ``route-5.rst``, ``place-11.rst``, ``cts-6.rst``, ``grt-4.rst``, ``place-12.rst``, ``cts-7.rst``. The layout picture ``layout.png`` is of place-9.

@@ -89,6 +89,10 @@ proc mean_arrival {iterms} {
   return [expr {$sum / max(1, [llength $iterms])}]
 }
 
+# Slew on an enable's wire would make its slack look smaller than a buffer makes it
+repair_design
+estimate_parasitics -placement
+
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match "*__sdlclkp_*" [[$inst getMaster] getName]]} { lappend gates $inst }
