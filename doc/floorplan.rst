@@ -325,16 +325,16 @@ the register-file column moved 60 um east to widen the hub's west column (run
 place-9). The total fell from 8,575 (place-7) to 5,733 at placement.
 
 With the clock nets in and met1 and met2 derated by the platform's 20%, thirty
-rounds of the routing stage left 2,352 overflow (runs grt-3 and route-1), and
-1,727 of it lay inside the east instruction banks, on only 49 nets. Most of
-them were bank addresses from the arbitration in the hub's west column to the
-banks' left-edge pins at the column gap, which the router took over the bank
-rather than along the band. With the east column mirrored so that those pins
-face the hub (run place-11), the same stage leaves 778 overflow, 394 of it on
-25 nets over the banks and most of the rest at the register file's and the
-banks' pin edges (run grt-4). With met1 and met2 derated as detailed routing
-finds them the overflow is still 9,436, so the hub columns stay short of tracks
-once cell pins are counted.
+rounds of the routing stage left 2,352 overflow (runs grt-3 and route-1). Its
+congestion report puts 1,727 of 2,268 inside the east instruction banks, on
+only 49 nets. Most of them were bank addresses from the arbitration in the
+hub's west column to the banks' left-edge pins at the column gap, which the
+router took over the bank rather than along the band. With the east column
+mirrored so that those pins face the hub (run place-11), the same stage leaves
+1,092, and its report 778, with 394 on 25 nets over the banks and most of the
+rest at the register file's and the banks' pin edges (run grt-4). With met1 and
+met2 derated as detailed routing finds them the overflow is still 9,436, so the
+hub columns stay short of tracks once cell pins are counted.
 
 Utilization
 ===========

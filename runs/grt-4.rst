@@ -5,7 +5,8 @@ grt-4
 The routing stage's global route (``flow/scripts/global_route.tcl``, thirty
 rounds, met1 and met2 derated 20%) on the tree of cts-6, with the east banks
 facing the hub (place-11) and the gates moved up within their enable slack.
-It ran on ten threads in 6 minutes, where route-1's took 45::
+It ran on ten threads in 6 minutes, where route-1's took 45, and left 1,092
+overflow against 2,352::
 
    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
    met1            327359        160212           48.94%             3 /  0 / 151

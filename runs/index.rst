@@ -256,7 +256,7 @@ are placed standard cells without taps, and area is their area without taps.
      - -7.19 (global-route parasitics)
      - not read
      - not read
-     - 778 (routing stage, thirty rounds)
+     - 1,092 (routing stage, thirty rounds)
      - not run
      -
      -
@@ -282,5 +282,16 @@ are placed standard cells without taps, and area is their area without taps.
      - not read
      - not read
 
+   * - route-6
+     - d0b9913
+     - detailed route, in progress
+     -
+     -
+     -
+     - 1,092
+     - 11,436 (router, iteration 6)
+     -
+     -
+
 Records: ``place-1.rst``, ``place-4.rst``, ``cts-1.rst``, ``place-6.rst``,
-``place-7.rst``, ``cts-2.rst``, ``grt-2.rst``, ``cts-3.rst``, ``place-8.rst``, ``place-9.rst``, ``place-10.rst``, ``cts-4.rst``, ``grt-3.rst``, ``cts-5.rst``, ``route-1.rst``, ``route-2.rst``, ``route-3.rst``, ``route-4.rst``, ``route-5.rst``, ``place-11.rst``, ``cts-6.rst``, ``grt-4.rst``, ``place-12.rst``, ``cts-7.rst``. The layout picture ``layout.png`` is of place-9.
+``place-7.rst``, ``cts-2.rst``, ``grt-2.rst``, ``cts-3.rst``, ``place-8.rst``, ``place-9.rst``, ``place-10.rst``, ``cts-4.rst``, ``grt-3.rst``, ``cts-5.rst``, ``route-1.rst``, ``route-2.rst``, ``route-3.rst``, ``route-4.rst``, ``route-5.rst``, ``place-11.rst``, ``cts-6.rst``, ``grt-4.rst``, ``place-12.rst``, ``cts-7.rst``, ``route-6.rst``. The layout picture ``layout.png`` is of place-9.

@@ -7,17 +7,19 @@ cycle by fixed priority, earliest deadline, least laxity or guaranteed
 percentage. Threads wake on 32 event inputs and sleep on WFI. The host loads code
 and sets up threads through an AHB-Lite slave, and threads reach peripherals
 through an AHB-Lite master. The block is implemented flat on sky130hd at 80 MHz
-with ten SRAM macros. It is not signed off: global routing still overflows in
-the hub, so the routed database fails routing, DRC, LVS and timing.
+with ten SRAM macros. It is not signed off: detailed routing does not yet
+converge in the hub, so the last routed database failed routing, DRC, LVS and
+timing.
 
 ![Placed block, run place-9](runs/layout.png)
 
 ## Targets and results
 
-Figures come from the runs named in the last column, on commit `4d687e5` unless
-the run says otherwise; route-5 is that commit's routing stopped after five
-detailed-route iterations, and it is the database that the whole sign-off
-judged (`runs/signoff.csv`). Timing, power and IR drop rest on the SRAMs'
+Figures come from the runs named in the last column. route-5 is the routing of
+commit `4d687e5` stopped after five detailed-route iterations, and it is the
+last database that the whole sign-off judged (`runs/signoff.csv`). place-11,
+grt-4 and cts-7 are later runs of commits `d0b9913` and `b9dc8d4` (see
+`runs/`), and route-6 is the detailed routing of grt-4. Timing, power and IR drop rest on the SRAMs'
 typical-only Liberty with a 10% derate and are estimates.
 
 | Target (specification) | Limit | Measured | Run |
@@ -30,11 +32,11 @@ typical-only Liberty with a 10% derate and are estimates.
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 30, 20 | sign-off, route-5 |
 | Bench on the synthesized and final netlists | pass | pass | sign-off, route-5 |
 | Equivalence, final netlist to synthesis and RTL | pass | pass | sign-off, route-5 |
-| Core clock, 12.5 ns at ss with OCV | setup slack 0 or more | +0.98 ns placed; -12.92 ns extracted | place-9, route-5 |
-| Hold at every corner | 0 or more | +0.02 ns after the tree; -1.93 ns (ss) and -0.75 ns (ff) extracted | cts-5, route-5 |
+| Core clock, 12.5 ns at ss with OCV | setup slack 0 or more | +0.61 ns placed, +0.01 ns after the tree; -12.92 ns extracted | place-11, cts-7, route-5 |
+| Hold at every corner | 0 or more | +0.04 ns after the tree; -1.93 ns (ss) and -0.75 ns (ff) extracted | cts-7, route-5 |
 | Registers on port paths | within 0.5 ns (clk_core), 0.6 ns (clk_fabric) of the mean | 0.46 ns after the tree; 0.69 and 2.26 ns extracted | cts-5, route-5 |
 | Port budgets, SDC, constraints and exceptions | as locked | pass | sign-off, route-5 |
-| Routing on met1 to met4, zero DRC | 0 | 2,352 global-route overflow; 13,772 router violations, 4,518 in the DRC deck | route-5 |
+| Routing on met1 to met4, zero DRC | 0 | 1,092 global-route overflow (2,352 in route-5); 13,772 router violations, 4,518 in the DRC deck | grt-4, route-5 |
 | Every macro pin connected | all inputs on routed nets | 486 of 486 | `scripts/check_macro_pins.py`, route-5 |
 | Antennas | 0 | 693 nets | route-5 |
 | LVS | clean | 445 shorts | route-5 |
@@ -64,13 +66,17 @@ Closed:
 
 Open (each stands in `signoff/pending`):
 
-- Global routing leaves 2,352 overflow, mostly on met2 in the hub's west column
-  and at the instruction band mouth, and five detailed-route iterations left
-  21,260 violations. Routing, DRC, LVS, antennas, slack, clock skew at the port
-  registers and slew all fail from it: nets routed round the overflow run 2 to
-  3 mm and are unbuffered. The hub's west column carries the scheduler, the host
-  slave and the fetch program counters, and the traffic between the band and the
-  hub meets there. Closing it needs a floorplan or RTL change with its review.
+- Routing is not clean. With the east instruction banks mirrored so that their
+  address pins face the hub, the routing stage's global route leaves 1,092
+  overflow (2,352 before), 394 of it on 25 nets over the banks, and detailed
+  routing falls faster than before (run route-6, see `runs/`), but no routed
+  database of the current flow has been through the sign-off yet. Routing, DRC,
+  LVS, antennas, slack, clock skew at the port registers and slew all still
+  stand with route-5's figures. With met1 and met2 derated as detailed routing
+  finds them the hub columns are short of tracks (global-route overflow 9,436),
+  and their fullest 40 um tiles hold 95% of their rows after the tree.
+- Timing, slew and hold after routing are repaired by its own stage
+  (`make repair`), which has run only on a copy of route-5.
 - Utilization is 40.6% at the routed database against the 45% from which the
   plan derives the outline; the macro stacks fix the outline.
 - The locked cell limit reads as a planned size of 76,000; the project holds
@@ -94,7 +100,7 @@ It runs `signoff run signoff/railhead.toml --only lock,design,bench,coverage,mut
 the flow through global placement (`make ci-flow`), `signoff run
 signoff/railhead.toml --early` on the placed database, and
 `scripts/check_floorplan.py` with its self-test. `make place`, `make cts`,
-`make route` and `make gds` run the flow stage by stage, and `make signoff` runs
+`make route`, `make repair` and `make gds` run the flow stage by stage, and `make signoff` runs
 the whole sign-off and the project's own checks (`flow/checks.mk`).
 
 ## Layout of the repository
