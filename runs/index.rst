@@ -293,5 +293,16 @@ are placed standard cells without taps, and area is their area without taps.
      -
      -
 
+   * - place-13
+     - b9dc8d4
+     - detailed placement
+     - +0.88 (worst of both)
+     - 0.00
+     - not read
+     - 128
+     - not run
+     - not read
+     - not read
+
 Records: ``place-1.rst``, ``place-4.rst``, ``cts-1.rst``, ``place-6.rst``,
-``place-7.rst``, ``cts-2.rst``, ``grt-2.rst``, ``cts-3.rst``, ``place-8.rst``, ``place-9.rst``, ``place-10.rst``, ``cts-4.rst``, ``grt-3.rst``, ``cts-5.rst``, ``route-1.rst``, ``route-2.rst``, ``route-3.rst``, ``route-4.rst``, ``route-5.rst``, ``place-11.rst``, ``cts-6.rst``, ``grt-4.rst``, ``place-12.rst``, ``cts-7.rst``, ``route-6.rst``. The layout picture ``layout.png`` is of place-9.
+``place-7.rst``, ``cts-2.rst``, ``grt-2.rst``, ``cts-3.rst``, ``place-8.rst``, ``place-9.rst``, ``place-10.rst``, ``cts-4.rst``, ``grt-3.rst``, ``cts-5.rst``, ``route-1.rst``, ``route-2.rst``, ``route-3.rst``, ``route-4.rst``, ``route-5.rst``, ``place-11.rst``, ``cts-6.rst``, ``grt-4.rst``, ``place-12.rst``, ``cts-7.rst``, ``route-6.rst``, ``place-13.rst``. The layout picture ``layout.png`` is of place-13.

@@ -11,14 +11,14 @@ with ten SRAM macros. It is not signed off: detailed routing does not yet
 converge in the hub, so the last routed database failed routing, DRC, LVS and
 timing.
 
-![Placed block, run place-9](runs/layout.png)
+![Placed block, run place-13](runs/layout.png)
 
 ## Targets and results
 
 Figures come from the runs named in the last column. route-5 is the routing of
 commit `4d687e5` stopped after five detailed-route iterations, and it is the
 last database that the whole sign-off judged (`runs/signoff.csv`). place-11,
-grt-4 and cts-7 are later runs of commits `d0b9913` and `b9dc8d4` (see
+grt-4, cts-7 and place-13 are later runs of commits `d0b9913` and `b9dc8d4` (see
 `runs/`), and route-6 is the detailed routing of grt-4. Timing, power and IR drop rest on the SRAMs'
 typical-only Liberty with a 10% derate and are estimates.
 
@@ -32,7 +32,7 @@ typical-only Liberty with a 10% derate and are estimates.
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 30, 20 | sign-off, route-5 |
 | Bench on the synthesized and final netlists | pass | pass | sign-off, route-5 |
 | Equivalence, final netlist to synthesis and RTL | pass | pass | sign-off, route-5 |
-| Core clock, 12.5 ns at ss with OCV | setup slack 0 or more | +0.61 ns placed, +0.01 ns after the tree; -12.92 ns extracted | place-11, cts-7, route-5 |
+| Core clock, 12.5 ns at ss with OCV | setup slack 0 or more | +0.88 ns placed, +0.01 ns after the tree; -12.92 ns extracted | place-13, cts-7, route-5 |
 | Hold at every corner | 0 or more | +0.04 ns after the tree; -1.93 ns (ss) and -0.75 ns (ff) extracted | cts-7, route-5 |
 | Registers on port paths | within 0.5 ns (clk_core), 0.6 ns (clk_fabric) of the mean | 0.46 ns after the tree; 0.69 and 2.26 ns extracted | cts-5, route-5 |
 | Port budgets, SDC, constraints and exceptions | as locked | pass | sign-off, route-5 |
