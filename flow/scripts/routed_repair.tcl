@@ -9,10 +9,11 @@ set repair_script [info script]
 # only its SPEF is read here, once for each corner by name.
 if { [info exists ::env(REPAIR_EXTRACT_DB)] } {
   load_design $::env(REPAIR_EXTRACT_DB).odb $::env(REPAIR_EXTRACT_DB).sdc
+  # The extractor leaves a capacitance summary in the working folder
+  cd $::env(OBJECTS_DIR)
   define_process_corner -ext_model_index 0 X
   log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
   log_cmd write_spef $::env(RESULTS_DIR)/$::env(REPAIR_EXTRACT_DB).spef
-  file delete $::env(DESIGN_NAME).totCap
   exit
 }
 
