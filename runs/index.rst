@@ -289,7 +289,7 @@ are placed standard cells without taps, and area is their area without taps.
      -
      -
      - 1,092
-     - 11,436 (router, iteration 6)
+     - 5,288 (router, iteration 10)
      -
      -
 

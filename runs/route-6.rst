@@ -11,33 +11,58 @@ place of 49.
 .. list-table::
    :header-rows: 1
 
-   * - Detailed-route iteration
-     - 0
-     - 1
-     - 2
-     - 3
-     - 4
-     - 5
-     - 6
-   * - route-5
+   * - Iteration
+     - route-5
+     - route-6
+     - route-6 minutes
+   * - 0
      - 70,089
-     - 55,560
-     - 52,600
-     - 30,269
-     - 21,260
-     -
-     -
-   * - route-6
      - 70,018
+     - 12
+   * - 1
+     - 55,560
      - 53,797
+     - 14
+   * - 2
+     - 52,600
      - 49,208
+     - 11
+   * - 3
+     - 30,269
      - 26,171
+     - 21
+   * - 4
+     - 21,260
      - 17,725
+     - 17
+   * - 5
+     -
      - 13,808
+     - 12
+   * - 6
+     -
      - 11,436
+     - 12
+   * - 7
+     -
+     - 10,285
+     - 10
+   * - 8
+     -
+     - 8,919
+     - 20
+   * - 9
+     -
+     - 7,572
+     - 26
+   * - 10
+     -
+     - 5,288
+     - 35
 
 The first iteration leaves as many violations as before, almost all of them
 shorts on met1 (38,584 of 70,018), so they come from the cells' density in the
-hub columns rather than from the nets over the banks. From the third iteration
-on the count falls by 15 to 20% an iteration, against about 30% in route-5's
-last one, and each iteration takes 10 to 20 minutes on ten threads.
+hub columns rather than from the nets over the banks. Later iterations fall by
+10 to 30% each and take longer as the router widens its search, so the thirty
+iterations of the stage would take many hours more. The run was not finished
+in this session, and no database of it exists yet.
