@@ -284,7 +284,7 @@ are placed standard cells without taps, and area is their area without taps.
 
    * - route-6
      - d0b9913
-     - detailed route, in progress
+     - detailed route, stopped in iteration 11
      -
      -
      -

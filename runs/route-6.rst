@@ -64,5 +64,5 @@ The first iteration leaves as many violations as before, almost all of them
 shorts on met1 (38,584 of 70,018), so they come from the cells' density in the
 hub columns rather than from the nets over the banks. Later iterations fall by
 10 to 30% each and take longer as the router widens its search, so the thirty
-iterations of the stage would take many hours more. The run was not finished
-in this session, and no database of it exists yet.
+iterations of the stage would take many hours more. The run was stopped in its
+eleventh iteration, so no database of it exists.
