@@ -52,8 +52,9 @@ and routed by ``make congestion``'s script:
 
 The band mouth still overflows by 17 in 11 gcells. Its tree and the routing
 stage's global route are those of cts-7 (1,039 overflow after thirty rounds).
-Detailed routing of that global route left 67,946 and 50,419 violations after
-its first two iterations, against 70,018 and 53,797 in route-6.
+Detailed routing of that global route left 67,946, 50,419 and 46,506
+violations after its first three iterations, against 70,018, 53,797 and 49,208
+in route-6. It was stopped there.
 
 Cell padding of one site on each side in detailed placement
 (``CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1``) was tried on this placement
@@ -61,5 +62,5 @@ against the met1 shorts that fill detailed routing's first iteration. It moved
 cells 3.4 um on average and up to 431 um, and the routing stage's global route
 then overflowed by 1,801 against 1,039. Its first three detailed-route
 iterations left 73,834, 51,475 and 49,055 violations, where route-6 left 70,018,
-53,797 and 49,208 and the tree of cts-7 without padding 67,946 and 50,419, so
-the padding was not kept.
+53,797 and 49,208 and the tree of cts-7 without padding 67,946, 50,419 and
+46,506, so the padding was not kept.
