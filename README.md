@@ -18,9 +18,10 @@ timing.
 Figures come from the runs named in the last column. route-5 is the routing of
 commit `4d687e5` stopped after five detailed-route iterations, and it is the
 last database that the whole sign-off judged (`runs/signoff.csv`). place-11,
-grt-4, cts-7 and place-13 are later runs of commits `d0b9913` and `b9dc8d4` (see
-`runs/`), and route-6 is the detailed routing of grt-4. Timing, power and IR drop rest on the SRAMs'
-typical-only Liberty with a 10% derate and are estimates.
+grt-4, cts-7 and place-13 are later runs of commits `d0b9913` and `b9dc8d4`
+(see `runs/`), and route-6 is the detailed routing of grt-4, stopped in its
+eleventh iteration. Timing, power and IR drop rest on the SRAMs' typical-only
+Liberty with a 10% derate and are estimates.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -69,8 +70,8 @@ Open (each stands in `signoff/pending`):
 - Routing is not clean. With the east instruction banks mirrored so that their
   address pins face the hub, the routing stage's global route leaves 1,092
   overflow (2,352 before), 394 of it on 25 nets over the banks, and detailed
-  routing falls faster than before (run route-6, see `runs/`), but no routed
-  database of the current flow has been through the sign-off yet. Routing, DRC,
+  routing falls faster than before (5,288 violations after ten iterations in
+  run route-6), but no routed database of the current flow exists yet. Routing, DRC,
   LVS, antennas, slack, clock skew at the port registers and slew all still
   stand with route-5's figures. With met1 and met2 derated as detailed routing
   finds them the hub columns are short of tracks (global-route overflow 9,436),
@@ -100,8 +101,9 @@ It runs `signoff run signoff/railhead.toml --only lock,design,bench,coverage,mut
 the flow through global placement (`make ci-flow`), `signoff run
 signoff/railhead.toml --early` on the placed database, and
 `scripts/check_floorplan.py` with its self-test. `make place`, `make cts`,
-`make route`, `make repair` and `make gds` run the flow stage by stage, and `make signoff` runs
-the whole sign-off and the project's own checks (`flow/checks.mk`).
+`make route`, `make repair` and `make gds` run the flow stage by stage, and
+`make signoff` runs the whole sign-off and the project's own checks
+(`flow/checks.mk`).
 
 ## Layout of the repository
 
