@@ -8,6 +8,12 @@ PYTHON_EXE ?= python3
 NUM_CORES = 8
 ROUTE_CORES = 10
 
+# The routed repair routes the whole design again incrementally. On a routing that
+# still has violations it starts over from tens of thousands of them (47,241 after
+# its first iteration on route-5, which had 13,772), so it stays off until detailed
+# routing ends clean. Off, the repair stage passes the routed database on unchanged.
+ROUTED_REPAIR = 0
+
 FLOW_SDC = $(PROJECT_ROOT)/constraints/func.sdc
 WORK = $(PROJECT_ROOT)/build/railhead
 STAMPS = $(WORK)/stamps
@@ -60,7 +66,7 @@ SECTIONS_route = ROUTING
 CORES_route = ROUTE_CORES=$(ROUTE_CORES)
 INPUTS_repair = flow/scripts/routed_repair.tcl
 SECTIONS_repair =
-CORES_repair = ROUTE_CORES=$(ROUTE_CORES)
+CORES_repair = ROUTE_CORES=$(ROUTE_CORES) ROUTED_REPAIR=$(ROUTED_REPAIR)
 INPUTS_final =
 SECTIONS_final =
 
@@ -122,9 +128,13 @@ RESULTS = $(WORK)/results/sky130hd/railhead/base
 
 $(STAMPS)/repair.done: $(STAMPS)/repair.inputs $(STAMPS)/route.done
 	$(ORFS) do-5_route do-5_route.sdc
+ifeq ($(ROUTED_REPAIR),1)
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/routed_repair.tcl RUN_LOG_NAME_STEM=5_4_repair
 	cp $(RESULTS)/5_4_repair.odb $(RESULTS)/5_route.odb
 	cp $(RESULTS)/5_4_repair.sdc $(RESULTS)/5_route.sdc
+else
+	@echo "repair: routed repair is off (ROUTED_REPAIR = 0), the routed database goes on unchanged"
+endif
 	touch $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.inputs $(STAMPS)/repair.done

@@ -100,7 +100,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(RAILHEAD_FLOW_DIR)/scripts/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(RAILHEAD_FLOW_DIR)/scripts/antennas.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
-# Detailed routing ends after 30 rounds in place of the stock 64, so the stage
-# ends in hours at worst, and the sign-off lists what is left.
-export DETAILED_ROUTE_END_ITERATION = 30
+# Detailed routing ends after 10 rounds in place of the stock 64, and the
+# sign-off lists what is left. On this floorplan the rounds after the tenth took
+# 20 to 35 minutes each on ten threads (run route-6), so thirty would not end
+# within a working session; ten end in about three and a half hours.
+export DETAILED_ROUTE_END_ITERATION = 10
 
