@@ -100,6 +100,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(RAILHEAD_FLOW_DIR)/scripts/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(RAILHEAD_FLOW_DIR)/scripts/antennas.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+# The stock stage repairs antennas after detailed routing and legalizes the diodes.
+# In run route-7 five of 703 diodes found no site (DPL-0036), and the stage stopped
+# without writing the database after 1 h 42 min of routing. The repair after global
+# routing stays, and what detailed routing leaves is reported by the sign-off.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # Detailed routing ends after 10 rounds in place of the stock 64, and the
 # sign-off lists what is left. On this floorplan the rounds after the tenth took
 # 20 to 35 minutes each on ten threads (run route-6), so thirty would not end

@@ -245,3 +245,66 @@ foreach net [$block getNets] {
 }
 puts "Leaf slew: $split leaves split"
 estimate_parasitics -placement
+# PORT REGISTERS
+# Port budgets count from the mean clock arrival of the registers on port paths.
+# The tree clocks the peripheral-bus registers in the hub's east column about
+# 1.2 ns before the host-bus registers in the west one (run cts-7), so both sit
+# near the sign-off's limit of 0.6 ns from the mean. The early registers on a leaf
+# share a clkbuf_2 of their own, round by round, until none lies more than 0.2 ns
+# ahead of the mean.
+set port_inputs [get_ports {hs_hsel hs_haddr* hs_htrans* hs_hwrite hs_hsize* hs_hburst* hs_hprot* hs_hwdata* hs_hready pm_hrdata* pm_hready pm_hresp event_in*}]
+set port_outputs [get_ports {hs_hreadyout hs_hresp hs_hrdata* pm_haddr* pm_htrans* pm_hwrite pm_hsize* pm_hburst* pm_hprot* pm_hmastlock pm_hwdata* deadline_miss*}]
+set port_registers [dict create]
+set port_pins {}
+foreach path [find_timing_paths -from $port_inputs -group_path_count 100000 -endpoint_path_count 1] {
+  lappend port_pins [get_property $path endpoint]
+}
+foreach path [find_timing_paths -to $port_outputs -group_path_count 100000 -endpoint_path_count 100 -unique_paths_to_endpoint] {
+  lappend port_pins [get_property $path startpoint]
+}
+set seen [dict create]
+foreach pin $port_pins {
+  if {[$pin is_top_level_port]} { continue }
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[dict exists $seen [$inst getName]]} { continue }
+  dict set seen [$inst getName] 1
+  if {[$inst findITerm CLK] eq "NULL" || [$inst findITerm Q] eq "NULL"} { continue }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL" || [catch {root_of $net} clock]} { continue }
+  dict lappend port_registers $clock [$inst findITerm CLK]
+}
+
+proc report_port_registers {registers} {
+  dict for {clock pins} $registers {
+    set mean [mean_arrival $pins]
+    set values [lmap iterm $pins { expr {[arrival $iterm] - $mean} }]
+    puts [format "Port registers on %s: %d, mean %.3f ns, from %+.3f to %+.3f ns" $clock [llength $pins] \
+      $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  }
+}
+report_port_registers $port_registers
+
+foreach round {1 2 3 4 5 6} {
+  set delayed 0
+  dict for {clock pins} $port_registers {
+    set mean [mean_arrival $pins]
+    set early [dict create]
+    foreach iterm $pins {
+      if {[arrival $iterm] < $mean - 0.2} {
+        dict lappend early [[$iterm getNet] getName] $iterm
+      }
+    }
+    dict for {net iterms} $early {
+      set box [[lindex $iterms 0] getBBox]
+      insert_buffer -load_pins [lmap iterm $iterms { get_pins [[$iterm getInst] getName]/CLK }] \
+        -buffer_cell sky130_fd_sc_hd__clkbuf_2 \
+        -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
+        -buffer_name port_clock_buffer -net_name port_clock
+      incr delayed
+    }
+    estimate_parasitics -placement
+  }
+  puts "Port registers, round $round: $delayed buffers added"
+  if {$delayed == 0} { break }
+}
+report_port_registers $port_registers

@@ -68,6 +68,56 @@ foreach {memory pin} $::sram_clock_pins {
   [$inst findITerm $pin] disconnect
 }
 
+# GATES ACROSS THE REGISTER FILE
+# A gate whose registers lie on both sides of the register file gets an H-tree
+# whose upper buffers fall between the hubs. The legalizer stacked those of about
+# twenty gates at the mouths of the register channel, and detailed routing left
+# half of its violations there (run route-7). Each such gate is cloned, and the clone
+# clocks the registers east of the register file from beside them.
+set regfile_box [[$block findInst u_operand.u_regfile.u_copy_a] getBBox]
+set split_x [expr {([$regfile_box xMin] + [$regfile_box xMax]) / 2}]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match "*__sdlclkp_*" [[$inst getMaster] getName]]} { lappend gates $inst }
+}
+set cloned 0
+foreach gate $gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  set east {}
+  set west 0
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set box [[$iterm getInst] getBBox]
+    if {([$box xMin] + [$box xMax]) / 2 > $split_x} {
+      lappend east $iterm
+    } else {
+      incr west
+    }
+  }
+  if {$east eq {} || $west == 0} { continue }
+  set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_east"]
+  foreach pin {CLK GATE SCE} {
+    [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  set net [odb::dbNet_create $block "[$gated getName]_east"]
+  $net setSigType CLOCK
+  [$clone findITerm GCLK] connect $net
+  set x 0
+  set y 0
+  foreach iterm $east {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $clone setLocation [expr {$x / [llength $east]}] [expr {$y / [llength $east]}]
+  $clone setPlacementStatus PLACED
+  incr cloned
+}
+global_connect
+puts "Gates across the register file: $cloned cloned"
+
 # TREE NETS
 # With a list of nets the tree builder builds exactly those, so the root nets and
 # every clock gate's output are named. One tree takes gates and registers together.
