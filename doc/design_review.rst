@@ -7,7 +7,7 @@ cases through it, and every fault that held is listed below with its fix and
 the testbench run, flow run or floorplan check that covers it, or the
 reason it is not yet covered. DR-1 to DR-16
 come from the first review, DR-17 to DR-22 from a second review of the
-corrected plan, and DR-23 from a flow run.
+corrected plan, and DR-23 and DR-24 from flow runs.
 
 .. list-table::
    :header-rows: 1
@@ -244,3 +244,14 @@ corrected plan, and DR-23 from a flow run.
        west column's face the gap.
      - run place-11 (598 to 151 overflow at placement), the floorplan check
        (orientations)
+   * - DR-24
+     - Gates whose registers lie on both sides of the register file got
+       H-trees whose upper buffers fell between the hubs. Legalization stacked
+       those of about twenty gates at the register channel's east mouth, where
+       the channel's traffic enters the hub, and detailed routing left half of
+       its violations there.
+     - Serious
+     - Each such gate is cloned before the tree is built, and the clone clocks
+       the registers east of the register file.
+     - runs route-7 (cause), cts-8 (global-route overflow 1,039 to 305),
+       route-8

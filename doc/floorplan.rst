@@ -363,11 +363,59 @@ their keep-outs, the ring and the short rows are cut, 0.8863 mm2.
      - not read
      - 364,000
      - 40.6%
+   * - Routed (run route-8), with taps and fill left out
+     - not read
+     - 368,000
+     - 41.0%
 
-The tree and hold repair added about 2 points in route-5, which skipped the
-repair after global routing, so the routed database stands at 40.6% against
-the 45% that the plan assumes. The outline is fixed by the macros and does not
-follow the cell area.
+The tree and hold repair added about 2 points, and neither route-5 nor route-8
+repaired timing after global routing, so the routed database stands at 41.0%
+against the 45% that the plan assumes. The placeable area is counted here as the
+core less the macros with their keep-outs and the ring (0.896 mm2), and the
+table's earlier rows use the rows that remain (0.8863 mm2).
+
+
+Outline at RTL freeze
+=====================
+
+The outline is derived from the cell area of the routed database at RTL freeze
+(run route-8, 0.368 mm2). At 45% that area needs 0.818 mm2 of placeable area.
+The height cannot go below 1,003.7 um, since the two-high macro stacks with
+their bands and rings need it (see Core size), and at 3.5:1 that height gives a
+core of 3,500.6 um, whose placeable area is 0.896 mm2. That is more than the
+cells need, so the least outline the macros allow is kept, and the outline did
+not move:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Value
+     - From
+   * - Cell area, routed
+     - 0.368 mm2
+     - route-8
+   * - Placeable area needed at 45%
+     - 0.818 mm2
+     - cell area / 0.45
+   * - Least core height
+     - 1,003.7 um
+     - macro stacks, bands, rings
+   * - Core at 3.5:1
+     - 3,500.6 x 1,003.7 um
+     - 7,610 sites by 369 rows
+   * - Placeable area of that core
+     - 0.896 mm2
+     - core less macros, keep-outs and ring
+   * - Die
+     - 3,519.92 x 1,025.44 um
+     - core with about 10 um for the pins
+   * - Utilization
+     - 41.0%
+     - below the plan's 45%
+
+A core large enough to need a taller outline would take 0.403 mm2 of cells.
 
 
 Pins

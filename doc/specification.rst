@@ -709,6 +709,22 @@ and fixes ``THREADS``. The outline, utilization and placeable area are
 derived in the floorplan.
 
 
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at commit ``1ac7907``, the last commit that changed
+``rtl/``. The whole sign-off of the routed database of run route-8 found no
+fault in function, equivalence, structure or crossings that called for an RTL
+change. From the freeze on, an RTL change needs a reason from a report, a review
+or a failing test, and the reason is recorded with the change in ``runs/``.
+
+At the freeze the routed database holds 0.368 mm2 of cells, which needs 0.818
+mm2 of placeable area at 45%. The least outline at 3.5:1 that the macro stacks
+allow already gives 0.896 mm2, so the outline is kept. The die is 3,519.92 x
+1,025.44 um (3.6095 mm2), the core 3,500.6 x 1,003.7 um, and utilization is
+41.0%.
+
+
 ECO revision
 ============
 

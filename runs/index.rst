@@ -304,5 +304,49 @@ are placed standard cells without taps, and area is their area without taps.
      - not read
      - not read
 
+   * - grt-5
+     - b9dc8d4
+     - global route, layer derates
+     - -4.52 to -10.02 (global route)
+     - not read
+     - not read
+     - 8,379 to 42,796
+     - not run
+     - not read
+     - not read
+
+   * - route-7
+     - d126578
+     - detailed route, stopped by DPL-0036
+     - -4.98 (global route)
+     - not read
+     - -1.91 (global route)
+     - 1,039
+     - 4,689 (router, iteration 10)
+     - not read
+     - not read
+
+   * - cts-8
+     - ce75c6e
+     - clock tree
+     - +0.03 (placement), -2.59 (global route)
+     - 0.00 (placement)
+     - +0.04
+     - 305
+     - not run
+     - not read
+     - not read
+
+   * - route-8
+     - ce75c6e
+     - GDS and whole sign-off
+     - -4.00 (ss, extracted)
+     - -309.7 (ss)
+     - -0.73 (ss), -0.26 (ff)
+     - 305
+     - 1,943 (router), 491 (deck)
+     - 352,682
+     - not read
+
 Records: ``place-1.rst``, ``place-4.rst``, ``cts-1.rst``, ``place-6.rst``,
-``place-7.rst``, ``cts-2.rst``, ``grt-2.rst``, ``cts-3.rst``, ``place-8.rst``, ``place-9.rst``, ``place-10.rst``, ``cts-4.rst``, ``grt-3.rst``, ``cts-5.rst``, ``route-1.rst``, ``route-2.rst``, ``route-3.rst``, ``route-4.rst``, ``route-5.rst``, ``place-11.rst``, ``cts-6.rst``, ``grt-4.rst``, ``place-12.rst``, ``cts-7.rst``, ``route-6.rst``, ``place-13.rst``. The layout picture ``layout.png`` is of place-13.
+``place-7.rst``, ``cts-2.rst``, ``grt-2.rst``, ``cts-3.rst``, ``place-8.rst``, ``place-9.rst``, ``place-10.rst``, ``cts-4.rst``, ``grt-3.rst``, ``cts-5.rst``, ``route-1.rst``, ``route-2.rst``, ``route-3.rst``, ``route-4.rst``, ``route-5.rst``, ``place-11.rst``, ``cts-6.rst``, ``grt-4.rst``, ``place-12.rst``, ``cts-7.rst``, ``route-6.rst``, ``place-13.rst``, ``grt-5.rst``, ``route-7.rst``, ``cts-8.rst``, ``route-8.rst``. The layout picture ``layout.png`` is of route-8.

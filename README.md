@@ -7,21 +7,22 @@ cycle by fixed priority, earliest deadline, least laxity or guaranteed
 percentage. Threads wake on 32 event inputs and sleep on WFI. The host loads code
 and sets up threads through an AHB-Lite slave, and threads reach peripherals
 through an AHB-Lite master. The block is implemented flat on sky130hd at 80 MHz
-with ten SRAM macros. It is not signed off: detailed routing does not yet
-converge in the hub, so the last routed database failed routing, DRC, LVS and
-timing.
+with ten SRAM macros. It is not signed off: detailed routing stops after ten
+iterations with violations left at the two mouths of the spine, and the routed
+database of run route-8 is open in routing, antennas, DRC, LVS, slack, clocks
+and slew.
 
-![Placed block, run place-13](runs/layout.png)
+![Routed block with fill, run route-8](runs/layout.png)
 
 ## Targets and results
 
-Figures come from the runs named in the last column. route-5 is the routing of
-commit `4d687e5` stopped after five detailed-route iterations, and it is the
-last database that the whole sign-off judged (`runs/signoff.csv`). place-11,
-grt-4, cts-7 and place-13 are later runs of commits `d0b9913` and `b9dc8d4`
-(see `runs/`), and route-6 is the detailed routing of grt-4, stopped in its
-eleventh iteration. Timing, power and IR drop rest on the SRAMs' typical-only
-Liberty with a 10% derate and are estimates.
+Figures come from the runs named in the last column. route-8 is the whole flow
+of commit `ce75c6e` from the placement of place-13 to GDS, with ten
+detailed-route iterations, and the whole sign-off judged it (`runs/signoff.csv`,
+recorded from that run). place-13 is the placement of commit `b9dc8d4`, which
+the later commits did not change, and cts-8 the tree of `ce75c6e`. Timing,
+power and IR drop rest on the SRAMs' typical-only Liberty with a 10% derate and
+are estimates.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -29,60 +30,70 @@ Liberty with a 10% derate and are estimates.
 | Taken branches, six and eight threads spinning | 1,000 per mille | 1,000 | bench, workload run |
 | Event latency, top-ranked thread | 9 cycles at most | 7 | bench, events run |
 | Woken divide behind another woken divide | 82 cycles, the stated exception | 82 | bench, divide run |
-| Line and branch coverage | 90% | 99.6% and 99.3% | sign-off, route-5 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 30, 20 | sign-off, route-5 |
-| Bench on the synthesized and final netlists | pass | pass | sign-off, route-5 |
-| Equivalence, final netlist to synthesis and RTL | pass | pass | sign-off, route-5 |
-| Core clock, 12.5 ns at ss with OCV | setup slack 0 or more | +0.88 ns placed, +0.01 ns after the tree; -12.92 ns extracted | place-13, cts-7, route-5 |
-| Hold at every corner | 0 or more | +0.04 ns after the tree; -1.93 ns (ss) and -0.75 ns (ff) extracted | cts-7, route-5 |
-| Registers on port paths | within 0.5 ns (clk_core), 0.6 ns (clk_fabric) of the mean | 0.46 ns after the tree; 0.69 and 2.26 ns extracted | cts-5, route-5 |
-| Port budgets, SDC, constraints and exceptions | as locked | pass | sign-off, route-5 |
-| Routing on met1 to met4, zero DRC | 0 | 1,092 global-route overflow (2,352 in route-5); 13,772 router violations, 4,518 in the DRC deck | grt-4, route-5 |
-| Every macro pin connected | all inputs on routed nets | 486 of 486 | `scripts/check_macro_pins.py`, route-5 |
-| Antennas | 0 | 693 nets | route-5 |
-| LVS | clean | 445 shorts | route-5 |
-| Utilization (plan's definition) | 45% routed | 40.6% | route-5 |
-| Outline | 3.5:1 | core 3,500.6 x 1,003.7 um (3.49:1) | doc/floorplan.rst |
-| Static IR drop per rail | 3% | 0.75% at 81.3 mW on the workload | route-5 |
-| Synthesized cells | about 38,000 planned | 35,414 (32,489 logic) | route-5 |
-| Scan | 8 chains | 7 of 587 or 588 on clk_core, 1 of 206 on clk_fabric, flushed | `scripts/scan_shift.py`, route-5 |
+| Line and branch coverage | 90% | 99.6% and 99.3% | sign-off, route-8 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 30, 20 | sign-off, route-8 |
+| Bench on the synthesized and final netlists | pass | pass | sign-off, route-8 |
+| Equivalence, final netlist to synthesis and RTL | pass | pass | sign-off, route-8 |
+| Core clock, 12.5 ns at ss with OCV | setup slack 0 or more | +0.88 ns placed, +0.03 ns after the tree; -4.00 ns extracted (402 endpoints) | place-13, cts-8, route-8 |
+| Hold at every corner | 0 or more | +0.04 ns after the tree; -0.73 ns (ss) and -0.26 ns (ff) extracted | cts-8, route-8 |
+| Registers on port paths | within 0.5 ns (clk_core), 0.6 ns (clk_fabric) of the mean | 0.76 and 0.65 ns extracted | route-8 |
+| Clock pin slew at tt | 150 ps | 536 ps on 74 pins | route-8 |
+| Port budgets, SDC, constraints and exceptions | as locked | pass | sign-off, route-8 |
+| Routing on met1 to met4, zero DRC | 0 | 305 global-route overflow; 1,943 router violations, 491 in the DRC deck | cts-8, route-8 |
+| Every macro pin connected | all inputs on routed nets | 0 faults | `scripts/check_macro_pins.py`, route-8 |
+| Antennas | 0 | 671 nets | route-8 |
+| LVS | clean | 120 shorts | route-8 |
+| Utilization (plan's definition) | 45% routed | 41.0% | route-8 |
+| Outline | 3.5:1 | core 3,500.6 x 1,003.7 um (3.49:1), die 3,519.92 x 1,025.44 um | doc/floorplan.rst |
+| Static IR drop per rail | 3% | 0.77% (VDD), 0.70% (VSS) at 82.3 mW on the workload | route-8 |
+| Synthesized cells | about 38,000 planned | 35,414 (32,489 logic) | route-8 |
+| Scan | 8 chains | 7 of 587 or 588 on clk_core, 1 of 206 on clk_fabric, flushed | `scripts/scan_shift.py`, route-8 |
 
 ## Status
 
 Closed:
 
 - RTL of every unit at THREADS = 8, with the specification, interface and
-  review table in `doc/`.
+  review table in `doc/`. The RTL is frozen at commit `1ac7907`, and the outline
+  is derived from route-8's cell area (`doc/floorplan.rst`); it did not move.
 - The self-checking testbench (twelve runs from the reference model's scripts),
   with coverage and mutants in CI. No mutant survives, and the bench passes on
   the synthesized and the final netlists.
 - Constraints for `func` and `shift`, the sign-off configuration, and the flow
   from synthesis to GDS with the designed floorplan, pins, power grid, taps,
   eight scan chains and a clock tree whose gated branches are balanced against
-  the free flops.
-- On the routed database: equivalence, structure, crossings, placement, macros,
-  supply grid, extraction, power and IR drop pass the sign-off, and the
-  project's own checks (scan shift, four-state run, macro pins, clock tree, cell
-  count, floorplan and scan targets) pass.
+  the free flops, gates cloned across the register file and port registers
+  balanced.
+- On the routed database of route-8: design, size, bench, coverage, mutants,
+  gate-level simulation, equivalence, RTL, structure, crossings, placement,
+  macros, supply grid, extraction, corners, SDC, constraints, exceptions, power
+  and IR drop pass the sign-off, and the project's own checks (scan shift,
+  four-state run, macro pins, clock tree, cell count, floorplan and scan
+  targets) pass.
 
 Open (each stands in `signoff/pending`):
 
-- Routing is not clean. With the east instruction banks mirrored so that their
-  address pins face the hub, the routing stage's global route leaves 1,092
-  overflow (2,352 before), 394 of it on 25 nets over the banks, and detailed
-  routing falls faster than before (5,288 violations after ten iterations in
-  run route-6), but no routed database of the current flow exists yet. Routing, DRC,
-  LVS, antennas, slack, clock skew at the port registers and slew all still
-  stand with route-5's figures. With met1 and met2 derated as detailed routing
-  finds them the hub columns are short of tracks (global-route overflow 9,436),
-  and their fullest 40 um tiles hold 95% of their rows after the tree.
-- Timing, slew and hold after routing are repaired by its own stage
-  (`make repair`), which has run only on a copy of route-5.
-- Utilization is 40.6% at the routed database against the 45% from which the
+- Routing is not clean. Detailed routing stops after ten iterations with 1,943
+  violations, half of them at the instruction band's mouth in the hub's west
+  column. With the gates across the register file cloned, the register
+  channel's east mouth went from 2,399 to 382 (runs route-7, route-8). DRC
+  (491) and LVS (120 shorts) follow from these.
+- Timing after routing: setup -4.00 ns at ss on 402 endpoints, hold -0.73 ns,
+  1,222 pins over the slew limit. The flow repairs timing neither after global
+  routing nor after detailed routing. A repair at global-route parasitics took
+  the same tree from -2.59 to -0.33 ns and legalized (run cts-8), but is not in
+  the flow yet. The routed repair (`make repair ROUTED_REPAIR=1`) is off, since
+  on a routing with violations its incremental detailed route starts over.
+- 671 nets break the antenna rule. The repair after detailed routing stopped
+  route-7 (DPL-0036) and is skipped.
+- Registers on port paths are 0.76 ns (clk_core) and 0.65 ns (clk_fabric) from
+  the mean, and 74 clock pins exceed 150 ps of slew at tt.
+- Utilization is 41.0% at the routed database against the 45% from which the
   plan derives the outline; the macro stacks fix the outline.
 - The locked cell limit reads as a planned size of 76,000; the project holds
   synthesis to 1.5 times the planned 38,000 with its own check.
-- The RTL is not frozen.
+- `make signoff` has not yet run from a clean checkout; route-8 continued from
+  the placement of place-13 in the build folder.
 
 ## Tools
 
@@ -101,7 +112,8 @@ It runs `signoff run signoff/railhead.toml --only lock,design,bench,coverage,mut
 the flow through global placement (`make ci-flow`), `signoff run
 signoff/railhead.toml --early` on the placed database, and
 `scripts/check_floorplan.py` with its self-test. `make place`, `make cts`,
-`make route`, `make repair` and `make gds` run the flow stage by stage, and
+`make route`, `make repair` and `make gds` run the flow stage by stage (the
+repair stage passes the routed database on unchanged unless `ROUTED_REPAIR=1`), and
 `make signoff` runs the whole sign-off and the project's own checks
 (`flow/checks.mk`).
 
