@@ -92,18 +92,17 @@ export POST_CTS_TCL = $(RAILHEAD_FLOW_DIR)/scripts/post_cts.tcl
 # Global routing stops after 30 rounds even with overflow left, so that detailed
 # routing and the sign-off report every remaining miss.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-# The repair after global routing buffers long wires along their routes, some of
-# which cross the SRAMs, and its buffers could not be legalized (DPL-0036, run
-# route-1). Timing is repaired after the tree, and what routing adds is read from
-# the extracted database.
+# The stock repair after global routing is skipped, since the stage runs its own
+# script (flow/scripts/global_route.tcl), which repairs there itself.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(RAILHEAD_FLOW_DIR)/scripts/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(RAILHEAD_FLOW_DIR)/scripts/antennas.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 # The stock stage repairs antennas after detailed routing and legalizes the diodes.
 # In run route-7 five of 703 diodes found no site (DPL-0036), and the stage stopped
-# without writing the database after 1 h 42 min of routing. The repair after global
-# routing stays, and what detailed routing leaves is reported by the sign-off.
+# without writing the database after 1 h 42 min of routing. Global routing only
+# counts them (antennas.tcl), so no antenna is repaired yet, and the sign-off
+# lists them.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # Detailed routing ends after 10 rounds in place of the stock 64, and the
 # sign-off lists what is left. On this floorplan the rounds after the tenth took

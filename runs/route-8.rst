@@ -93,4 +93,4 @@ The flow's own final report, with its extraction at the slow corner, reads
 ``worst slack max -3.42`` and ``tns max -684.70``. The sign-off's figures are in
 the README and ``signoff/pending``. Not done on this database: timing repair
 after global routing (tried on the same tree in cts-8), the routed repair, and
-antenna repair after detailed routing.
+any antenna repair (global routing only counts them: 671 nets).

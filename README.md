@@ -84,8 +84,9 @@ Open (each stands in `signoff/pending`):
   the same tree from -2.59 to -0.33 ns and legalized (run cts-8), but is not in
   the flow yet. The routed repair (`make repair ROUTED_REPAIR=1`) is off, since
   on a routing with violations its incremental detailed route starts over.
-- 671 nets break the antenna rule. The repair after detailed routing stopped
-  route-7 (DPL-0036) and is skipped.
+- 671 nets break the antenna rule. No antenna is repaired yet: the repair after
+  detailed routing stopped route-7 (DPL-0036) and is skipped, and global routing
+  only counts them.
 - Registers on port paths are 0.76 ns (clk_core) and 0.65 ns (clk_fabric) from
   the mean, and 74 clock pins exceed 150 ps of slew at tt.
 - Utilization is 41.0% at the routed database against the 45% from which the
