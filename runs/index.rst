@@ -348,5 +348,16 @@ are placed standard cells without taps, and area is their area without taps.
      - 352,682
      - not read
 
+   * - route-9
+     - de1fa6e
+     - GDS and whole sign-off
+     - -1.12 (ss, extracted)
+     - -37.5 (ss)
+     - +0.002
+     - 305
+     - 2,577 (router), 605 (deck)
+     - 364,388
+     - not read
+
 Records: ``place-1.rst``, ``place-4.rst``, ``cts-1.rst``, ``place-6.rst``,
-``place-7.rst``, ``cts-2.rst``, ``grt-2.rst``, ``cts-3.rst``, ``place-8.rst``, ``place-9.rst``, ``place-10.rst``, ``cts-4.rst``, ``grt-3.rst``, ``cts-5.rst``, ``route-1.rst``, ``route-2.rst``, ``route-3.rst``, ``route-4.rst``, ``route-5.rst``, ``place-11.rst``, ``cts-6.rst``, ``grt-4.rst``, ``place-12.rst``, ``cts-7.rst``, ``route-6.rst``, ``place-13.rst``, ``grt-5.rst``, ``route-7.rst``, ``cts-8.rst``, ``route-8.rst``. The layout picture ``layout.png`` is of route-8.
+``place-7.rst``, ``cts-2.rst``, ``grt-2.rst``, ``cts-3.rst``, ``place-8.rst``, ``place-9.rst``, ``place-10.rst``, ``cts-4.rst``, ``grt-3.rst``, ``cts-5.rst``, ``route-1.rst``, ``route-2.rst``, ``route-3.rst``, ``route-4.rst``, ``route-5.rst``, ``place-11.rst``, ``cts-6.rst``, ``grt-4.rst``, ``place-12.rst``, ``cts-7.rst``, ``route-6.rst``, ``place-13.rst``, ``grt-5.rst``, ``route-7.rst``, ``cts-8.rst``, ``route-8.rst``, ``route-9.rst``. The layout picture ``layout.png`` is of route-9.

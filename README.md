@@ -9,18 +9,20 @@ and sets up threads through an AHB-Lite slave, and threads reach peripherals
 through an AHB-Lite master. The block is implemented flat on sky130hd at 80 MHz
 with ten SRAM macros. It is not signed off: detailed routing stops after ten
 iterations with violations left at the two mouths of the spine, and the routed
-database of run route-8 is open in routing, antennas, DRC, LVS, slack, clocks
-and slew.
+database of run route-9 is open in routing, antennas, DRC, LVS, setup slack,
+clocks and slew.
 
-![Routed block with fill, run route-8](runs/layout.png)
+![Routed block with fill, run route-9](runs/layout.png)
 
 ## Targets and results
 
-Figures come from the runs named in the last column. route-8 is the whole flow
-of commit `ce75c6e` from the placement of place-13 to GDS, with ten
-detailed-route iterations, and the whole sign-off judged it (`runs/signoff.csv`,
-recorded from that run). place-13 is the placement of commit `b9dc8d4`, which
-the later commits did not change, and cts-8 the tree of `ce75c6e`. Timing,
+Figures come from the runs named in the last column. route-9 is the whole flow
+of commit `de1fa6e` from the placement of place-13 to GDS, with timing repaired
+at global-route parasitics and ten detailed-route iterations, and the whole
+sign-off judged it (`runs/signoff.csv`, recorded from that run). route-8 is the
+same flow of `ce75c6e` without that repair. place-13 is the placement of commit
+`b9dc8d4`, which the later commits did not change, and cts-8 the tree of
+`ce75c6e`. Timing,
 power and IR drop rest on the SRAMs' typical-only Liberty with a 10% derate and
 are estimates.
 
@@ -30,24 +32,24 @@ are estimates.
 | Taken branches, six and eight threads spinning | 1,000 per mille | 1,000 | bench, workload run |
 | Event latency, top-ranked thread | 9 cycles at most | 7 | bench, events run |
 | Woken divide behind another woken divide | 82 cycles, the stated exception | 82 | bench, divide run |
-| Line and branch coverage | 90% | 99.6% and 99.3% | sign-off, route-8 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 30, 20 | sign-off, route-8 |
-| Bench on the synthesized and final netlists | pass | pass | sign-off, route-8 |
-| Equivalence, final netlist to synthesis and RTL | pass | pass | sign-off, route-8 |
-| Core clock, 12.5 ns at ss with OCV | setup slack 0 or more | +0.88 ns placed, +0.03 ns after the tree; -4.00 ns extracted (402 endpoints) | place-13, cts-8, route-8 |
-| Hold at every corner | 0 or more | +0.04 ns after the tree; -0.73 ns (ss) and -0.26 ns (ff) extracted | cts-8, route-8 |
-| Registers on port paths | within 0.5 ns (clk_core), 0.6 ns (clk_fabric) of the mean | 0.76 and 0.65 ns extracted | route-8 |
-| Clock pin slew at tt | 150 ps | 536 ps on 74 pins | route-8 |
-| Port budgets, SDC, constraints and exceptions | as locked | pass | sign-off, route-8 |
-| Routing on met1 to met4, zero DRC | 0 | 305 global-route overflow; 1,943 router violations, 491 in the DRC deck | cts-8, route-8 |
-| Every macro pin connected | all inputs on routed nets | 0 faults | `scripts/check_macro_pins.py`, route-8 |
-| Antennas | 0 | 671 nets | route-8 |
-| LVS | clean | 120 shorts | route-8 |
-| Utilization (plan's definition) | 45% routed | 41.0% | route-8 |
+| Line and branch coverage | 90% | 99.6% and 99.3% | sign-off, route-9 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 30, 20 | sign-off, route-9 |
+| Bench on the synthesized and final netlists | pass | pass | sign-off, route-9 |
+| Equivalence, final netlist to synthesis and RTL | pass | pass | sign-off, route-9 |
+| Core clock, 12.5 ns at ss with OCV | setup slack 0 or more | +0.88 ns placed, +0.03 ns after the tree; -1.12 ns extracted (86 endpoints; -4.00 ns without the repair at global route) | place-13, cts-8, route-9, route-8 |
+| Hold at every corner | 0 or more | +0.04 ns after the tree; +0.002 ns extracted | cts-8, route-9 |
+| Registers on port paths | within 0.5 ns (clk_core), 0.6 ns (clk_fabric) of the mean | 0.72 and 0.64 ns extracted | route-9 |
+| Clock pin slew at tt | 150 ps | 531 ps on 74 pins | route-9 |
+| Port budgets, SDC, constraints and exceptions | as locked | pass | sign-off, route-9 |
+| Routing on met1 to met4, zero DRC | 0 | 305 global-route overflow; 2,577 router violations, 605 in the DRC deck (route-8: 1,943 and 491) | cts-8, route-9, route-8 |
+| Every macro pin connected | all inputs on routed nets | 0 faults | `scripts/check_macro_pins.py`, route-9 |
+| Antennas | 0 | 627 nets | route-9 |
+| LVS | clean | 132 shorts | route-9 |
+| Utilization (plan's definition) | 45% routed | 42.3% | route-9 |
 | Outline | 3.5:1 | core 3,500.6 x 1,003.7 um (3.49:1), die 3,519.92 x 1,025.44 um | doc/floorplan.rst |
-| Static IR drop per rail | 3% | 0.77% (VDD), 0.70% (VSS) at 82.3 mW on the workload | route-8 |
-| Synthesized cells | about 38,000 planned | 35,414 (32,489 logic) | route-8 |
-| Scan | 8 chains | 7 of 587 or 588 on clk_core, 1 of 206 on clk_fabric, flushed | `scripts/scan_shift.py`, route-8 |
+| Static IR drop per rail | 3% | 0.77% (VDD), 0.70% (VSS) at 82.7 mW on the workload | route-9 |
+| Synthesized cells | about 38,000 planned | 35,414 (32,489 logic) | route-9 |
+| Scan | 8 chains | 7 of 587 or 588 on clk_core, 1 of 206 on clk_fabric, flushed | `scripts/scan_shift.py`, route-9 |
 
 ## Status
 
@@ -64,37 +66,38 @@ Closed:
   eight scan chains and a clock tree whose gated branches are balanced against
   the free flops, gates cloned across the register file and port registers
   balanced.
-- On the routed database of route-8: design, size, bench, coverage, mutants,
+- On the routed database of route-9: design, size, bench, coverage, mutants,
   gate-level simulation, equivalence, RTL, structure, crossings, placement,
   macros, supply grid, extraction, corners, SDC, constraints, exceptions, power
-  and IR drop pass the sign-off, and the project's own checks (scan shift,
-  four-state run, macro pins, clock tree, cell count, floorplan and scan
-  targets) pass.
+  and IR drop pass the sign-off, and hold and removal pass at every corner. The
+  project's own checks (scan shift, four-state run, macro pins, clock tree, cell
+  count, floorplan and scan targets) pass on it.
 
 Open (each stands in `signoff/pending`):
 
-- Routing is not clean. Detailed routing stops after ten iterations with 1,943
-  violations, half of them at the instruction band's mouth in the hub's west
-  column. With the gates across the register file cloned, the register
-  channel's east mouth went from 2,399 to 382 (runs route-7, route-8). DRC
-  (491) and LVS (120 shorts) follow from these.
-- Timing after routing: setup -4.00 ns at ss on 402 endpoints, hold -0.73 ns,
-  1,222 pins over the slew limit. The flow repairs timing neither after global
-  routing nor after detailed routing. A repair at global-route parasitics took
-  the same tree from -2.59 to -0.33 ns and legalized (run cts-8), but is not in
-  the flow yet. The routed repair (`make repair ROUTED_REPAIR=1`) is off, since
-  on a routing with violations its incremental detailed route starts over.
-- 671 nets break the antenna rule. No antenna is repaired yet: the repair after
+- Routing is not clean. Detailed routing stops after ten iterations with 2,577
+  violations (route-9), 1,570 of them at the instruction band's mouth in the
+  hub's west column. With the gates across the register file cloned, the
+  register channel's east mouth went from 2,399 to 382 (runs route-7, route-8),
+  and it is 571 with the repair at global route. DRC (605) and LVS
+  (132 shorts) follow from these.
+- Timing after routing: setup -1.12 ns at ss on 86 endpoints, into the cloned
+  peripheral slot gates' enables; 453 pins over the slew limit. The routing
+  stage now repairs at global-route parasitics (route-8 without it: -4.00 ns on
+  402 endpoints). The routed repair (`make repair ROUTED_REPAIR=1`) is off,
+  since on a routing with violations its incremental detailed route starts
+  over.
+- 627 nets break the antenna rule. No antenna is repaired yet: the repair after
   detailed routing stopped route-7 (DPL-0036) and is skipped, and global routing
   only counts them.
-- Registers on port paths are 0.76 ns (clk_core) and 0.65 ns (clk_fabric) from
+- Registers on port paths are 0.72 ns (clk_core) and 0.64 ns (clk_fabric) from
   the mean, and 74 clock pins exceed 150 ps of slew at tt.
-- Utilization is 41.0% at the routed database against the 45% from which the
+- Utilization is 42.3% at the routed database against the 45% from which the
   plan derives the outline; the macro stacks fix the outline.
 - The locked cell limit reads as a planned size of 76,000; the project holds
   synthesis to 1.5 times the planned 38,000 with its own check.
-- `make signoff` has not yet run from a clean checkout; route-8 continued from
-  the placement of place-13 in the build folder.
+- `make signoff` has not yet run from a clean checkout; route-8 and route-9
+  continued from the placement of place-13 in the build folder.
 
 ## Tools
 
