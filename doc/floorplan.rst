@@ -367,6 +367,10 @@ their keep-outs, the ring and the short rows are cut, 0.8863 mm2.
      - not read
      - 368,000
      - 41.0%
+   * - Routed (run route-9, repair at global route), with taps and fill left out
+     - not read
+     - 379,000
+     - 42.3%
 
 The tree and hold repair added about 2 points, and neither route-5 nor route-8
 repaired timing after global routing, so the routed database stands at 41.0%
@@ -416,6 +420,8 @@ not move:
      - below the plan's 45%
 
 A core large enough to need a taller outline would take 0.403 mm2 of cells.
+route-9, which adds the repair at global routing, holds 0.379 mm2 and needs
+0.842 mm2, so the outline stands.
 
 
 Pins
