@@ -56,6 +56,8 @@ export MAX_ROUTING_LAYER = met4
 # columns may fill to PLACE_DENSITY. At 0.50 the scheduler spilled into the band and
 # the channel, and its own nets then filled the band mouth.
 export RAILHEAD_BAND_DENSITY = 55
+# Depth of the band mouth cap into the hub west column, um (macros.tcl).
+export RAILHEAD_MOUTH_DEPTH = 60
 export RAILHEAD_CHANNEL_DENSITY = 15
 export RAILHEAD_DATA_BAND_DENSITY = 45
 export RAILHEAD_ARBITER_DENSITY = 45
@@ -66,7 +68,15 @@ export RAILHEAD_ARBITER_DENSITY = 45
 export REMOVE_ABC_BUFFERS = 1
 
 # PLACEMENT
-export PLACE_DENSITY = 0.55
+# Detailed-routing violations follow signal pins per area, not cell area: on
+# route-9, 20 um tiles of 0.35 pins/um2 or more held 1,465 of its 2,577. A site of
+# padding on either side of every cell spreads them (tiles over 0.35: 87 to 24 on
+# the band mouth cap's placement, run place-15), and the density rises with it, so
+# that the padded cells still fit the hub columns and placed slack stays near
+# +1 ns. At 0.55 with padding, nets grew 21% and placed slack fell to +0.04 ns.
+export PLACE_DENSITY = 0.70
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 # The SRAMs take two thirds of the core and all of met1 to met4 above them, so the
 # routability mode sees half the tiles overflowed and inflates cells to no purpose.
 export GPL_ROUTABILITY_DRIVEN = 0

@@ -412,6 +412,16 @@ are placed standard cells without taps, and area is their area without taps.
      - not run
      - not read
      - 35,414 (synthesis)
+   * - place-15
+     - this commit (band mouth cap, padding 1, density 0.70)
+     - detailed placement and make congestion
+     - +0.97 (both clocks)
+     - 0
+     - not read
+     - 84 (3 at the band mouth)
+     - not run
+     - not read
+     - 35,414 (synthesis)
 
 Records: ``place-1.rst``, ``place-4.rst``, ``cts-1.rst``, ``place-6.rst``,
-``place-7.rst``, ``cts-2.rst``, ``grt-2.rst``, ``cts-3.rst``, ``place-8.rst``, ``place-9.rst``, ``place-10.rst``, ``cts-4.rst``, ``grt-3.rst``, ``cts-5.rst``, ``route-1.rst``, ``route-2.rst``, ``route-3.rst``, ``route-4.rst``, ``route-5.rst``, ``place-11.rst``, ``cts-6.rst``, ``grt-4.rst``, ``place-12.rst``, ``cts-7.rst``, ``route-6.rst``, ``place-13.rst``, ``grt-5.rst``, ``route-7.rst``, ``cts-8.rst``, ``route-8.rst``, ``route-9.rst``, ``grt-6.rst``, ``clean-1.rst``, ``route-10.rst``, ``route-11.rst``, ``place-14.rst``. The layout picture ``layout.png`` is of route-9.
+``place-7.rst``, ``cts-2.rst``, ``grt-2.rst``, ``cts-3.rst``, ``place-8.rst``, ``place-9.rst``, ``place-10.rst``, ``cts-4.rst``, ``grt-3.rst``, ``cts-5.rst``, ``route-1.rst``, ``route-2.rst``, ``route-3.rst``, ``route-4.rst``, ``route-5.rst``, ``place-11.rst``, ``cts-6.rst``, ``grt-4.rst``, ``place-12.rst``, ``cts-7.rst``, ``route-6.rst``, ``place-13.rst``, ``grt-5.rst``, ``route-7.rst``, ``cts-8.rst``, ``route-8.rst``, ``route-9.rst``, ``grt-6.rst``, ``clean-1.rst``, ``route-10.rst``, ``route-11.rst``, ``place-14.rst``, ``place-15.rst``. The layout picture ``layout.png`` is of route-9.

@@ -18,16 +18,43 @@ report_worst_slack -min
 # setup are repaired on global-route parasitics. Route-1's repair buffers over the
 # SRAMs could not be legalized; on the tree with cloned gates they were (run
 # cts-8, worst slack -2.59 to -0.33 ns).
+# A repair buffer can land over an SRAM, beyond the legalizer's default reach of
+# 500 sites and 100 rows (wire18699 with the band mouth cap, DPL-0036). Only then
+# is legalization run again with a reach of 1,500 um across and 300 um up or
+# down, and timing repaired once more, since the buffer may have moved far from
+# its net (615 um in route-10's second attempt).
+proc railhead_legalize {} {
+  if {[catch {detailed_placement} message]} {
+    utl::warn FLW 906 "Legalization within the default reach stopped: $message"
+    detailed_placement -max_displacement {1500 300}
+    return 1
+  }
+  return 0
+}
+
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
 repair_design_helper
 global_route -start_incremental
-detailed_placement
+railhead_legalize
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 repair_timing_helper
 global_route -start_incremental
-detailed_placement
+set moved_far [railhead_legalize]
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+if {$moved_far} {
+  estimate_parasitics -global_routing
+  repair_timing_helper
+  global_route -start_incremental
+  railhead_legalize
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+}
 check_placement -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max

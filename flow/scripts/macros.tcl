@@ -191,6 +191,13 @@ set band_y1 [expr {[[$bank_sw getBBox] yMax] / double($dbu) + $keepout}]
 set band_y2 [expr {[[$bank_nw getBBox] yMin] / double($dbu) - $keepout}]
 partial_blockage "instruction band" $core_left $band_y1 [expr {$imem_right + $keepout}] $band_y2 $::env(RAILHEAD_BAND_DENSITY)
 
+# The band's traffic turns into the hub west column at the band's end, and hub
+# cells placed there took the tracks it needs (make congestion: 17 overflow at
+# the mouth, run place-13). The cap continues the band's density that far into
+# the hub (run place-14: mouth overflow 17 to 4).
+partial_blockage "band mouth" [expr {$imem_right + $keepout}] $band_y1 \
+  [expr {$imem_right + $keepout + $::env(RAILHEAD_MOUTH_DEPTH)}] $band_y2 $::env(RAILHEAD_BAND_DENSITY)
+
 set channel_y1 [expr {[[$copy_b getBBox] yMax] / double($dbu) + $keepout}]
 set channel_y2 [expr {[[$copy_a getBBox] yMin] / double($dbu) - $keepout}]
 partial_blockage "register channel" $regfile_x $channel_y1 $regfile_right $channel_y2 $::env(RAILHEAD_CHANNEL_DENSITY)

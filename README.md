@@ -19,8 +19,11 @@ routing, antennas, DRC, LVS, setup slack, clocks and slew.
 Figures come from the runs named in the last column. clean-1 is `make
 signoff` from a clean checkout of commit `f1bd9e6`: every stage from synthesis
 to GDS, the whole sign-off in both modes and the project's own checks, and
-`runs/signoff.csv` is recorded from it. The flow of the current commit is that
-of `f1bd9e6`. route-9 (commit `de1fa6e`, continued from the placement of
+`runs/signoff.csv` is recorded from it. The flow of the current commit adds to that of `f1bd9e6` a placement cap at
+the instruction band's mouth (place-14), one site of padding beside every cell
+at a density of 0.70 (place-15) and a wider legalization after global route
+where the default reach fails; it has not been routed in this form, so the
+routed figures below are clean-1's. route-9 (commit `de1fa6e`, continued from the placement of
 place-13 in the build folder) gave the same figures; clean-1's placement is bit
 for bit place-13's. route-8 is the flow of `ce75c6e` without the repair at
 global-route parasitics, and cts-8 the tree of `ce75c6e`. route-10 tried
@@ -89,11 +92,13 @@ Open (each stands in `signoff/pending`):
   register channel's east mouth went from 2,399 to 382 (runs route-7, route-8),
   and it is 571 with the repair at global route. DRC (605) and LVS
   (132 shorts) follow from these.
-- The placed design's global route (`make congestion`) overflows by 17 at the
-  instruction band's mouth (clean-1's placement). A cap on placement 60 um
-  into the hub at the mouth (place-14, not in the flow) cut that to 4 and the
-  total from 128 to 61, with placed slack +1.07 ns; it has not been through the
-  tree or routing.
+- The placed design's global route (`make congestion`) still overflows at the
+  instruction band's mouth. A cap on placement 60 um into the hub at the mouth
+  (place-14) cut it from 17 to 4 and the total from 128 to 61, with placed
+  slack +1.07 ns. With padding at 0.70 (place-15) the mouth has 3, all
+  vertical beside the north-east bank's south-east corner, the total is 84,
+  and placed slack +0.97 ns; tiles of 0.35 signal pins per um2 or more fell
+  from 87 to 24.
 - Timing after routing: setup -1.12 ns at ss on 86 endpoints, into the cloned
   peripheral slot gates' enables; 453 pins over the slew limit. The routing
   stage now repairs at global-route parasitics (route-8 without it: -4.00 ns on
