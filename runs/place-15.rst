@@ -87,3 +87,13 @@ given in percent of ``PLACE_DENSITY``, so the band's cap rises to 0.385 of
 padded area, about its old physical share. The overflow at the band mouth is 3
 (three vertical gcells at the north-east bank's south-east corner, x 1,428 to
 1,449 um, y 572.7 to 593.4 um), so the target of none is still not met.
+
+The three gcells lie on the path of nets between the band's fetch logic and a
+cluster of hub cells just north of it (x 1,446 to 1,500 um, y 615 to 770 um),
+which turn north round the bank's corner. A trial that extended the cap 200 um
+north along the bank's east edge, to push that cluster away, raised the mouth's
+overflow to 20 and lowered placed slack to +0.69 ns: the traffic then crossed the
+band's last gcell column (x 1,421 um) horizontally over the band's whole height,
+with 16 to 22 tracks a gcell. It was not kept. The band's horizontal tracks into
+the hub are nearly all used, so the mouth is limited by the band's height and
+the traffic through it more than by the cells beside it.
