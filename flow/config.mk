@@ -68,15 +68,10 @@ export RAILHEAD_ARBITER_DENSITY = 45
 export REMOVE_ABC_BUFFERS = 1
 
 # PLACEMENT
-# Detailed-routing violations follow signal pins per area, not cell area: on
-# route-9, 20 um tiles of 0.35 pins/um2 or more held 1,465 of its 2,577. A site of
-# padding on either side of every cell spreads them (tiles over 0.35: 87 to 24 on
-# the band mouth cap's placement, run place-15), and the density rises with it, so
-# that the padded cells still fit the hub columns and placed slack stays near
-# +1 ns. At 0.55 with padding, nets grew 21% and placed slack fell to +0.04 ns.
-export PLACE_DENSITY = 0.70
-export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
-export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+# No cell padding: one site beside every cell at density 0.70 spread the pin-dense
+# tiles at placement (run place-15), but routed worse than without it (route-12:
+# 2,854 router violations, setup -3.25 ns, since the global route grew by 8%).
+export PLACE_DENSITY = 0.55
 # The SRAMs take two thirds of the core and all of met1 to met4 above them, so the
 # routability mode sees half the tiles overflowed and inflates cells to no purpose.
 export GPL_ROUTABILITY_DRIVEN = 0

@@ -422,6 +422,26 @@ are placed standard cells without taps, and area is their area without taps.
      - not run
      - not read
      - 35,414 (synthesis)
+   * - route-12
+     - 2f4cf7d (cap and padding)
+     - GDS and whole sign-off (padding not kept)
+     - -3.25 (ss, extracted)
+     - -584.7 (ss)
+     - -0.086 (ff)
+     - 247 (global route)
+     - 2,854 (router), 637 (deck)
+     - not read
+     - 35,414 (synthesis)
+   * - route-13
+     - this commit (cap, routed on five threads)
+     - GDS and whole sign-off
+     - -1.04 (ss, extracted)
+     - -30.0 (ss)
+     - -0.002 (ff)
+     - 133 (global route)
+     - 2,487 (router), 571 (deck)
+     - not read
+     - 35,414 (synthesis)
 
 Records: ``place-1.rst``, ``place-4.rst``, ``cts-1.rst``, ``place-6.rst``,
-``place-7.rst``, ``cts-2.rst``, ``grt-2.rst``, ``cts-3.rst``, ``place-8.rst``, ``place-9.rst``, ``place-10.rst``, ``cts-4.rst``, ``grt-3.rst``, ``cts-5.rst``, ``route-1.rst``, ``route-2.rst``, ``route-3.rst``, ``route-4.rst``, ``route-5.rst``, ``place-11.rst``, ``cts-6.rst``, ``grt-4.rst``, ``place-12.rst``, ``cts-7.rst``, ``route-6.rst``, ``place-13.rst``, ``grt-5.rst``, ``route-7.rst``, ``cts-8.rst``, ``route-8.rst``, ``route-9.rst``, ``grt-6.rst``, ``clean-1.rst``, ``route-10.rst``, ``route-11.rst``, ``place-14.rst``, ``place-15.rst``. The layout picture ``layout.png`` is of route-9.
+``place-7.rst``, ``cts-2.rst``, ``grt-2.rst``, ``cts-3.rst``, ``place-8.rst``, ``place-9.rst``, ``place-10.rst``, ``cts-4.rst``, ``grt-3.rst``, ``cts-5.rst``, ``route-1.rst``, ``route-2.rst``, ``route-3.rst``, ``route-4.rst``, ``route-5.rst``, ``place-11.rst``, ``cts-6.rst``, ``grt-4.rst``, ``place-12.rst``, ``cts-7.rst``, ``route-6.rst``, ``place-13.rst``, ``grt-5.rst``, ``route-7.rst``, ``cts-8.rst``, ``route-8.rst``, ``route-9.rst``, ``grt-6.rst``, ``clean-1.rst``, ``route-10.rst``, ``route-11.rst``, ``place-14.rst``, ``place-15.rst``, ``route-12.rst``, ``route-13.rst``. The layout picture ``layout.png`` is of route-13.

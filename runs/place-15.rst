@@ -82,7 +82,8 @@ at 0.65 ended its ten rounds of rip-up with 933 overflow, most of it over the
 macros and in the band; its placement was not examined further, and the cause
 is not known.
 
-Density 0.70 with one site of padding went into the flow. The band caps are
+Density 0.70 with one site of padding went into the flow, and was taken out
+again after route-12 routed it worse than the cap alone (route-13). The band caps are
 given in percent of ``PLACE_DENSITY``, so the band's cap rises to 0.385 of
 padded area, about its old physical share. The overflow at the band mouth is 3
 (three vertical gcells at the north-east bank's south-east corner, x 1,428 to

@@ -8,28 +8,30 @@ percentage. Threads wake on 32 event inputs and sleep on WFI. The host loads cod
 and sets up threads through an AHB-Lite slave, and threads reach peripherals
 through an AHB-Lite master. The block is implemented flat on sky130hd at 80 MHz
 with ten SRAM macros. It is not signed off: detailed routing stops after ten
-iterations with violations left at the two mouths of the spine, and the routed
-database of run clean-1 (`make signoff` from a clean checkout) is open in
-routing, antennas, DRC, LVS, setup slack, clocks and slew.
+iterations with violations left in the hub columns, and the routed database of
+run route-13 is open in routing, antennas, DRC, LVS, setup and hold slack,
+clocks and slew.
 
-![Routed block with fill, run clean-1](runs/layout.png)
+![Routed block with fill, run route-13](runs/layout.png)
 
 ## Targets and results
 
-Figures come from the runs named in the last column. clean-1 is `make
-signoff` from a clean checkout of commit `f1bd9e6`: every stage from synthesis
-to GDS, the whole sign-off in both modes and the project's own checks, and
-`runs/signoff.csv` is recorded from it. The flow of the current commit adds to that of `f1bd9e6` a placement cap at
-the instruction band's mouth (place-14), one site of padding beside every cell
-at a density of 0.70 (place-15) and a wider legalization after global route
-where the default reach fails; it has not been routed in this form, so the
-routed figures below are clean-1's. route-9 (commit `de1fa6e`, continued from the placement of
-place-13 in the build folder) gave the same figures; clean-1's placement is bit
-for bit place-13's. route-8 is the flow of `ce75c6e` without the repair at
-global-route parasitics, and cts-8 the tree of `ce75c6e`. route-10 tried
-spreading by pin density and an antenna repair at global route, and was
-reverted, and route-11 tried another antenna repair and was not kept (see Open). Timing, power and IR drop rest on the SRAMs'
-typical-only Liberty with a 10% derate and are estimates.
+Figures come from the runs named in the last column. route-13 is the flow of
+the current commit (cap on placement at the instruction band's mouth, and a
+wider legalization after global route where the default reach fails), placed
+and given its tree by `make signoff` in the build folder and routed, streamed
+and signed off in a copy of the checkout with five routing threads where the
+Makefile fixes ten; a rerun by `make` can route differently in detail. clean-1
+is `make signoff` from a clean checkout of commit `f1bd9e6`, the flow before
+the cap: every stage from synthesis to GDS, the whole sign-off in both modes
+and the project's own checks, and `runs/signoff.csv` is recorded from it, so
+the sign-off's record check fails on route-13's shorter wiring (2.79 against
+2.88 million um) until the next clean run is recorded. route-12 added one
+site of padding beside every cell and routed worse, and was reverted. route-8
+is the flow of `ce75c6e` without the repair at global-route parasitics, and
+cts-8 the tree of `ce75c6e`. route-10 and route-11 tried antenna repairs (see
+Open). Timing, power and IR drop rest on the SRAMs' typical-only Liberty with a
+10% derate and are estimates.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -37,24 +39,24 @@ typical-only Liberty with a 10% derate and are estimates.
 | Taken branches, six and eight threads spinning | 1,000 per mille | 1,000 | bench, workload run |
 | Event latency, top-ranked thread | 9 cycles at most | 7 | bench, events run |
 | Woken divide behind another woken divide | 82 cycles, the stated exception | 82 | bench, divide run |
-| Line and branch coverage | 90% | 99.6% and 99.3% | sign-off, clean-1 |
+| Line and branch coverage | 90% | 99.6% and 99.3% | sign-off, clean-1 (same RTL and bench in route-13, passed) |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 30, 20 | sign-off, clean-1 |
 | Bench on the synthesized and final netlists | pass | pass | sign-off, clean-1 |
 | Equivalence, final netlist to synthesis and RTL | pass | pass | sign-off, clean-1 |
-| Core clock, 12.5 ns at ss with OCV | setup slack 0 or more | +0.88 ns placed, +0.03 ns after the tree; -1.12 ns extracted (86 endpoints; -4.00 ns without the repair at global route) | place-13, cts-8, clean-1, route-8 |
-| Hold at every corner | 0 or more | +0.04 ns after the tree; +0.002 ns extracted | cts-8, clean-1 |
-| Registers on port paths | within 0.5 ns (clk_core), 0.6 ns (clk_fabric) of the mean | 0.72 and 0.64 ns extracted | clean-1 |
-| Clock pin slew at tt | 150 ps | 531 ps on 74 pins | clean-1 |
+| Core clock, 12.5 ns at ss with OCV | setup slack 0 or more | +1.07 ns placed; -0.07 ns after the repair at global route; -1.04 ns extracted (87 endpoints; clean-1 -1.12 ns) | place-14, route-13, clean-1 |
+| Hold at every corner | 0 or more | +0.04 ns after the repair at global route; -0.002 ns extracted at ff on one endpoint (clean-1 +0.002 ns) | route-13, clean-1 |
+| Registers on port paths | within 0.5 ns (clk_core), 0.6 ns (clk_fabric) of the mean | 0.52 ns and within 0.6 ns extracted (clean-1 0.72 and 0.64) | route-13 |
+| Clock pin slew at tt | 150 ps | 949 ps on 102 pins (clean-1 531 ps on 74) | route-13 |
 | Port budgets, SDC, constraints and exceptions | as locked | pass | sign-off, clean-1 |
-| Routing on met1 to met4, zero DRC | 0 | 305 global-route overflow; 2,577 router violations, 605 in the DRC deck (route-8: 1,943 and 491) | cts-8, clean-1, route-8 |
-| Every macro pin connected | all inputs on routed nets | 0 faults | `scripts/check_macro_pins.py`, clean-1 |
-| Antennas | 0 | 627 nets | clean-1 |
-| LVS | clean | 132 shorts | clean-1 |
+| Routing on met1 to met4, zero DRC | 0 | 133 global-route overflow; 2,487 router violations, 571 in the DRC deck (clean-1 305, 2,577 and 605) | route-13 |
+| Every macro pin connected | all inputs on routed nets | 0 faults | `scripts/check_macro_pins.py`, clean-1 and route-13 |
+| Antennas | 0 | 666 nets (clean-1 627) | route-13 |
+| LVS | clean | 137 shorts (clean-1 132) | route-13 |
 | Utilization (plan's definition) | 45% routed | 42.3% | route-9 (clean-1 not measured) |
 | Outline | 3.5:1 | core 3,500.6 x 1,003.7 um (3.49:1), die 3,519.92 x 1,025.44 um | doc/floorplan.rst |
-| Static IR drop per rail | 3% | 0.77% (VDD), 0.70% (VSS) at 82.7 mW on the workload | clean-1 |
+| Static IR drop per rail | 3% | 0.77% at 82.6 mW on the workload (clean-1 0.77% at 82.7 mW) | route-13 |
 | Synthesized cells | about 38,000 planned | 35,414 (32,489 logic) | clean-1 |
-| Scan | 8 chains | 7 of 587 or 588 on clk_core, 1 of 206 on clk_fabric, flushed | `scripts/scan_shift.py`, clean-1 |
+| Scan | 8 chains | 7 of 587 or 588 on clk_core, 1 of 206 on clk_fabric, flushed | `scripts/scan_shift.py`, clean-1 and route-13 |
 
 ## Status
 
@@ -74,38 +76,41 @@ Closed:
 - `make signoff` from a clean checkout (clean-1, commit `f1bd9e6`, about two
   hours on this machine) builds the block from the committed files to GDS and
   runs the whole sign-off in both modes and the project's own checks.
-- On its routed database: design, size, bench, coverage, mutants, gate-level
-  simulation, equivalence, RTL, structure, crossings, placement, macros, supply
-  grid, extraction, corners, SDC, constraints, exceptions, power and IR drop
-  pass the sign-off, and hold and removal pass at every corner. The project's
-  own checks of `make signoff` (scan shift, four-state run, macro pins, clock
-  tree, cell count) pass on it; the floorplan and scan targets check passed on
-  route-9's equal database.
+- On route-13's routed database: design, size, bench, coverage, mutants,
+  gate-level simulation, equivalence, RTL, structure, crossings, placement,
+  macros, supply grid, extraction, corners, SDC, constraints, exceptions, power
+  and IR drop pass the sign-off, and removal passes at every corner. The
+  project's own checks of `make signoff` (scan shift, four-state run, macro
+  pins, clock tree, cell count) pass on it; the floorplan and scan targets
+  check passed on route-9's database (clean-1's placement), and on this
+  commit's placement in CI.
 
 Open (each stands in `signoff/pending`):
 
-- Routing is not clean. Detailed routing stops after ten iterations with 2,577
-  violations (clean-1), 1,570 of them at the instruction band's mouth in the
-  hub's west column. They follow the density of signal pins (runs/grt-6.rst);
-  spreading the densest tiles by one site cut the worst tile from 441 to 110 in
-  route-10, but with route-10's antenna repair the total rose to 2,836. With the gates across the register file cloned, the
-  register channel's east mouth went from 2,399 to 382 (runs route-7, route-8),
-  and it is 571 with the repair at global route. DRC (605) and LVS
-  (132 shorts) follow from these.
+- Routing is not clean. Detailed routing stops after ten iterations with 2,487
+  violations (route-13; clean-1 2,577), 1,433 in the hub's west column and 878
+  in the east one, most of them met1 shorts and spacing; the worst 40 um tile
+  is now at the register channel's east mouth (561). In clean-1 they followed
+  the density of signal pins (runs/grt-6.rst), but one site of padding beside
+  every cell, which removed most pin-dense tiles, routed worse (route-12: 2,854,
+  setup -3.25 ns), and derating met1 in the hub columns detours nets over the
+  SRAMs (grt-5, route-13). DRC (571) and LVS (137 shorts) follow from these.
 - The placed design's global route (`make congestion`) still overflows at the
   instruction band's mouth. A cap on placement 60 um into the hub at the mouth
   (place-14) cut it from 17 to 4 and the total from 128 to 61, with placed
-  slack +1.07 ns. With padding at 0.70 (place-15) the mouth has 3, all
-  vertical beside the north-east bank's south-east corner, the total is 84,
-  and placed slack +0.97 ns; tiles of 0.35 signal pins per um2 or more fell
-  from 87 to 24.
-- Timing after routing: setup -1.12 ns at ss on 86 endpoints, into the cloned
-  peripheral slot gates' enables; 453 pins over the slew limit. The routing
+  slack +1.07 ns, and it is in the flow; the routing stage's global route
+  (30 rounds, clocks in) then has 133 overflow against clean-1's 305, 2 of
+  them at the band mouth (route-13). In `make congestion` three of the four gcells
+  left lie at the north-east bank's south-east corner, where the band's
+  traffic turns north into the hub; pushing the hub cells there away (place-15)
+  moved the overflow onto the band's last column instead (20).
+- Timing after routing: setup -1.04 ns at ss on 87 endpoints (route-13), hold
+  -0.002 ns at ff on one endpoint, and 414 pins over the slew limit. The routing
   stage now repairs at global-route parasitics (route-8 without it: -4.00 ns on
   402 endpoints). The routed repair (`make repair ROUTED_REPAIR=1`) is off,
   since on a routing with violations its incremental detailed route starts
   over.
-- 627 nets break the antenna rule (clean-1). No antenna is repaired in the
+- 666 nets break the antenna rule (route-13; clean-1 627). No antenna is repaired in the
   flow, and global routing only counts them. Three repairs have been routed
   and judged, and each was dropped: after detailed routing (route-7, stopped
   on DPL-0036); at global route with a legalization reach of 1,500 um
@@ -116,8 +121,12 @@ Open (each stands in `signoff/pending`):
   more slack than the timing repair wins (route-11 reads +4.08 ns with
   placement parasitics and -2.26 ns at global route), and diodes beside the
   SRAM pins find no site within the legalizer's reach.
-- Registers on port paths are 0.72 ns (clk_core) and 0.64 ns (clk_fabric) from
-  the mean, and 74 clock pins exceed 150 ps of slew at tt.
+- Registers on port paths are 0.52 ns from the mean on clk_core (route-13;
+  clk_fabric passes), and 102 clock pins exceed 150 ps of slew at tt (worst
+  949 ps, behind a peripheral slot gate). The gates that the tree step moves
+  up onto the root nets hang on long wires, and the port registers' own
+  clkbuf_2 buffers give 0.25 to 0.41 ns at ss; which pins each causes was not
+  read.
 - Utilization is 42.3% at the routed database against the 45% from which the
   plan derives the outline; the macro stacks fix the outline.
 - The locked cell limit reads as a planned size of 76,000; the project holds
