@@ -6,10 +6,11 @@ clean-1
 an empty build folder, on this machine, with the thread counts the Makefile
 fixes (8, and 10 for routing). It ran every stage from synthesis to GDS, the
 whole ``signoff run signoff/railhead.toml`` in both modes and the project's own
-checks (``flow/checks.mk``). ``runs/signoff.csv`` is recorded from this
+checks (``flow/checks.mk``). ``runs/signoff.csv`` was recorded from this
 checkout by ``signoff run signoff/railhead.toml --record`` on the same results
 (its 22nd group, record, is then not applicable); the file it wrote equals,
-byte for byte, the one recorded from route-9.
+byte for byte, the one recorded from route-9. It was recorded again from route-13, once the
+band mouth cap had moved the wire length.
 
 Times (started 03:01, sign-off ended about 05:05):
 

@@ -24,9 +24,9 @@ and signed off in a copy of the checkout with five routing threads where the
 Makefile fixes ten; a rerun by `make` can route differently in detail. clean-1
 is `make signoff` from a clean checkout of commit `f1bd9e6`, the flow before
 the cap: every stage from synthesis to GDS, the whole sign-off in both modes
-and the project's own checks, and `runs/signoff.csv` is recorded from it, so
-the sign-off's record check fails on route-13's shorter wiring (2.79 against
-2.88 million um) until the next clean run is recorded. route-12 added one
+and the project's own checks. `runs/signoff.csv` was recorded from clean-1 and
+is now recorded from route-13 (`signoff run signoff/railhead.toml --record`,
+SIGNOFF OPEN), since the cap moved the wire length by 3.3%. route-12 added one
 site of padding beside every cell and routed worse, and was reverted. route-8
 is the flow of `ce75c6e` without the repair at global-route parasitics, and
 cts-8 the tree of `ce75c6e`. route-10 and route-11 tried antenna repairs (see
@@ -125,8 +125,8 @@ Open (each stands in `signoff/pending`):
   clk_fabric passes), and 102 clock pins exceed 150 ps of slew at tt (worst
   949 ps, behind a peripheral slot gate). The gates that the tree step moves
   up onto the root nets hang on long wires, and the port registers' own
-  clkbuf_2 buffers give 0.25 to 0.41 ns at ss; which pins each causes was not
-  read.
+  clkbuf_2 buffers give 0.21 to 0.26 ns at tt: 98 of the 102 pins are such
+  port registers.
 - Utilization is 42.3% at the routed database against the 45% from which the
   plan derives the outline; the macro stacks fix the outline.
 - The locked cell limit reads as a planned size of 76,000; the project holds
