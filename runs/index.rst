@@ -433,7 +433,7 @@ are placed standard cells without taps, and area is their area without taps.
      - not read
      - 35,414 (synthesis)
    * - route-13
-     - this commit (cap, routed on five threads)
+     - 4437e8b (cap, routed on five threads)
      - GDS and whole sign-off
      - -1.04 (ss, extracted)
      - -30.0 (ss)
@@ -442,6 +442,16 @@ are placed standard cells without taps, and area is their area without taps.
      - 2,487 (router), 571 (deck)
      - not read
      - 35,414 (synthesis)
+   * - cts-9
+     - this commit (port clock buffer clkbuf_4)
+     - global route and repair
+     - -0.06 (both clocks, global route)
+     - not read
+     - +0.05
+     - 123 (global route)
+     - not run
+     - not read
+     - 35,414 (synthesis)
 
 Records: ``place-1.rst``, ``place-4.rst``, ``cts-1.rst``, ``place-6.rst``,
-``place-7.rst``, ``cts-2.rst``, ``grt-2.rst``, ``cts-3.rst``, ``place-8.rst``, ``place-9.rst``, ``place-10.rst``, ``cts-4.rst``, ``grt-3.rst``, ``cts-5.rst``, ``route-1.rst``, ``route-2.rst``, ``route-3.rst``, ``route-4.rst``, ``route-5.rst``, ``place-11.rst``, ``cts-6.rst``, ``grt-4.rst``, ``place-12.rst``, ``cts-7.rst``, ``route-6.rst``, ``place-13.rst``, ``grt-5.rst``, ``route-7.rst``, ``cts-8.rst``, ``route-8.rst``, ``route-9.rst``, ``grt-6.rst``, ``clean-1.rst``, ``route-10.rst``, ``route-11.rst``, ``place-14.rst``, ``place-15.rst``, ``route-12.rst``, ``route-13.rst``. The layout picture ``layout.png`` is of route-13.
+``place-7.rst``, ``cts-2.rst``, ``grt-2.rst``, ``cts-3.rst``, ``place-8.rst``, ``place-9.rst``, ``place-10.rst``, ``cts-4.rst``, ``grt-3.rst``, ``cts-5.rst``, ``route-1.rst``, ``route-2.rst``, ``route-3.rst``, ``route-4.rst``, ``route-5.rst``, ``place-11.rst``, ``cts-6.rst``, ``grt-4.rst``, ``place-12.rst``, ``cts-7.rst``, ``route-6.rst``, ``place-13.rst``, ``grt-5.rst``, ``route-7.rst``, ``cts-8.rst``, ``route-8.rst``, ``route-9.rst``, ``grt-6.rst``, ``clean-1.rst``, ``route-10.rst``, ``route-11.rst``, ``place-14.rst``, ``place-15.rst``, ``route-12.rst``, ``route-13.rst``, ``cts-9.rst``. The layout picture ``layout.png`` is of route-13.

@@ -3,8 +3,7 @@ route-13
 ########
 
 The band mouth cap of place-14 routed, with the legalization fallback after
-global route, and the whole sign-off. This is the flow of the commit that
-records it. Placement and tree are route-12's first try (``make signoff`` in
+global route, and the whole sign-off. This is the flow of commit ``4437e8b``. Placement and tree are route-12's first try (``make signoff`` in
 the build folder on eight threads, before the padding went in:
 ``4_cts.odb`` SHA-1 ``13d03c43``). The routing stage, fill, GDS and the
 sign-off then ran in a copy of the checkout with five threads, beside route-12,

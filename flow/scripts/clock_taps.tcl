@@ -250,8 +250,9 @@ estimate_parasitics -placement
 # The tree clocks the peripheral-bus registers in the hub's east column about
 # 1.2 ns before the host-bus registers in the west one (run cts-7), so both sit
 # near the sign-off's limit of 0.6 ns from the mean. The early registers on a leaf
-# share a clkbuf_2 of their own, round by round, until none lies more than 0.2 ns
-# ahead of the mean.
+# share a clkbuf_4 of their own, round by round, until none lies more than 0.2 ns
+# ahead of the mean. A clkbuf_2 left up to 12 registers at 0.21 to 0.26 ns of clock
+# slew at tt, over the 150 ps limit (route-13, run cts-9).
 set port_inputs [get_ports {hs_hsel hs_haddr* hs_htrans* hs_hwrite hs_hsize* hs_hburst* hs_hprot* hs_hwdata* hs_hready pm_hrdata* pm_hready pm_hresp event_in*}]
 set port_outputs [get_ports {hs_hreadyout hs_hresp hs_hrdata* pm_haddr* pm_htrans* pm_hwrite pm_hsize* pm_hburst* pm_hprot* pm_hmastlock pm_hwdata* deadline_miss*}]
 set port_registers [dict create]
@@ -297,7 +298,7 @@ foreach round {1 2 3 4 5 6} {
     dict for {net iterms} $early {
       set box [[lindex $iterms 0] getBBox]
       insert_buffer -load_pins [lmap iterm $iterms { get_pins [[$iterm getInst] getName]/CLK }] \
-        -buffer_cell sky130_fd_sc_hd__clkbuf_2 \
+        -buffer_cell sky130_fd_sc_hd__clkbuf_4 \
         -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
         -buffer_name port_clock_buffer -net_name port_clock
       incr delayed

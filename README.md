@@ -17,7 +17,7 @@ clocks and slew.
 ## Targets and results
 
 Figures come from the runs named in the last column. route-13 is the flow of
-the current commit (cap on placement at the instruction band's mouth, and a
+commit `4437e8b` (cap on placement at the instruction band's mouth, and a
 wider legalization after global route where the default reach fails), placed
 and given its tree by `make signoff` in the build folder and routed, streamed
 and signed off in a copy of the checkout with five routing threads where the
@@ -27,8 +27,10 @@ the cap: every stage from synthesis to GDS, the whole sign-off in both modes
 and the project's own checks. `runs/signoff.csv` was recorded from clean-1 and
 is now recorded from route-13 (`signoff run signoff/railhead.toml --record`,
 SIGNOFF OPEN), since the cap moved the wire length by 3.3%. route-12 added one
-site of padding beside every cell and routed worse, and was reverted. route-8
-is the flow of `ce75c6e` without the repair at global-route parasitics, and
+site of padding beside every cell and routed worse, and was reverted. The
+current commit differs from it only in the port registers' clock buffer
+(clkbuf_4 for clkbuf_2, run cts-9), judged at global route and not yet routed.
+route-8 is the flow of `ce75c6e` without the repair at global-route parasitics, and
 cts-8 the tree of `ce75c6e`. route-10 and route-11 tried antenna repairs (see
 Open). Timing, power and IR drop rest on the SRAMs' typical-only Liberty with a
 10% derate and are estimates.
@@ -126,7 +128,9 @@ Open (each stands in `signoff/pending`):
   949 ps, behind a peripheral slot gate). The gates that the tree step moves
   up onto the root nets hang on long wires, and the port registers' own
   clkbuf_2 buffers give 0.21 to 0.26 ns at tt: 98 of the 102 pins are such
-  port registers.
+  port registers. The flow now uses clkbuf_4 there (cts-9: 0.24 against
+  0.41 ns at ss with placement parasitics, about the limit once extracted),
+  not yet routed.
 - Utilization is 42.3% at the routed database against the 45% from which the
   plan derives the outline; the macro stacks fix the outline.
 - The locked cell limit reads as a planned size of 76,000; the project holds
