@@ -55,9 +55,12 @@ Only the buffer cell of that step changed.
 route-13's ratio of extracted slew at tt to placement slew at ss (0.26 to
 0.41) puts clkbuf_4 at about 0.15 ns, on the limit, and clkbuf_8 near 0.10 ns.
 clkbuf_8 needed more rounds of buffering, and its global route and repair ended
-worse; which paths cost the slack was not read. clkbuf_4 went into the flow. It
-has not been routed, so the clock pin slew it gives after extraction is not
-known.
+worse; which paths cost the slack was not read. clkbuf_4 went into the flow. ``make route`` on
+that commit then rebuilt placement and tree on eight threads bit for bit
+(``3_place.odb`` SHA-1 ``657e3166`` as route-13, ``4_cts.odb`` ``e92af184`` as
+the trial) and ended the routing stage's repair at the same -0.06 / +0.05 ns.
+Its detailed route was not run to the end, so the clock pin slew that clkbuf_4
+gives after extraction is not known.
 
 The other four pins over the limit are peripheral slot registers on one split
 leaf (``leaf_split18208``): its clkbuf_16 stands at the centre of four sinks
