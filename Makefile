@@ -8,11 +8,12 @@ PYTHON_EXE ?= python3
 NUM_CORES = 8
 ROUTE_CORES = 10
 
-# The routed repair routes the whole design again incrementally. On a routing that
-# still has violations it starts over from tens of thousands of them (47,241 after
-# its first iteration on route-5, which had 13,772), so it stays off until detailed
-# routing ends clean. Off, the repair stage passes the routed database on unchanged.
-ROUTED_REPAIR = 0
+# The routed repair mends slew, setup and hold from the routed database's extracted
+# parasitics and routes the changed nets again incrementally. Its detailed route
+# keeps the existing wires and goes on mending the violations left by the routing
+# stage: on route-13's database it repaired 99 cells and rerouted 472 nets, and its
+# ten iterations ended at 1,427 violations against 2,487 (run repair-1).
+ROUTED_REPAIR = 1
 
 FLOW_SDC = $(PROJECT_ROOT)/constraints/func.sdc
 WORK = $(PROJECT_ROOT)/build/railhead

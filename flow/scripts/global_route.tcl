@@ -37,7 +37,12 @@ set_placement_padding -global \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# The SDC holds scan_mode by case analysis, and the slew repair leaves a held net
+# alone: its wires from the west pin ran unbuffered, at 3.67 ns at ss in route-13.
+# It is released for the slew repair only, which does not read slack.
+unset_case_analysis [get_ports scan_mode]
 repair_design_helper
+set_case_analysis 0 [get_ports scan_mode]
 global_route -start_incremental
 railhead_legalize
 global_route -end_incremental -allow_congestion
