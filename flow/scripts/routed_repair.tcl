@@ -172,13 +172,8 @@ append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 lappend route_args -output_drc $::env(REPORTS_DIR)/5_4_repair_drc.rpt -verbose 1
 log_cmd detailed_route {*}$route_args
 
-# Rerouted long nets can break the antenna rule again
-set antenna_rounds 0
-while { $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas] } {
-  repair_antennas
-  log_cmd detailed_route {*}$route_args
-  incr antenna_rounds
-}
+# No antenna is repaired here. Diodes after detailed routing found no site for
+# ten of 743 (DPL-0036, run repair-1, as in route-7), which stopped the stage.
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_repair_antennas.log
 
 # FILL AND SUPPLIES
