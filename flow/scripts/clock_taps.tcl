@@ -135,66 +135,6 @@ foreach round {1 2} {
   estimate_parasitics -placement
 }
 
-# GATE FEEDERS
-# A gate moved up the tree hangs on a net whose driver can stand far from it. In
-# route-13 the sixteen fetch entry gates in the instruction band sat about 900 um
-# from their root-level clkbuf_16, with 1.7 ns of slew at their clock pins at ss.
-# Gates more than 300 um from their net's driver share a clkbuf_16 at their centre,
-# one for each group that spans at most 250 um (half perimeter).
-proc split_groups {items limit} {
-  set xs [lmap item $items { lindex $item 1 }]
-  set ys [lmap item $items { lindex $item 2 }]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $items] < 2 || $width + $height <= $limit} {
-    return [list $items]
-  }
-  set sorted [lsort -integer -index [expr {$width > $height ? 1 : 2}] $items]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [split_groups [lrange $sorted $half end] $limit]]
-}
-
-proc insert_group_buffers {groups name} {
-  foreach group $groups {
-    set pins {}
-    set x 0
-    set y 0
-    foreach item $group {
-      set iterm [lindex $item 0]
-      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      set x [expr {$x + [lindex $item 1]}]
-      set y [expr {$y + [lindex $item 2]}]
-    }
-    insert_buffer -load_pins $pins -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
-      -location [list [expr {$x / [llength $group] / 1000.0}] [expr {$y / [llength $group] / 1000.0}]] \
-      -buffer_name ${name}_buffer -net_name $name
-  }
-  return [llength $groups]
-}
-
-set fed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} { continue }
-  set driver [driver_of $net]
-  if {$driver eq "" || ![string match "*clkbuf*" [[[$driver getInst] getMaster] getName]]} { continue }
-  set box [$driver getBBox]
-  set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
-  set far {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || ![string match "*sdlclkp*" [[[$iterm getInst] getMaster] getName]]} { continue }
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {abs($x - $x0) + abs($y - $y0) > 300000} { lappend far [list $iterm $x $y] }
-  }
-  if {$far eq {}} { continue }
-  incr fed [insert_group_buffers [split_groups $far 250000] gate_feeder]
-}
-puts "Gate feeders: $fed buffers"
-estimate_parasitics -placement
-
 # SRAM CLOCK PINS
 # Each SRAM clock pin joins the nearest ungated leaf net. A read port whose leaf
 # arrives less than 0.15 ns ahead of its earliest capture flop moves up the tree
@@ -266,12 +206,7 @@ for {set round 1} {$round <= 3} {incr round} {
 # A leaf whose sinks spread over more than 250 um (half perimeter) leaves its far
 # sinks over 150 ps of slew at typical. Its sinks are split in two along the longer
 # side, and each half gets a clkbuf_16 at its centre, so the leaf stays balanced.
-# A half can still span more than the limit, so the split is repeated on the new
-# leaves, up to three rounds: in route-13 a half of three slot registers spanned
-# 217 x 212 um and left one at 0.95 ns at tt.
 set split 0
-foreach round {1 2 3} {
-set split_round 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} { continue }
   set driver [driver_of $net]
@@ -284,7 +219,7 @@ foreach net [$block getNets] {
     set box [$iterm getBBox]
     lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
-  if {!$leaf || [llength $sinks] < 2} { continue }
+  if {!$leaf || [llength $sinks] < 4} { continue }
   set xs [lmap sink $sinks { lindex $sink 1 }]
   set ys [lmap sink $sinks { lindex $sink 2 }]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
@@ -307,10 +242,6 @@ foreach net [$block getNets] {
       -buffer_name leaf_split_buffer -net_name leaf_split
   }
   incr split
-  incr split_round
-}
-estimate_parasitics -placement
-if {$split_round == 0} { break }
 }
 puts "Leaf slew: $split leaves split"
 estimate_parasitics -placement
