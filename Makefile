@@ -9,11 +9,13 @@ NUM_CORES = 8
 ROUTE_CORES = 10
 
 # The routed repair mends slew, setup and hold from the routed database's extracted
-# parasitics and routes the changed nets again incrementally. Its detailed route
-# keeps the existing wires and goes on mending the violations left by the routing
-# stage: on route-13's database it repaired 99 cells and rerouted 472 nets, and its
-# ten iterations ended at 1,427 violations against 2,487 (run repair-1).
-ROUTED_REPAIR = 1
+# parasitics and routes the changed nets again incrementally; its detailed route
+# keeps the other wires. On route-13's database (run repair-1) it took the router's
+# violations from 2,487 to 1,427 and hold from -0.075 to +0.050 ns, but setup from
+# -0.61 to -2.50 ns: a setup repair buffer's new net, 177 um long, was routed with
+# 0.71 pF through the hub's west column. Off, the repair stage passes the routed
+# database on unchanged.
+ROUTED_REPAIR = 0
 
 FLOW_SDC = $(PROJECT_ROOT)/constraints/func.sdc
 WORK = $(PROJECT_ROOT)/build/railhead
