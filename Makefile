@@ -13,8 +13,8 @@ ROUTE_CORES = 10
 # keeps the other wires. On route-13's database (run repair-1) it took the router's
 # violations from 2,487 to 1,427 and hold from -0.075 to +0.050 ns, but setup from
 # -0.61 to -2.50 ns: a setup repair buffer's new net, 177 um long, was routed with
-# 0.71 pF through the hub's west column. Off, the repair stage passes the routed
-# database on unchanged.
+# 0.71 pF through the hub's west column. Off, the repair stage only goes on with
+# detailed routing on the routed database (route_more.tcl).
 ROUTED_REPAIR = 0
 
 FLOW_SDC = $(PROJECT_ROOT)/constraints/func.sdc
@@ -67,7 +67,7 @@ SECTIONS_cts = CLOCK_TREE
 INPUTS_route = flow/scripts/global_route.tcl flow/scripts/pre_global_route.tcl flow/scripts/antennas.tcl
 SECTIONS_route = ROUTING
 CORES_route = ROUTE_CORES=$(ROUTE_CORES)
-INPUTS_repair = flow/scripts/routed_repair.tcl
+INPUTS_repair = flow/scripts/routed_repair.tcl flow/scripts/route_more.tcl
 SECTIONS_repair =
 CORES_repair = ROUTE_CORES=$(ROUTE_CORES) ROUTED_REPAIR=$(ROUTED_REPAIR)
 INPUTS_final =
@@ -125,8 +125,9 @@ $(STAMPS)/route.done: $(STAMPS)/route.inputs $(STAMPS)/cts.done
 	touch $@
 
 # Timing, slew and hold repaired on the routed database from its extracted
-# parasitics. 5_route.odb is first restored from the detailed route, so a rerun
-# never repairs its own result, and the finish stage reads the repaired one.
+# parasitics (ROUTED_REPAIR = 1), or by default only more detailed routing on it.
+# 5_route.odb is first restored from the detailed route, so a rerun never repairs
+# its own result, and the finish stage reads the repaired one.
 RESULTS = $(WORK)/results/sky130hd/railhead/base
 
 $(STAMPS)/repair.done: $(STAMPS)/repair.inputs $(STAMPS)/route.done
@@ -136,7 +137,9 @@ ifeq ($(ROUTED_REPAIR),1)
 	cp $(RESULTS)/5_4_repair.odb $(RESULTS)/5_route.odb
 	cp $(RESULTS)/5_4_repair.sdc $(RESULTS)/5_route.sdc
 else
-	@echo "repair: routed repair is off (ROUTED_REPAIR = 0), the routed database goes on unchanged"
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/route_more.tcl RUN_LOG_NAME_STEM=5_4_more
+	cp $(RESULTS)/5_4_more.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_4_more.sdc $(RESULTS)/5_route.sdc
 endif
 	touch $@
 
