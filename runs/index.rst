@@ -452,6 +452,36 @@ are placed standard cells without taps, and area is their area without taps.
      - not run
      - not read
      - 35,414 (synthesis)
+   * - cts-10
+     - 881366b (gate feeders, repeated leaf splits; not kept)
+     - global route and repair
+     - -1.64 (global route, after repair)
+     - not read
+     - -0.01
+     - 179 (global route)
+     - not run
+     - not read
+     - 35,414 (synthesis)
+   * - repair-1
+     - 881366b (routed repair on route-13's database; not kept)
+     - routed repair and incremental detailed route
+     - -2.50 (ss, flow timer, extracted)
+     - -662.3 (ss)
+     - +0.050 (fast)
+     - not run
+     - 1,427 (router)
+     - not read
+     - 35,414 (synthesis)
+   * - more-1
+     - 4437e8b (ten more router iterations on route-13's database)
+     - detailed route
+     - -0.61 (ss, flow timer, extracted)
+     - -50.2 (ss)
+     - +0.24 (ss)
+     - not run
+     - 1,513 (router)
+     - not read
+     - 35,414 (synthesis)
 
 Records: ``place-1.rst``, ``place-4.rst``, ``cts-1.rst``, ``place-6.rst``,
-``place-7.rst``, ``cts-2.rst``, ``grt-2.rst``, ``cts-3.rst``, ``place-8.rst``, ``place-9.rst``, ``place-10.rst``, ``cts-4.rst``, ``grt-3.rst``, ``cts-5.rst``, ``route-1.rst``, ``route-2.rst``, ``route-3.rst``, ``route-4.rst``, ``route-5.rst``, ``place-11.rst``, ``cts-6.rst``, ``grt-4.rst``, ``place-12.rst``, ``cts-7.rst``, ``route-6.rst``, ``place-13.rst``, ``grt-5.rst``, ``route-7.rst``, ``cts-8.rst``, ``route-8.rst``, ``route-9.rst``, ``grt-6.rst``, ``clean-1.rst``, ``route-10.rst``, ``route-11.rst``, ``place-14.rst``, ``place-15.rst``, ``route-12.rst``, ``route-13.rst``, ``cts-9.rst``. The layout picture ``layout.png`` is of route-13.
+``place-7.rst``, ``cts-2.rst``, ``grt-2.rst``, ``cts-3.rst``, ``place-8.rst``, ``place-9.rst``, ``place-10.rst``, ``cts-4.rst``, ``grt-3.rst``, ``cts-5.rst``, ``route-1.rst``, ``route-2.rst``, ``route-3.rst``, ``route-4.rst``, ``route-5.rst``, ``place-11.rst``, ``cts-6.rst``, ``grt-4.rst``, ``place-12.rst``, ``cts-7.rst``, ``route-6.rst``, ``place-13.rst``, ``grt-5.rst``, ``route-7.rst``, ``cts-8.rst``, ``route-8.rst``, ``route-9.rst``, ``grt-6.rst``, ``clean-1.rst``, ``route-10.rst``, ``route-11.rst``, ``place-14.rst``, ``place-15.rst``, ``route-12.rst``, ``route-13.rst``, ``cts-9.rst``, ``cts-10.rst``, ``repair-1.rst``, ``more-1.rst``. The layout picture ``layout.png`` is of route-13.
