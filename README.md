@@ -7,33 +7,36 @@ cycle by fixed priority, earliest deadline, least laxity or guaranteed
 percentage. Threads wake on 32 event inputs and sleep on WFI. The host loads code
 and sets up threads through an AHB-Lite slave, and threads reach peripherals
 through an AHB-Lite master. The block is implemented flat on sky130hd at 80 MHz
-with ten SRAM macros. It is not signed off: detailed routing stops after ten
-iterations with violations left in the hub columns, and the routed database of
-run route-13 is open in routing, antennas, DRC, LVS, setup and hold slack,
-clocks and slew.
+with ten SRAM macros. It is not signed off: detailed routing stops after twenty
+iterations (ten in the routing stage, ten in the repair stage) with violations
+left in the hub columns, and the routed
+database of run clean-2 is open in routing, antennas, DRC, LVS, setup and hold
+slack, clocks and slew.
 
-![Routed block with fill, run route-13](runs/layout.png)
+![Routed block with fill, run clean-2](runs/layout.png)
 
 ## Targets and results
 
-Figures come from the runs named in the last column. route-13 is the flow of
-commit `4437e8b` (cap on placement at the instruction band's mouth, and a
-wider legalization after global route where the default reach fails), placed
-and given its tree by `make signoff` in the build folder and routed, streamed
-and signed off in a copy of the checkout with five routing threads where the
-Makefile fixes ten; a rerun by `make` can route differently in detail. clean-1
-is `make signoff` from a clean checkout of commit `f1bd9e6`, the flow before
-the cap: every stage from synthesis to GDS, the whole sign-off in both modes
-and the project's own checks. `runs/signoff.csv` was recorded from clean-1 and
-is now recorded from route-13 (`signoff run signoff/railhead.toml --record`,
-SIGNOFF OPEN), since the cap moved the wire length by 3.3%. route-12 added one
-site of padding beside every cell and routed worse, and was reverted. The
-current commit differs from it only in the port registers' clock buffer
-(clkbuf_4 for clkbuf_2, run cts-9), judged at global route and not yet routed.
-route-8 is the flow of `ce75c6e` without the repair at global-route parasitics, and
-cts-8 the tree of `ce75c6e`. route-10 and route-11 tried antenna repairs (see
-Open). Timing, power and IR drop rest on the SRAMs' typical-only Liberty with a
-10% derate and are estimates.
+Figures come from the runs named in the last column. clean-2 is `make
+signoff` in a fresh clone with an empty build folder, ending on commit
+`5813f4e`, the current flow: every stage from synthesis to GDS, the whole
+sign-off in both modes and the project's own checks, on eight threads and ten
+for routing. Its make was started again twice as the flow changed during the
+run (the stamps follow each stage's input content, so only changed stages ran
+again), and a stray make's routed repair wrote over its routed database once,
+which was copied back from the repair stage's own output before the finish
+(runs/clean-2.rst). clean-1 is `make signoff` from a clean checkout of commit
+`f1bd9e6`, the flow before the band mouth cap. route-13 is the cap's flow
+(`4437e8b`), routed on five threads in a copy of the checkout.
+`runs/signoff.csv` is recorded from clean-2 (`signoff run
+signoff/railhead.toml --record`, SIGNOFF OPEN). Against route-13, clean-2 adds
+the port registers' clkbuf_4 clock buffer (cts-9), scan_mode's nets in the
+global-route step's slew repair, and ten more iterations of detailed routing on
+the routed database (more-1). Tried and not kept: gate feeders and repeated
+leaf splits in the tree step (cts-10), and the routed repair (repair-1).
+route-10 and route-11 tried antenna repairs (see Open). Timing, power and IR
+drop rest on the SRAMs' typical-only Liberty with a 10% derate and are
+estimates.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -41,24 +44,24 @@ Open). Timing, power and IR drop rest on the SRAMs' typical-only Liberty with a
 | Taken branches, six and eight threads spinning | 1,000 per mille | 1,000 | bench, workload run |
 | Event latency, top-ranked thread | 9 cycles at most | 7 | bench, events run |
 | Woken divide behind another woken divide | 82 cycles, the stated exception | 82 | bench, divide run |
-| Line and branch coverage | 90% | 99.6% and 99.3% | sign-off, clean-1 (same RTL and bench in route-13, passed) |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 30, 20 | sign-off, clean-1 |
-| Bench on the synthesized and final netlists | pass | pass | sign-off, clean-1 |
-| Equivalence, final netlist to synthesis and RTL | pass | pass | sign-off, clean-1 |
-| Core clock, 12.5 ns at ss with OCV | setup slack 0 or more | +1.07 ns placed; -0.07 ns after the repair at global route; -1.04 ns extracted (87 endpoints; clean-1 -1.12 ns) | place-14, route-13, clean-1 |
-| Hold at every corner | 0 or more | +0.04 ns after the repair at global route; -0.002 ns extracted at ff on one endpoint (clean-1 +0.002 ns) | route-13, clean-1 |
-| Registers on port paths | within 0.5 ns (clk_core), 0.6 ns (clk_fabric) of the mean | 0.52 ns and within 0.6 ns extracted (clean-1 0.72 and 0.64) | route-13 |
-| Clock pin slew at tt | 150 ps | 949 ps on 102 pins (clean-1 531 ps on 74) | route-13 |
-| Port budgets, SDC, constraints and exceptions | as locked | pass | sign-off, clean-1 |
-| Routing on met1 to met4, zero DRC | 0 | 133 global-route overflow; 2,487 router violations, 571 in the DRC deck (clean-1 305, 2,577 and 605) | route-13 |
-| Every macro pin connected | all inputs on routed nets | 0 faults | `scripts/check_macro_pins.py`, clean-1 and route-13 |
-| Antennas | 0 | 666 nets (clean-1 627) | route-13 |
-| LVS | clean | 137 shorts (clean-1 132) | route-13 |
+| Line and branch coverage | 90% | 99.6% and 99.3% | sign-off, clean-2 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 30, 20 | sign-off, clean-2 |
+| Bench on the synthesized and final netlists | pass | pass | sign-off, clean-2 |
+| Equivalence, final netlist to synthesis and RTL | pass | pass | sign-off, clean-2 |
+| Core clock, 12.5 ns at ss with OCV | setup slack 0 or more | +1.07 ns placed; -0.15 ns after the repair at global route; -0.88 ns extracted (62 endpoints; route-13 -1.04 ns) | place-14, clean-2 |
+| Hold at every corner | 0 or more | +0.04 ns after the repair at global route; extracted +0.028 ns at ff, but -0.046 ns at ss (one endpoint) and -0.123 ns at tt (four), from hs_hsize[2] (route-13: -0.002 ns at ff) | clean-2 |
+| Registers on port paths | within 0.5 ns (clk_core), 0.6 ns (clk_fabric) of the mean | 0.44 ns and 0.84 ns extracted (42 of 206 clk_fabric port registers over; route-13 0.52 and 0.56) | clean-2 |
+| Clock pin slew at tt | 150 ps | 213 ps on 10 pins (route-13 949 ps on 102) | clean-2 |
+| Port budgets, SDC, constraints and exceptions | as locked | pass | sign-off, clean-2 |
+| Routing on met1 to met4, zero DRC | 0 | 123 global-route overflow; 1,277 router violations after twenty iterations, 294 in the DRC deck (route-13 133, 2,487 and 571) | clean-2 |
+| Every macro pin connected | all inputs on routed nets | 0 faults | `scripts/check_macro_pins.py`, clean-2 |
+| Antennas | 0 | 659 nets (route-13 666) | clean-2 |
+| LVS | clean | 73 shorts (route-13 137) | clean-2 |
 | Utilization (plan's definition) | 45% routed | 42.3% | route-9 (clean-1 not measured) |
 | Outline | 3.5:1 | core 3,500.6 x 1,003.7 um (3.49:1), die 3,519.92 x 1,025.44 um | doc/floorplan.rst |
-| Static IR drop per rail | 3% | 0.77% at 82.6 mW on the workload (clean-1 0.77% at 82.7 mW) | route-13 |
-| Synthesized cells | about 38,000 planned | 35,414 (32,489 logic) | clean-1 |
-| Scan | 8 chains | 7 of 587 or 588 on clk_core, 1 of 206 on clk_fabric, flushed | `scripts/scan_shift.py`, clean-1 and route-13 |
+| Static IR drop per rail | 3% | 0.77% at 82.6 mW on the workload | clean-2 |
+| Synthesized cells | about 38,000 planned | 35,414 (32,489 logic) | clean-1; 32,489 logic in clean-2 |
+| Scan | 8 chains | 7 of 587 or 588 on clk_core, 1 of 206 on clk_fabric, flushed | `scripts/scan_shift.py`, clean-2 |
 
 ## Status
 
@@ -76,43 +79,47 @@ Closed:
   the free flops, gates cloned across the register file and port registers
   balanced.
 - `make signoff` from a clean checkout (clean-1, commit `f1bd9e6`, about two
-  hours on this machine) builds the block from the committed files to GDS and
-  runs the whole sign-off in both modes and the project's own checks.
-- On route-13's routed database: design, size, bench, coverage, mutants,
+  hours on this machine; clean-2 in a fresh clone ending on `5813f4e`, see
+  above) builds the block from the committed files to GDS and runs the whole
+  sign-off in both modes and the project's own checks.
+- On clean-2's routed database: design, size, bench, coverage, mutants,
   gate-level simulation, equivalence, RTL, structure, crossings, placement,
   macros, supply grid, extraction, corners, SDC, constraints, exceptions, power
   and IR drop pass the sign-off, and removal passes at every corner. The
   project's own checks of `make signoff` (scan shift, four-state run, macro
   pins, clock tree, cell count) pass on it; the floorplan and scan targets
   check passed on route-9's database (clean-1's placement), and on this
-  commit's placement in CI.
+  commit's placement (the same as clean-2's) in CI.
 
 Open (each stands in `signoff/pending`):
 
-- Routing is not clean. Detailed routing stops after ten iterations with 2,487
-  violations (route-13; clean-1 2,577), 1,433 in the hub's west column and 878
-  in the east one, most of them met1 shorts and spacing; the worst 40 um tile
-  is now at the register channel's east mouth (561). In clean-1 they followed
-  the density of signal pins (runs/grt-6.rst), but one site of padding beside
-  every cell, which removed most pin-dense tiles, routed worse (route-12: 2,854,
-  setup -3.25 ns), and derating met1 in the hub columns detours nets over the
-  SRAMs (grt-5, route-13). DRC (571) and LVS (137 shorts) follow from these.
+- Routing is not clean. The routing stage's ten iterations leave 2,342
+  violations, and the repair stage's ten more on the routed database (more-1)
+  1,277 (clean-2; route-13 2,487 after ten), most of them met1 shorts and
+  spacing in the hub columns. In clean-1 they followed the density of signal
+  pins (runs/grt-6.rst), but one site of padding beside every cell, which
+  removed most pin-dense tiles, routed worse (route-12: 2,854, setup -3.25 ns),
+  and derating met1 in the hub columns detours nets over the SRAMs (grt-5,
+  route-13). DRC (294) and LVS (73 shorts) follow from these.
 - The placed design's global route (`make congestion`) still overflows at the
   instruction band's mouth. A cap on placement 60 um into the hub at the mouth
   (place-14) cut it from 17 to 4 and the total from 128 to 61, with placed
   slack +1.07 ns, and it is in the flow; the routing stage's global route
-  (30 rounds, clocks in) then has 133 overflow against clean-1's 305, 2 of
-  them at the band mouth (route-13). In `make congestion` three of the four gcells
+  (30 rounds, clocks in) then has 123 overflow in clean-2 (route-13 133, 2 of
+  them at the band mouth; clean-1 305). In `make congestion` three of the four gcells
   left lie at the north-east bank's south-east corner, where the band's
   traffic turns north into the hub; pushing the hub cells there away (place-15)
   moved the overflow onto the band's last column instead (20).
-- Timing after routing: setup -1.04 ns at ss on 87 endpoints (route-13), hold
-  -0.002 ns at ff on one endpoint, and 414 pins over the slew limit. The routing
-  stage now repairs at global-route parasitics (route-8 without it: -4.00 ns on
-  402 endpoints). The routed repair (`make repair ROUTED_REPAIR=1`) is off,
-  since on a routing with violations its incremental detailed route starts
-  over.
-- 666 nets break the antenna rule (route-13; clean-1 627). No antenna is repaired in the
+- Timing after routing: setup -0.88 ns at ss on 62 endpoints (clean-2), hold
+  -0.046 ns at ss and -0.123 ns at tt on the host bus input hs_hsize[2] (ff
+  passes), 392 pins over the slew limit at ss (worst 1.89 ns on clk_fabric's
+  trunk, which carries two gates that the tree step moved up) and 23 over
+  capacitance (register-file read data). The routing stage repairs at
+  global-route parasitics (route-8 without it: -4.00 ns on 402 endpoints).
+  The routed repair (`make repair ROUTED_REPAIR=1`) is off: on route-13's
+  database it mended hold but ended setup at -2.50 ns, one of its new nets
+  routed with 0.71 pF (repair-1).
+- 659 nets break the antenna rule (clean-2; route-13 666). No antenna is repaired in the
   flow, and global routing only counts them. Three repairs have been routed
   and judged, and each was dropped: after detailed routing (route-7, stopped
   on DPL-0036); at global route with a legalization reach of 1,500 um
@@ -123,14 +130,16 @@ Open (each stands in `signoff/pending`):
   more slack than the timing repair wins (route-11 reads +4.08 ns with
   placement parasitics and -2.26 ns at global route), and diodes beside the
   SRAM pins find no site within the legalizer's reach.
-- Registers on port paths are 0.52 ns from the mean on clk_core (route-13;
-  clk_fabric passes), and 102 clock pins exceed 150 ps of slew at tt (worst
-  949 ps, behind a peripheral slot gate). The gates that the tree step moves
-  up onto the root nets hang on long wires, and the port registers' own
-  clkbuf_2 buffers give 0.21 to 0.26 ns at tt: 98 of the 102 pins are such
-  port registers. The flow now uses clkbuf_4 there (cts-9: 0.24 against
-  0.41 ns at ss with placement parasitics, about the limit once extracted),
-  not yet routed.
+- Registers on port paths are 0.84 ns from the mean on clk_fabric (clean-2,
+  42 of 206 over, the host slave's read-data registers early; clk_core 0.44 ns
+  passes), and 10 clock pins exceed 150 ps of slew at tt (worst 213 ps; route-13
+  949 ps on 102). The port registers' own clkbuf_4 buffers (cts-9) brought the
+  slew down but likely leave the early registers early once extracted
+  (route-13's clkbuf_2 passed clk_fabric at 0.56 ns). Feeders for gates moved
+  up the tree and repeated leaf splits cut clock slew at placement but broke
+  setup into those gates' enables at global route (cts-10), and were dropped.
+- An antenna round after detailed routing also fails inside the routed repair
+  (10 of 743 diodes without a site, repair-1).
 - Utilization is 42.3% at the routed database against the 45% from which the
   plan derives the outline; the macro stacks fix the outline.
 - The locked cell limit reads as a planned size of 76,000; the project holds
@@ -154,7 +163,9 @@ the flow through global placement (`make ci-flow`), `signoff run
 signoff/railhead.toml --early` on the placed database, and
 `scripts/check_floorplan.py` with its self-test. `make place`, `make cts`,
 `make route`, `make repair` and `make gds` run the flow stage by stage (the
-repair stage passes the routed database on unchanged unless `ROUTED_REPAIR=1`), and
+repair stage runs ten more iterations of detailed routing on the routed
+database, or with `ROUTED_REPAIR=1` repairs timing from extracted parasitics
+first), and
 `make signoff` runs the whole sign-off and the project's own checks
 (`flow/checks.mk`).
 
