@@ -76,7 +76,9 @@ Sign-off
 ========
 
 SIGNOFF OPEN, 22 checks passed; open: routing, antenna, drc, lvs, slack, clocks,
-electrical. The record check passed against ``runs/signoff.csv`` (route-13's).
+electrical. The record check passed against ``runs/signoff.csv`` (route-13's). ``signoff run
+signoff/railhead.toml --record`` on the same files then wrote clean-2's figures
+to ``runs/signoff.csv`` (SIGNOFF OPEN, 21 passed, record not compared).
 
 .. list-table::
    :header-rows: 1
