@@ -8,14 +8,15 @@ PYTHON_EXE ?= python3
 NUM_CORES = 8
 ROUTE_CORES = 10
 
-# The routed repair mends slew, setup and hold from the routed database's extracted
-# parasitics and routes the changed nets again incrementally; its detailed route
-# keeps the other wires. On route-13's database (run repair-1) it took the router's
-# violations from 2,487 to 1,427 and hold from -0.075 to +0.050 ns, but setup from
-# -0.61 to -2.50 ns: a setup repair buffer's new net, 177 um long, was routed with
-# 0.71 pF through the hub's west column. Off, the repair stage only goes on with
-# detailed routing on the routed database (route_more.tcl).
-ROUTED_REPAIR = 0
+# The routed repair mends setup by sizing and hold by buffers, from the routed
+# database's extracted parasitics, and routes the changed nets again. On clean-2's
+# database (run repair-2) it took setup from -0.88 to -0.42 ns at ss. With setup
+# buffers as well, route-13's had fallen to -2.50 ns (repair-1). Its hold margin is
+# wider than the rest of the flow's, since the flow times only the slow and fast
+# corners and the sign-off's typical corner read the host-bus input registers
+# 0.1 ns worse than its fast one (repair-2).
+ROUTED_REPAIR = 1
+ROUTED_HOLD_MARGIN = 0.15
 
 FLOW_SDC = $(PROJECT_ROOT)/constraints/func.sdc
 WORK = $(PROJECT_ROOT)/build/railhead
@@ -67,9 +68,9 @@ SECTIONS_cts = CLOCK_TREE
 INPUTS_route = flow/scripts/global_route.tcl flow/scripts/pre_global_route.tcl flow/scripts/antennas.tcl
 SECTIONS_route = ROUTING
 CORES_route = ROUTE_CORES=$(ROUTE_CORES)
-INPUTS_repair = flow/scripts/routed_repair.tcl flow/scripts/route_more.tcl
+INPUTS_repair = flow/scripts/eco_route.tcl flow/scripts/routed_repair.tcl flow/scripts/route_more.tcl flow/scripts/antenna_diodes.tcl
 SECTIONS_repair =
-CORES_repair = ROUTE_CORES=$(ROUTE_CORES) ROUTED_REPAIR=$(ROUTED_REPAIR)
+CORES_repair = ROUTE_CORES=$(ROUTE_CORES) ROUTED_REPAIR=$(ROUTED_REPAIR) ROUTED_HOLD_MARGIN=$(ROUTED_HOLD_MARGIN)
 INPUTS_final =
 SECTIONS_final =
 
@@ -124,23 +125,29 @@ $(STAMPS)/route.done: $(STAMPS)/route.inputs $(STAMPS)/cts.done
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# Timing, slew and hold repaired on the routed database from its extracted
-# parasitics (ROUTED_REPAIR = 1), or by default only more detailed routing on it.
-# 5_route.odb is first restored from the detailed route, so a rerun never repairs
-# its own result, and the finish stage reads the repaired one.
+# The repair stage goes on with detailed routing on the routed database, then
+# mends timing from its extracted parasitics where ROUTED_REPAIR = 1, and puts
+# diodes on the nets that break an antenna rule. 5_route.odb is first restored
+# from the detailed route, so a rerun never repairs its own result, and the
+# finish stage reads the repaired one.
 RESULTS = $(WORK)/results/sky130hd/railhead/base
+ANTENNA_INPUT = $(if $(filter 1,$(ROUTED_REPAIR)),5_4_repair,5_4_more)
 
 $(STAMPS)/repair.done: $(STAMPS)/repair.inputs $(STAMPS)/route.done
 	$(ORFS) do-5_route do-5_route.sdc
-ifeq ($(ROUTED_REPAIR),1)
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/routed_repair.tcl RUN_LOG_NAME_STEM=5_4_repair
-	cp $(RESULTS)/5_4_repair.odb $(RESULTS)/5_route.odb
-	cp $(RESULTS)/5_4_repair.sdc $(RESULTS)/5_route.sdc
-else
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/route_more.tcl RUN_LOG_NAME_STEM=5_4_more
-	cp $(RESULTS)/5_4_more.odb $(RESULTS)/5_route.odb
-	cp $(RESULTS)/5_4_more.sdc $(RESULTS)/5_route.sdc
+ifeq ($(ROUTED_REPAIR),1)
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/routed_repair.tcl RUN_LOG_NAME_STEM=5_4_repair \
+	  HOLD_SLACK_MARGIN=$(ROUTED_HOLD_MARGIN)
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_4_repair_route \
+	  ECO_ROUTE_INPUT=5_4_repair_grt ECO_ROUTE_OUTPUT=5_4_repair
 endif
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/antenna_diodes.tcl RUN_LOG_NAME_STEM=5_4_diodes \
+	  ANTENNA_INPUT=$(ANTENNA_INPUT)
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_4_diodes_route \
+	  ECO_ROUTE_INPUT=5_4_diodes_placed ECO_ROUTE_OUTPUT=5_4_diodes
+	cp $(RESULTS)/5_4_diodes.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_4_diodes.sdc $(RESULTS)/5_route.sdc
 	touch $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.inputs $(STAMPS)/repair.done

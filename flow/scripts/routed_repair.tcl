@@ -76,7 +76,7 @@ proc signal_nets { block } {
 }
 
 # FIGURES BEFORE REPAIR
-load_design 5_route.odb 5_route.sdc
+load_design 5_4_more.odb 5_4_more.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -89,7 +89,7 @@ log_cmd global_route -start_incremental
 # over the SRAMs (DPL-0036).
 log_cmd estimate_parasitics -placement
 
-read_extraction 5_route
+read_extraction 5_4_more
 report_corners before
 
 # REPAIR
@@ -102,10 +102,11 @@ foreach net [signal_nets $block] {
   dict set pins_before [$net getName] [net_pins $net]
 }
 
-repair_design_helper
-# Buffer removal merges two nets' global routes, which fails on routes read back
-# from the database (GRT-0703)
-repair_timing_helper -setup -skip_buffer_removal
+# Setup is mended by sizing alone. A setup buffer's new net in repair-1 was routed
+# 177 um through the hub's west column with 0.71 pF and cost 1.9 ns. Buffer removal
+# merges two nets' global routes, which fails on routes read back from the
+# database (GRT-0703). Hold buffers stand beside their sinks.
+repair_timing_helper -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing_helper -hold
 
 set added 0
@@ -161,28 +162,5 @@ puts "Nets to route after repair: $unrouted"
 log_cmd global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/5_4_repair_congestion.rpt
 
-set route_args {}
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-lappend route_args -output_drc $::env(REPORTS_DIR)/5_4_repair_drc.rpt -verbose 1
-log_cmd detailed_route {*}$route_args
-
-# No antenna is repaired here. Diodes after detailed routing found no site for
-# ten of 743 (DPL-0036, run repair-1, as in route-7), which stopped the stage.
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_repair_antennas.log
-
-# FILL AND SUPPLIES
-log_cmd filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-write_db $::env(RESULTS_DIR)/5_4_repair.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_repair.sdc
-
-read_extraction 5_4_repair
-report_corners after
+write_db $::env(RESULTS_DIR)/5_4_repair_grt.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_repair_grt.sdc
