@@ -11,12 +11,11 @@ ROUTE_CORES = 10
 # The routed repair mends setup by sizing and hold by buffers, from the routed
 # database's extracted parasitics, and routes the changed nets again. On clean-2's
 # database (run repair-2) it took setup from -0.88 to -0.42 ns at ss. With setup
-# buffers as well, route-13's had fallen to -2.50 ns (repair-1). Its hold margin is
-# wider than the rest of the flow's, since the flow times only the slow and fast
-# corners and the sign-off's typical corner read the host-bus input registers
-# 0.1 ns worse than its fast one (repair-2).
+# buffers as well, route-13's had fallen to -2.50 ns (repair-1). A hold margin of
+# 0.15 ns, against the typical corner's misses that the flow does not time, took
+# 572 buffers, still left 0.053 ns on scan paths and failed the padding check
+# after legalization (repair-3), so the flow's own margin stays.
 ROUTED_REPAIR = 1
-ROUTED_HOLD_MARGIN = 0.15
 
 FLOW_SDC = $(PROJECT_ROOT)/constraints/func.sdc
 WORK = $(PROJECT_ROOT)/build/railhead
@@ -70,7 +69,7 @@ SECTIONS_route = ROUTING
 CORES_route = ROUTE_CORES=$(ROUTE_CORES)
 INPUTS_repair = flow/scripts/eco_route.tcl flow/scripts/routed_repair.tcl flow/scripts/route_more.tcl flow/scripts/antenna_diodes.tcl
 SECTIONS_repair =
-CORES_repair = ROUTE_CORES=$(ROUTE_CORES) ROUTED_REPAIR=$(ROUTED_REPAIR) ROUTED_HOLD_MARGIN=$(ROUTED_HOLD_MARGIN)
+CORES_repair = ROUTE_CORES=$(ROUTE_CORES) ROUTED_REPAIR=$(ROUTED_REPAIR)
 INPUTS_final =
 SECTIONS_final =
 
@@ -137,8 +136,7 @@ $(STAMPS)/repair.done: $(STAMPS)/repair.inputs $(STAMPS)/route.done
 	$(ORFS) do-5_route do-5_route.sdc
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/route_more.tcl RUN_LOG_NAME_STEM=5_4_more
 ifeq ($(ROUTED_REPAIR),1)
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/routed_repair.tcl RUN_LOG_NAME_STEM=5_4_repair \
-	  HOLD_SLACK_MARGIN=$(ROUTED_HOLD_MARGIN)
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/routed_repair.tcl RUN_LOG_NAME_STEM=5_4_repair
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_4_repair_route \
 	  ECO_ROUTE_INPUT=5_4_repair_grt ECO_ROUTE_OUTPUT=5_4_repair
 endif
