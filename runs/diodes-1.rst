@@ -4,7 +4,9 @@ diodes-1
 
 A first antenna repair on the routed database with diodes only in free sites
 (``flow/scripts/antenna_diodes.tcl``), on clean-2's ``5_4_more.odb``. Run in a
-copy of the checkout on ten threads, then finish, GDS and ``signoff run --only
+copy of the checkout on ten threads, with a version of the script that was never
+committed (that of ``f723ebc`` with an incremental global route of the changed
+nets), then finish, GDS and ``signoff run --only
 antenna,routing,slack,clocks,electrical,parasitics,drc,lvs`` on six. Not kept:
 the nets' new global routes wrecked timing.
 

@@ -4,7 +4,7 @@ diodes-2
 
 The diodes of diodes-1, with the changed nets routed again only in detail, on
 repair-2's database (clean-2's routed database after the routed repair). Run
-in a copy of the checkout on ten threads, then finish, GDS and ``signoff run
+with the scripts of commit ``f723ebc`` in a copy of the checkout on ten threads, then finish, GDS and ``signoff run
 --only antenna,routing,slack,clocks,electrical,parasitics,drc,lvs`` on five.
 This is the repair stage's antenna step as it now stands in the flow.
 

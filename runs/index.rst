@@ -492,6 +492,46 @@ are placed standard cells without taps, and area is their area without taps.
      - 1,277 (router), 294 (deck)
      - not read
      - 35,414 (synthesis)
+   * - place-16
+     - b92d9c2 (five floorplan and cap trials at the band mouth; none kept)
+     - detailed placement and make congestion
+     - +0.47 to +1.08 / +5.06 to +6.01
+     - 0
+     - +0.13 to +0.16
+     - 90 to 1,975 (14 to 164 at the band mouth)
+     - not run
+     - not read
+     - 35,414 (synthesis)
+   * - repair-2
+     - f723ebc (routed repair, setup by sizing, on clean-2's database)
+     - routed repair, incremental detailed route, GDS
+     - -0.42 (ss, extracted)
+     - -7.5 (ss)
+     - -0.053 (tt); +0.045 (ff)
+     - not run
+     - 1,350 (router), 301 (deck)
+     - not read
+     - 35,414 (synthesis)
+   * - diodes-1
+     - f723ebc (diodes, nets routed globally again; not kept)
+     - antenna diodes, detailed route, GDS
+     - -7.42 (ss, extracted)
+     - -2,155 (ss)
+     - -1.97 (ss)
+     - not run
+     - 2,849 (router), 736 (deck)
+     - not read
+     - 35,414 (synthesis)
+   * - diodes-2
+     - f723ebc (diodes on repair-2's database, old guides)
+     - antenna diodes, detailed route, GDS
+     - -0.45 (ss, extracted)
+     - -7.7 (ss)
+     - -0.067 (tt); +0.046 (ff)
+     - not run
+     - 1,238 (router), 255 (deck)
+     - not read
+     - 35,414 (synthesis)
 
 Records: ``place-1.rst``, ``place-4.rst``, ``cts-1.rst``, ``place-6.rst``,
-``place-7.rst``, ``cts-2.rst``, ``grt-2.rst``, ``cts-3.rst``, ``place-8.rst``, ``place-9.rst``, ``place-10.rst``, ``cts-4.rst``, ``grt-3.rst``, ``cts-5.rst``, ``route-1.rst``, ``route-2.rst``, ``route-3.rst``, ``route-4.rst``, ``route-5.rst``, ``place-11.rst``, ``cts-6.rst``, ``grt-4.rst``, ``place-12.rst``, ``cts-7.rst``, ``route-6.rst``, ``place-13.rst``, ``grt-5.rst``, ``route-7.rst``, ``cts-8.rst``, ``route-8.rst``, ``route-9.rst``, ``grt-6.rst``, ``clean-1.rst``, ``route-10.rst``, ``route-11.rst``, ``place-14.rst``, ``place-15.rst``, ``route-12.rst``, ``route-13.rst``, ``cts-9.rst``, ``cts-10.rst``, ``repair-1.rst``, ``more-1.rst``, ``clean-2.rst``. The layout picture ``layout.png`` is of clean-2.
+``place-7.rst``, ``cts-2.rst``, ``grt-2.rst``, ``cts-3.rst``, ``place-8.rst``, ``place-9.rst``, ``place-10.rst``, ``cts-4.rst``, ``grt-3.rst``, ``cts-5.rst``, ``route-1.rst``, ``route-2.rst``, ``route-3.rst``, ``route-4.rst``, ``route-5.rst``, ``place-11.rst``, ``cts-6.rst``, ``grt-4.rst``, ``place-12.rst``, ``cts-7.rst``, ``route-6.rst``, ``place-13.rst``, ``grt-5.rst``, ``route-7.rst``, ``cts-8.rst``, ``route-8.rst``, ``route-9.rst``, ``grt-6.rst``, ``clean-1.rst``, ``route-10.rst``, ``route-11.rst``, ``place-14.rst``, ``place-15.rst``, ``route-12.rst``, ``route-13.rst``, ``cts-9.rst``, ``cts-10.rst``, ``repair-1.rst``, ``more-1.rst``, ``clean-2.rst``, ``place-16.rst``, ``repair-2.rst``, ``diodes-1.rst``, ``diodes-2.rst``. The layout picture ``layout.png`` is of clean-2.

@@ -4,7 +4,8 @@ repair-2
 
 The routed repair again, now with setup mended by sizing alone, on clean-2's
 routed database (``5_4_more.odb``, after the repair stage's ten more router
-iterations). Run in a copy of the checkout on four threads, then finish, GDS
+iterations). Run with the scripts of commit ``f723ebc`` in a copy of the checkout
+on four threads, then finish, GDS
 and ``signoff run --only antenna,routing,slack,clocks,electrical,parasitics,drc,lvs``
 on six.
 

@@ -7,11 +7,11 @@ cycle by fixed priority, earliest deadline, least laxity or guaranteed
 percentage. Threads wake on 32 event inputs and sleep on WFI. The host loads code
 and sets up threads through an AHB-Lite slave, and threads reach peripherals
 through an AHB-Lite master. The block is implemented flat on sky130hd at 80 MHz
-with ten SRAM macros. It is not signed off: detailed routing stops after twenty
-iterations (ten in the routing stage, ten in the repair stage) with violations
-left in the hub columns, and the routed
-database of run clean-2 is open in routing, antennas, DRC, LVS, setup and hold
-slack, clocks and slew.
+with ten SRAM macros. It is not signed off: detailed routing leaves violations
+in the hub columns after forty iterations (ten in the routing stage, ten more on
+the routed database, ten after the routed timing repair and ten after the
+antenna diodes), and the routed database is open in routing, antennas, DRC, LVS,
+setup and hold slack, clocks and slew.
 
 ![Routed block with fill, run clean-2](runs/layout.png)
 
@@ -116,20 +116,18 @@ Open (each stands in `signoff/pending`):
   trunk, which carries two gates that the tree step moved up) and 23 over
   capacitance (register-file read data). The routing stage repairs at
   global-route parasitics (route-8 without it: -4.00 ns on 402 endpoints).
-  The routed repair (`make repair ROUTED_REPAIR=1`) is off: on route-13's
-  database it mended hold but ended setup at -2.50 ns, one of its new nets
-  routed with 0.71 pF (repair-1).
-- 659 nets break the antenna rule (clean-2; route-13 666). No antenna is repaired in the
-  flow, and global routing only counts them. Three repairs have been routed
-  and judged, and each was dropped: after detailed routing (route-7, stopped
-  on DPL-0036); at global route with a legalization reach of 1,500 um
-  (route-10: 217 nets left, setup -2.81 ns, hold -0.27 ns, 1,099 slew misses);
-  and at global route with jumpers first and diodes within the default reach
-  (route-11: 309 nets left, setup -3.87 ns on 319 endpoints, 952 slew misses,
-  the worst on a diode). The global route's rerouting after each repair costs
-  more slack than the timing repair wins (route-11 reads +4.08 ns with
-  placement parasitics and -2.26 ns at global route), and diodes beside the
-  SRAM pins find no site within the legalizer's reach.
+  The routed repair is on again with setup mended by sizing alone: on
+  clean-2's database it reached -0.42 ns at ss and left hold missing only at
+  tt (-0.053 ns, repair-2, in a copy of the checkout).
+- 659 nets break the antenna rule in clean-2. The repair stage now puts up to
+  four diodes beside each violating pin, in sites left free, and routes those
+  nets again within their old guides: on repair-2's database that left 175 nets
+  with setup at -0.45 ns (diodes-2, run in a copy of the checkout; diodes-1,
+  with the nets routed globally again, lost 6.5 ns). The pins left would need
+  more than four diodes, mostly on nets into the SRAMs and on the longest met4
+  nets. Earlier repairs that legalized their diodes with every other cell
+  stopped on DPL-0036 (route-7, repair-1) or lost up to 3.9 ns of setup at
+  global route (route-10, route-11).
 - Registers on port paths are 0.84 ns from the mean on clk_fabric (clean-2,
   42 of 206 over, the host slave's read-data registers early; clk_core 0.44 ns
   passes), and 10 clock pins exceed 150 ps of slew at tt (worst 213 ps; route-13
@@ -138,8 +136,6 @@ Open (each stands in `signoff/pending`):
   (route-13's clkbuf_2 passed clk_fabric at 0.56 ns). Feeders for gates moved
   up the tree and repeated leaf splits cut clock slew at placement but broke
   setup into those gates' enables at global route (cts-10), and were dropped.
-- An antenna round after detailed routing also fails inside the routed repair
-  (10 of 743 diodes without a site, repair-1).
 - Utilization is 42.3% at the routed database against the 45% from which the
   plan derives the outline; the macro stacks fix the outline.
 - The locked cell limit reads as a planned size of 76,000; the project holds
@@ -164,8 +160,8 @@ signoff/railhead.toml --early` on the placed database, and
 `scripts/check_floorplan.py` with its self-test. `make place`, `make cts`,
 `make route`, `make repair` and `make gds` run the flow stage by stage (the
 repair stage runs ten more iterations of detailed routing on the routed
-database, or with `ROUTED_REPAIR=1` repairs timing from extracted parasitics
-first), and
+database, repairs timing from its extracted parasitics, which `ROUTED_REPAIR=0`
+leaves out, and puts diodes on the pins that break an antenna rule), and
 `make signoff` runs the whole sign-off and the project's own checks
 (`flow/checks.mk`).
 
