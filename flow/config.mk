@@ -103,11 +103,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(RAILHEAD_FLOW_DIR)/scripts/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(RAILHEAD_FLOW_DIR)/scripts/antennas.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
-# The stock stage repairs antennas after detailed routing and legalizes the diodes.
-# In run route-7 five of 703 diodes found no site (DPL-0036), and the stage stopped
-# without writing the database after 1 h 42 min of routing. Global routing only
-# counts them (antennas.tcl), so no antenna is repaired yet, and the sign-off
-# lists them.
+# The stock stage repairs antennas after detailed routing and legalizes the diodes
+# with every other cell. In run route-7 five of 703 diodes found no site (DPL-0036)
+# and the stage stopped after 1 h 42 min of routing. The repair stage puts its
+# diodes into free sites instead (antenna_diodes.tcl), and global routing only
+# counts the violations (antennas.tcl).
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # Detailed routing ends after 10 rounds in place of the stock 64, and the
 # sign-off lists what is left. On this floorplan the rounds after the tenth took

@@ -3,16 +3,16 @@ railhead,bench_branch_ipc_permille,1000
 railhead,bench_event_latency_cycles,7
 railhead,bench_event_latency_exception_cycles,82
 railhead,bench_ipc_permille,1000
-railhead,cell_area_um2,360919
+railhead,cell_area_um2,363522
 railhead,core_area_um2,3.51348e+06
 railhead,die_area_um2,3.60947e+06
-railhead,excepted_endpoints,4245
+railhead,excepted_endpoints,4255
 railhead,exceptions,17
-railhead,hold_slack_ns,-0.123446
+railhead,hold_slack_ns,-0.066569
 railhead,max_delays_ns,95
 railhead,period_ns,12.5
-railhead,power_mw,82.5769
-railhead,setup_slack_ns,-0.877602
+railhead,power_mw,82.5886
+railhead,setup_slack_ns,-0.445111
 railhead,synth_cells,35414
-railhead,timed_endpoints,22093
-railhead,wire_length_um,2.77139e+06
+railhead,timed_endpoints,22098
+railhead,wire_length_um,2.76974e+06
