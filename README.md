@@ -82,8 +82,10 @@ Closed:
   fresh clone ending on `5813f4e`) builds the block from the committed files to
   GDS and runs the whole sign-off in both modes and the project's own checks;
   repair-3 ran it again from the repair stage on (see above).
-- On repair-3's routed database: design, size, bench, coverage, mutants, gate-level simulation, equivalence, RTL, structure, crossings, placement, macros, supply grid, extraction, corners, SDC, constraints, exceptions, power, IR drop and goals pass the sign-off. The
-  project's own checks of `make signoff` (scan shift, four-state run, macro
+- On repair-3's routed database: design, size, bench, coverage, mutants,
+  gate-level simulation, equivalence, RTL, structure, crossings, placement,
+  macros, supply grid, extraction, corners, SDC, constraints, exceptions, power,
+  IR drop and goals pass the sign-off. The project's own checks of `make signoff` (scan shift, four-state run, macro
   pins, clock tree, cell count) pass on it; the floorplan and scan
   targets check passes on this commit's placement (clean-2's) in CI.
 
@@ -104,16 +106,16 @@ Open (each stands in `signoff/pending`):
   14 to 164), while changes far from the mouth move it between 4 and 22. The
   routing stage's global route has 123 overflow in clean-2. Cutting the traffic
   through the mouth is the next step.
-- Timing after routing: setup -0.45 ns at ss on 41 endpoints, worst in
-  fetch to decode (u_fetch.d_thread[0] to u_decode.o_control[11]) (repair-3; clean-2 -0.88 ns). The routed repair mends setup by
-  sizing only, since its setup buffers' new nets detoured (repair-1: -2.50 ns).
+- Timing after routing: setup -0.45 ns at ss on 41 endpoints, worst from
+  u_fetch.d_thread[0] to u_decode.o_control[11] (repair-3; clean-2 -0.88 ns).
+  The routed repair mends setup by sizing only, since its setup buffers' new nets detoured (repair-1: -2.50 ns).
   Hold misses only at tt (-0.067 ns on 3 host-bus input registers),
   a corner that the flow does not time; a 0.15 ns hold margin took 572 buffers
   and failed the padding check. 428 pins are over the slew limit at ss
   (worst on clk_fabric's trunk) and 26 over capacitance (register-file read
   data).
-- 175 nets break the antenna rule (clean-2 659). The diodes of the repair
-  stage cover every pin that four diodes can lift (diodes-2); the pins left need
+- 175 nets break the antenna rule (clean-2 659). The repair stage puts
+  diodes on every pin that four diodes can lift (diodes-2); most pins left need
   more, mostly on nets into the SRAMs (whose inputs the LEF copies give 0.06 um2
   of gate) and on the longest met4 nets, and a few are new on the rerouted nets
   or have a diode joined above the violating layer.
