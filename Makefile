@@ -33,7 +33,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   RTL_FILES="$(RTL_FILES)" \
   NUM_CORES=$(NUM_CORES)
 
-.PHONY: all synth floorplan place cts route repair final gds ci-flow place-report congestion picture views clean-flow FORCE
+.PHONY: all synth floorplan place cts route repair final gds ci-flow place-report congestion congestion-check picture views clean-flow FORCE
 all: final
 
 # SRAM VIEWS
@@ -168,9 +168,25 @@ place-report: place
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=place_report \
 	  REPORT_DB=3_place.odb
 
-# Global route of the placed database, for congestion at the band mouths
+# Global route of the placed database, for congestion at the band mouths. The
+# router's final table must be in the log, and its total overflow must agree with
+# the presence of the congestion report that the region table reads.
+LOGS = $(WORK)/logs/sky130hd/railhead/base
+REPORTS = $(WORK)/reports/sky130hd/railhead/base
 congestion: place
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/congestion.tcl RUN_LOG_NAME_STEM=congestion
+	$(MAKE) --no-print-directory congestion-check
+
+congestion-check:
+	@awk '/Final congestion report/ {final = 1} \
+	  final && $$1 == "Total" {total = $$NF; found = 1} \
+	  /^OVERFLOW BY REGION/ {table = 1} \
+	  END {if (!found || !table) {print "congestion: no final congestion table or region table in the log"; exit 1} \
+	       print "Total overflow at global route: " total; exit (total > 0) ? 10 : 0}' $(LOGS)/congestion.log; \
+	status=$$?; \
+	if [ $$status -ne 0 ] && [ $$status -ne 10 ]; then exit 1; fi; \
+	if [ $$status -eq 10 ] && [ ! -e $(REPORTS)/congestion_place.rpt ]; then echo "congestion: overflow left but no report"; exit 1; fi; \
+	if [ $$status -eq 0 ] && [ -e $(REPORTS)/congestion_place.rpt ]; then echo "congestion: no overflow but a report"; exit 1; fi
 
 # Layout picture of a database: make picture DB=3_place
 DB = 3_place

@@ -100,12 +100,14 @@ corrected plan, and DR-23 and DR-24 from flow runs.
      - The copies sit against the north and south rings with a middle
        channel in line with both bands, and nets are counted against tracks
        at every mouth.
-     - global-route congestion of runs place-4 to place-9
-       (``make congestion``) and the routing stage of route-5. It still
-       fails: after the instruction select was split by band half and the
-       hub's west column widened, the band mouth still overflows (231 in
-       place-9) and the routing stage leaves 2,352 overflow, most of it in
-       the hub's west column
+     - global-route congestion of runs place-4 to place-17
+       (``make congestion``) and the routing stages of route-5 to clean-2.
+       At placement it passes: with the routing stage's thirty rounds the
+       placed design routes with no overflow, the band mouths included
+       (place-17; place-9 left 231 at the mouth, place-14 4 after ten
+       rounds). After the tree it still fails: the routing stage's global
+       route leaves 123 overflow in clean-2, 5 of it at the instruction band
+       mouth (2,352 in route-1)
    * - DR-9
      - Macro arrays flush with the core edge left 54 tied port-1 pins with no
        track in front of them, and south pins over a macro could not reach

@@ -268,7 +268,7 @@ pins on both sides of the mouth and at least one pin within its height.
 
 The instruction band mouth carries 1.7 times its tracks and the register
 channel's west side 1.2 times. Global routing of the placed database with the
-routing stage's layer settings (``make congestion``, ten rip-up rounds, clock
+routing stage's layer settings (``make congestion`` as it ran until place-17, ten rip-up rounds, clock
 nets left out until the tree exists) gives this overflow, in gcells of 6.9 um:
 
 .. list-table::
@@ -335,6 +335,14 @@ mirrored so that those pins face the hub (run place-11), the same stage leaves
 rest at the register file's and the banks' pin edges (run grt-4). With met1 and
 met2 derated as detailed routing finds them the overflow is still 9,436, so the
 hub columns stay short of tracks once cell pins are counted.
+
+Later floorplans (the band mouth cap of place-14) left 4 at the instruction
+band mouth after ten rounds. Since run place-17 ``make congestion`` routes with
+the routing stage's own thirty rounds, and the placed design then routes with no
+overflow at all (clean-2's placement; none at the mouths on two other
+placements, whose ten-round figures were 22 and 10). After the tree, with the
+clock nets in, the routing stage's global route still leaves 123 overflow, 5 of
+it at the instruction band mouth (clean-2).
 
 Utilization
 ===========

@@ -1,13 +1,17 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 
-# Global route with the routing stage's layer settings. Ten rounds of rip-up are
-# enough to compare floorplans, and far quicker than fifty. The clocks have no tree
-# yet, so their nets are left out.
+# Global route with the routing stage's layer settings and its own arguments
+# (GLOBAL_ROUTE_ARGS: thirty rounds of rip-up). The clocks have no tree yet, so
+# their nets are left out. Ten rounds, as before run place-17, stopped with
+# overflow that the next five to twenty rounds remove (4 at the band mouth on
+# place-14's placement at ten rounds, none at fifteen or thirty).
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 set report_file $::env(REPORTS_DIR)/congestion_place.rpt
-global_route -congestion_report_file $report_file -allow_congestion -congestion_iterations 10 \
-  -skip_large_fanout_nets 200 -verbose
+# The router writes the report only when overflow is left, so an old one goes first
+file delete -force $report_file {*}[glob -nocomplain $::env(REPORTS_DIR)/congestion_place-*.rpt]
+global_route -congestion_report_file $report_file -skip_large_fanout_nets 200 \
+  {*}$::env(GLOBAL_ROUTE_ARGS)
 
 # OVERFLOW BY REGION
 proc macro_box {pattern} {
@@ -42,9 +46,16 @@ set totals [dict create]
 foreach {name x1 y1 x2 y2} $regions {
   dict set totals $name [list 0 0]
 }
-set stream [open $report_file]
-set text [read $stream]
-close $stream
+# No report means no overflow; the Makefile holds that against the router's own
+# final table in the log.
+set text ""
+if {[file exists $report_file]} {
+  set stream [open $report_file]
+  set text [read $stream]
+  close $stream
+} else {
+  puts "The router wrote no congestion report: no overflow is left."
+}
 foreach {- overflow x1 y1 x2 y2} [regexp -all -inline \
     {overflow:(\d+)\s*\n\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $text] {
   set x [expr {($x1 + $x2) / 2.0}]

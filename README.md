@@ -51,7 +51,7 @@ with a 10% derate and are estimates.
 | Registers on port paths | within 0.5 ns (clk_core), 0.6 ns (clk_fabric) of the mean | 0.45 ns and 0.85 ns extracted (42 of 206 clk_fabric port registers over) | repair-3 |
 | Clock pin slew at tt | 150 ps | 213 ps on 10 pins | repair-3 |
 | Port budgets, SDC, constraints and exceptions | as locked | pass | sign-off, repair-3 |
-| Routing on met1 to met4, zero DRC | 0 | 123 global-route overflow (clean-2); 1,238 router violations after forty iterations, 255 in the DRC deck (clean-2 1,277 and 294) | clean-2, repair-3 |
+| Routing on met1 to met4, zero DRC | 0 | global-route overflow 0 placed (place-17), 123 after the tree (clean-2); 1,238 router violations after forty iterations, 255 in the DRC deck (clean-2 1,277 and 294) | place-17, clean-2, repair-3 |
 | Every macro pin connected | all inputs on routed nets | 0 faults | `scripts/check_macro_pins.py`, repair-3 |
 | Antennas | 0 | 175 nets (clean-2 659) | repair-3 |
 | LVS | clean | 70 shorts (clean-2 73) | repair-3 |
@@ -82,6 +82,11 @@ Closed:
   fresh clone ending on `5813f4e`) builds the block from the committed files to
   GDS and runs the whole sign-off in both modes and the project's own checks;
   repair-3 ran it again from the repair stage on (see above).
+- The placed design routes globally with no overflow, the band mouths
+  included, with the routing stage's thirty rounds (`make congestion`,
+  place-17, on clean-2's placement). The figure of 4 at the instruction band
+  mouth of place-14 to place-16 was the overflow left after ten rounds, where
+  `make congestion` used to stop.
 - On repair-3's routed database: design, size, bench, coverage, mutants,
   gate-level simulation, equivalence, RTL, structure, crossings, placement,
   macros, supply grid, extraction, corners, SDC, constraints, exceptions, power,
@@ -99,13 +104,9 @@ Open (each stands in `signoff/pending`):
   but one site of padding beside every cell routed worse (route-12: 2,854, setup
   -3.25 ns), and derating met1 in the hub columns detours nets over the SRAMs
   (grt-5, route-13). DRC (255) and LVS (70 shorts) follow from these.
-- The placed design's global route (`make congestion`) still overflows at the
-  instruction band's mouth: 4 with the mouth cap of place-14 (17 without). The
-  three gcells at the north-east bank's south-east corner lie in a region at
-  about 95% of its tracks, and five floorplan changes there missed (place-16:
-  14 to 164), while changes far from the mouth move it between 4 and 22. The
-  routing stage's global route has 123 overflow in clean-2. Cutting the traffic
-  through the mouth is the next step.
+- After the tree, with the clock nets in, the routing stage's global route
+  leaves 123 overflow after its thirty rounds (clean-2), 5 of it at the
+  instruction band mouth, 18 in the band and 11 in the register channel.
 - Timing after routing: setup -0.45 ns at ss on 41 endpoints, worst from
   u_fetch.d_thread[0] to u_decode.o_control[11] (repair-3; clean-2 -0.88 ns).
   The routed repair mends setup by sizing only, since its setup buffers' new nets detoured (repair-1: -2.50 ns).
@@ -154,7 +155,8 @@ repair stage runs ten more iterations of detailed routing on the routed
 database, repairs timing from its extracted parasitics, which `ROUTED_REPAIR=0`
 leaves out, and puts diodes on the pins that break an antenna rule), and
 `make signoff` runs the whole sign-off and the project's own checks
-(`flow/checks.mk`).
+(`flow/checks.mk`). `make congestion` routes the placed design globally with
+the routing stage's settings and tables its overflow by region.
 
 ## Layout of the repository
 
