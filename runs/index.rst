@@ -542,6 +542,26 @@ are placed standard cells without taps, and area is their area without taps.
      - 1,238 (router), 255 (deck)
      - not read
      - 35,414 (synthesis)
+   * - cts-11
+     - 8a69414 with no gate moves onto trunk nets (not kept)
+     - GDS and whole sign-off
+     - -0.84 (ss, extracted)
+     - -13.3 (ss)
+     - +0.096 (tt); +0.061 (ff)
+     - not read
+     - 1,082 (router), 242 (deck)
+     - not read
+     - 35,414 (synthesis)
+   * - capbuf-1
+     - 8a69414 with SRAM output buffers in the routed repair (not kept)
+     - routed repair and ECO detailed route on repair-3's database
+     - -2.18 (slow, extracted)
+     - -317 (slow)
+     - +0.050 (fast)
+     - not run
+     - 1,215 (router)
+     - not read
+     - 35,414 (synthesis)
    * - place-17
      - this commit (make congestion with the routing stage's thirty rounds)
      - make congestion on clean-2's placement
@@ -554,4 +574,4 @@ are placed standard cells without taps, and area is their area without taps.
      - 35,414 (synthesis)
 
 Records: ``place-1.rst``, ``place-4.rst``, ``cts-1.rst``, ``place-6.rst``,
-``place-7.rst``, ``cts-2.rst``, ``grt-2.rst``, ``cts-3.rst``, ``place-8.rst``, ``place-9.rst``, ``place-10.rst``, ``cts-4.rst``, ``grt-3.rst``, ``cts-5.rst``, ``route-1.rst``, ``route-2.rst``, ``route-3.rst``, ``route-4.rst``, ``route-5.rst``, ``place-11.rst``, ``cts-6.rst``, ``grt-4.rst``, ``place-12.rst``, ``cts-7.rst``, ``route-6.rst``, ``place-13.rst``, ``grt-5.rst``, ``route-7.rst``, ``cts-8.rst``, ``route-8.rst``, ``route-9.rst``, ``grt-6.rst``, ``clean-1.rst``, ``route-10.rst``, ``route-11.rst``, ``place-14.rst``, ``place-15.rst``, ``route-12.rst``, ``route-13.rst``, ``cts-9.rst``, ``cts-10.rst``, ``repair-1.rst``, ``more-1.rst``, ``clean-2.rst``, ``place-16.rst``, ``repair-2.rst``, ``diodes-1.rst``, ``diodes-2.rst``, ``repair-3.rst``, ``place-17.rst``. The layout picture ``layout.png`` is of repair-3.
+``place-7.rst``, ``cts-2.rst``, ``grt-2.rst``, ``cts-3.rst``, ``place-8.rst``, ``place-9.rst``, ``place-10.rst``, ``cts-4.rst``, ``grt-3.rst``, ``cts-5.rst``, ``route-1.rst``, ``route-2.rst``, ``route-3.rst``, ``route-4.rst``, ``route-5.rst``, ``place-11.rst``, ``cts-6.rst``, ``grt-4.rst``, ``place-12.rst``, ``cts-7.rst``, ``route-6.rst``, ``place-13.rst``, ``grt-5.rst``, ``route-7.rst``, ``cts-8.rst``, ``route-8.rst``, ``route-9.rst``, ``grt-6.rst``, ``clean-1.rst``, ``route-10.rst``, ``route-11.rst``, ``place-14.rst``, ``place-15.rst``, ``route-12.rst``, ``route-13.rst``, ``cts-9.rst``, ``cts-10.rst``, ``repair-1.rst``, ``more-1.rst``, ``clean-2.rst``, ``place-16.rst``, ``repair-2.rst``, ``diodes-1.rst``, ``diodes-2.rst``, ``repair-3.rst``, ``place-17.rst``, ``cts-11.rst``, ``capbuf-1.rst``. The layout picture ``layout.png`` is of repair-3.

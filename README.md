@@ -32,8 +32,11 @@ the routed repair with setup mended by sizing alone (repair-2) and up to four
 diodes beside each pin that breaks an antenna rule, put into free sites and
 routed within the nets' old guides (diodes-2). Tried and not kept: diodes whose
 nets were routed globally again (diodes-1), a 0.15 ns hold margin in the routed
-repair (repair-3's first attempt), and five floorplan changes at the band mouth
-(place-16). Timing, power and IR drop rest on the SRAMs' typical-only Liberty
+repair (repair-3's first attempt), five floorplan changes at the band mouth
+(place-16), a tree step that keeps clock gates off the trunk nets (cts-11: hold
+at tt and port registers better, setup -0.84 ns and clock slew worse) and
+buffers on SRAM outputs in the routed repair (capbuf-1: a rerouted net
+detoured, setup -2.18 ns). Timing, power and IR drop rest on the SRAMs' typical-only Liberty
 with a 10% derate and are estimates.
 
 | Target (specification) | Limit | Measured | Run |
