@@ -1,11 +1,12 @@
 kind = "block"
 kit = "sky130hd"
 
-# Twice the planned 38,000 cells, as a ceiling on synthesis
+# Twice the planned 38,000 cells; with size_ratio 1.0 this is the ceiling on synthesis
 cells = 76000
 
 [limits]
 ir_drop_pct = 3
+size_ratio = 1.0
 
 [routing]
 top_layer = "met4"
@@ -70,5 +71,12 @@ figure = "bench_ipc_permille"
 min = 1000
 
 [[goal]]
-figure = "bench_max_event_latency_cycles"
+figure = "bench_event_latency_cycles"
 max = 9
+
+# OUTLINE
+# The least outline at 3.5:1 that the two-high macro stacks allow, kept at RTL freeze
+# because it already gives more placeable area than the cells need at 45%
+[[goal]]
+figure = "die_area_um2"
+max = 3609500

@@ -133,8 +133,9 @@ Open (each stands in `signoff/pending`):
   but broke the gates' enables at global route (cts-10).
 - Utilization is 42.3% at the routed database against the 45% from which the
   plan derives the outline; the macro stacks fix the outline.
-- The locked cell limit reads as a planned size of 76,000; the project holds
-  synthesis to 1.5 times the planned 38,000 with its own check.
+- The locked cell limit of 76,000 is the sign-off's ceiling on synthesis
+  (size ratio 1.0); the project's own check holds synthesis to 1.5 times the
+  planned 38,000 as well.
 
 ## Tools
 
