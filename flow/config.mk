@@ -25,9 +25,12 @@ export ADDITIONAL_LIBS = $(SRAM_LIBS)
 export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 
 # CORNERS
-# The SRAMs have only a typical view, used at both corners with the SDC's 10% derate.
-export CORNERS = slow fast
+# The sign-off checks hold at the typical corner too, so the flow times and repairs
+# all three. The SRAMs have only a typical view, used at every corner with the
+# SDC's 10% derate.
+export CORNERS = slow typ fast
 export SLOW_LIB_FILES = $(STDCELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
+export TYP_LIB_FILES = $(STDCELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIBS)
 export FAST_LIB_FILES = $(STDCELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
 
 # Enable flops have a scan twin with a second mux in the data path, so plain muxes are used instead.
