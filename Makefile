@@ -3,6 +3,9 @@ FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 PYTHON_EXE ?= python3
 
+# The flow's configuration reads the kit's path, so it must reach the flow's own make
+export PDK_ROOT FLOW_HOME
+
 # Fixed, so that runs repeat exactly. Detailed routing takes most of the run and
 # gets more threads.
 NUM_CORES = 8
