@@ -213,3 +213,4 @@ signoff: gds
 	$(MAKE) --no-print-directory checks && exit $$status
 
 include flow/checks.mk
+include flow/eco_function.mk

@@ -910,3 +910,54 @@ After the reset
   usual, but none reaches the bus until the master has finished any transfer
   it started before the reset.
 * After a fabric reset the master is idle and serves the slots at once.
+
+
+ECO revision
+============
+
+The ECO revision has the same ports, registers and address maps. Only the
+host's data-memory transfers and the loads and stores of threads differ, as
+below. Cycles are core cycles counted as in the host request table, where the
+core takes the request in cycle 0.
+
+Host data-memory transfers
+--------------------------
+
+A host data-memory transfer is answered in cycle ``6 + w``, where ``w`` is
+the number of E cycles that the host waits for data-memory port 0 from its
+first try in cycle 4. ``w`` is 0 unless a hard-real-time access is in E in
+cycle 4, and it is at most 10. ``hs_hreadyout`` stays low for the whole wait,
+so a data phase can grow by up to seven ``clk_fabric`` cycles. The ECO
+revision's specification gives the arbitration and the starvation counter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome in the ECO revision
+   * - Host and a thread with HRT set on data memory in one E cycle
+     - The thread's access is made and the host waits. The order of the
+       two accesses is that of their E cycles, so the thread's comes first.
+   * - Host and a thread with HRT clear on data memory in one E cycle
+     - The host's access is made. The thread's access is refused and issued
+       again, and it takes effect after the host's.
+   * - Host grant and a load or store of any thread
+     - The grant is announced three cycles ahead, and S withholds every load
+       and store for one cycle, so the two never share an E cycle and no
+       access is refused for a grant. Each host request gets at most one
+       grant.
+   * - HRT of a thread changing while the host waits
+     - The flag registered at the start of each E cycle decides that cycle
+   * - Core reset while the host waits
+     - The transfer gets ERROR. A write that has not had its port cycle is
+       not done.
+   * - Fabric reset while the host waits
+     - The request is dropped. A write is done in full if it had its port
+       cycle before the core saw the reset, and not at all otherwise. The
+       next request starts a new count.
+
+As in the base revision, the host cannot choose its cycle against a thread's,
+so the order of a host access and a thread access to one word is free at the
+ports. The outcomes above are what a testbench that measures the host's wait
+or the threads' retries can see.

@@ -733,6 +733,79 @@ set win data memory over the host. The host then waits with
 ``hs_hreadyout`` low until a 3-bit starvation counter grants it once. The
 flags already sit in a bank beside the data-memory arbiter in the base
 revision, and the thread tag of every access is brought there, so the change
-adds a flag select, the counter and the grant logic. It is limited to 150
-cells, and its flops join existing clock-tree leaves and scan chains. Macros,
-clock tree and all other placement stay frozen.
+adds a flag select, the counter and the grant logic in ``rh_lsu``. It is
+limited to 150 cells, and its flops join existing clock-tree leaves and scan
+chains. Macros, clock tree and all other placement stay frozen. The RTL,
+reference model and testbench of the ECO are patches in ``eco/`` on the
+frozen sources, and ``make eco-src`` applies them to a copy.
+
+Arbitration
+-----------
+
+A host data-memory request is announced in cycle 1 as in the base revision,
+and the host first tries data-memory port 0 in the E cycle of the issue it was
+announced with, cycle 4. S withholds nothing for this try. In that E cycle and
+in every later one until the host is served:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - In E with the host's try
+     - Outcome
+   * - No data-memory access
+     - The host takes the port.
+   * - An access of a thread whose HRT flag is clear
+     - The host takes the port. The access is refused and issued again, so
+       its thread loses three cycles.
+   * - An access of a thread whose HRT flag is set
+     - The thread takes the port, the host waits, and the starvation counter
+       counts one.
+
+The flag is HRT as registered at the start of the E cycle. The counter counts
+the losses of the request in service, so it counts cycles in a row, since the
+host is served in the first E cycle without a hard-real-time access. When it
+reaches 7 the host stops trying, and in the next cycle a grant is announced
+in the same way as the base revision's host slot. S withholds every load and
+store in that cycle, those of hard-real-time threads included, and the host
+takes the port in the E cycle of that issue, three cycles later. A grant
+therefore never meets a thread access in E. A hard-real-time access that
+would have been selected in the announcement cycle is selected one cycle
+later and is never refused. The longest wait is seven losses (cycles 4 to 10)
+and the grant (announced in cycle 11, port in cycle 14).
+
+The counter clears when the host is served, by a try or by the grant, when the
+host slave drops the request, and by core reset. Every request starts from 0,
+so it gets at most one grant. The host's step in ``rh_host_regs`` waits while
+the host waits, and the answer follows its port cycle by two cycles as in the
+base revision. A request served in cycle ``4 + w`` is answered in cycle
+``6 + w``, with ``w`` at most 10.
+
+Resets in the wait
+------------------
+
+* A core reset clears the request, the counter and a grant in flight with the
+  rest of the core. The slave answers the waiting transfer with ERROR, as in
+  the base revision. A write whose port cycle has not come is not done.
+* A fabric reset makes the slave drop the request, which the core sees two
+  core cycles later. From then on the host no longer tries, the counter is 0,
+  and a grant already announced leaves its port cycle unused. A write is done
+  in full if its port cycle came before the drop, and not at all otherwise.
+* The first transfer after either reset ends is served as in the base
+  revision, and its request starts with the counter at 0.
+
+Event latency
+-------------
+
+The first handler load of a hard-real-time thread is never refused for the
+host. It wins every try, and when its S cycle is the announcement cycle of a
+grant it is withheld for that cycle, selected in cycle 4 and in E in cycle 7,
+within the goal of 9. The first handler load of a thread whose flag is clear
+can meet a try in E and be refused, and it then reaches E in cycle 10. In the
+ECO revision the goal of 9 cycles therefore holds for hard-real-time threads
+and for every first instruction that is not a data-memory access, but not for
+a data-memory access of a thread without the flag while the host accesses data
+memory. The base revision's announcement cannot be kept for these threads,
+because S withholds by cycle for all threads at once, and a withhold that
+spared only the flagged threads would need the flags at the scheduler, far
+from the arbiter region.
