@@ -7,7 +7,8 @@ cases through it, and every fault that held is listed below with its fix and
 the testbench run, flow run or floorplan check that covers it, or the
 reason it is not yet covered. DR-1 to DR-16
 come from the first review, DR-17 to DR-22 from a second review of the
-corrected plan, and DR-23 and DR-24 from flow runs.
+corrected plan, DR-23 and DR-24 from flow runs, and DR-25 to DR-27 from
+working the ECO revision's rule through the base revision's pipeline.
 
 .. list-table::
    :header-rows: 1
@@ -226,7 +227,13 @@ corrected plan, and DR-23 and DR-24 from flow runs.
      - Host accesses are announced three cycles ahead, and S withholds loads
        and stores only in the colliding cycle, so a withheld first load
        reaches E in cycle 7.
-     - events run, host-slot sweep (``FIGURE event_latency_cycles``)
+     - events run, host-slot sweep (``FIGURE event_latency_cycles``). In the
+       ECO revision the grant is announced in the same way, so a
+       hard-real-time first load that meets it reaches E in cycle 7. The ECO
+       events run measured 6 in 42 of its 43 latencies and 7 in one trial of
+       its grant sweep, and the model's unit test finds the grant on the
+       first load's S cycle. DR-25 gives the case of a thread without the
+       flag.
    * - DR-22
      - A sleeping thread ran one stale instruction after the host replaced
        its handler, because the buffered word was not refetched on wake.
@@ -257,3 +264,44 @@ corrected plan, and DR-23 and DR-24 from flow runs.
        the registers east of the register file.
      - runs route-7 (cause), cts-8 (global-route overflow 1,039 to 305),
        route-8
+   * - DR-25
+     - In the ECO revision the host's ordinary tries are not announced,
+       since S withholds by cycle for every thread and a hard-real-time
+       access must not be held back. The first handler load of a thread
+       whose flag is clear can then meet a try in E, is refused, and reaches
+       E in cycle 10.
+     - Serious
+     - None within the ECO's limits. Withholding only unflagged threads
+       would need the flags at the scheduler's select logic, far from the
+       arbiter region and inside the one-cycle select loop. The
+       specification states that the 9-cycle goal holds in the ECO revision
+       for hard-real-time threads, and for other threads only when their
+       first instruction is not a data-memory access or the host leaves
+       data memory alone.
+     - model unit test (a flag-clear first load refused, 10 cycles). The
+       testbench does not measure it on the RTL.
+   * - DR-26
+     - The host's answer cycle is fixed by the step counter in
+       ``rh_host_regs``, which sits in the hub's west column about 0.8 mm
+       from the arbiter, and the grant's withhold enters fetch. The ECO
+       cannot keep every changed cell in the arbiter region.
+     - Minor
+     - The step counter holds on one new net from the arbiter (about two
+       gates in ``rh_host_regs``), and fetch's ``host_slot`` input moves
+       from the host's announcement to the arbiter's grant announcement
+       with no new cell in fetch. Both nets cross the hub and may need
+       buffers. All other new cells, the four flops among them, are in
+       ``rh_lsu``.
+     - synthesis of the patched RTL (35,475 cells against 35,424, four
+       more flops) and the ECO's database stage, which places and counts
+       the change
+   * - DR-27
+     - The arbiter's choice now depends on ``dmem_request``, which is
+       decoded late in E from the address sum, and it selects the lane
+       address, data and enables at the data-memory macro pins. In the base
+       revision that select came from a flop.
+     - Minor
+     - None in the RTL. The ECO's timing sign-off must time this path to
+       the macro pins at the slow corner.
+     - the ECO's timing sign-off, not yet run
+

@@ -809,3 +809,48 @@ memory. The base revision's announcement cannot be kept for these threads,
 because S withholds by cycle for all threads at once, and a withhold that
 spared only the flagged threads would need the flags at the scheduler, far
 from the arbiter region.
+
+Verification
+------------
+
+The ECO revision has its own testbench and model, patched from the base
+ones, and keeps the base revision's twelve runs. Every base check stays in
+its run, and the ECO's directed cases are added to four of them. Streaming
+threads for these cases run an unrolled loop of 240 loads of one word, so
+that six or seven of them keep a data-memory access in E in almost every
+cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - ECO cases
+   * - host
+     - A read with no traffic gives the reference wait. With seven streaming
+       hard-real-time threads, four reads and a write each wait for their
+       own grant (10 E cycles in the model, 6 or 7 more fabric wait states
+       than the reference on the RTL). With the flags clear the reads are
+       served at their first try, and the model counts the refused loads.
+   * - events
+     - Thread 0, hard real time and ranked first, wakes 24 times with a
+       data-memory load as its first instruction while seven streaming
+       hard-real-time threads starve a host write in flight, with the event
+       swept against the write. The base runs' host-slot sweep now shows the
+       hard-real-time first load winning (6 cycles).
+   * - reset_core
+     - A core reset after the fourth loss of a waiting host write: ERROR,
+       the write is not done, and a data-memory access in the first fabric
+       cycle after the reset still gets ERROR.
+   * - reset_fabric
+     - A fabric reset that the core sees after the fifth loss of a waiting
+       host write: the write is not done, the streams go on, and a
+       data-memory read in the first fabric cycle after the reset waits for
+       a grant of its own.
+
+The testbench checks each wait against the model's E cycles converted to
+fabric cycles, with two cycles either way for the crossings. It measures the
+host's wait only in fabric cycles, so it cannot tell a grant after six
+losses from one after seven. The model's unit tests check the count exactly,
+the grant on a hard-real-time first load, and the 10-cycle case of a thread
+without the flag.

@@ -7,11 +7,11 @@
 ECO_SRC = build/eco/src
 ECO_EDIT = build/eco/edit
 ECO_TREES = rtl tb tests model
-ECO_PATCHES = eco/rtl.patch
+ECO_PATCHES = eco/rtl.patch eco/model.patch eco/bench.patch
 ECO_PYTHON ?= python3
 
 PATCH_rtl = rtl
-PATCH_model = model/machine.py model/script.py model/test_model.py
+PATCH_model = model/machine.py model/script.py model/replay.py model/test_model.py
 PATCH_bench = tb tests model/make_cases.py
 
 .PHONY: eco-src eco-edit eco-patches eco-function eco-model-test
