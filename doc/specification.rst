@@ -794,6 +794,22 @@ Resets in the wait
 * The first transfer after either reset ends is served as in the base
   revision, and its request starts with the counter at 0.
 
+Size
+----
+
+The change adds four flops in ``rh_lsu`` (``host_wait_q`` and the three
+bits of ``starve_q``). Like ``host_e_q`` beside them they are on
+``clk_core``, outside every clock gate, with an asynchronous reset, so they
+map to ``dfrtp`` and the flow's scan step makes them ``sdfrtp`` in a core
+chain. Synthesized alone with the flow's library, the new arbitration logic
+is 31 cells with its four flops, against 3 cells for the base revision's, and
+the step counter of ``rh_host_regs`` with its hold is 12 cells against 11.
+The ECO therefore adds about 30 cells before buffers on the two nets that
+leave the arbiter (DR-26 in the design review). The flow's synthesis of the
+whole patched RTL gives 35,475 cells against 35,424 for the base revision
+and 4 flops more, but its mapping of the rest of the design moves as well,
+so only the cone above measures the ECO.
+
 Event latency
 -------------
 
@@ -828,9 +844,10 @@ cycle.
      - ECO cases
    * - host
      - A read with no traffic gives the reference wait. With seven streaming
-       hard-real-time threads, four reads and a write each wait for their
-       own grant (10 E cycles in the model, 6 or 7 more fabric wait states
-       than the reference on the RTL). With the flags clear the reads are
+       hard-real-time threads, four reads, a write and a read of the
+       written word each wait for their own grant (10 E cycles in the
+       model). The five reads are checked on the RTL, where they waited 6
+       or 7 fabric cycles more than the reference. With the flags clear the reads are
        served at their first try, and the model counts the refused loads.
    * - events
      - Thread 0, hard real time and ranked first, wakes 24 times with a
