@@ -36,14 +36,14 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   RTL_FILES="$(RTL_FILES)" \
   NUM_CORES=$(NUM_CORES)
 
-.PHONY: all synth floorplan place cts route repair final gds ci-flow place-report congestion congestion-check picture views clean-flow FORCE
+.PHONY: all synth floorplan place cts route repair final gds ci-flow place-report congestion congestion-check picture macro-views clean-flow FORCE
 all: final
 
 # SRAM VIEWS
 # The Liberty copies drop the 0.04 ns pin transition limit, which no driver meets at
 # the slow corner. The LEF copies give every input a gate area, so the flow repairs
 # antennas on nets into the macros.
-views: $(foreach sram,$(SRAMS),$(VIEWS)/$(sram).lib $(VIEWS)/$(sram).lef)
+macro-views: $(foreach sram,$(SRAMS),$(VIEWS)/$(sram).lib $(VIEWS)/$(sram).lef)
 
 $(VIEWS)/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib Makefile
 	@mkdir -p $(@D)
@@ -84,7 +84,7 @@ PREVIOUS_repair = route
 PREVIOUS_final = repair
 
 define stage_inputs
-$(STAMPS)/$(1).inputs: $(if $(PREVIOUS_$(1)),$(STAMPS)/$(PREVIOUS_$(1)).inputs) views FORCE
+$(STAMPS)/$(1).inputs: $(if $(PREVIOUS_$(1)),$(STAMPS)/$(PREVIOUS_$(1)).inputs) macro-views FORCE
 	@mkdir -p $$(@D)
 	@{ $(if $(PREVIOUS_$(1)),cat $(STAMPS)/$(PREVIOUS_$(1)).inputs;) \
 	   $(if $(strip $(INPUTS_$(1))),sha256sum $(INPUTS_$(1));) \
@@ -206,10 +206,15 @@ clean-flow:
 
 # SIGN-OFF
 # The whole run of the sign-off command on the final database and GDS, then the
-# project's own checks. Open items stand in signoff/pending.
+# project's own checks and the hand-off views with their read-back. Open items
+# stand in signoff/pending.
 .PHONY: signoff
 signoff: gds
 	signoff run signoff/railhead.toml; status=$$?; \
-	$(MAKE) --no-print-directory checks && exit $$status
+	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory -k views; \
+	$(MAKE) --no-print-directory views-check || status=1; \
+	exit $$status
 
 include flow/checks.mk
+include flow/views.mk
