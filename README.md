@@ -174,5 +174,5 @@ the routing stage's settings and tables its overflow by region.
 | `flow/` | ORFS configuration and hook scripts |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `scripts/` | the project's own checks |
-| `doc/` | specification, interface, floorplan, design review |
+| `doc/` | specification, interface, floorplan, design review, [integration notes](doc/integration.rst) |
 | `runs/` | table of runs and a record of each run that decided something |
