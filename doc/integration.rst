@@ -28,26 +28,33 @@ listed under Sources at the end. The tables are replaced from each later
 ``make signoff``. The ECO revision has not been built yet, so no figure of it
 is given.
 
-The base revision's files are in ``build/railhead/results/sky130hd/railhead/base/``:
+``make views`` writes the hand-off views of a revision into
+``build/handoff/REVISION/`` (``REVISION`` is ``railhead`` or ``railhead_eco``),
+and ``make views-check`` reads each one back with the tool that consumes it and
+holds it to the database (run views-1 on repair-3's database):
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - View
-     - File
+     - Content
    * - Layout
-     - ``6_final.gds``, ``6_final.def``
-   * - Netlist
-     - ``6_final.v``
+     - GDS of the routed block with fill, and an abstract LEF with every
+       signal pin on its edge and the met5 straps as ``VDD`` and ``VSS`` pins
+   * - Timing models
+     - Liberty at the slow and fast corners, each written with only its own
+       corner loaded, for the functional mode
+   * - Netlists
+     - Verilog with and without supply pins
    * - Parasitics
-     - ``6_final.spef``
+     - SPEF at the slow (max RC), typical and fast (min RC) corners
    * - Constraints
-     - ``constraints/func.sdc`` (function) and ``constraints/shift.sdc`` (scan
-       shift), as the sign-off reads them
+     - the SDC of each mode and corner as the sign-off applied it
 
-The Makefile does not yet write a LEF abstract or a Liberty model of the
-block, so for now the chip must take the pins and wiring from the DEF.
+The timing models carry no on-chip-variation derate and list ``VDD`` and
+``VSS`` as plain input pins. The LEF obstructs every layer over the whole
+block, met5 included, apart from the strap pins.
 
 
 Outline and pins
