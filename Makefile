@@ -36,7 +36,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   RTL_FILES="$(RTL_FILES)" \
   NUM_CORES=$(NUM_CORES)
 
-.PHONY: all synth floorplan place cts route repair final gds ci-flow place-report congestion congestion-check picture views clean-flow FORCE
+.PHONY: all synth floorplan place cts route repair final gds ci-flow place-report congestion congestion-check picture density-map views clean-flow FORCE
 all: final
 
 # SRAM VIEWS
@@ -63,7 +63,7 @@ INPUTS_synth = $(RTL_FILES) $(FLOW_SDC) $(foreach sram,$(SRAMS),$(VIEWS)/$(sram)
 SECTIONS_synth = DESIGN CORNERS SYNTHESIS
 INPUTS_floorplan = $(foreach sram,$(SRAMS),$(VIEWS)/$(sram).lef) flow/scripts/scan_replace.tcl flow/scripts/macros.tcl flow/scripts/tapcell.tcl flow/scripts/pdn.tcl
 SECTIONS_floorplan = FLOORPLAN
-INPUTS_place = flow/scripts/pins.tcl flow/scripts/scan_stitch.tcl flow/scripts/supplies.tcl flow/scripts/place_repair.tcl flow/scripts/pre_detail_place.tcl
+INPUTS_place = flow/scripts/pins.tcl flow/scripts/scan_stitch.tcl flow/scripts/supplies.tcl flow/scripts/place_repair.tcl flow/scripts/pre_detail_place.tcl flow/scripts/sram_pins.tcl flow/scripts/release_pins.tcl flow/scripts/pin_padding.tcl
 SECTIONS_place = PLACEMENT
 INPUTS_cts = flow/scripts/tie_padding.tcl flow/scripts/pre_cts.tcl flow/scripts/clock_taps.tcl flow/scripts/post_cts.tcl
 SECTIONS_cts = CLOCK_TREE
@@ -200,6 +200,18 @@ picture:
 	  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 	  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
 	  $(foreach sram,$(SRAMS),$(VIEWS)/$(sram).lef)
+
+# Density map of a database, by tiles of 20 um: cell density, signal pins per um2 and,
+# given a router report, its violations. make density-map DB=3_place, or with
+# MAP_DB=path/5_route.odb VIOLATIONS=path/5_4_diodes_drc.rpt for another build.
+MAP_DB = $(RESULTS)/$(DB).odb
+MAP_PNG = $(WORK)/pictures/$(notdir $(basename $(MAP_DB)))-density.png
+density-map:
+	@mkdir -p $(WORK)/pictures
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/density_map.tcl RUN_LOG_NAME_STEM=density_map \
+	  MAP_DB=$(abspath $(MAP_DB)) MAP_CELLS=$(WORK)/pictures/map_cells.tsv MAP_BOXES=$(WORK)/pictures/map_boxes.tsv
+	$(PYTHON_EXE) flow/scripts/density_map.py $(WORK)/pictures/map_cells.tsv $(WORK)/pictures/map_boxes.tsv \
+	  $(MAP_PNG) $(VIOLATIONS)
 
 clean-flow:
 	rm -rf $(WORK)

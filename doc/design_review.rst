@@ -7,7 +7,7 @@ cases through it, and every fault that held is listed below with its fix and
 the testbench run, flow run or floorplan check that covers it, or the
 reason it is not yet covered. DR-1 to DR-16
 come from the first review, DR-17 to DR-22 from a second review of the
-corrected plan, and DR-23 and DR-24 from flow runs.
+corrected plan, and DR-23 to DR-26 from flow runs.
 
 .. list-table::
    :header-rows: 1
@@ -257,3 +257,28 @@ corrected plan, and DR-23 and DR-24 from flow runs.
        the registers east of the register file.
      - runs route-7 (cause), cts-8 (global-route overflow 1,039 to 305),
        route-8
+   * - DR-25
+     - Detailed routing left 1,238 violations in the hub columns of repair-3,
+       978 of them met1 shorts and spacing faults at cell pins, in tiles of
+       0.35 signal pins per um2 or more (7.7 a tile, against 0.01 below 0.20)
+       where gates at drive 1 abut.
+     - Serious
+     - Masters of 0.6 pins per um2 or more are padded by a site on their right
+       in legalization. Padding every cell (route-12) and a density cap on the
+       hub rows at the register channel (place-20) were tried and not kept.
+     - runs place-18 (map) and place-19 (no pin-dense cells abut, placed
+       slack +0.88 ns). Routing is not yet run on it; if the next full run
+       still leaves the hub columns unroutable, the floorplan is redesigned
+       within the locked outline and reviewed before it runs.
+   * - DR-26
+     - Register-file read data reached its capture flops over up to 163 um
+       at placement, and 26 read-data pins of repair-3 carried up to 248 fF
+       against the macro's 27.56 fF. Most antenna pins left were SRAM inputs
+       at the end of long nets.
+     - Serious
+     - Capture flops of the register file and data memory and the last driver
+       of every SRAM input are placed beside their pins before global
+       placement. The register file's write port faces the ring, so its
+       drivers stand at the hub corners, up to 269 um away.
+     - run place-19 (read-data load 7.2 fF at most on those macros); the
+       bounds in doc/floorplan.rst, SRAM pin wires. Not yet routed.

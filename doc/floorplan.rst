@@ -344,6 +344,120 @@ placements, whose ten-round figures were 22 and 10). After the tree, with the
 clock nets in, the routing stage's global route still leaves 123 overflow, 5 of
 it at the instruction band mouth (clean-2).
 
+Density in the hub columns
+==========================
+
+Detailed routing fails in the hub columns, not in the bands. Of the 1,238
+violations that the router left on repair-3's routed database, 703 are met1
+shorts and 275 met1 spacing faults, and 849 of those 978 lie within 1 um of a
+pin of one of their own nets, so they are pin-access faults. Counted in tiles
+of 20 um (``make density-map``, run place-18), they follow the density of
+signal pins far more than the cell density:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Signal pins per um2 of rows
+     - Tiles
+     - Violations
+     - Per tile
+   * - below 0.20
+     - 1,390
+     - 8
+     - 0.01
+   * - 0.20 to 0.30
+     - 576
+     - 329
+     - 0.57
+   * - 0.30 to 0.35
+     - 118
+     - 182
+     - 1.54
+   * - 0.35 and more
+     - 94
+     - 719
+     - 7.65
+
+Tiles of 80% cell density and more hold fewer violations (0.40 a tile) than
+tiles of 60 to 80% (1.2 to 2.0), so density alone is not the cause. In the 30
+tiles with ten violations or more, the one- to four-input gates at drive 1
+(``nand2_1``, ``nor2_1``, ``nand3_1`` and the like, about 0.8 pins per um2)
+make up 61% of the cells, against 48% in tiles of 50% density or more without
+violations. Repair buffers are 14% of the cells there and 16% elsewhere, and
+the diodes 0.27 and 0.23 a tile, so neither piles up. Fill is inserted after
+detailed routing and plays no part.
+
+We therefore keep pin-dense cells apart rather than spreading the hub:
+
+- Every master with 0.6 signal pins per um2 or more gets one site of padding on
+  its right in legalization (``flow/scripts/pin_padding.tcl``). That selects the
+  30 gates at drive 1 whose pins leave no free site, and leaves inverters,
+  buffers and flops as they are. A padded ``nand2_1`` has 3 pins over 4 sites,
+  0.6 pins per um2, and no two padded cells abut.
+- Global placement is not padded. Padding every cell (place-15, route-12)
+  lengthened the global route by 8% and routed worse, and a density cap on the
+  hub rows in line with the register channel (place-20) pushed hub logic into
+  the instruction band, which then overflowed.
+
+The padding holds in the placement stage's legalization. The later stages
+legalize without it, so their new buffers may take a padded site.
+
+
+SRAM pin wires
+==============
+
+The capture flop of every read-data bit of the register file and the data
+memory, and the last driver of every SRAM input, are placed beside their pins
+before global placement (``flow/scripts/sram_pins.tcl``) and held there until
+the repair at placement. A driver whose only load is the macro is moved. A net
+that also reaches another macro or other logic gets a ``buf_4`` for this
+macro's pins. Instruction-bank read data goes to the prefetch entries of all
+eight threads and the host read register behind a bank select, nine flops a
+bit, so those flops stay with the placer in the instruction band.
+
+Read data leaves a macro after the falling edge and is captured at the next
+rising edge. The half cycle (6.25 ns) less the macro's output delay (0.484 ns at
+its largest load, 0.53 ns with the 10% derate) and the 0.375 ns of
+uncertainty leaves over 5 ns, far more
+than any wire in the core needs, so the bound on the output wire is the
+macro's capacitance limit of 27.56 fF, the last point of its delay table. A
+flop's D pin takes 1.7 fF. In repair-3's extracted parasitics a read-data net
+carried 0.20 fF per um of the distance from its pin to its farthest load
+(median), and 0.245 fF per um at the 90th percentile, since routes detour.
+
+Inputs carry 0.06 um2 of gate in the macro LEF copies. met3 and met4 are
+0.8 um thick, so a wire on them has 1.6 um2 of side area per um of length. The side-area
+ratio limit of 400 then allows 15 um on one layer without the driver's
+diffusion, and the 2,956 that a ``buf_4`` output (0.891 um2 of diffusion)
+gives allows 111 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 22 22
+
+   * - Wire
+     - Bound
+     - Derived from
+     - Placed (place-19)
+   * - Read data, pin to capture flop
+     - 50 um
+     - (27.56 - 1.7) fF / 0.245 fF/um = 105 um, halved for detours
+     - 30 um at most (register file), 32 um (data memory)
+   * - Input, driver to pin
+     - 111 um from a ``buf_4`` (15 um on a layer that the driver does not reach)
+     - antenna side-area ratio
+     - 35 um at most (instruction banks, data lanes), 269 um (register file port 0)
+
+Read data of the instruction banks runs up to 163 um to its farthest load and
+puts 1 to 7 pins a bank over 27.56 fF at placement, in place-19 as in
+clean-3. The register file's port 0 (write data, write address, enables) faces
+the routing ring, which has no rows, so its buffers stand at the corners of the
+hub columns, up to 269 um from the pins. Those wires exceed the antenna bound
+by the floorplan, and their pins keep needing diodes or a layer change near
+the macro.
+
+
 Utilization
 ===========
 
@@ -642,3 +756,7 @@ instruction select split by band half.
    * - place-11, cts-6, grt-4
      - the floorplan with the east banks facing the hub, its tree and the
        routing stage's global route, in build folders of their own, see runs/
+   * - place-18 to place-21
+     - ``make density-map`` on repair-3's routed database, then ``make
+       place``, ``make congestion`` and ``make place-report`` on three
+       threads, see runs/

@@ -71,14 +71,21 @@ export RAILHEAD_ARBITER_DENSITY = 45
 export REMOVE_ABC_BUFFERS = 1
 
 # PLACEMENT
-# No cell padding: one site beside every cell at density 0.70 spread the pin-dense
-# tiles at placement (run place-15), but routed worse than without it (route-12:
-# 2,854 router violations, setup -3.25 ns, since the global route grew by 8%).
+# No padding in global placement: one site beside every cell at density 0.70 spread
+# the pin-dense tiles (run place-15), but routed worse than without it (route-12:
+# 2,854 router violations, setup -3.25 ns, since the global route grew by 8%). The
+# legalizer pads only the pin-dense masters, by a site on their right
+# (pin_padding.tcl, run place-19).
 export PLACE_DENSITY = 0.55
 # The SRAMs take two thirds of the core and all of met1 to met4 above them, so the
 # routability mode sees half the tiles overflowed and inflates cells to no purpose.
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_IO_PLACEMENT_TCL = $(RAILHEAD_FLOW_DIR)/scripts/pins.tcl
+# Capture flops of the SRAM read ports and the last driver of every SRAM input are
+# placed beside their pins before global placement, and held there until the repair
+# (doc/floorplan.rst, SRAM pin wires).
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(RAILHEAD_FLOW_DIR)/scripts/sram_pins.tcl
+export PRE_RESIZE_TCL = $(RAILHEAD_FLOW_DIR)/scripts/release_pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RAILHEAD_FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(RAILHEAD_FLOW_DIR)/scripts/supplies.tcl
 export POST_RESIZE_TCL = $(RAILHEAD_FLOW_DIR)/scripts/place_repair.tcl

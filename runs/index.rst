@@ -572,6 +572,46 @@ are placed standard cells without taps, and area is their area without taps.
      - not run
      - not read
      - 35,414 (synthesis)
+   * - place-18
+     - 0c09c53 (clean-3's flow, three threads; map of repair-3's violations)
+     - detailed placement, make congestion
+     - +0.64 / +5.12
+     - 0
+     - +0.14
+     - 4
+     - not run
+     - 319,574
+     - 39,592
+   * - place-19
+     - this commit (SRAM pin cells, pin-dense masters padded)
+     - detailed placement, make congestion
+     - +0.88 / +5.16
+     - 0
+     - +0.17
+     - 10
+     - not run
+     - 322,040
+     - 39,895
+   * - place-20
+     - place-19 with a cap on the hub rows at the register channel (not kept)
+     - detailed placement, make congestion
+     - +0.82 / +5.21
+     - 0
+     - +0.16
+     - 143
+     - not run
+     - 324,076
+     - 40,073
+   * - place-21
+     - place-19 without buffers on buses to three or more macros (not kept)
+     - detailed placement, make congestion
+     - +1.20 / +6.43
+     - 0
+     - +0.15
+     - 64
+     - not run
+     - 320,887
+     - 39,706
 
 Records: ``place-1.rst``, ``place-4.rst``, ``cts-1.rst``, ``place-6.rst``,
-``place-7.rst``, ``cts-2.rst``, ``grt-2.rst``, ``cts-3.rst``, ``place-8.rst``, ``place-9.rst``, ``place-10.rst``, ``cts-4.rst``, ``grt-3.rst``, ``cts-5.rst``, ``route-1.rst``, ``route-2.rst``, ``route-3.rst``, ``route-4.rst``, ``route-5.rst``, ``place-11.rst``, ``cts-6.rst``, ``grt-4.rst``, ``place-12.rst``, ``cts-7.rst``, ``route-6.rst``, ``place-13.rst``, ``grt-5.rst``, ``route-7.rst``, ``cts-8.rst``, ``route-8.rst``, ``route-9.rst``, ``grt-6.rst``, ``clean-1.rst``, ``route-10.rst``, ``route-11.rst``, ``place-14.rst``, ``place-15.rst``, ``route-12.rst``, ``route-13.rst``, ``cts-9.rst``, ``cts-10.rst``, ``repair-1.rst``, ``more-1.rst``, ``clean-2.rst``, ``place-16.rst``, ``repair-2.rst``, ``diodes-1.rst``, ``diodes-2.rst``, ``repair-3.rst``, ``place-17.rst``, ``cts-11.rst``, ``capbuf-1.rst``. The layout picture ``layout.png`` is of repair-3.
+``place-7.rst``, ``cts-2.rst``, ``grt-2.rst``, ``cts-3.rst``, ``place-8.rst``, ``place-9.rst``, ``place-10.rst``, ``cts-4.rst``, ``grt-3.rst``, ``cts-5.rst``, ``route-1.rst``, ``route-2.rst``, ``route-3.rst``, ``route-4.rst``, ``route-5.rst``, ``place-11.rst``, ``cts-6.rst``, ``grt-4.rst``, ``place-12.rst``, ``cts-7.rst``, ``route-6.rst``, ``place-13.rst``, ``grt-5.rst``, ``route-7.rst``, ``cts-8.rst``, ``route-8.rst``, ``route-9.rst``, ``grt-6.rst``, ``clean-1.rst``, ``route-10.rst``, ``route-11.rst``, ``place-14.rst``, ``place-15.rst``, ``route-12.rst``, ``route-13.rst``, ``cts-9.rst``, ``cts-10.rst``, ``repair-1.rst``, ``more-1.rst``, ``clean-2.rst``, ``place-16.rst``, ``repair-2.rst``, ``diodes-1.rst``, ``diodes-2.rst``, ``repair-3.rst``, ``place-17.rst``, ``cts-11.rst``, ``capbuf-1.rst``, ``place-18.rst``, ``place-19.rst``, ``place-20.rst``, ``place-21.rst``. The layout picture ``layout.png`` is of repair-3, and ``place-18-density.png`` maps its density, pin density and router violations.

@@ -158,3 +158,90 @@ mouth_nets "instruction band" $hub_left $band_bottom $band_top
 mouth_nets "register channel W" $regfile_left $channel_bottom $channel_top
 mouth_nets "register channel E" $regfile_right $channel_bottom $channel_top
 mouth_nets "data band" $lanes_left $data_bottom $data_top
+
+# SRAM PIN WIRES
+# Read data is measured from the pin to the farthest load of its net, an input from
+# its driver to the pin, both in um along x and y. The load on a read-data pin is
+# the timer's, from placement parasitics, against the macro's 27.56 fF limit.
+proc net_load {net} {
+  sta::redirect_string_begin
+  report_net -digits 5 [$net getName]
+  set text [sta::redirect_string_end]
+  if {![regexp {Total capacitance: ([0-9.e-]+)-([0-9.e-]+)} $text - low high]} {
+    utl::error FLW 920 "No total capacitance for [$net getName]"
+  }
+  return [expr {$high * 1000.0}]
+}
+
+proc summary {values} {
+  if {![llength $values]} {
+    return "none"
+  }
+  set sorted [lsort -real $values]
+  return [format "%3d pins, median %6.1f, max %6.1f" [llength $sorted] \
+    [lindex $sorted [expr {[llength $sorted] / 2}]] [lindex $sorted end]]
+}
+
+puts "\nSRAM PIN WIRES (um; load in fF)"
+set all_loads {}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set outputs {}
+  set inputs {}
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match clk* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] - x y
+    if {[$iterm isOutputSignal]} {
+      set far -1
+      foreach load [$net getITerms] {
+        if {$load ne $iterm} {
+          lassign [$load getAvgXY] - lx ly
+          set far [expr {max($far, abs($lx - $x) + abs($ly - $y))}]
+        }
+      }
+      if {$far >= 0} {
+        lappend outputs [expr {$far / double($dbu)}]
+        lappend loads [net_load $net]
+      }
+    } else {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+        continue
+      }
+      lassign [$driver getAvgXY] - dx dy
+      lappend inputs [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}]
+    }
+  }
+  puts [format "%-30s read data %s" [$inst getName] [summary $outputs]]
+  puts [format "%-30s inputs    %s" "" [summary $inputs]]
+  set over [llength [lmap load $loads {expr {$load > 27.56 ? 1 : [continue]}}]]
+  puts [format "%-30s read-data load %s, %d over 27.56 fF" "" [summary $loads] $over]
+}
+
+# PIN-DENSE NEIGHBOURS
+# Pairs of cells padded by pin_padding.tcl that abut in a row
+source $::env(RAILHEAD_FLOW_DIR)/scripts/pin_padding.tcl
+set by_row [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $padded} {
+    lassign [$inst getLocation] x y
+    dict lappend by_row $y [list $x [expr {$x + [[$inst getMaster] getWidth]}]]
+  }
+}
+set abutting 0
+dict for {y cells} $by_row {
+  set previous_right -1
+  foreach cell [lsort -integer -index 0 $cells] {
+    if {[lindex $cell 0] == $previous_right} {
+      incr abutting
+    }
+    set previous_right [lindex $cell 1]
+  }
+}
+puts "Pin-dense cells abutting another on their left: $abutting"
