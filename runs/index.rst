@@ -563,7 +563,7 @@ are placed standard cells without taps, and area is their area without taps.
      - not read
      - 35,414 (synthesis)
    * - place-17
-     - this commit (make congestion with the routing stage's thirty rounds)
+     - 8a69414 (make congestion with the routing stage's thirty rounds)
      - make congestion on clean-2's placement
      - +1.07 / +5.21 (place-14's placement, unchanged)
      - 0
@@ -583,7 +583,7 @@ are placed standard cells without taps, and area is their area without taps.
      - 319,574
      - 39,592
    * - place-19
-     - this commit (SRAM pin cells, pin-dense masters padded)
+     - b138c40 (SRAM pin cells, pin-dense masters padded)
      - detailed placement, make congestion
      - +0.88 / +5.16
      - 0
@@ -612,6 +612,36 @@ are placed standard cells without taps, and area is their area without taps.
      - not run
      - 320,887
      - 39,706
+   * - clean-3
+     - 0c09c53 (make signoff in a fresh clone, typical corner in the flow)
+     - GDS and whole sign-off
+     - -0.50 (ss, extracted)
+     - -18.2 (ss)
+     - +0.045 (ff); +0.105 (tt)
+     - 216 (global route after the tree)
+     - 949 (router), 223 (deck)
+     - 365,513
+     - 42,701
+   * - views-1
+     - 9d9d747 (make views and views-check on repair-3's database)
+     - hand-off views, read back
+     - -0.445 (ss, netlist and SPEF in OpenSTA)
+     - not read
+     - +0.0375 (ss)
+     - not run
+     - not run
+     - not read
+     - 42,630 (netlist)
+   * - views-2
+     - 922764b (make views and views-check on clean-3's database)
+     - hand-off views, read back
+     - see views-2 in clean-3.rst
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - not read
 
 Records: ``place-1.rst``, ``place-4.rst``, ``cts-1.rst``, ``place-6.rst``,
-``place-7.rst``, ``cts-2.rst``, ``grt-2.rst``, ``cts-3.rst``, ``place-8.rst``, ``place-9.rst``, ``place-10.rst``, ``cts-4.rst``, ``grt-3.rst``, ``cts-5.rst``, ``route-1.rst``, ``route-2.rst``, ``route-3.rst``, ``route-4.rst``, ``route-5.rst``, ``place-11.rst``, ``cts-6.rst``, ``grt-4.rst``, ``place-12.rst``, ``cts-7.rst``, ``route-6.rst``, ``place-13.rst``, ``grt-5.rst``, ``route-7.rst``, ``cts-8.rst``, ``route-8.rst``, ``route-9.rst``, ``grt-6.rst``, ``clean-1.rst``, ``route-10.rst``, ``route-11.rst``, ``place-14.rst``, ``place-15.rst``, ``route-12.rst``, ``route-13.rst``, ``cts-9.rst``, ``cts-10.rst``, ``repair-1.rst``, ``more-1.rst``, ``clean-2.rst``, ``place-16.rst``, ``repair-2.rst``, ``diodes-1.rst``, ``diodes-2.rst``, ``repair-3.rst``, ``place-17.rst``, ``cts-11.rst``, ``capbuf-1.rst``, ``place-18.rst``, ``place-19.rst``, ``place-20.rst``, ``place-21.rst``. The layout picture ``layout.png`` is of repair-3, and ``place-18-density.png`` maps its density, pin density and router violations.
+``place-7.rst``, ``cts-2.rst``, ``grt-2.rst``, ``cts-3.rst``, ``place-8.rst``, ``place-9.rst``, ``place-10.rst``, ``cts-4.rst``, ``grt-3.rst``, ``cts-5.rst``, ``route-1.rst``, ``route-2.rst``, ``route-3.rst``, ``route-4.rst``, ``route-5.rst``, ``place-11.rst``, ``cts-6.rst``, ``grt-4.rst``, ``place-12.rst``, ``cts-7.rst``, ``route-6.rst``, ``place-13.rst``, ``grt-5.rst``, ``route-7.rst``, ``cts-8.rst``, ``route-8.rst``, ``route-9.rst``, ``grt-6.rst``, ``clean-1.rst``, ``route-10.rst``, ``route-11.rst``, ``place-14.rst``, ``place-15.rst``, ``route-12.rst``, ``route-13.rst``, ``cts-9.rst``, ``cts-10.rst``, ``repair-1.rst``, ``more-1.rst``, ``clean-2.rst``, ``place-16.rst``, ``repair-2.rst``, ``diodes-1.rst``, ``diodes-2.rst``, ``repair-3.rst``, ``place-17.rst``, ``cts-11.rst``, ``capbuf-1.rst``, ``place-18.rst``, ``place-19.rst``, ``place-20.rst``, ``place-21.rst``, ``views-1.rst``, ``clean-3.rst`` (with views-2). The layout picture ``layout.png`` is of repair-3, and ``place-18-density.png`` maps its density, pin density and router violations.

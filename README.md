@@ -7,135 +7,119 @@ cycle by fixed priority, earliest deadline, least laxity or guaranteed
 percentage. Threads wake on 32 event inputs and sleep on WFI. The host loads code
 and sets up threads through an AHB-Lite slave, and threads reach peripherals
 through an AHB-Lite master. The block is implemented flat on sky130hd at 80 MHz
-with ten SRAM macros. It is not signed off: detailed routing leaves violations
-in the hub columns after forty iterations (ten in the routing stage, ten more on
-the routed database, ten after the routed timing repair and ten after the
-antenna diodes), and the routed database is open in routing, antennas, DRC, LVS,
-setup and hold slack, clocks and slew.
+with ten SRAM macros. **Neither revision is signed off.** The base revision's
+last full build (clean-3) ends SIGNOFF FAIL with routing, antennas, DRC, LVS,
+setup slack, clocks and slew open, and the ECO revision has passed its function
+sign-off but has not yet been built on the routed database. Release 1.0 has not
+been made.
 
-![Routed block with fill, run repair-3](runs/layout.png)
+![Routed base revision with fill, run repair-3](runs/layout.png)
+
+## Revisions
+
+- `railhead`, the base revision: host accesses to data memory win over thread
+  loads and stores. Its RTL is in `rtl/` and is frozen.
+- `railhead_eco`, the ECO revision: accesses of threads whose hard-real-time
+  flag is set win over the host, and the host waits with `hs_hreadyout` low
+  until a 3-bit starvation counter grants it once (doc/specification.rst and
+  doc/interface.rst, sections on the ECO revision). Its RTL, model and bench are
+  patches in `eco/` that `make eco-src` applies to a copy under `build/eco/src`.
+  Both revisions have the same ports, pins and outline; the chip instantiates
+  one of them (doc/integration.rst).
 
 ## Targets and results
 
-Figures come from the runs named in the last column. repair-3 is `make
-signoff` on commit `d08c0c5` in the build folder of clean-2, whose stamps
-matched every stage up to routing, so that only the repair stage and what
-follows ran again on clean-2's routed database: ten more router iterations,
-the routed repair (setup by sizing, hold by buffers, from extracted
-parasitics), the antenna diodes, finish, GDS, the whole sign-off in both modes
-and the project's own checks, on ten threads for routing. clean-2 is `make
-signoff` in a fresh clone with an empty build folder, ending on commit
-`5813f4e`, every stage from synthesis to GDS (runs/clean-2.rst).
-`runs/signoff.csv` is recorded from repair-3 (`signoff run
-signoff/railhead.toml --record`, SIGNOFF OPEN). Against clean-2, repair-3 adds
-the routed repair with setup mended by sizing alone (repair-2) and up to four
-diodes beside each pin that breaks an antenna rule, put into free sites and
-routed within the nets' old guides (diodes-2). Tried and not kept: diodes whose
-nets were routed globally again (diodes-1), a 0.15 ns hold margin in the routed
-repair (repair-3's first attempt), five floorplan changes at the band mouth
-(place-16), a tree step that keeps clock gates off the trunk nets (cts-11: hold
-at tt and port registers better, setup -0.84 ns and clock slew worse) and
-buffers on SRAM outputs in the routed repair (capbuf-1: a rerouted net
-detoured, setup -2.18 ns). Timing, power and IR drop rest on the SRAMs' typical-only Liberty
-with a 10% derate and are estimates.
+Base figures come from clean-3, `make signoff` in a fresh clone with an empty
+build folder on commit `0c09c53` (runs/clean-3.rst), unless the last column
+names another run. `runs/signoff.csv` is recorded from clean-3. The flow has
+changed since `0c09c53`: placement now puts SRAM capture flops and input
+drivers beside their pins and pads pin-dense cells (place-19, commit
+`b138c40`), which no full run has yet routed. ECO figures come from `make
+eco-function` on commit `4d987f2`. Timing, power and IR drop rest on the SRAMs'
+typical-only Liberty with a 10% derate and are estimates.
 
-| Target (specification) | Limit | Measured | Run |
-|---|---|---|---|
-| Throughput, eight threads | 1,000 per mille | 1,000 | bench, workload run |
-| Taken branches, six and eight threads spinning | 1,000 per mille | 1,000 | bench, workload run |
-| Event latency, top-ranked thread | 9 cycles at most | 7 | bench, events run |
-| Woken divide behind another woken divide | 82 cycles, the stated exception | 82 | bench, divide run |
-| Line and branch coverage | 90% | 99.6% and 99.3% | sign-off, repair-3 |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 30, 20 | sign-off, repair-3 |
-| Bench on the synthesized and final netlists | pass | pass | sign-off, repair-3 |
-| Equivalence, final netlist to synthesis and RTL | pass | pass | sign-off, repair-3 |
-| Core clock, 12.5 ns at ss with OCV | setup slack 0 or more | +1.07 ns placed; -0.15 ns after the repair at global route; -0.45 ns extracted (41 endpoints; clean-2 -0.88 ns on 62) | place-14, clean-2, repair-3 |
-| Hold at every corner | 0 or more | +0.037 ns at ss, +0.046 ns at ff, -0.067 ns at tt (3 host-bus input registers; clean-2 -0.123 ns) | repair-3 |
-| Registers on port paths | within 0.5 ns (clk_core), 0.6 ns (clk_fabric) of the mean | 0.45 ns and 0.85 ns extracted (42 of 206 clk_fabric port registers over) | repair-3 |
-| Clock pin slew at tt | 150 ps | 213 ps on 10 pins | repair-3 |
-| Port budgets, SDC, constraints and exceptions | as locked | pass | sign-off, repair-3 |
-| Routing on met1 to met4, zero DRC | 0 | global-route overflow 0 placed (place-17), 123 after the tree (clean-2); 1,238 router violations after forty iterations, 255 in the DRC deck (clean-2 1,277 and 294) | place-17, clean-2, repair-3 |
-| Every macro pin connected | all inputs on routed nets | 0 faults | `scripts/check_macro_pins.py`, repair-3 |
-| Antennas | 0 | 175 nets (clean-2 659) | repair-3 |
-| LVS | clean | 70 shorts (clean-2 73) | repair-3 |
-| Utilization (plan's definition) | 45% routed | 42.3% | route-9 (later runs not measured) |
-| Outline | 3.5:1 | core 3,500.6 x 1,003.7 um (3.49:1), die 3,519.92 x 1,025.44 um | doc/floorplan.rst |
-| Static IR drop per rail | 3% | 0.77% at 82.6 mW on the workload | repair-3 |
-| Synthesized cells | about 38,000 planned | 35,414 (32,489 logic) | clean-1; 32,489 logic in clean-2 |
-| Scan | 8 chains | 7 of 587 or 588 on clk_core, 1 of 206 on clk_fabric, flushed | `scripts/scan_shift.py`, repair-3 |
+| Target (specification) | Limit | Base, `railhead` | ECO, `railhead_eco` | Run |
+|---|---|---|---|---|
+| Throughput, eight threads | 1,000 per mille | 1,000 | 1,000 | bench, workload run |
+| Taken branches, six and eight threads spinning | 1,000 per mille | 1,000 | 1,000 | bench, workload run |
+| Event latency, top-ranked thread | 9 cycles at most | 7 | 7 in the bench; 10 for a thread without the hard-real-time flag whose first instruction is a refused load (model only, DR-25) | bench, events run; model unit test |
+| Woken divide behind another woken divide | 82 cycles, the stated exception | 82 | 82 | bench, divide run |
+| Line and branch coverage | 90% | 99.6% and 99.3% | 99.75% and 99.55% | sign-off |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 30, 20 | 30, 20 | sign-off |
+| Bench on the synthesized and final netlists | pass | pass | not run (no ECO database) | sign-off, clean-3 |
+| Equivalence, final netlist to synthesis and RTL | pass | pass | not run | sign-off, clean-3 |
+| Core clock, 12.5 ns at ss with OCV | setup slack 0 or more | -0.50 ns extracted, 94 endpoints (repair-3 -0.45 ns on 41) | not run | clean-3 |
+| Hold at every corner | 0 or more | +0.196 ns at ss, +0.105 ns at tt, +0.045 ns at ff | not run | clean-3 |
+| Registers on port paths | within 0.5 ns (clk_core), 0.6 ns (clk_fabric) of the mean | 0.97 ns and 0.72 ns (repair-3 0.45 and 0.85) | not run | clean-3 |
+| Clock pin slew at tt | 150 ps | 218 ps on 60 pins (repair-3 213 on 10) | not run | clean-3 |
+| Slew and capacitance at every corner | Liberty and 0.75 ns | 589 slew and 27 capacitance misses at ss | not run | clean-3 |
+| Port budgets, SDC, constraints and exceptions | as locked | pass | not run | sign-off, clean-3 |
+| Routing on met1 to met4, zero DRC | 0 | 949 router violations after forty iterations, 912 in the sign-off's check, 223 in the DRC deck; global-route overflow 216 after the tree | not run | clean-3 |
+| Every macro pin connected | all inputs on routed nets | 0 faults | not run | `scripts/check_macro_pins.py`, clean-3 |
+| Antennas | 0 | 164 nets (repair-3 175) | not run | clean-3 |
+| LVS | clean | 64 shorts (repair-3 70) | not run | clean-3 |
+| Utilization (plan's definition) | 45% routed | 40.8% (365,513 um2 of cells over 0.896 mm2) | not run | clean-3 |
+| Outline | 3.5:1, die at most 3,609,500 um2 | die 3,519.92 x 1,025.44 um (3,609,467 um2), core 3.49:1 | same outline | clean-3 |
+| Static IR drop per rail | 3% | 0.77% at 82.5 mW on the workload | not run | clean-3 |
+| Synthesized cells | about 38,000 planned, 76,000 ceiling | 35,414 (32,489 logic) | 35,475 in a flat synthesis of the patched RTL (4 more flops) | clean-3; synthesis of the ECO RTL |
+| ECO cells added or moved | 150 at most | n/a | about 30 new cells from synthesis; the database stage has not run | specification, ECO revision |
+| Scan | 8 chains | 7 of 587 or 588 on clk_core, 1 of 206 on clk_fabric, flushed | not run | `scripts/scan_shift.py`, clean-3 |
 
 ## Status
 
 Closed:
 
 - RTL of every unit at THREADS = 8, with the specification, interface and
-  review table in `doc/`. The RTL is frozen at commit `1ac7907`, and the outline
-  is derived from route-8's cell area (`doc/floorplan.rst`); it did not move.
+  review table in `doc/`. The RTL is frozen at commit `1ac7907`.
 - The self-checking testbench (twelve runs from the reference model's scripts),
-  with coverage and mutants in CI. No mutant survives, and the bench passes on
-  the synthesized and the final netlists.
+  with coverage and mutants in CI for both revisions.
 - Constraints for `func` and `shift`, the sign-off configuration, and the flow
   from synthesis to GDS with the designed floorplan, pins, power grid, taps,
-  eight scan chains and a clock tree whose gated branches are balanced against
-  the free flops, gates cloned across the register file and port registers
-  balanced. The repair stage goes on routing the routed database, mends setup
-  and hold from its extracted parasitics and puts diodes on the pins that break
-  an antenna rule.
-- `make signoff` from a clean checkout (clean-1, commit `f1bd9e6`; clean-2 in a
-  fresh clone ending on `5813f4e`) builds the block from the committed files to
-  GDS and runs the whole sign-off in both modes and the project's own checks;
-  repair-3 ran it again from the repair stage on (see above).
-- The placed design routes globally with no overflow, the band mouths
-  included, with the routing stage's thirty rounds (`make congestion`,
-  place-17, on clean-2's placement). The figure of 4 at the instruction band
-  mouth of place-14 to place-16 was the overflow left after ten rounds, where
-  `make congestion` used to stop.
-- On repair-3's routed database: design, size, bench, coverage, mutants,
-  gate-level simulation, equivalence, RTL, structure, crossings, placement,
-  macros, supply grid, extraction, corners, SDC, constraints, exceptions, power,
-  IR drop and goals pass the sign-off. The project's own checks of `make signoff` (scan shift, four-state run, macro
-  pins, clock tree, cell count) pass on it; the floorplan and scan
-  targets check passes on this commit's placement (clean-2's) in CI.
+  eight scan chains, a clock tree with trunks and port registers balanced, a
+  repair stage that goes on routing, mends timing from extracted parasitics and
+  puts diodes on antenna pins.
+- `make signoff` from a fresh clone in an empty environment builds the block
+  to GDS in one run of 3 h 44 min and runs the sign-off and the project's
+  checks (clean-3). Hold passes at every corner since the flow times the
+  typical corner too.
+- The ECO revision's rule, RTL, model and bench patches, and its function
+  sign-off (lock, design, bench, coverage, mutants) in CI.
+- Hand-off views: `make views` writes GDS, abstract LEF, Liberty at ss and ff,
+  netlists, SPEF at three corners and the SDC of each mode, and `make
+  views-check` reads them back (views-1 on repair-3; views-2 on clean-3).
+- Integration notes for the chip team (doc/integration.rst).
 
 Open (each stands in `signoff/pending`):
 
-- Routing is not clean. The routing stage's ten iterations leave 2,342
-  violations and the repair stage's ten more 1,277 (more-1). The routed repair
-  and the diodes route their changed nets again with ten iterations each, and
-  end at 1,238 (repair-3), most of them met1 shorts and spacing in the hub
-  columns. In clean-1 they followed the density of signal pins (runs/grt-6.rst),
-  but one site of padding beside every cell routed worse (route-12: 2,854, setup
-  -3.25 ns), and derating met1 in the hub columns detours nets over the SRAMs
-  (grt-5, route-13). DRC (255) and LVS (70 shorts) follow from these.
-- After the tree, with the clock nets in, the routing stage's global route
-  leaves 123 overflow after its thirty rounds (clean-2), 5 of it at the
-  instruction band mouth, 18 in the band and 11 in the register channel.
-- Timing after routing: setup -0.45 ns at ss on 41 endpoints, worst from
-  u_fetch.d_thread[0] to u_decode.o_control[11] (repair-3; clean-2 -0.88 ns).
-  The routed repair mends setup by sizing only, since its setup buffers' new nets detoured (repair-1: -2.50 ns).
-  Hold misses only at tt (-0.067 ns on 3 host-bus input registers),
-  a corner that the flow does not time; a 0.15 ns hold margin took 572 buffers
-  and failed the padding check. 428 pins are over the slew limit at ss
-  (worst on clk_fabric's trunk) and 26 over capacitance (register-file read
-  data).
-- 175 nets break the antenna rule (clean-2 659). The repair stage puts
-  diodes on every pin that four diodes can lift (diodes-2); most pins left need
-  more, mostly on nets into the SRAMs (whose inputs the LEF copies give 0.06 um2
-  of gate) and on the longest met4 nets, and a few are new on the rerouted nets
-  or have a diode joined above the violating layer.
-- Registers on port paths are 0.85 ns from the mean on clk_fabric
-  (42 of 206 over; clk_core 0.45 ns passes), and
-  10 clock pins exceed 150 ps of slew at tt (worst 213 ps).
-  The cause was read in repair-2's extracted timing: the clk_fabric trunk net
-  after its second buffer carries 0.91 pF to two clock gates that the tree step
-  moved up, 0.9 and 1.8 mm away, and with 1.25 ns of slew their delays differ by
-  0.6 ns. Feeders for moved gates and repeated leaf splits cut slew at placement
-  but broke the gates' enables at global route (cts-10).
-- Utilization is 42.3% at the routed database against the 45% from which the
-  plan derives the outline; the macro stacks fix the outline.
-- The locked cell limit of 76,000 is the sign-off's ceiling on synthesis
-  (size ratio 1.0); the project's own check holds synthesis to 1.5 times the
-  planned 38,000 as well.
+- Routing is not clean: 949 router violations after forty iterations in four
+  runs of ten (clean-3), met1 shorts and spacing at cell pins in the hub
+  columns, in tiles of 0.35 signal pins per um2 or more (place-18's map of
+  repair-3). DRC (223) and LVS (64 shorts) follow from them. Each run of the
+  router starts its schedule again, so its later rounds never run. After the
+  tree the global route leaves 216 overflow, most of it at the instruction
+  band mouth.
+- Setup -0.50 ns at ss (94 endpoints), worst from a thread-select register of
+  fetch to decode's control register, under a tree net with 1.3 pF and over
+  1 ns of slew (`clkbuf_1_1_0_clk_core_root`).
+- The clock tree: the tree step moves clock gates up the tree onto nets of the
+  upper levels and the trunk. That loads those nets, leaves clock pins at
+  218 ps of slew at tt, and port registers 0.97 ns (clk_core) and 0.72 ns
+  (clk_fabric) from their mean. A redesign that keeps gates beside their
+  registers is in progress and has not run.
+- 164 nets break the antenna rule, most on long nets into SRAM inputs; 589 slew
+  and 27 capacitance misses at ss.
+- Utilization is 40.8% against the 45% from which the plan derives the
+  outline; the macro stacks fix the outline.
+- The ECO revision has no database yet: its database stage, sign-off of the
+  physical checks, views and `signoff run --release` of either revision have
+  not run. In the ECO revision a thread without the hard-real-time flag can
+  take 10 cycles to its first handler instruction when that is a data-memory
+  load refused for the host (DR-25).
+- The locked limits file of the ECO revision has no `[frozen]` table and no
+  150-cell limit; they belong in `signoff/railhead_eco.toml` with the ECO's
+  database stage.
+- The lock check reads N/A in a clone outside the project's working folder,
+  where the locked limits cannot be found.
 
 ## Tools
 
@@ -151,6 +135,7 @@ bash .ci/run
 ```
 
 It runs `signoff run signoff/railhead.toml --only lock,design,bench,coverage,mutants`,
+the same checks of the ECO revision (`make eco-function`),
 the flow through global placement (`make ci-flow`), `signoff run
 signoff/railhead.toml --early` on the placed database, and
 `scripts/check_floorplan.py` with its self-test. `make place`, `make cts`,
@@ -160,13 +145,17 @@ database, repairs timing from its extracted parasitics, which `ROUTED_REPAIR=0`
 leaves out, and puts diodes on the pins that break an antenna rule), and
 `make signoff` runs the whole sign-off and the project's own checks
 (`flow/checks.mk`). `make congestion` routes the placed design globally with
-the routing stage's settings and tables its overflow by region.
+the routing stage's settings and tables its overflow by region. `make views` builds the hand-off views of a revision
+(`REVISION=railhead` or `railhead_eco`) into `build/handoff/`, and `make
+views-check` reads them back; `make signoff` runs both after the sign-off.
+`make density-map` draws density, pin density and router violations by tile.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, top `railhead` |
+| `eco/` | the ECO revision's patches to the RTL, model and bench, and its design description |
 | `tb/`, `tests/cases/` | testbench, its generated scripts and the test programs |
 | `tests/` | benches of the project's own scan and four-state checks |
 | `model/` | reference model, test assembler and script generator |
