@@ -604,14 +604,15 @@ Power grid
      - horizontal
      - 1.6
      - 54.4
-     - block supply pins, 18 a rail, to the die edge
+     - block supply pins, 18 for VDD and 19 for VSS, to the die edge
 
 The met5 straps run the whole length of the block and are its supply pins. The
 chip grid feeds each rail at both ends of every strap and nowhere else. Where a
 strap crosses a macro it is joined to the macro's met4 ring, so the SRAMs draw
 their current straight from met5.
 
-The drop estimate takes 80 mW at 1.8 V (44.4 mA a rail) shared by 18 straps,
+The drop estimate takes 80 mW at 1.8 V (44.4 mA a rail) shared by 18 straps
+(VDD has 18, VSS 19),
 with the macros at their budgets (5 mW for each 512x32 and 256x32, 2 mW for each
 1024x8) over their columns, and the logic split 25% in the instruction band,
 65% in the hub and 10% in the data band. A 1.6 um met5 strap has 17.8 mohm/um,
@@ -620,7 +621,7 @@ all the logic in the hub it would be 1.44%, and with a uniform load 1.07%. The
 met4 straps add about 0.05 mV over their 27 um to the next met5 strap, and the
 met1 rails about 0.01 mV between met4 straps. The total stays under half of the
 3% that the specification allows, so we keep the narrowest met5 strap (1.6 um)
-at 18 a rail. The met4 pitch is twice the stock one, because met4 only carries
+at 18 or 19 a rail. The met4 pitch is twice the stock one, because met4 only carries
 the current over 27 um and its tracks are needed for signals.
 
 
