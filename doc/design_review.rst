@@ -9,7 +9,7 @@ reason it is not yet covered. DR-1 to DR-16
 come from the first review, DR-17 to DR-22 from a second review of the
 corrected plan, DR-23 and DR-24 from flow runs, DR-25 to DR-27 from
 working the ECO revision's rule through the base revision's pipeline, and
-DR-28 and DR-29 from flow runs.
+DR-28 to DR-31 from flow runs.
 
 .. list-table::
    :header-rows: 1
@@ -331,3 +331,25 @@ DR-28 and DR-29 from flow runs.
        drivers stand at the hub corners, up to 269 um away.
      - run place-19 (read-data load 7.2 fF at most on those macros); the
        bounds in doc/floorplan.rst, SRAM pin wires. Not yet routed.
+   * - DR-30
+     - The flow timed and repaired hold at ss and ff, and the sign-off also
+       checks tt, where three host-bus input registers missed by 0.067 ns in
+       repair-3. A blanket 0.15 ns margin at the flow's corners took 572
+       buffers and failed legalization.
+     - Serious
+     - The flow times and repairs the typical corner as well (``CORNERS =
+       slow typ fast``), so repair sees every corner that the sign-off
+       checks.
+     - run clean-3 (hold +0.196 ns at ss, +0.105 ns at tt, +0.045 ns at ff;
+       28 hold buffers in the routed repair)
+   * - DR-31
+     - The routing stage and the repair stage run the detailed router four
+       times for ten iterations, and each run starts the router's schedule
+       again, so its later rip-up rounds with higher marker costs never run.
+       The global route under it ends with 216 overflow after the tree.
+     - Serious
+     - None yet. A run of the whole schedule on clean-3's density would take
+       about three more hours; the density fixes of DR-28 and DR-29 come
+       first.
+     - runs clean-3 (1,861, 1,025, 980 and 949 violations after each run of
+       ten)
