@@ -187,5 +187,21 @@ Diagnosis
 - Routing improved by a fifth at every step, with the same flow; the
   placements differ, so the gain is not traced to one cause.
 
-Not run: the ECO revision on this database; hand-off views were built from it
-afterwards (``make views``, see the table of runs).
+views-2
+=======
+
+``make -j2 views`` and ``make views-check`` on commit ``922764b``, with
+``HANDOFF_WORK`` at clean-3's build folder, after the sign-off (11 min, beside
+the record run). All 15 views were written and 0 of 74 read-back checks
+failed::
+
+   PASS  LEF                              273 pins, database 273
+   PASS  LEF                              signal pins on their edges: west 22, north 97, south 152
+   PASS  LEF                              supply pins VDD 18 straps, VSS 19 straps on met5
+   PASS  GDS (KLayout)                    10 SRAM instances, database 10
+   PASS  netlist+SPEF+SDC func ss_100C_1v60 worst setup slack -0.5021 ns, database with the committed SDC -0.5021 ns
+   PASS  netlist+SPEF+SDC func ff_n40C_1v95 worst hold slack +0.0449 ns, database with the committed SDC +0.0449 ns
+   PASS  Liberty ss_100C_1v60             clk_fabric to hs_hrdata[0] rise at 0.01 pF: model 5.3396 ns, database 5.3399 ns
+   PASS  Liberty ff_n40C_1v95             clk_fabric to hs_hrdata[0] rise at 0.01 pF: model 1.8840 ns, database 1.8841 ns
+
+Not run: the ECO revision on this database.

@@ -635,7 +635,7 @@ are placed standard cells without taps, and area is their area without taps.
    * - views-2
      - 922764b (make views and views-check on clean-3's database)
      - hand-off views, read back
-     - see views-2 in clean-3.rst
+     - -0.502 (ss, netlist and SPEF in OpenSTA)
      - not read
      - not read
      - not run
