@@ -13,7 +13,7 @@ setup slack, clocks and slew open, and the ECO revision has passed its function
 sign-off but has not yet been built on the routed database. Release 1.0 has not
 been made.
 
-![Routed base revision with fill, run repair-3](runs/layout.png)
+![Routed base revision with fill, run clean-3](runs/layout.png)
 
 ## Revisions
 
