@@ -50,10 +50,15 @@ From the logs' times (start 15:43:48 UTC, end 19:28:08, 3 h 44 min):
    * - the project's own checks
      - 2
 
-The run fits one session, as the flow stands. ``signoff run --record`` was run
-afterwards on the same build, to write ``runs/signoff.csv`` (the run's own
-``record`` item failed only because the file held repair-3's figures:
-``excepted_endpoints: 4253, recorded as 4255``).
+The run fits one session, as the flow stands. Its ``record`` item failed only
+because ``runs/signoff.csv`` held repair-3's figures (``excepted_endpoints:
+4253, recorded as 4255``). ``signoff run signoff/railhead.toml --record`` then
+ran on the same build (12 min) and wrote the file from clean-3, with the same
+open items::
+
+   SIGNOFF OPEN railhead (not signed off): 21 passed; open: routing, antenna, drc,
+   lvs, slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels,
+   faults, record
 
 Typical corner
 ==============
