@@ -119,9 +119,11 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 # diodes into free sites instead (antenna_diodes.tcl), and global routing only
 # counts the violations (antennas.tcl).
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-# Detailed routing ends after 10 rounds in place of the stock 64, and the
-# sign-off lists what is left. On this floorplan the rounds after the tenth took
-# 20 to 35 minutes each on ten threads (run route-6), so thirty would not end
-# within a working session; ten end in about three and a half hours.
-export DETAILED_ROUTE_END_ITERATION = 10
+# Detailed routing runs once, on the router's own schedule, for twenty rounds.
+# Until clean-3 the stage stopped after ten and the repair stage ran ten more in a
+# new session, which starts the schedule again, so its later rip-up rounds never
+# ran (review row DR-31). On this floorplan the rounds after the tenth took 20 to
+# 35 minutes each at 5,000 violations (run route-6); at clean-3's 1,861 after ten,
+# twenty rounds fit within the run.
+export DETAILED_ROUTE_END_ITERATION = 20
 

@@ -140,9 +140,10 @@ the flow through global placement (`make ci-flow`), `signoff run
 signoff/railhead.toml --early` on the placed database, and
 `scripts/check_floorplan.py` with its self-test. `make place`, `make cts`,
 `make route`, `make repair` and `make gds` run the flow stage by stage (the
-repair stage runs ten more iterations of detailed routing on the routed
-database, repairs timing from its extracted parasitics, which `ROUTED_REPAIR=0`
-leaves out, and puts diodes on the pins that break an antenna rule), and
+routing stage runs twenty rounds of the router's own schedule; the repair
+stage repairs timing on the routed database from its extracted parasitics,
+which `ROUTED_REPAIR=0` leaves out, and puts diodes on the pins that break an
+antenna rule), and
 `make signoff` runs the whole sign-off and the project's own checks
 (`flow/checks.mk`). `make congestion` routes the placed design globally with
 the routing stage's settings and tables its overflow by region. `make views` builds the hand-off views of a revision
