@@ -176,9 +176,11 @@ def judge(results):
             elif skews:
                 low, high, _ = summary(skews)
                 print(f"{corner:6} {name:34} {sram['driver']:28} {sram['latency']:6.3f} {len(skews):6} {low:9.3f} {high:9.3f}")
+                if low < 0:
+                    failures.append(f"{corner}: {name} is clocked {-low:.3f} ns after its earliest capture flop")
             else:
                 failures.append(f"{corner}: no capturing flop found behind {name}")
-    print("skew = capturing flop's clock arrival minus the SRAM clock pin's")
+    print("skew = capturing flop's clock arrival minus the SRAM clock pin's, never below 0")
     return failures
 
 
@@ -199,10 +201,11 @@ def run_corners(database, sdc, work):
 
 
 # SELF-TEST
-def self_test(database, sdc, work):
-    """Take one register-file clock pin off the tree in a copy and show the check failing."""
+def self_test(database, sdc, work, clean):
+    """Damage two SRAM clock pins in copies and show the check failing on each."""
     import odb
 
+    # Register-file clock pin off the tree
     db = odb.dbDatabase.create()
     odb.read_db(db, str(database))
     block = db.getChip().getBlock()
@@ -214,12 +217,57 @@ def self_test(database, sdc, work):
     broken = work / "sram_clock_off_tree.odb"
     odb.write_db(db, str(broken))
     print(f"self-test: {inst.getName()}/clk1 moved to a net of its own in {broken}")
-    results = run_corners(broken, sdc, work / "self_test")
+    caught = damaged_fails(broken, sdc, work / "self_test_off_tree", "u_copy_b/clk1")
+
+    # The read port with the most margin clocked late, behind four delay cells at its pin
+    margins = {}
+    for name, sram in clean["slow"]["srams"].items():
+        core = clean["slow"]["flops"].get(SRAM_DOMAIN, {})
+        skews = [core[flop] - sram["latency"] for flop in sram.get("captured", []) if flop in core]
+        if name not in WRITE_ONLY and skews and sram.get("latency") is not None:
+            margins[name] = min(skews)
+    target = max(margins, key=margins.get)
+    instance, pin_name = target.split("/")
+    db = odb.dbDatabase.create()
+    odb.read_db(db, str(database))
+    block = db.getChip().getBlock()
+    inst = block.findInst(instance)
+    pin = inst.findITerm(pin_name)
+    net = pin.getNet()
+    x, y = inst.getLocation()
+    master = db.findMaster("sky130_fd_sc_hd__dlygate4sd3_1")
+    for index in range(4):
+        delay = odb.dbInst_create(block, master, f"self_test_late_clock_{index}")
+        delay.setLocation(x, y)
+        delay.setPlacementStatus("PLACED")
+        following = odb.dbNet_create(block, f"self_test_late_clock_net_{index}")
+        delay.findITerm("A").connect(net)
+        delay.findITerm("X").connect(following)
+        net = following
+    pin.disconnect()
+    pin.connect(net)
+    broken = work / "sram_clock_late.odb"
+    odb.write_db(db, str(broken))
+    print(f"self-test: four delay cells put in front of {target} ({margins[target]:.3f} ns ahead at slow) in {broken}")
+    expected = f"slow: {target} is clocked"
+    already = [text for text in judge_quietly(clean) if text.startswith(expected)]
+    caught = damaged_fails(broken, sdc, work / "self_test_late", expected, already) and caught
+    return caught
+
+
+def damaged_fails(broken, sdc, work, expected, already=()):
+    """A fault the clean database already has counts only if the damage adds 1 ns or more to it."""
+    work.mkdir(parents=True, exist_ok=True)
+    results = run_corners(broken, sdc, work)
     failures = ["a corner session failed"] if results is None else judge_quietly(results)
     for text in failures:
         print(f"self-test: FAIL  {text}")
-    caught = any("u_copy_b/clk1" in text for text in failures)
-    print(f"self-test: {'caught' if caught else 'NOT caught'}")
+    found = [text for text in failures if expected in text]
+    lateness = lambda text: float(re.search(r"clocked (\S+) ns", text).group(1))
+    if found and already:
+        found = [text for text in found if lateness(text) >= lateness(already[0]) + 1.0]
+    caught = bool(found)
+    print(f"self-test: {expected} {'caught' if caught else 'NOT caught'}")
     broken.unlink()
     return caught
 
@@ -257,7 +305,7 @@ def main():
             return 1
     work = Path(options.work)
     shutil.rmtree(work, ignore_errors=True)
-    (work / "self_test").mkdir(parents=True)
+    work.mkdir(parents=True)
     print(f"database {database}, constraints {sdc}")
     print("SRAM clock arrivals use the macros' typical Liberty at both corners, so they are estimates")
     results = run_corners(database, sdc, work)
@@ -269,7 +317,7 @@ def main():
     print(f"{'FAIL' if failures else 'PASS'} clocks, {len(failures)} faults")
     passed = not failures
     if options.self_test:
-        passed = self_test(database, sdc, work) and passed
+        passed = self_test(database, sdc, work, results) and passed
     return 0 if passed else 1
 
 
