@@ -9,7 +9,7 @@ reason it is not yet covered. DR-1 to DR-16
 come from the first review, DR-17 to DR-22 from a second review of the
 corrected plan, DR-23 and DR-24 from flow runs, DR-25 to DR-27 from
 working the ECO revision's rule through the base revision's pipeline, and
-DR-28 to DR-31 from flow runs.
+DR-28 to DR-32 from flow runs.
 
 .. list-table::
    :header-rows: 1
@@ -353,3 +353,14 @@ DR-28 to DR-31 from flow runs.
        first.
      - runs clean-3 (1,861, 1,025, 980 and 949 violations after each run of
        ten)
+   * - DR-32
+     - The project's clock check passed an SRAM read port clocked after its
+       capture flops, since it looked only at whether a capture flop was
+       found. clean-3 had 9 of its 10 read ports clocked so.
+     - Minor
+     - The check fails every read port whose earliest capture flop is
+       clocked before the port's clock pin, at either corner. Its self-test
+       delays the read port with the most margin by four delay cells and
+       must see it fail.
+     - the check's self-test on clean-4's tree (15 read-port faults over
+       both corners, up to 0.40 ns at slow, with placement parasitics)
