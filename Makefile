@@ -9,7 +9,7 @@ export PDK_ROOT FLOW_HOME
 # Fixed, so that runs repeat exactly. Detailed routing takes most of the run and
 # gets more threads.
 NUM_CORES = 8
-ROUTE_CORES = 12
+ROUTE_CORES = 10
 
 # The routed repair mends setup by sizing and hold by buffers, from the routed
 # database's extracted parasitics, and routes the changed nets again. On clean-2's
@@ -63,14 +63,14 @@ INPUTS_synth = $(RTL_FILES) $(FLOW_SDC) $(foreach sram,$(SRAMS),$(VIEWS)/$(sram)
 SECTIONS_synth = DESIGN CORNERS SYNTHESIS
 INPUTS_floorplan = $(foreach sram,$(SRAMS),$(VIEWS)/$(sram).lef) flow/scripts/scan_replace.tcl flow/scripts/macros.tcl flow/scripts/tapcell.tcl flow/scripts/pdn.tcl
 SECTIONS_floorplan = FLOORPLAN
-INPUTS_place = flow/scripts/pins.tcl flow/scripts/scan_stitch.tcl flow/scripts/supplies.tcl flow/scripts/place_repair.tcl flow/scripts/pre_detail_place.tcl flow/scripts/sram_pins.tcl flow/scripts/release_pins.tcl flow/scripts/pin_padding.tcl
+INPUTS_place = flow/scripts/pins.tcl flow/scripts/scan_stitch.tcl flow/scripts/supplies.tcl flow/scripts/place_repair.tcl flow/scripts/pre_detail_place.tcl
 SECTIONS_place = PLACEMENT
 INPUTS_cts = flow/scripts/tie_padding.tcl flow/scripts/pre_cts.tcl flow/scripts/clock_taps.tcl flow/scripts/post_cts.tcl
 SECTIONS_cts = CLOCK_TREE
 INPUTS_route = flow/scripts/global_route.tcl flow/scripts/pre_global_route.tcl flow/scripts/antennas.tcl
 SECTIONS_route = ROUTING
 CORES_route = ROUTE_CORES=$(ROUTE_CORES)
-INPUTS_repair = flow/scripts/eco_route.tcl flow/scripts/routed_repair.tcl flow/scripts/antenna_diodes.tcl
+INPUTS_repair = flow/scripts/eco_route.tcl flow/scripts/routed_repair.tcl flow/scripts/route_more.tcl flow/scripts/antenna_diodes.tcl
 SECTIONS_repair =
 CORES_repair = ROUTE_CORES=$(ROUTE_CORES) ROUTED_REPAIR=$(ROUTED_REPAIR)
 INPUTS_final =
@@ -127,26 +127,26 @@ $(STAMPS)/route.done: $(STAMPS)/route.inputs $(STAMPS)/cts.done
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# The repair stage mends timing on the routed database from its extracted
-# parasitics where ROUTED_REPAIR = 1, and puts diodes on the nets that break an
-# antenna rule. Each routes its changed nets again in ten rounds (as in clean-3),
-# since a new session starts the router's schedule again. 5_route.odb is first restored
+# The repair stage goes on with detailed routing on the routed database, then
+# mends timing from its extracted parasitics where ROUTED_REPAIR = 1, and puts
+# diodes on the nets that break an antenna rule. 5_route.odb is first restored
 # from the detailed route, so a rerun never repairs its own result, and the
 # finish stage reads the repaired one.
 RESULTS = $(WORK)/results/sky130hd/railhead/base
-ANTENNA_INPUT = $(if $(filter 1,$(ROUTED_REPAIR)),5_4_repair,5_route)
+ANTENNA_INPUT = $(if $(filter 1,$(ROUTED_REPAIR)),5_4_repair,5_4_more)
 
 $(STAMPS)/repair.done: $(STAMPS)/repair.inputs $(STAMPS)/route.done
 	$(ORFS) do-5_route do-5_route.sdc
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/route_more.tcl RUN_LOG_NAME_STEM=5_4_more
 ifeq ($(ROUTED_REPAIR),1)
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/routed_repair.tcl RUN_LOG_NAME_STEM=5_4_repair
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_4_repair_route \
-	  ECO_ROUTE_INPUT=5_4_repair_grt ECO_ROUTE_OUTPUT=5_4_repair DETAILED_ROUTE_END_ITERATION=10
+	  ECO_ROUTE_INPUT=5_4_repair_grt ECO_ROUTE_OUTPUT=5_4_repair
 endif
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/antenna_diodes.tcl RUN_LOG_NAME_STEM=5_4_diodes \
 	  ANTENNA_INPUT=$(ANTENNA_INPUT)
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_4_diodes_route \
-	  ECO_ROUTE_INPUT=5_4_diodes_placed ECO_ROUTE_OUTPUT=5_4_diodes DETAILED_ROUTE_END_ITERATION=10
+	  ECO_ROUTE_INPUT=5_4_diodes_placed ECO_ROUTE_OUTPUT=5_4_diodes
 	cp $(RESULTS)/5_4_diodes.odb $(RESULTS)/5_route.odb
 	cp $(RESULTS)/5_4_diodes.sdc $(RESULTS)/5_route.sdc
 	touch $@

@@ -71,21 +71,18 @@ export RAILHEAD_ARBITER_DENSITY = 45
 export REMOVE_ABC_BUFFERS = 1
 
 # PLACEMENT
-# No padding in global placement: one site beside every cell at density 0.70 spread
-# the pin-dense tiles (run place-15), but routed worse than without it (route-12:
-# 2,854 router violations, setup -3.25 ns, since the global route grew by 8%). The
-# legalizer pads only the pin-dense masters, by a site on their right
-# (pin_padding.tcl, run place-19).
+# No cell padding: one site beside every cell at density 0.70 spread the pin-dense
+# tiles at placement (run place-15), but routed worse than without it (route-12:
+# 2,854 router violations, setup -3.25 ns, since the global route grew by 8%).
+# Capture flops pinned beside the SRAMs and padding of the pin-dense masters
+# (place-19) raised the global-route overflow after the tree from 216 to 293 and
+# left 8,398 router violations after ten rounds against clean-3's 1,861 (run
+# clean-4), so neither is used.
 export PLACE_DENSITY = 0.55
 # The SRAMs take two thirds of the core and all of met1 to met4 above them, so the
 # routability mode sees half the tiles overflowed and inflates cells to no purpose.
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_IO_PLACEMENT_TCL = $(RAILHEAD_FLOW_DIR)/scripts/pins.tcl
-# Capture flops of the SRAM read ports and the last driver of every SRAM input are
-# placed beside their pins before global placement, and held there until the repair
-# (doc/floorplan.rst, SRAM pin wires).
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(RAILHEAD_FLOW_DIR)/scripts/sram_pins.tcl
-export PRE_RESIZE_TCL = $(RAILHEAD_FLOW_DIR)/scripts/release_pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RAILHEAD_FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(RAILHEAD_FLOW_DIR)/scripts/supplies.tcl
 export POST_RESIZE_TCL = $(RAILHEAD_FLOW_DIR)/scripts/place_repair.tcl
@@ -119,11 +116,10 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 # diodes into free sites instead (antenna_diodes.tcl), and global routing only
 # counts the violations (antennas.tcl).
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-# Detailed routing runs once, on the router's own schedule, for twenty rounds.
-# Until clean-3 the stage stopped after ten and the repair stage ran ten more in a
-# new session, which starts the schedule again, so its later rip-up rounds never
-# ran (review row DR-31). On this floorplan the rounds after the tenth took 20 to
-# 35 minutes each at 5,000 violations (run route-6); at clean-3's 1,861 after ten,
-# twenty rounds fit within the run.
-export DETAILED_ROUTE_END_ITERATION = 20
+# Detailed routing ends after 10 rounds in place of the stock 64, and the
+# repair stage runs ten more. The router's own schedule in one run took 5 to 10
+# minutes a round up to the eighth and 13, 19 and over 27 minutes for the ninth
+# to eleventh on twelve threads at 8,000 to 10,000 violations (run clean-4,
+# stopped), so twenty rounds would not end within a working session.
+export DETAILED_ROUTE_END_ITERATION = 10
 

@@ -1,5 +1,4 @@
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-source $::env(RAILHEAD_FLOW_DIR)/scripts/pin_padding.tcl
 
 # The arbiter's partial blockage only steers global placement. The legalizer treats
 # it as a hard blockage and would empty the region, so it goes before legalization.

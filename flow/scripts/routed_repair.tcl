@@ -76,7 +76,7 @@ proc signal_nets { block } {
 }
 
 # FIGURES BEFORE REPAIR
-load_design 5_route.odb 5_route.sdc
+load_design 5_4_more.odb 5_4_more.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -89,7 +89,7 @@ log_cmd global_route -start_incremental
 # over the SRAMs (DPL-0036).
 log_cmd estimate_parasitics -placement
 
-read_extraction 5_route
+read_extraction 5_4_more
 report_corners before
 
 # REPAIR
