@@ -312,25 +312,27 @@ DR-28 to DR-32 from flow runs.
        0.35 signal pins per um2 or more (7.7 a tile, against 0.01 below 0.20)
        where gates at drive 1 abut.
      - Serious
-     - Masters of 0.6 pins per um2 or more are padded by a site on their right
-       in legalization. Padding every cell (route-12) and a density cap on the
-       hub rows at the register channel (place-20) were tried and not kept.
-     - runs place-18 (map) and place-19 (no pin-dense cells abut, placed
-       slack +0.88 ns). Routing is not yet run on it; if the next full run
-       still leaves the hub columns unroutable, the floorplan is redesigned
-       within the locked outline and reviewed before it runs.
+     - None that holds. Padding every cell (route-12), a density cap on the
+       hub rows at the register channel (place-20) and a site of padding on
+       the masters of 0.6 pins per um2 or more with the SRAM pin cells of
+       DR-29 (place-19, routed in clean-4) were tried and not kept. The
+       third routed far worse, so the next step is a floorplan redesign
+       within the locked outline, reviewed before it runs.
+     - runs place-18 (map), place-19 and clean-4 (293 global-route overflow
+       after the tree and 8,398 router violations after ten rounds, against
+       clean-3's 216 and 1,861)
    * - DR-29
      - Register-file read data reached its capture flops over up to 163 um
        at placement, and 26 read-data pins of repair-3 carried up to 248 fF
        against the macro's 27.56 fF. Most antenna pins left were SRAM inputs
        at the end of long nets.
      - Serious
-     - Capture flops of the register file and data memory and the last driver
-       of every SRAM input are placed beside their pins before global
-       placement. The register file's write port faces the ring, so its
-       drivers stand at the hub corners, up to 269 um away.
-     - run place-19 (read-data load 7.2 fF at most on those macros); the
-       bounds in doc/floorplan.rst, SRAM pin wires. Not yet routed.
+     - None that holds. Placing the capture flops and the last driver of
+       every SRAM input beside their pins before global placement (place-19)
+       cut the read-data load to 7.2 fF at placement, but with the padding of
+       DR-28 it routed far worse (clean-4), and it was taken out of the flow.
+     - runs place-19 and clean-4; the bounds in doc/floorplan.rst, SRAM pin
+       wires
    * - DR-30
      - The flow timed and repaired hold at ss and ff, and the sign-off also
        checks tt, where three host-bus input registers missed by 0.067 ns in
@@ -348,11 +350,13 @@ DR-28 to DR-32 from flow runs.
        again, so its later rip-up rounds with higher marker costs never run.
        The global route under it ends with 216 overflow after the tree.
      - Serious
-     - None yet. A run of the whole schedule on clean-3's density would take
-       about three more hours; the density fixes of DR-28 and DR-29 come
-       first.
+     - None that fits a session. One run of twenty rounds on the router's
+       own schedule (clean-4) took 5 to 10 minutes a round up to the eighth,
+       then 13, 19 and over 27 minutes at 8,000 to 10,000 violations, and was
+       stopped in the eleventh. The flow keeps ten rounds and ten more; the
+       whole schedule needs the density of DR-28 fixed first.
      - runs clean-3 (1,861, 1,025, 980 and 949 violations after each run of
-       ten)
+       ten) and clean-4
    * - DR-32
      - The project's clock check passed an SRAM read port clocked after its
        capture flops, since it looked only at whether a capture flop was

@@ -388,31 +388,28 @@ violations. Repair buffers are 14% of the cells there and 16% elsewhere, and
 the diodes 0.27 and 0.23 a tile, so neither piles up. Fill is inserted after
 detailed routing and plays no part.
 
-We therefore keep pin-dense cells apart rather than spreading the hub:
-
-- Every master with 0.6 signal pins per um2 or more gets one site of padding on
-  its right in legalization (``flow/scripts/pin_padding.tcl``). That selects the
-  30 gates at drive 1 whose pins leave no free site, and leaves inverters,
-  buffers and flops as they are. A padded ``nand2_1`` has 3 pins over 4 sites,
-  0.6 pins per um2, and no two padded cells abut.
-- Global placement is not padded. Padding every cell (place-15, route-12)
-  lengthened the global route by 8% and routed worse, and a density cap on the
-  hub rows in line with the register channel (place-20) pushed hub logic into
-  the instruction band, which then overflowed.
-
-The padding holds in the placement stage's legalization. The later stages
-legalize without it, so their new buffers may take a padded site.
+We tried keeping pin-dense cells apart rather than spreading the hub. Every
+master with 0.6 signal pins per um2 or more got one site of padding on its
+right in legalization (place-19), so no two such gates abutted. Routed together
+with the SRAM pin cells below (clean-4), that placement left 293 global-route
+overflow after the tree and 8,398 router violations after ten rounds, against
+clean-3's 216 and 1,861, so the flow no longer pads. Padding every cell
+(place-15, route-12) lengthened the global route by 8% and routed worse, and a
+density cap on the hub rows in line with the register channel (place-20)
+pushed hub logic into the instruction band, which then overflowed. The hub
+columns need a floorplan change within the locked outline.
 
 
 SRAM pin wires
 ==============
 
-The capture flop of every read-data bit of the register file and the data
-memory, and the last driver of every SRAM input, are placed beside their pins
-before global placement (``flow/scripts/sram_pins.tcl``) and held there until
-the repair at placement. A driver whose only load is the macro is moved. A net
-that also reaches another macro or other logic gets a ``buf_4`` for this
-macro's pins. Instruction-bank read data goes to the prefetch entries of all
+In place-19 the capture flop of every read-data bit of the register file and
+the data memory, and the last driver of every SRAM input, were placed beside
+their pins before global placement and held there until the repair at
+placement. A driver whose only load was the macro was moved, and a net that
+also reached another macro or other logic got a ``buf_4`` for this macro's
+pins. That placement routed far worse (clean-4), so the flow no longer does
+it, and the wires below are left to the placer as in clean-3. Instruction-bank read data goes to the prefetch entries of all
 eight threads and the host read register behind a bank select, nine flops a
 bit, so those flops stay with the placer in the instruction band.
 

@@ -126,3 +126,11 @@ Not run: the tree, routing and sign-off, which decide whether the padding
 clears the router's violations. The CI checks passed on this placement:
 ``make ci-flow``, ``scripts/check_floorplan.py --self-test`` (9 passed) and
 ``signoff run --early`` (SIGNOFF PARTIAL, 4 passed).
+
+Routed
+======
+
+The first full run of this placement, clean-4, left 293 global-route overflow
+after the tree (clean-3: 216) and 8,398 router violations after ten rounds
+(clean-3: 1,861), and was stopped. The three scripts were taken out of the flow
+at commit ``4d34b4f``.

@@ -31,10 +31,10 @@ been made.
 
 Base figures come from clean-3, `make signoff` in a fresh clone with an empty
 build folder on commit `0c09c53` (runs/clean-3.rst), unless the last column
-names another run. `runs/signoff.csv` is recorded from clean-3. The flow has
-changed since `0c09c53`: placement now puts SRAM capture flops and input
-drivers beside their pins and pads pin-dense cells (place-19, commit
-`b138c40`), which no full run has yet routed. ECO figures come from `make
+names another run. `runs/signoff.csv` is recorded from clean-3. A full run
+of place-19's placement (clean-4, commit `6690954`) routed far worse and was
+stopped, so the flow went back to clean-3's placement and routing at
+`4d34b4f`; its stage inputs are clean-3's again. ECO figures come from `make
 eco-function` on commit `4d987f2`. Timing, power and IR drop rest on the SRAMs'
 typical-only Liberty with a 10% derate and are estimates.
 
