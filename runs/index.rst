@@ -652,6 +652,129 @@ are placed standard cells without taps, and area is their area without taps.
      - 8,398 after ten rounds
      - not read
      - not read
+   * - cts-19
+     - 6690954 with gates beside their registers and the builder's balancing (not kept)
+     - global route and its repair, on clean-4's placement
+     - -1.84 (flow's report at global route; function mode +0.03, placement parasitics)
+     - not read
+     - -0.02 (global route)
+     - 533 (clean-4's tree 293)
+     - not run
+     - not read
+     - not read
+   * - cts-20
+     - cts-19 with gates split at the widest gap, trunks before the tree and delay on early branches (not kept)
+     - global route and its repair, on clean-4's placement
+     - -1.98 (flow's report at global route; function mode -1.80, placement parasitics)
+     - not read
+     - -0.13 (global route)
+     - 596
+     - not run
+     - not read
+     - not read
+   * - cts-21
+     - cts-20 with clock nets split for slew (not kept)
+     - clock tree and repair, global route stopped
+     - -0.09 (after the tree)
+     - not read
+     - -0.02 (after the tree)
+     - not run
+     - not run
+     - not read
+     - not read
+   * - cts-22
+     - cts-21 with the gates left where placed (not kept)
+     - clock tree and repair
+     - -1.74 (after the tree)
+     - -192.6
+     - +0.04 (after the tree)
+     - not run
+     - not run
+     - not read
+     - not read
+   * - cts-23
+     - cts-20 with the trunk from the pin, twin drivers for slew and no balancing by the builder (not kept)
+     - global route, its repair stopped
+     - -3.06 (global route, before repair)
+     - not read
+     - -0.14 (global route, before repair)
+     - 271
+     - not run
+     - not read
+     - not read
+   * - cts-24
+     - cts-23 with the builder's balancing (not kept)
+     - global route, its repair stopped
+     - -3.87 (global route, before repair)
+     - not read
+     - -0.81 (global route, before repair)
+     - 443
+     - not run
+     - not read
+     - not read
+   * - cts-25
+     - cts-23 with delay cells on early branches (not kept)
+     - global route and its repair, on clean-4's placement
+     - -1.63 (flow's report at global route)
+     - not read
+     - -0.14 (global route)
+     - 305
+     - not run
+     - not read
+     - not read
+   * - cts-26
+     - cts-25 with twins placed before they are connected (not in the flow; its sources are in ``cts-26/``)
+     - global route and its repair, on clean-4's placement
+     - -0.90 (flow's report at global route; function mode +0.34, placement parasitics)
+     - -6.2 (flow's set, placement parasitics)
+     - -0.02 (global route); function mode +0.11 (tt), +0.04 (ff)
+     - 273 (clean-4's tree 293)
+     - not run
+     - not read
+     - not read
+   * - cts-27
+     - cts-26 with twins judged by load (not kept)
+     - global route
+     - -3.43 (global route, before repair)
+     - not read
+     - -0.49 (global route, before repair)
+     - 314
+     - not run
+     - not read
+     - not read
+   * - cts-28
+     - cts-26 with the timer told of the twins (not kept)
+     - global route, its repair stopped
+     - -3.07 (global route, before repair)
+     - not read
+     - -0.18 (global route, before repair)
+     - 306
+     - not run
+     - not read
+     - not read
+   * - cts-29
+     - cts-28 without a twin for the tree's first buffer (not kept)
+     - global route, its repair stopped
+     - -3.86 (global route, before repair)
+     - not read
+     - -0.54 (global route, before repair)
+     - 303
+     - not run
+     - not read
+     - not read
+   * - cts-30
+     - cts-29 with the first buffer's net split (not kept)
+     - clock tree and repair
+     - -0.02 (after the tree)
+     - not read
+     - +0.04 (after the tree)
+     - not run
+     - not run
+     - not read
+     - not read
 
 Records: ``place-1.rst``, ``place-4.rst``, ``cts-1.rst``, ``place-6.rst``,
-``place-7.rst``, ``cts-2.rst``, ``grt-2.rst``, ``cts-3.rst``, ``place-8.rst``, ``place-9.rst``, ``place-10.rst``, ``cts-4.rst``, ``grt-3.rst``, ``cts-5.rst``, ``route-1.rst``, ``route-2.rst``, ``route-3.rst``, ``route-4.rst``, ``route-5.rst``, ``place-11.rst``, ``cts-6.rst``, ``grt-4.rst``, ``place-12.rst``, ``cts-7.rst``, ``route-6.rst``, ``place-13.rst``, ``grt-5.rst``, ``route-7.rst``, ``cts-8.rst``, ``route-8.rst``, ``route-9.rst``, ``grt-6.rst``, ``clean-1.rst``, ``route-10.rst``, ``route-11.rst``, ``place-14.rst``, ``place-15.rst``, ``route-12.rst``, ``route-13.rst``, ``cts-9.rst``, ``cts-10.rst``, ``repair-1.rst``, ``more-1.rst``, ``clean-2.rst``, ``place-16.rst``, ``repair-2.rst``, ``diodes-1.rst``, ``diodes-2.rst``, ``repair-3.rst``, ``place-17.rst``, ``cts-11.rst``, ``capbuf-1.rst``, ``place-18.rst``, ``place-19.rst``, ``place-20.rst``, ``place-21.rst``, ``views-1.rst``, ``clean-3.rst`` (with views-2), ``clean-4.rst``. The layout picture ``layout.png`` is of clean-3 (``make picture DB=6_final``), and ``place-18-density.png`` maps repair-3's density, pin density and router violations.
+-``place-7.rst``, ``cts-2.rst``, ``grt-2.rst``, ``cts-3.rst``, ``place-8.rst``, ``place-9.rst``, ``place-10.rst``, ``cts-4.rst``, ``grt-3.rst``, ``cts-5.rst``, ``route-1.rst``, ``route-2.rst``, ``route-3.rst``, ``route-4.rst``, ``route-5.rst``, ``place-11.rst``, ``cts-6.rst``, ``grt-4.rst``, ``place-12.rst``, ``cts-7.rst``, ``route-6.rst``, ``place-13.rst``, ``grt-5.rst``, ``route-7.rst``, ``cts-8.rst``, ``route-8.rst``, ``route-9.rst``, ``grt-6.rst``, ``clean-1.rst``, ``route-10.rst``, ``route-11.rst``, ``place-14.rst``, ``place-15.rst``, ``route-12.rst``, ``route-13.rst``, ``cts-9.rst``, ``cts-10.rst``, ``repair-1.rst``, ``more-1.rst``, ``clean-2.rst``, ``place-16.rst``, ``repair-2.rst``, ``diodes-1.rst``, ``diodes-2.rst``, ``repair-3.rst``, ``place-17.rst``, ``cts-11.rst``, ``capbuf-1.rst``, ``place-18.rst``, ``place-19.rst``, ``place-20.rst``, ``place-21.rst``, ``views-1.rst``, ``clean-3.rst`` (with views-2). The layout picture ``layout.png`` is of clean-3 (``make picture DB=6_final``), and ``place-18-density.png`` maps repair-3's density, pin density and router violations.
+
+Records: ``place-1.rst``, ``place-4.rst``, ``cts-1.rst``, ``place-6.rst``,
+``place-7.rst``, ``cts-2.rst``, ``grt-2.rst``, ``cts-3.rst``, ``place-8.rst``, ``place-9.rst``, ``place-10.rst``, ``cts-4.rst``, ``grt-3.rst``, ``cts-5.rst``, ``route-1.rst``, ``route-2.rst``, ``route-3.rst``, ``route-4.rst``, ``route-5.rst``, ``place-11.rst``, ``cts-6.rst``, ``grt-4.rst``, ``place-12.rst``, ``cts-7.rst``, ``route-6.rst``, ``place-13.rst``, ``grt-5.rst``, ``route-7.rst``, ``cts-8.rst``, ``route-8.rst``, ``route-9.rst``, ``grt-6.rst``, ``clean-1.rst``, ``route-10.rst``, ``route-11.rst``, ``place-14.rst``, ``place-15.rst``, ``route-12.rst``, ``route-13.rst``, ``cts-9.rst``, ``cts-10.rst``, ``repair-1.rst``, ``more-1.rst``, ``clean-2.rst``, ``place-16.rst``, ``repair-2.rst``, ``diodes-1.rst``, ``diodes-2.rst``, ``repair-3.rst``, ``place-17.rst``, ``cts-11.rst``, ``capbuf-1.rst``, ``place-18.rst``, ``place-19.rst``, ``place-20.rst``, ``place-21.rst``, ``views-1.rst``, ``clean-3.rst`` (with views-2), ``clean-4.rst``, ``cts-19.rst``, ``cts-20.rst``, ``cts-21.rst``, ``cts-22.rst``, ``cts-23.rst``, ``cts-24.rst``, ``cts-25.rst``, ``cts-26.rst``, ``cts-27.rst``, ``cts-28.rst``, ``cts-29.rst``, ``cts-30.rst`` (with the sources of cts-26's tree in ``cts-26/``). The layout picture ``layout.png`` is of clean-3 (``make picture DB=6_final``), and ``place-18-density.png`` maps repair-3's density, pin density and router violations.
