@@ -231,3 +231,4 @@ signoff: gds
 include flow/checks.mk
 include flow/eco_function.mk
 include flow/views.mk
+include flow/eco.mk

@@ -1,0 +1,627 @@
+import argparse
+import math
+import os
+import random
+import re
+import sys
+from collections import defaultdict
+
+PDK_ROOT = os.environ.get("PDK_ROOT", "/opt/pdk")
+LIBERTY = f"{PDK_ROOT}/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib"
+
+# Three blocks of random words: even, mostly low and mostly high, so that wide
+# AND and OR terms also toggle.
+BLOCK = 1024
+WIDTH = 3 * BLOCK
+MASK = (1 << WIDTH) - 1
+
+# A net is cut at an existing net of equal signature only when the signature has
+# this many ones and zeros, since rare-event nets of different function can agree.
+MIN_TOGGLES = 24
+
+REGISTER_SUFFIX = re.compile(r"\$_[A-Z0-9_]*_$")
+SCAN_PINS = {"SCD", "SCE"}  # clock pins are left out too: the stage picks the clock leaves
+
+
+# CELL FUNCTIONS
+def read_liberty(path):
+    cells = {}
+    text = open(path).read()
+    for match in re.finditer(r'\n    cell \("(\w+)"\) \{(.*?)\n    \}', text, re.DOTALL):
+        name, body = match.groups()
+        pins = {}
+        for pin, pin_body in re.findall(r'\n        pin \("(\w+)"\) \{(.*?)\n        \}', body, re.DOTALL):
+            direction = re.search(r'direction : "(\w+)"', pin_body)
+            function = re.search(r'\n            function : "([^"]*)"', pin_body)
+            pins[pin] = (direction[1] if direction else "", function[1] if function else None)
+        state = bool(re.search(r"\n        (ff|latch|statetable) \(", body)) or "clock_gating_integrated_cell" in body
+        cells[name] = {"pins": pins, "state": state, "functions": {}}
+        if state:
+            continue
+        for pin, (direction, function) in pins.items():
+            if direction == "output" and function is not None:
+                cells[name]["functions"][pin] = compile_function(function, [p for p, (d, _) in pins.items() if d == "input"])
+    return cells
+
+
+def compile_function(text, inputs):
+    text = text.strip()
+    if text == "1":
+        return lambda values: MASK
+    if text == "0":
+        return lambda values: 0
+    expression = text.replace("!", "~").replace("*", "&").replace("+", "|")
+    expression = re.sub(r"\b([A-Za-z_]\w*)\b", lambda m: f"values[{m[1]!r}]", expression)
+    return eval(f"lambda values: ({expression}) & {MASK}")
+
+
+# NETLISTS
+class Netlist:
+    def __init__(self):
+        self.insts = {}            # name -> (master, {pin: net})
+        self.inputs = {}           # port -> net
+        self.outputs = {}          # port -> net
+        self.driver = {}           # net -> (inst, pin) or ("", port)
+        self.loads = defaultdict(list)
+        self.location = {}         # inst -> (x, y) in um
+        self.original = {}         # name as read -> name in the database
+
+    def index(self, library):
+        for name, (master, pins) in self.insts.items():
+            cell = library.get(master)
+            for pin, net in pins.items():
+                if net is None:
+                    continue
+                direction = cell["pins"][pin][0] if cell and pin in cell["pins"] else ("output" if is_output_pin(pin) else "input")
+                if direction == "output":
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads[net].append((name, pin))
+        for port, net in self.inputs.items():
+            self.driver[net] = ("", port)
+        for port, net in self.outputs.items():
+            self.loads[net].append(("", port))
+
+
+def is_output_pin(pin):
+    return re.match(r"dout[01]\[", pin) is not None
+
+
+def read_verilog(path):
+    netlist = Netlist()
+    text = open(path).read()
+    text = re.sub(r"\(\*.*?\*\)", "", text)
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.DOTALL)
+    text = re.sub(r"//[^\n]*", "", text)
+    widths = {}
+    for kind, msb, lsb, name in re.findall(r"\b(input|output)\s+(?:\[(\d+):(\d+)\]\s*)?(\\\S+|\w+)\s*;", text):
+        name = name.lstrip("\\")
+        bits = [f"{name}[{i}]" for i in range(int(lsb), int(msb) + 1)] if msb else [name]
+        widths[name] = bits
+        for bit in bits:
+            (netlist.inputs if kind == "input" else netlist.outputs)[bit] = bit
+    for master, name, body in re.findall(r"\n\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.DOTALL):
+        if master in ("module", "input", "output", "wire"):
+            continue
+        pins = {}
+        for pin, expression in re.findall(r"\.(\w+)\(((?:[^()]|\([^()]*\))*)\)", body):
+            terms = split_expression(expression.strip())
+            if len(terms) == 1:
+                pins[pin] = terms[0]
+            else:
+                for index, term in enumerate(reversed(terms)):
+                    pins[f"{pin}[{index}]"] = term
+        netlist.insts[name.lstrip("\\")] = (master, pins)
+    for target, source in re.findall(r"\n\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", text):
+        raise ValueError(f"{path}: assign {target} = {source} is not read")
+    return netlist
+
+
+def split_expression(expression):
+    if expression.startswith("{"):
+        parts = [part.strip() for part in expression[1:-1].split(",")]
+    else:
+        parts = [expression]
+    terms = []
+    for part in parts:
+        if part == "":
+            terms.append(None)
+        elif re.fullmatch(r"1'[bh]0", part):
+            terms.append("'0")
+        elif re.fullmatch(r"1'[bh]1", part):
+            terms.append("'1")
+        elif re.fullmatch(r"\d+'[bh][01x]+", part):
+            raise ValueError(f"constant {part} wider than a bit")
+        else:
+            terms.append(part.lstrip("\\").strip())
+    return terms
+
+
+def plain(name):
+    return name.replace("\\[", "[").replace("\\]", "]")
+
+
+def escaped(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+def read_database(path):
+    from openroad import Design, Tech
+    tech = Tech()
+    design = Design(tech)
+    design.readDb(path)
+    block = design.getBlock()
+    dbu = block.getDbUnitsPerMicron()
+    netlist = Netlist()
+    for bterm in block.getBTerms():
+        net = bterm.getNet()
+        if net is None or net.getSigType() in ("POWER", "GROUND"):
+            continue
+        if bterm.getIoType() == "INPUT":
+            netlist.inputs[plain(bterm.getName())] = plain(net.getName())
+        else:
+            netlist.outputs[plain(bterm.getName())] = plain(net.getName())
+    for inst in block.getInsts():
+        pins = {}
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if net is None or net.getSigType() in ("POWER", "GROUND"):
+                continue
+            pins[iterm.getMTerm().getName()] = plain(net.getName())
+            netlist.original[plain(net.getName())] = net.getName()
+        if not pins:
+            continue
+        name = plain(inst.getName())
+        netlist.original[name] = inst.getName()
+        netlist.insts[name] = (inst.getMaster().getName(), pins)
+        box = inst.getBBox()
+        netlist.location[name] = ((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu)
+    return netlist
+
+
+# SIMULATION
+def register_key(name):
+    return REGISTER_SUFFIX.sub("", name)
+
+
+def random_value(key):
+    generator = random.Random(key)
+    even = generator.getrandbits(BLOCK)
+    low = generator.getrandbits(BLOCK) & generator.getrandbits(BLOCK) & generator.getrandbits(BLOCK)
+    high = generator.getrandbits(BLOCK) | generator.getrandbits(BLOCK) | generator.getrandbits(BLOCK)
+    return even | (low << BLOCK) | (high << 2 * BLOCK)
+
+
+class Simulation:
+    """Signatures of every net, from random values at ports, register and macro outputs."""
+
+    def __init__(self, netlist, library):
+        self.netlist = netlist
+        self.library = library
+        self.values = {"'0": 0, "'1": MASK, None: 0}
+        self.forced = {}
+
+    def is_state(self, master):
+        cell = self.library.get(master)
+        return cell is None or cell["state"]
+
+    def source_value(self, inst, pin):
+        master = self.netlist.insts[inst][0]
+        key = register_key(inst)
+        if pin == "Q_N":
+            return ~random_value(f"{key}/Q") & MASK
+        return random_value(f"{key}/{pin}")
+
+    def value(self, net):
+        if net in self.values:
+            return self.values[net]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.values:
+                stack.pop()
+                continue
+            source = self.netlist.driver.get(current)
+            if source is None:
+                self.values[current] = 0
+                stack.pop()
+                continue
+            inst, pin = source
+            if inst == "":
+                self.values[current] = random_value(f"port/{pin}")
+                stack.pop()
+                continue
+            master, pins = self.netlist.insts[inst]
+            if self.is_state(master):
+                self.values[current] = self.source_value(inst, pin)
+                stack.pop()
+                continue
+            cell = self.library[master]
+            inputs = [pins.get(p) for p, (d, _) in cell["pins"].items() if d == "input"]
+            missing = [n for n in inputs if n not in self.values]
+            if missing:
+                stack.extend(missing)
+                continue
+            values = {p: self.values[pins.get(p)] for p, (d, _) in cell["pins"].items() if d == "input"}
+            for out_pin, function in cell["functions"].items():
+                out_net = pins.get(out_pin)
+                if out_net is not None:
+                    self.values[out_net] = function(values)
+            if current not in self.values:
+                self.values[current] = 0
+            stack.pop()
+        return self.values[net]
+
+
+def endpoints(netlist, library):
+    """Every input of a register, clock gate or macro, and every output port, by key."""
+    points = {}
+    for name, (master, pins) in netlist.insts.items():
+        cell = library.get(master)
+        if cell is not None and not cell["state"]:
+            continue
+        key = register_key(name)
+        for pin, net in pins.items():
+            direction = cell["pins"][pin][0] if cell and pin in cell["pins"] else ("output" if is_output_pin(pin) else "input")
+            if direction == "output":
+                continue
+            if "sdf" in master and pin in SCAN_PINS or re.fullmatch(r"CLK|clk\d", pin):
+                continue
+            points[(key, pin)] = (name, net)
+    for port, net in netlist.outputs.items():
+        if not port.startswith("scan_out"):
+            points[("port", port)] = ("", net)
+    return points
+
+
+def toggles(value):
+    ones = bin(value).count("1")
+    return min(ones, WIDTH - ones)
+
+
+# RECTIFICATION
+class Patch:
+    def __init__(self, base, base_sim, new, new_sim, library, anchor):
+        self.base = base
+        self.base_sim = base_sim
+        self.new = new
+        self.new_sim = new_sim
+        self.library = library
+        self.anchor = anchor
+        self.gates = []                # (name, master, {pin: net})
+        self.flops = []                # (name, master, {pin: net})
+        self.connections = []          # (inst, pin, net)
+        self.mapped = {}               # new net -> base or created net
+        self.count = 0
+        self.excluded = set()          # base nets whose function the patch changes
+        self.by_value = defaultdict(list)
+        for net in base.driver:
+            self.by_value[base_sim.value(net)].append(net)
+        self.clock_values = {random_value(f"port/{port}") for port in base.inputs if port.startswith("clk_")}
+
+    def net_location(self, net):
+        inst, _ = self.base.driver.get(net, ("", ""))
+        return self.base.location.get(inst)
+
+    def nearest(self, candidates, anchor):
+        def distance(net):
+            place = self.net_location(net)
+            if place is None or anchor is None:
+                return math.inf
+            return abs(place[0] - anchor[0]) + abs(place[1] - anchor[1])
+        return min(candidates, key=lambda net: (distance(net), net))
+
+    def usable(self, net):
+        if net in self.excluded:
+            return False
+        if self.base.driver[net][0] == "":
+            return False
+        if any(inst == "" for inst, _ in self.base.loads.get(net, [])):
+            return False
+        return True
+
+    def new_name(self, kind):
+        self.count += 1
+        return f"eco_{kind}_{self.count}"
+
+    def map_net(self, net, anchor):
+        """A base net with the new net's function, or a copy of its driving cone."""
+        if net in self.mapped:
+            return self.mapped[net]
+        if net in ("'0", "'1"):
+            value = 0 if net == "'0" else MASK
+            ties = [n for n in self.by_value.get(value, []) if self.usable(n)
+                    and "conb" in self.base.insts[self.base.driver[n][0]][0]]
+            if not ties:
+                raise ValueError("no tie cell to take a constant from")
+            self.mapped[net] = self.nearest(ties, anchor)
+            return self.mapped[net]
+        value = self.new_sim.value(net)
+        inst, pin = self.new.driver[net]
+        source = inst == "" or self.new_sim.is_state(self.new.insts[inst][0])
+        if value not in self.clock_values and (source or toggles(value) >= MIN_TOGGLES):
+            candidates = [n for n in self.by_value.get(value, []) if self.usable(n)]
+            if candidates:
+                self.mapped[net] = self.nearest(candidates, anchor)
+                return self.mapped[net]
+        if source:
+            if inst != "" and inst in self.new_registers:
+                return self.mapped.setdefault(net, escaped(register_key(inst)))
+            raise ValueError(f"{net}: source {inst}/{pin} has no net in the database")
+        master, pins = self.new.insts[inst]
+        cell = self.library[master]
+        if re.search(r"__(clk)?buf_", master):
+            self.mapped[net] = self.map_net(pins["A"], anchor)
+            return self.mapped[net]
+        created = {}
+        name = self.new_name("gate")
+        for out_pin in cell["functions"]:
+            if pins.get(out_pin) is not None:
+                out_net = self.new_name("net")
+                created[out_pin] = out_net
+                self.mapped[pins[out_pin]] = out_net
+        for in_pin, (direction, _) in cell["pins"].items():
+            if direction == "input":
+                created[in_pin] = self.map_net(pins.get(in_pin, "'0"), anchor)
+        self.gates.append((name, master, created))
+        return self.mapped[net]
+
+
+def fanout_region(netlist, simulation, net):
+    """Cells reached from a net through logic, in order, and the endpoints reached."""
+    order, seen, reached = [], set(), set()
+    frontier = [net]
+    while frontier:
+        current = frontier.pop()
+        for inst, pin in netlist.loads.get(current, []):
+            if inst == "" or simulation.is_state(netlist.insts[inst][0]):
+                reached.add((inst, pin))
+                continue
+            if inst in seen:
+                continue
+            seen.add(inst)
+            order.append(inst)
+            master, pins = netlist.insts[inst]
+            for out_pin in simulation.library[master]["functions"]:
+                if pins.get(out_pin) is not None:
+                    frontier.append(pins[out_pin])
+    return order, reached
+
+
+def topological(netlist, simulation, cells):
+    inside = set(cells)
+    placed, order = set(), []
+    def visit(inst):
+        stack = [(inst, False)]
+        while stack:
+            current, done = stack.pop()
+            if done:
+                if current not in placed:
+                    placed.add(current)
+                    order.append(current)
+                continue
+            if current in placed:
+                continue
+            stack.append((current, True))
+            master, pins = netlist.insts[current]
+            for pin, (direction, _) in simulation.library[master]["pins"].items():
+                if direction == "input":
+                    source = netlist.driver.get(pins.get(pin), ("", ""))[0]
+                    if source in inside and source not in placed:
+                        stack.append((source, False))
+    for inst in cells:
+        visit(inst)
+    return order
+
+
+def resimulate(netlist, simulation, order, forced):
+    values = dict(forced)
+    def read(net):
+        return values[net] if net in values else simulation.value(net)
+    for inst in order:
+        master, pins = netlist.insts[inst]
+        cell = simulation.library[master]
+        inputs = {p: read(pins.get(p)) for p, (d, _) in cell["pins"].items() if d == "input"}
+        for out_pin, function in cell["functions"].items():
+            if pins.get(out_pin) is not None and pins[out_pin] not in forced:
+                values[pins[out_pin]] = function(inputs)
+    return values
+
+
+def main():
+    arguments = [word for word in sys.argv[1:] if word != "--"]
+    parser = argparse.ArgumentParser(prog="eco_patch.py")
+    parser.add_argument("--db", required=True, help="the base revision's database")
+    parser.add_argument("--netlist", required=True, help="the changed RTL's synthesized netlist")
+    parser.add_argument("--patch", required=True, help="edits for the ECO stage, one a line")
+    parser.add_argument("--anchor", nargs=2, type=float, required=True, help="where new registers go, um")
+    parser.add_argument("--liberty", default=LIBERTY)
+    options = parser.parse_args(arguments)
+    sys.setrecursionlimit(100000)
+
+    library = read_liberty(options.liberty)
+    base = read_database(options.db)
+    base.index(library)
+    new = read_verilog(options.netlist)
+    new.index(library)
+    base_sim = Simulation(base, library)
+    new_sim = Simulation(new, library)
+    print(f"base {len(base.insts)} cells, new netlist {len(new.insts)} cells")
+
+    # CHANGED ENDPOINTS
+    base_points = endpoints(base, library)
+    new_points = endpoints(new, library)
+    base_registers = {register_key(name) for name in base.insts}
+    new_registers = {name for name, (master, _) in new.insts.items()
+                     if new_sim.is_state(master) and register_key(name) not in base_registers}
+    for name in sorted(new_registers):
+        print(f"new register {name} ({new.insts[name][0]})")
+    # Clock gates cloned in the layout (name_east) are held to their original
+    new_keys = {key for key, _ in new_points}
+    for key in sorted({key for key, _ in base_points} - new_keys - {"port"}):
+        original = next((k for k in new_keys if key.startswith(k + "_")), None)
+        if original is None:
+            raise SystemExit(f"{key} of the database is not in the new netlist")
+        for (point_key, pin), (_, net) in base_points.items():
+            if point_key == key and base_sim.value(net) != new_sim.value(new_points[(original, pin)][1]):
+                raise SystemExit(f"{key}/{pin}, a clone of {original}, changes function")
+        print(f"clone {key} of {original}: unchanged")
+    for point in list(new_points):
+        if point not in base_points and (point[0], point[1] + "[0]") in base_points:
+            new_points[(point[0], point[1] + "[0]")] = new_points.pop(point)
+    changed = []
+    for point, (inst, net) in sorted(new_points.items()):
+        if inst in new_registers:
+            continue
+        if point not in base_points:
+            raise SystemExit(f"{point} has no counterpart in the database")
+        if base_sim.value(base_points[point][1]) != new_sim.value(net):
+            changed.append(point)
+    print(f"changed endpoints: {len(changed)}")
+    for point in changed:
+        print(f"  {point[0]}/{point[1]}")
+
+    patch = Patch(base, base_sim, new, new_sim, library, tuple(options.anchor))
+    patch.new_registers = new_registers
+
+    # SUBSTITUTIONS
+    # A base net whose loads can all take a new function, so that every endpoint
+    # behind it gets its new function and no other changes, is rewired in place of
+    # copying the endpoints' cones.
+    cones = set()
+    for point in changed:
+        frontier = [base_points[point][1]]
+        while frontier:
+            net = frontier.pop()
+            if net in cones or net is None:
+                continue
+            cones.add(net)
+            inst, _ = base.driver.get(net, ("", ""))
+            if inst == "" or base_sim.is_state(base.insts[inst][0]):
+                continue
+            master, pins = base.insts[inst]
+            frontier.extend(pins.get(p) for p, (d, _) in library[master]["pins"].items() if d == "input")
+    base_values = set(patch.by_value)
+    new_nets = set()
+    for point in changed:
+        frontier = [new_points[point][1]]
+        while frontier:
+            net = frontier.pop()
+            if net in new_nets or net is None or net.startswith("'"):
+                continue
+            new_nets.add(net)
+            inst, _ = new.driver.get(net, ("", ""))
+            if inst == "" or new_sim.is_state(new.insts[inst][0]):
+                continue
+            master, pins = new.insts[inst]
+            frontier.extend(pins.get(p) for p, (d, _) in library[master]["pins"].items() if d == "input")
+    replacements = {}
+    for net in sorted(new_nets):
+        value = new_sim.value(net)
+        if value not in base_values and (~value & MASK) not in base_values and toggles(value) >= MIN_TOGGLES:
+            replacements.setdefault(value, (net, False))
+            replacements.setdefault(~value & MASK, (net, True))
+    print(f"substitution candidates: {len(cones)} base nets, {len(replacements)} new functions")
+
+    target = {base_points[point][0] + "/" + point[1]: new_sim.value(new_points[point][1]) for point in new_points
+              if point in base_points and base_points[point][0] != ""}
+    remaining = set(changed)
+    substitutions = []
+    regions = {}
+    for net in sorted(cones):
+        inst, _ = base.driver.get(net, ("", ""))
+        if inst == "" or base_sim.is_state(base.insts[inst][0]) or base_sim.value(net) in patch.clock_values:
+            continue
+        order, reached = fanout_region(base, base_sim, net)
+        if len(order) > 400 or any(i == "" for i, _ in reached):
+            continue
+        regions[net] = (topological(base, base_sim, order), reached)
+    while remaining:
+        best = None
+        for net, (order, reached) in regions.items():
+            fixes = [p for p in remaining if base_points[p][0] + "/" + p[1] in {f"{i}/{q}" for i, q in reached}]
+            if not fixes or (best and len(fixes) <= len(best[2])):
+                continue
+            for value, (new_net, inverted) in replacements.items():
+                values = resimulate(base, base_sim, order, {net: value})
+                good = True
+                for inst, pin in reached:
+                    endpoint_net = base.insts[inst][1][pin]
+                    if values.get(endpoint_net, base_sim.value(endpoint_net)) != target.get(f"{inst}/{pin}"):
+                        good = False
+                        break
+                if good:
+                    best = (net, (new_net, inverted), fixes, values, order)
+                    break
+        if best is None:
+            break
+        net, replacement, fixes, values, order = best
+        print(f"substitution: {net} takes {'the inverse of ' if replacement[1] else ''}new net {replacement[0]}, "
+              f"{len(fixes)} endpoints, {len(order)} cells behind it")
+        substitutions.append((net, replacement))
+        for cell in order:
+            for pin, out in base.insts[cell][1].items():
+                if out in values:
+                    patch.excluded.add(out)
+        patch.excluded.add(net)
+        base_sim.values.update(values)
+        remaining -= set(fixes)
+        for other in list(regions):
+            if other in patch.excluded:
+                del regions[other]
+
+    # MATERIALIZATION
+    for net, (new_net, inverted) in substitutions:
+        anchor = base.location.get(base.driver[net][0])
+        source = patch.map_net(new_net, anchor)
+        if inverted:
+            output = patch.new_name("net")
+            patch.gates.append((patch.new_name("gate"), "sky130_fd_sc_hd__inv_1", {"A": source, "Y": output}))
+            source = output
+        for inst, pin in base.loads[net]:
+            patch.connections.append((inst, pin, source))
+
+    for point in sorted(remaining):
+        inst, _ = base_points[point]
+        anchor = base.location.get(inst)
+        patch.connections.append((inst, point[1], patch.map_net(new_points[point][1], anchor)))
+
+    # New registers keep the netlist's names, in the database's escaped form. The
+    # stage picks their clock leaf, so CLK names only the clock's source: a port
+    # or a clock gate.
+    for name in sorted(new_registers):
+        master, pins = new.insts[name]
+        connections = {}
+        for pin, net in pins.items():
+            direction = library[master]["pins"][pin][0]
+            if direction == "output":
+                connections[pin] = patch.mapped.setdefault(net, escaped(register_key(name)))
+        for pin, net in pins.items():
+            direction = library[master]["pins"][pin][0]
+            if pin == "CLK":
+                source, _ = new.driver[net]
+                connections[pin] = net if source == "" else escaped(source)
+            elif direction == "input":
+                connections[pin] = patch.map_net(net, patch.anchor)
+        patch.flops.append((escaped(name), master, connections))
+
+    # PATCH
+    def original(name):
+        return base.original.get(name, name)
+    patch.gates = [(name, master, {p: original(n) for p, n in pins.items()}) for name, master, pins in patch.gates]
+    patch.flops = [(name, master, {p: original(n) for p, n in pins.items()}) for name, master, pins in patch.flops]
+    patch.connections = [(original(inst), pin, original(net)) for inst, pin, net in patch.connections]
+    with open(options.patch, "w") as stream:
+        for name, master, pins in patch.flops:
+            stream.write("\t".join(["flop", name, master] + [f"{p}={n}" for p, n in sorted(pins.items())]) + "\n")
+        for name, master, pins in patch.gates:
+            stream.write("\t".join(["gate", name, master] + [f"{p}={n}" for p, n in sorted(pins.items())]) + "\n")
+        for inst, pin, net in patch.connections:
+            stream.write("\t".join(["connect", inst, pin, net]) + "\n")
+    print(f"patch: {len(patch.flops)} registers, {len(patch.gates)} gates, {len(patch.connections)} pins rewired")
+    print(f"unchanged by substitution, cones copied: {len(remaining)} endpoints")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
