@@ -192,25 +192,38 @@ def random_value(key):
     return even | (low << BLOCK) | (high << 2 * BLOCK)
 
 
+SOURCES = {}
+
+
+def source_bit(key):
+    if key not in SOURCES:
+        SOURCES[key] = 1 << len(SOURCES)
+    return SOURCES[key]
+
+
 class Simulation:
-    """Signatures of every net, from random values at ports, register and macro outputs."""
+    """Signatures of every net, from random values at ports, register and macro
+    outputs, and each net's support: the set of those sources, as a bit mask."""
 
     def __init__(self, netlist, library):
         self.netlist = netlist
         self.library = library
         self.values = {"'0": 0, "'1": MASK, None: 0}
-        self.forced = {}
+        self.supports = {"'0": 0, "'1": 0, None: 0}
 
     def is_state(self, master):
         cell = self.library.get(master)
         return cell is None or cell["state"]
 
     def source_value(self, inst, pin):
-        master = self.netlist.insts[inst][0]
         key = register_key(inst)
         if pin == "Q_N":
-            return ~random_value(f"{key}/Q") & MASK
-        return random_value(f"{key}/{pin}")
+            return ~random_value(f"{key}/Q") & MASK, source_bit(f"{key}/Q")
+        return random_value(f"{key}/{pin}"), source_bit(f"{key}/{pin}")
+
+    def support(self, net):
+        self.value(net)
+        return self.supports[net]
 
     def value(self, net):
         if net in self.values:
@@ -224,16 +237,18 @@ class Simulation:
             source = self.netlist.driver.get(current)
             if source is None:
                 self.values[current] = 0
+                self.supports[current] = 0
                 stack.pop()
                 continue
             inst, pin = source
             if inst == "":
                 self.values[current] = random_value(f"port/{pin}")
+                self.supports[current] = source_bit(f"port/{pin}")
                 stack.pop()
                 continue
             master, pins = self.netlist.insts[inst]
             if self.is_state(master):
-                self.values[current] = self.source_value(inst, pin)
+                self.values[current], self.supports[current] = self.source_value(inst, pin)
                 stack.pop()
                 continue
             cell = self.library[master]
@@ -243,12 +258,17 @@ class Simulation:
                 stack.extend(missing)
                 continue
             values = {p: self.values[pins.get(p)] for p, (d, _) in cell["pins"].items() if d == "input"}
+            support = 0
+            for input_net in inputs:
+                support |= self.supports[input_net]
             for out_pin, function in cell["functions"].items():
                 out_net = pins.get(out_pin)
                 if out_net is not None:
                     self.values[out_net] = function(values)
+                    self.supports[out_net] = support
             if current not in self.values:
                 self.values[current] = 0
+                self.supports[current] = 0
             stack.pop()
         return self.values[net]
 
@@ -340,7 +360,9 @@ class Patch:
         inst, pin = self.new.driver[net]
         source = inst == "" or self.new_sim.is_state(self.new.insts[inst][0])
         if value not in self.clock_values and (source or toggles(value) >= MIN_TOGGLES):
-            candidates = [n for n in self.by_value.get(value, []) if self.usable(n)]
+            support = self.new_sim.support(net)
+            candidates = [n for n in self.by_value.get(value, [])
+                          if self.usable(n) and self.base_sim.support(n) == support]
             if candidates:
                 self.mapped[net] = self.nearest(candidates, anchor)
                 return self.mapped[net]
@@ -414,18 +436,67 @@ def topological(netlist, simulation, cells):
     return order
 
 
-def resimulate(netlist, simulation, order, forced):
-    values = dict(forced)
-    def read(net):
-        return values[net] if net in values else simulation.value(net)
+def resimulate(netlist, simulation, order, cut, forced):
+    """Values and supports of a region again, with a cut forced: a cell input, or
+    a whole net where the cut names no pin."""
+    values, supports = {}, {}
+    if cut[1] is None:
+        values[cut[0]], supports[cut[0]] = forced
     for inst in order:
         master, pins = netlist.insts[inst]
         cell = simulation.library[master]
-        inputs = {p: read(pins.get(p)) for p, (d, _) in cell["pins"].items() if d == "input"}
+        inputs = {}
+        support = 0
+        for pin, (direction, _) in cell["pins"].items():
+            if direction != "input":
+                continue
+            net = pins.get(pin)
+            if (inst, pin) == cut:
+                inputs[pin], net_support = forced
+            elif net in values:
+                inputs[pin], net_support = values[net], supports[net]
+            else:
+                inputs[pin], net_support = simulation.value(net), simulation.support(net)
+            support |= net_support
         for out_pin, function in cell["functions"].items():
-            if pins.get(out_pin) is not None and pins[out_pin] not in forced:
+            if pins.get(out_pin) is not None:
                 values[pins[out_pin]] = function(inputs)
-    return values
+                supports[pins[out_pin]] = support
+    return values, supports
+
+
+def reach_masks(netlist, simulation, nets, bits):
+    """Endpoints reached from each net through logic, as a bit mask. An endpoint
+    without a bit (an output port) sets bit 0."""
+    masks = {}
+    for start in nets:
+        stack = [start]
+        while stack:
+            net = stack[-1]
+            if net in masks:
+                stack.pop()
+                continue
+            mask = 0
+            waiting = []
+            for inst, pin in netlist.loads.get(net, []):
+                if inst == "" or simulation.is_state(netlist.insts[inst][0]):
+                    mask |= bits.get((inst, pin), 1)
+                    continue
+                master, pins = netlist.insts[inst]
+                for out_pin in simulation.library[master]["functions"]:
+                    out = pins.get(out_pin)
+                    if out is None:
+                        continue
+                    if out in masks:
+                        mask |= masks[out]
+                    else:
+                        waiting.append(out)
+            if waiting:
+                stack.extend(waiting)
+                continue
+            masks[net] = mask
+            stack.pop()
+    return masks
 
 
 def main():
@@ -469,13 +540,22 @@ def main():
     for point in list(new_points):
         if point not in base_points and (point[0], point[1] + "[0]") in base_points:
             new_points[(point[0], point[1] + "[0]")] = new_points.pop(point)
+    # Signatures miss a change that shows only on rare patterns (the host's grant
+    # needs seven losses in a row), so an endpoint that gains a new register in its
+    # support counts as changed too.
+    new_sources = 0
+    for name in new_registers:
+        for pin, net in new.insts[name][1].items():
+            if net is not None and new.driver.get(net) == (name, pin):
+                new_sources |= new_sim.support(net)
     changed = []
     for point, (inst, net) in sorted(new_points.items()):
         if inst in new_registers:
             continue
         if point not in base_points:
             raise SystemExit(f"{point} has no counterpart in the database")
-        if base_sim.value(base_points[point][1]) != new_sim.value(net):
+        base_net = base_points[point][1]
+        if base_sim.value(base_net) != new_sim.value(net) or new_sim.support(net) & new_sources:
             changed.append(point)
     print(f"changed endpoints: {len(changed)}")
     for point in changed:
@@ -518,68 +598,155 @@ def main():
     replacements = {}
     for net in sorted(new_nets):
         value = new_sim.value(net)
-        if value not in base_values and (~value & MASK) not in base_values and toggles(value) >= MIN_TOGGLES:
-            replacements.setdefault(value, (net, False))
-            replacements.setdefault(~value & MASK, (net, True))
-    print(f"substitution candidates: {len(cones)} base nets, {len(replacements)} new functions")
+        if value not in base_values and (~value & MASK) not in base_values and 0 < value < MASK:
+            replacements.setdefault(value, (net, False, new_sim.support(net)))
+            replacements.setdefault(~value & MASK, (net, True, new_sim.support(net)))
+    print(f"substitution candidates: {len(cones)} base nets, {len(replacements)} new functions", flush=True)
 
-    target = {base_points[point][0] + "/" + point[1]: new_sim.value(new_points[point][1]) for point in new_points
-              if point in base_points and base_points[point][0] != ""}
+    target = {base_points[point][0] + "/" + point[1]: (new_sim.value(new_points[point][1]),
+                                                       new_sim.support(new_points[point][1]) & new_sources)
+              for point in new_points if point in base_points and base_points[point][0] != ""}
     remaining = set(changed)
     substitutions = []
+    endpoint_names = {f"{base_points[point][0]}/{point[1]}": point for point in base_points}
+    bits = {}
+    point_of_bit = {}
+    for point, (inst, _) in base_points.items():
+        if inst != "":
+            bit = 1 << (len(bits) + 1)
+            bits[(inst, point[1])] = bit
+            point_of_bit[bit] = point
+    candidates = [net for net in sorted(cones) if base.driver.get(net, ("", ""))[0] != ""
+                  and not base_sim.is_state(base.insts[base.driver[net][0]][0])
+                  and base_sim.value(net) not in patch.clock_values]
+    masks = reach_masks(base, base_sim, candidates, bits)
+
+    def points_of(mask):
+        found = set()
+        mask >>= 1
+        index = 1
+        while mask:
+            low = (mask & -mask).bit_length() - 1
+            index += low
+            found.add(point_of_bit[1 << index])
+            mask >>= low + 1
+            index += 1
+        return found
+
+    # Cuts are cell inputs on those nets: a net's loads may lead to changed and
+    # unchanged endpoints alike, and only some of them take the new function.
     regions = {}
-    for net in sorted(cones):
-        inst, _ = base.driver.get(net, ("", ""))
-        if inst == "" or base_sim.is_state(base.insts[inst][0]) or base_sim.value(net) in patch.clock_values:
-            continue
-        order, reached = fanout_region(base, base_sim, net)
-        if len(order) > 400 or any(i == "" for i, _ in reached):
-            continue
-        regions[net] = (topological(base, base_sim, order), reached)
+    for net in candidates:
+        for inst, pin in base.loads.get(net, []):
+            if inst == "" or base_sim.is_state(base.insts[inst][0]):
+                continue
+            master, pins = base.insts[inst]
+            mask = 0
+            for out_pin in library[master]["functions"]:
+                if pins.get(out_pin) is not None:
+                    mask |= masks.get(pins[out_pin], 0)
+            regions[(inst, pin)] = mask
+        regions[(net, None)] = masks[net]
+    print(f"cut candidates: {len(regions)} nets and cell inputs", flush=True)
+
     while remaining:
         best = None
-        for net, (order, reached) in regions.items():
-            fixes = [p for p in remaining if base_points[p][0] + "/" + p[1] in {f"{i}/{q}" for i, q in reached}]
-            if not fixes or (best and len(fixes) <= len(best[2])):
+        remaining_mask = 0
+        for point in remaining:
+            remaining_mask |= bits[(base_points[point][0], point[1])]
+        # Cuts that reach most changed endpoints first. Unchanged endpoints behind a
+        # cut must keep their function, and an output port behind it rules it out.
+        ranked = sorted((cut for cut, mask in regions.items() if mask & remaining_mask and not mask & 1),
+                        key=lambda cut: (-bin(regions[cut] & remaining_mask).count("1"), bin(regions[cut]).count("1"), cut))
+        for cut in ranked[:40]:
+            points = points_of(regions[cut])
+            fixes = points & remaining
+            # A replacement must bring every new source that the endpoints need and
+            # no source that none of them has.
+            needed = 0
+            allowed = 0
+            for point in fixes:
+                needed |= new_sim.support(new_points[point][1]) & new_sources
+            for point in points:
+                allowed |= new_sim.support(new_points[point][1])
+            trials = [(value, entry) for value, entry in replacements.items()
+                      if entry[2] & needed == needed and entry[2] & ~allowed == 0]
+            if not trials:
                 continue
-            for value, (new_net, inverted) in replacements.items():
-                values = resimulate(base, base_sim, order, {net: value})
+            trials.sort(key=lambda trial: (bin(trial[1][2]).count("1"), trial[1][0], trial[1][1]))
+            inst, pin = cut
+            if pin is None:
+                order = fanout_region(base, base_sim, inst)[0]
+            else:
+                master, pins = base.insts[inst]
+                order = [inst]
+                for out_pin in library[master]["functions"]:
+                    if pins.get(out_pin) is not None:
+                        order += fanout_region(base, base_sim, pins[out_pin])[0]
+            order = topological(base, base_sim, list(dict.fromkeys(order)))
+
+            # A probe endpoint, with only the cells between it and the cut, rejects
+            # most replacements cheaply.
+            probe = min(fixes)
+            inside = set(order)
+            probe_cells = set()
+            frontier = [base_points[probe][1]]
+            while frontier:
+                net = frontier.pop()
+                driver = base.driver.get(net, ("", ""))[0]
+                if driver in inside and driver not in probe_cells:
+                    probe_cells.add(driver)
+                    driver_master, driver_pins = base.insts[driver]
+                    frontier.extend(driver_pins.get(p) for p, (d, _) in library[driver_master]["pins"].items() if d == "input")
+            probe_order = [cell for cell in order if cell in probe_cells]
+            probe_target = target.get(f"{base_points[probe][0]}/{probe[1]}")
+            probe_net = base_points[probe][1]
+
+            for value, (new_net, inverted, support) in trials:
+                values, supports = resimulate(base, base_sim, probe_order, cut, (value, support))
+                if (values.get(probe_net), supports.get(probe_net, 0) & new_sources) != probe_target:
+                    continue
+                values, supports = resimulate(base, base_sim, order, cut, (value, support))
                 good = True
-                for inst, pin in reached:
-                    endpoint_net = base.insts[inst][1][pin]
-                    if values.get(endpoint_net, base_sim.value(endpoint_net)) != target.get(f"{inst}/{pin}"):
+                for point in points:
+                    endpoint_net = base_points[point][1]
+                    result = (values.get(endpoint_net, base_sim.value(endpoint_net)),
+                              supports.get(endpoint_net, base_sim.support(endpoint_net)) & new_sources)
+                    if result != target.get(f"{base_points[point][0]}/{point[1]}"):
                         good = False
                         break
                 if good:
-                    best = (net, (new_net, inverted), fixes, values, order)
+                    best = (cut, (new_net, inverted), fixes, (values, supports), order)
                     break
+            if best:
+                break
         if best is None:
             break
-        net, replacement, fixes, values, order = best
-        print(f"substitution: {net} takes {'the inverse of ' if replacement[1] else ''}new net {replacement[0]}, "
-              f"{len(fixes)} endpoints, {len(order)} cells behind it")
-        substitutions.append((net, replacement))
-        for cell in order:
-            for pin, out in base.insts[cell][1].items():
-                if out in values:
-                    patch.excluded.add(out)
-        patch.excluded.add(net)
+        cut, replacement, fixes, (values, supports), order = best
+        print(f"substitution: {cut[0] if cut[1] is None else cut[0] + '/' + cut[1]} takes {'the inverse of ' if replacement[1] else ''}new net "
+              f"{replacement[0]}, {len(fixes)} endpoints, {len(order)} cells behind it", flush=True)
+        substitutions.append((cut, replacement))
+        patch.excluded.update(values)
         base_sim.values.update(values)
+        base_sim.supports.update(supports)
         remaining -= set(fixes)
-        for other in list(regions):
-            if other in patch.excluded:
-                del regions[other]
+        del regions[cut]
 
     # MATERIALIZATION
-    for net, (new_net, inverted) in substitutions:
-        anchor = base.location.get(base.driver[net][0])
+    rewired = {cut for cut, _ in substitutions if cut[1] is not None}
+    for (inst, pin), (new_net, inverted) in substitutions:
+        anchor = base.location.get(inst if pin is not None else base.driver[inst][0])
         source = patch.map_net(new_net, anchor)
         if inverted:
-            output = patch.new_name("net")
-            patch.gates.append((patch.new_name("gate"), "sky130_fd_sc_hd__inv_1", {"A": source, "Y": output}))
-            source = output
-        for inst, pin in base.loads[net]:
-            patch.connections.append((inst, pin, source))
+            if (new_net, "inverse") not in patch.mapped:
+                output = patch.new_name("net")
+                patch.gates.append((patch.new_name("gate"), "sky130_fd_sc_hd__inv_1", {"A": source, "Y": output}))
+                patch.mapped[(new_net, "inverse")] = output
+            source = patch.mapped[(new_net, "inverse")]
+        loads = [(inst, pin)] if pin is not None else [load for load in base.loads[inst] if load not in rewired]
+        for load in loads:
+            rewired.add(load)
+            patch.connections.append((*load, source))
 
     for point in sorted(remaining):
         inst, _ = base_points[point]

@@ -322,6 +322,16 @@ proc clock_source {net} {
   return ""
 }
 
+# The port at the root of a register's clock, through clock gates
+proc clock_root {inst} {
+  set source [clock_source [[$inst findITerm CLK] getNet]]
+  set block [ord::get_db_block]
+  while {$source ne "" && [$block findBTerm $source] eq "NULL"} {
+    set source [clock_source [[[$block findInst $source] findITerm CLK] getNet]]
+  }
+  return $source
+}
+
 proc distance {first second} {
   set a [$first getBBox]
   set b [$second getBBox]
@@ -357,16 +367,71 @@ dict for {flop source} $new_flops {
 }
 
 # SCAN
-# Each new register goes into the chain just ahead of its clock neighbour, which
-# shares its clock, so no chain changes clock.
+# Chains are traced from their scan outputs. Each new register goes into the
+# shortest chain of its clock, just ahead of the chain's flop nearest to it, so the
+# chains stay within a flop of each other in length and none changes clock.
+proc scan_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+set chains {}
+for {set index 0} {[$block findBTerm "scan_out\[$index\]"] ne "NULL"} {incr index} {
+  set net [[$block findBTerm "scan_out\[$index\]"] getNet]
+  set flops {}
+  while {$net ne "NULL"} {
+    set source [scan_driver $net]
+    if {$source eq "NULL"} {
+      break
+    }
+    set inst [$source getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {__sdf} $master]} {
+      lappend flops $inst
+      set net [[$inst findITerm SCD] getNet]
+    } elseif {[regexp {__(buf|clkbuf|inv|clkinv|dlygate|dlymetal|clkdlybuf)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      utl::error FLW 942 "Chain $index passes [$inst getName] ($master)"
+    }
+  }
+  set clock [clock_root [lindex $flops 0]]
+  lappend chains [list $index $clock $flops]
+  puts "chain $index: [llength $flops] flops on $clock"
+}
+
 dict for {flop neighbour} $neighbours {
-  [$flop findITerm SCE] connect [[$neighbour findITerm SCE] getNet]
-  set scan_input [$neighbour findITerm SCD]
+  set shortest {}
+  foreach chain $chains {
+    lassign $chain index clock flops
+    if {$clock ne [clock_root $neighbour]} {
+      continue
+    }
+    if {$shortest eq "" || [llength $flops] < [llength [lindex $shortest 2]]} {
+      set shortest $chain
+    }
+  }
+  lassign $shortest index - flops
+  set next [lindex [lsort -integer -index 1 [lmap inst $flops {list $inst [distance $inst $flop]}]] 0 0]
+  [$flop findITerm SCE] connect [[$next findITerm SCE] getNet]
+  set scan_input [$next findITerm SCD]
   set previous [$scan_input getNet]
   [$flop findITerm SCD] connect $previous
   $scan_input disconnect
   $scan_input connect [[$flop findITerm Q] getNet]
-  puts "scan: [$flop getName] ahead of [$neighbour getName]"
+  set position [lsearch -exact $flops $next]
+  set chains [lmap chain $chains {
+    if {[lindex $chain 0] == $index} {
+      lset chain 2 [linsert $flops [expr {$position + 1}] $flop]
+    }
+    set chain
+  }]
+  puts [format "scan: %s in chain %d ahead of %s, %.1f um away" [$flop getName] $index [$next getName] \
+    [expr {[distance $next $flop] / double($dbu)}]]
 }
 
 # STALE WIRES
