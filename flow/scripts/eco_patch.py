@@ -3,6 +3,7 @@ import math
 import os
 import random
 import re
+import subprocess
 import sys
 from collections import defaultdict
 
@@ -437,11 +438,9 @@ def topological(netlist, simulation, cells):
 
 
 def resimulate(netlist, simulation, order, cut, forced):
-    """Values and supports of a region again, with a cut forced: a cell input, or
-    a whole net where the cut names no pin."""
+    """Values and supports of a region again, with the cell inputs of a cut forced."""
     values, supports = {}, {}
-    if cut[1] is None:
-        values[cut[0]], supports[cut[0]] = forced
+    pins_cut = set(cut)
     for inst in order:
         master, pins = netlist.insts[inst]
         cell = simulation.library[master]
@@ -451,7 +450,7 @@ def resimulate(netlist, simulation, order, cut, forced):
             if direction != "input":
                 continue
             net = pins.get(pin)
-            if (inst, pin) == cut:
+            if (inst, pin) in pins_cut:
                 inputs[pin], net_support = forced
             elif net in values:
                 inputs[pin], net_support = values[net], supports[net]
@@ -499,6 +498,144 @@ def reach_masks(netlist, simulation, nets, bits):
     return masks
 
 
+# PROOF
+# Random patterns rarely reach a change that needs seven losses in a row, so each
+# substitution is proved with Yosys before it is taken: the base's cones with the
+# cut fed by the new function, against the new netlist's cones, from shared sources.
+def identifier(text):
+    return "\\" + text.replace(" ", "_") + " "
+
+
+class ConeWriter:
+    """Verilog assigns for the logic before some nets, back to shared sources."""
+
+    def __init__(self, netlist, simulation, prefix, cuts=None):
+        self.netlist = netlist
+        self.simulation = simulation
+        self.prefix = prefix
+        self.cuts = cuts or {}     # (inst, pin) -> Verilog name
+        self.lines = []
+        self.sources = set()
+        self.done = set()
+
+    def source_name(self, net):
+        inst, pin = self.netlist.driver.get(net, ("", None))
+        if pin is None:
+            return None
+        if inst == "":
+            return f"port/{pin}"
+        if self.simulation.is_state(self.netlist.insts[inst][0]):
+            return f"{register_key(inst)}/{'Q' if pin == 'Q_N' else pin}"
+        return None
+
+    def net(self, net):
+        if net in ("'0", "'1", None):
+            return "1'b1" if net == "'1" else "1'b0"
+        name = identifier(f"{self.prefix}{net}")
+        if name in self.done:
+            return name
+        self.done.add(name)
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            current_name = identifier(f"{self.prefix}{current}")
+            source = self.source_name(current)
+            if source is not None:
+                self.sources.add(source)
+                pin = self.netlist.driver[current][1]
+                self.lines.append(f"  assign {current_name} = {'~' if pin == 'Q_N' else ''}{identifier('s/' + source)};")
+                stack.pop()
+                continue
+            if current not in self.netlist.driver:
+                self.lines.append(f"  assign {current_name} = 1'b0;")
+                stack.pop()
+                continue
+            inst, out_pin = self.netlist.driver[current]
+            master, pins = self.netlist.insts[inst]
+            cell = self.simulation.library[master]
+            names = {}
+            waiting = []
+            for pin, (direction, _) in cell["pins"].items():
+                if direction != "input":
+                    continue
+                input_net = pins.get(pin)
+                if (inst, pin) in self.cuts:
+                    names[pin] = self.cuts[(inst, pin)]
+                elif input_net in ("'0", "'1", None):
+                    names[pin] = "1'b1" if input_net == "'1" else "1'b0"
+                else:
+                    input_name = identifier(f"{self.prefix}{input_net}")
+                    names[pin] = input_name
+                    if input_name not in self.done:
+                        self.done.add(input_name)
+                        waiting.append(input_net)
+            if waiting:
+                stack.extend(waiting)
+                continue
+            function = cell["pins"][out_pin][1].strip()
+            if function in ("0", "1"):
+                expression = f"1'b{function}"
+            else:
+                expression = function.replace("!", "~").replace("*", "&").replace("+", "|")
+                expression = re.sub(r"\b([A-Za-z_]\w*)\b", lambda m: names[m[1]], expression)
+            self.lines.append(f"  assign {current_name} = {expression};")
+            stack.pop()
+        return name
+
+
+def prove(base, base_sim, new, new_sim, pairs, substitutions, work):
+    """Proves that each base endpoint net, with the substitutions, equals its new
+    netlist net. pairs: (base net, new net)."""
+    helper = ConeWriter(new, new_sim, "n/")
+    cuts = {}
+    for cut, (new_net, inverted) in substitutions:
+        source = helper.net(new_net)
+        if inverted:
+            inverse = identifier(f"inverse/{new_net}")
+            if inverse not in helper.done:
+                helper.done.add(inverse)
+                helper.lines.append(f"  assign {inverse} = ~{source};")
+            source = inverse
+        for pin in cut:
+            cuts[pin] = source
+    gate = ConeWriter(base, base_sim, "b/", cuts)
+    gate.done = set(helper.done)
+    gate.lines = helper.lines
+    gate.sources = helper.sources
+    gold = ConeWriter(new, new_sim, "g/")
+    gate_outputs = [gate.net(base_net) for base_net, _ in pairs]
+    gold_outputs = [gold.net(new_net) for _, new_net in pairs]
+    sources = sorted(gate.sources | gold.sources)
+    ports = [identifier("s/" + source) for source in sources]
+
+    def module(name, writer, outputs):
+        lines = [f"module {name} ({', '.join(ports + ['result'])});"]
+        lines += [f"  input {port};" for port in ports]
+        lines.append(f"  output [{len(outputs) - 1}:0] result;")
+        wires = sorted({line.split()[1] + " " for line in writer.lines if line.startswith("  assign ")})
+        lines += [f"  wire {wire};" for wire in wires]
+        lines += writer.lines
+        lines.append(f"  assign result = {{{', '.join(reversed(outputs))}}};")
+        lines.append("endmodule")
+        return "\n".join(lines) + "\n"
+
+    os.makedirs(work, exist_ok=True)
+    path = os.path.join(work, "cones.v")
+    with open(path, "w") as stream:
+        stream.write(module("gold", gold, gold_outputs))
+        stream.write(module("gate", gate, gate_outputs))
+    script = (f"read_verilog {path}; proc; opt_clean; miter -equiv -flatten -make_assert gold gate miter; "
+              "hierarchy -top miter; sat -verify -prove-asserts -set-init-zero -timeout 600 miter")
+    result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True)
+    with open(os.path.join(work, "proof.log"), "w") as stream:
+        stream.write(result.stdout + result.stderr)
+    return result.returncode == 0
+
+
+def describe(cut):
+    return ", ".join(f"{inst}/{pin}" for inst, pin in cut)
+
+
 def main():
     arguments = [word for word in sys.argv[1:] if word != "--"]
     parser = argparse.ArgumentParser(prog="eco_patch.py")
@@ -507,6 +644,7 @@ def main():
     parser.add_argument("--patch", required=True, help="edits for the ECO stage, one a line")
     parser.add_argument("--anchor", nargs=2, type=float, required=True, help="where new registers go, um")
     parser.add_argument("--liberty", default=LIBERTY)
+    parser.add_argument("--work", default="build/eco_patch", help="folder for the proofs")
     options = parser.parse_args(arguments)
     sys.setrecursionlimit(100000)
 
@@ -608,6 +746,7 @@ def main():
               for point in new_points if point in base_points and base_points[point][0] != ""}
     remaining = set(changed)
     substitutions = []
+    proofs = 0
     endpoint_names = {f"{base_points[point][0]}/{point[1]}": point for point in base_points}
     bits = {}
     point_of_bit = {}
@@ -633,21 +772,57 @@ def main():
             index += 1
         return found
 
-    # Cuts are cell inputs on those nets: a net's loads may lead to changed and
-    # unchanged endpoints alike, and only some of them take the new function.
+    # A cut is a set of cell inputs on one net: all its cells' inputs, or one of
+    # them. A register input on the net is an endpoint and never part of a cut.
     regions = {}
     for net in candidates:
-        for inst, pin in base.loads.get(net, []):
-            if inst == "" or base_sim.is_state(base.insts[inst][0]):
-                continue
+        loads = [(inst, pin) for inst, pin in base.loads.get(net, [])
+                 if inst != "" and not base_sim.is_state(base.insts[inst][0])]
+        masks_of = {}
+        for inst, pin in loads:
             master, pins = base.insts[inst]
             mask = 0
             for out_pin in library[master]["functions"]:
                 if pins.get(out_pin) is not None:
                     mask |= masks.get(pins[out_pin], 0)
-            regions[(inst, pin)] = mask
-        regions[(net, None)] = masks[net]
-    print(f"cut candidates: {len(regions)} nets and cell inputs", flush=True)
+            masks_of[(inst, pin)] = mask
+            regions[((inst, pin),)] = mask
+        if len(loads) > 1:
+            mask = 0
+            for value in masks_of.values():
+                mask |= value
+            regions[tuple(sorted(loads))] = mask
+    print(f"cut candidates: {len(regions)}", flush=True)
+
+    # Logic depth of each net from the sources. Of cuts that reach as many changed
+    # endpoints, the shallowest is the front of the change, where the new function
+    # enters the old logic.
+    levels = {}
+    def level(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in levels:
+                stack.pop()
+                continue
+            inst = base.driver.get(current, ("",))[0]
+            if inst == "" or base_sim.is_state(base.insts[inst][0]):
+                levels[current] = 0
+                stack.pop()
+                continue
+            master, pins = base.insts[inst]
+            inputs = [pins.get(p) for p, (d, _) in library[master]["pins"].items() if d == "input" and pins.get(p)]
+            waiting = [n for n in inputs if n not in levels]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            levels[current] = 1 + max((levels[n] for n in inputs), default=0)
+            stack.pop()
+        return levels[net]
+
+    def cut_level(cut):
+        inst, pin = cut[0]
+        return level(base.insts[inst][1][pin])
 
     while remaining:
         best = None
@@ -657,8 +832,9 @@ def main():
         # Cuts that reach most changed endpoints first. Unchanged endpoints behind a
         # cut must keep their function, and an output port behind it rules it out.
         ranked = sorted((cut for cut, mask in regions.items() if mask & remaining_mask and not mask & 1),
-                        key=lambda cut: (-bin(regions[cut] & remaining_mask).count("1"), bin(regions[cut]).count("1"), cut))
-        for cut in ranked[:40]:
+                        key=lambda cut: (-bin(regions[cut] & remaining_mask).count("1"), cut_level(cut),
+                                         bin(regions[cut]).count("1"), cut))
+        for cut in ranked[:int(os.environ.get('ECO_PATCH_CUTS', 40))]:
             points = points_of(regions[cut])
             fixes = points & remaining
             # A replacement must bring every new source that the endpoints need and
@@ -673,39 +849,46 @@ def main():
                       if entry[2] & needed == needed and entry[2] & ~allowed == 0]
             if not trials:
                 continue
+            if os.environ.get("ECO_PATCH_TRACE"):
+                print(f"try {describe(cut)}: {len(fixes)} changed endpoints, {len(trials)} replacements", flush=True)
             trials.sort(key=lambda trial: (bin(trial[1][2]).count("1"), trial[1][0], trial[1][1]))
-            inst, pin = cut
-            if pin is None:
-                order = fanout_region(base, base_sim, inst)[0]
-            else:
+            order = []
+            for inst, pin in cut:
                 master, pins = base.insts[inst]
-                order = [inst]
+                order.append(inst)
                 for out_pin in library[master]["functions"]:
                     if pins.get(out_pin) is not None:
                         order += fanout_region(base, base_sim, pins[out_pin])[0]
             order = topological(base, base_sim, list(dict.fromkeys(order)))
 
-            # A probe endpoint, with only the cells between it and the cut, rejects
-            # most replacements cheaply.
-            probe = min(fixes)
-            inside = set(order)
-            probe_cells = set()
-            frontier = [base_points[probe][1]]
-            while frontier:
-                net = frontier.pop()
-                driver = base.driver.get(net, ("", ""))[0]
-                if driver in inside and driver not in probe_cells:
-                    probe_cells.add(driver)
-                    driver_master, driver_pins = base.insts[driver]
-                    frontier.extend(driver_pins.get(p) for p, (d, _) in library[driver_master]["pins"].items() if d == "input")
-            probe_order = [cell for cell in order if cell in probe_cells]
-            probe_target = target.get(f"{base_points[probe][0]}/{probe[1]}")
-            probe_net = base_points[probe][1]
-
+            # The region simulated with the cut held at 0 and at 1 gives, for every
+            # pattern where an endpoint sees the cut, the value that the cut must
+            # take. A cut that some endpoint needs changed where it cannot see it
+            # is no cut, and a replacement must give the needed value wherever it
+            # is seen.
+            low, _ = resimulate(base, base_sim, order, cut, (0, 0))
+            high, _ = resimulate(base, base_sim, order, cut, (MASK, 0))
+            care = 0
+            required = 0
+            feasible = True
+            for point in points:
+                endpoint_net = base_points[point][1]
+                wanted = target[f"{base_points[point][0]}/{point[1]}"][0]
+                at_low = low.get(endpoint_net, base_sim.value(endpoint_net))
+                at_high = high.get(endpoint_net, base_sim.value(endpoint_net))
+                seen = at_low ^ at_high
+                if (wanted ^ at_low) & ~seen & MASK or ((wanted ^ at_low) ^ required) & seen & care:
+                    feasible = False
+                    break
+                required |= (wanted ^ at_low) & seen
+                care |= seen
+            if not feasible:
+                continue
+            trials = [(value, entry) for value, entry in trials if (value ^ required) & care == 0]
+            refuted = 0
             for value, (new_net, inverted, support) in trials:
-                values, supports = resimulate(base, base_sim, probe_order, cut, (value, support))
-                if (values.get(probe_net), supports.get(probe_net, 0) & new_sources) != probe_target:
-                    continue
+                if refuted >= 40:
+                    break
                 values, supports = resimulate(base, base_sim, order, cut, (value, support))
                 good = True
                 for point in points:
@@ -716,14 +899,25 @@ def main():
                         good = False
                         break
                 if good:
-                    best = (cut, (new_net, inverted), fixes, (values, supports), order)
-                    break
+                    pairs = [(base_points[point][1], new_points[point][1]) for point in sorted(points)]
+                    attempt = substitutions + [(cut, (new_net, inverted))]
+                    # A few endpoints first, since most wrong replacements fail on any
+                    sample = sorted(fixes)[::max(1, len(fixes) // 4)][:4]
+                    sample_pairs = [(base_points[point][1], new_points[point][1]) for point in sample]
+                    proofs += 1
+                    work = os.path.join(options.work, f"proof_{proofs}")
+                    if (prove(base, base_sim, new, new_sim, sample_pairs, attempt, work)
+                            and prove(base, base_sim, new, new_sim, pairs, attempt, work)):
+                        best = (cut, (new_net, inverted), fixes, (values, supports), order)
+                        break
+                    refuted += 1
+                    print(f"refuted: {describe(cut)} with {'the inverse of ' if inverted else ''}{new_net}", flush=True)
             if best:
                 break
         if best is None:
             break
         cut, replacement, fixes, (values, supports), order = best
-        print(f"substitution: {cut[0] if cut[1] is None else cut[0] + '/' + cut[1]} takes {'the inverse of ' if replacement[1] else ''}new net "
+        print(f"substitution: {describe(cut)} takes {'the inverse of ' if replacement[1] else ''}new net "
               f"{replacement[0]}, {len(fixes)} endpoints, {len(order)} cells behind it", flush=True)
         substitutions.append((cut, replacement))
         patch.excluded.update(values)
@@ -733,9 +927,8 @@ def main():
         del regions[cut]
 
     # MATERIALIZATION
-    rewired = {cut for cut, _ in substitutions if cut[1] is not None}
-    for (inst, pin), (new_net, inverted) in substitutions:
-        anchor = base.location.get(inst if pin is not None else base.driver[inst][0])
+    for cut, (new_net, inverted) in substitutions:
+        anchor = base.location.get(cut[0][0])
         source = patch.map_net(new_net, anchor)
         if inverted:
             if (new_net, "inverse") not in patch.mapped:
@@ -743,10 +936,8 @@ def main():
                 patch.gates.append((patch.new_name("gate"), "sky130_fd_sc_hd__inv_1", {"A": source, "Y": output}))
                 patch.mapped[(new_net, "inverse")] = output
             source = patch.mapped[(new_net, "inverse")]
-        loads = [(inst, pin)] if pin is not None else [load for load in base.loads[inst] if load not in rewired]
-        for load in loads:
-            rewired.add(load)
-            patch.connections.append((*load, source))
+        for inst, pin in cut:
+            patch.connections.append((inst, pin, source))
 
     for point in sorted(remaining):
         inst, _ = base_points[point]
