@@ -218,14 +218,20 @@ clean-flow:
 
 # SIGN-OFF
 # The whole run of the sign-off command on the final database and GDS, then the
-# project's own checks and the hand-off views with their read-back. Open items
-# stand in signoff/pending.
+# project's own checks and the hand-off views with their read-back. The ECO
+# revision follows on the base's final database, with its own sign-off, checks
+# and views. Open items stand in signoff/pending.
 .PHONY: signoff
 signoff: gds
 	signoff run signoff/railhead.toml; status=$$?; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory -k views; \
 	$(MAKE) --no-print-directory views-check || status=1; \
+	$(MAKE) --no-print-directory eco || status=1; \
+	signoff run signoff/railhead_eco.toml || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory -k views REVISION=railhead_eco; \
+	$(MAKE) --no-print-directory views-check REVISION=railhead_eco || status=1; \
 	exit $$status
 
 include flow/checks.mk

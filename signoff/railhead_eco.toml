@@ -6,9 +6,11 @@ design = "eco/design.json"
 # Every tool gets four times its usual time on this flat design of ten SRAMs and about 50,000 cells
 patience = 4
 
-# The flow's build folder; another one is judged with -D work=build/NAME
+# The flow's build folder; another one is judged with -D work=build/NAME. The base
+# revision's build holds the database that the ECO starts from.
 [vars]
 work = "build/railhead_eco"
+base = "build/railhead"
 
 [files]
 synth = "$work/results/sky130hd/railhead/base/1_2_yosys.v"
@@ -234,3 +236,18 @@ reason = "the host slave ignores burst and protection attributes and tells trans
 what = "constant_output"
 names = ["pm_hburst", "pm_hprot", "pm_hmastlock", "pm_htrans[0]", "pm_hsize[2]"]
 reason = "the peripheral master makes single, non-locked, privileged data transfers of at most a word"
+
+# FROZEN
+# The ECO is a stage on the base revision's final database. Its new registers join
+# existing clock leaves, so the tree gains four sinks, and the gates that it leaves
+# without loads are removed.
+[frozen]
+start = "$base/results/sky130hd/railhead/base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+
+# ECO SIZE
+# The specification's limit on cells added or moved by the ECO
+[[goal]]
+figure = "eco_cells"
+value = "cells_added + cells_moved"
+max = 150

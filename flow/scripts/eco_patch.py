@@ -5,6 +5,7 @@ import random
 import re
 import subprocess
 import sys
+import time
 from collections import defaultdict
 
 PDK_ROOT = os.environ.get("PDK_ROOT", "/opt/pdk")
@@ -226,6 +227,9 @@ class Simulation:
         self.value(net)
         return self.supports[net]
 
+    def port_value(self, port):
+        return random_value(f"port/{port}")
+
     def value(self, net):
         if net in self.values:
             return self.values[net]
@@ -243,7 +247,7 @@ class Simulation:
                 continue
             inst, pin = source
             if inst == "":
-                self.values[current] = random_value(f"port/{pin}")
+                self.values[current] = self.port_value(pin)
                 self.supports[current] = source_bit(f"port/{pin}")
                 stack.pop()
                 continue
@@ -625,11 +629,31 @@ def prove(base, base_sim, new, new_sim, pairs, substitutions, work):
         stream.write(module("gold", gold, gold_outputs))
         stream.write(module("gate", gate, gate_outputs))
     script = (f"read_verilog {path}; proc; opt_clean; miter -equiv -flatten -make_assert gold gate miter; "
-              "hierarchy -top miter; sat -verify -prove-asserts -set-init-zero -timeout 600 miter")
-    result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True)
+              "hierarchy -top miter; sat -verify -prove-asserts -set-init-zero -show-inputs -timeout 600 miter")
+    result = subprocess.run(["yosys", "-p", script], capture_output=True, text=True)
     with open(os.path.join(work, "proof.log"), "w") as stream:
         stream.write(result.stdout + result.stderr)
-    return result.returncode == 0
+    if result.returncode == 0:
+        return True, None
+    pattern = {key: int(bit) for key, bit in re.findall(r"^\s+\\in_s/(\S+)\s+\d+\s+\S+\s+([01])\s*$", result.stdout, re.M)}
+    return False, pattern or None
+
+
+class PatternSimulation(Simulation):
+    """One pattern (a proof's counterexample) in every bit."""
+
+    def __init__(self, netlist, library, pattern):
+        super().__init__(netlist, library)
+        self.pattern = pattern
+
+    def source_value(self, inst, pin):
+        key = register_key(inst)
+        bit = self.pattern.get(f"{key}/Q" if pin == "Q_N" else f"{key}/{pin}", 0)
+        value = MASK if bit else 0
+        return (~value & MASK if pin == "Q_N" else value), 0
+
+    def port_value(self, port):
+        return MASK if self.pattern.get(f"port/{port}", 0) else 0
 
 
 def describe(cut):
@@ -645,8 +669,13 @@ def main():
     parser.add_argument("--anchor", nargs=2, type=float, required=True, help="where new registers go, um")
     parser.add_argument("--liberty", default=LIBERTY)
     parser.add_argument("--work", default="build/eco_patch", help="folder for the proofs")
+    parser.add_argument("--trace", action="store_true", help="print every cut tried")
+    parser.add_argument("--cuts", type=int, default=3000, help="cuts ranked for each substitution")
+    parser.add_argument("--misses", type=int, default=150, help="cuts tried for one set of endpoints")
+    parser.add_argument("--minutes", type=float, default=45, help="time for the search of substitutions")
     options = parser.parse_args(arguments)
     sys.setrecursionlimit(100000)
+    started = time.monotonic()
 
     library = read_liberty(options.liberty)
     base = read_database(options.db)
@@ -746,6 +775,8 @@ def main():
               for point in new_points if point in base_points and base_points[point][0] != ""}
     remaining = set(changed)
     substitutions = []
+    counterexamples = []
+    misses = defaultdict(int)
     proofs = 0
     endpoint_names = {f"{base_points[point][0]}/{point[1]}": point for point in base_points}
     bits = {}
@@ -792,11 +823,30 @@ def main():
             for value in masks_of.values():
                 mask |= value
             regions[tuple(sorted(loads))] = mask
+    # Nets of one function (a buffer tree, or logic that synthesis duplicated) are
+    # also cut together, at all their cells' inputs.
+    by_function = defaultdict(list)
+    for net in candidates:
+        value = base_sim.value(net)
+        if toggles(value) >= MIN_TOGGLES:
+            by_function[(value, base_sim.support(net))].append(net)
+    for nets in by_function.values():
+        if len(nets) < 2:
+            continue
+        loads = []
+        mask = 0
+        for net in nets:
+            for inst, pin in base.loads.get(net, []):
+                if inst != "" and not base_sim.is_state(base.insts[inst][0]):
+                    loads.append((inst, pin))
+                    mask |= regions[((inst, pin),)]
+        if loads:
+            regions[tuple(sorted(loads))] = mask
     print(f"cut candidates: {len(regions)}", flush=True)
 
     # Logic depth of each net from the sources. Of cuts that reach as many changed
-    # endpoints, the shallowest is the front of the change, where the new function
-    # enters the old logic.
+    # endpoints, the shallowest is nearest the front of the change, where the new
+    # function enters the old logic.
     levels = {}
     def level(net):
         stack = [net]
@@ -820,6 +870,23 @@ def main():
             stack.pop()
         return levels[net]
 
+    # Of cuts that reach as many changed endpoints, the one with the most logic
+    # behind it lies furthest upstream: the cuts downstream of the front of the
+    # change, and the side inputs, have less.
+    sizes = {}
+
+    def region_size(cut):
+        if cut not in sizes:
+            cells = set()
+            for inst, pin in cut:
+                master, pins = base.insts[inst]
+                cells.add(inst)
+                for out_pin in library[master]["functions"]:
+                    if pins.get(out_pin) is not None:
+                        cells.update(fanout_region(base, base_sim, pins[out_pin])[0])
+            sizes[cut] = len(cells)
+        return sizes[cut]
+
     def cut_level(cut):
         inst, pin = cut[0]
         return level(base.insts[inst][1][pin])
@@ -832,11 +899,20 @@ def main():
         # Cuts that reach most changed endpoints first. Unchanged endpoints behind a
         # cut must keep their function, and an output port behind it rules it out.
         ranked = sorted((cut for cut, mask in regions.items() if mask & remaining_mask and not mask & 1),
-                        key=lambda cut: (-bin(regions[cut] & remaining_mask).count("1"), cut_level(cut),
+                        key=lambda cut: (-bin(regions[cut] & remaining_mask).count("1"), -region_size(cut), cut_level(cut),
                                          bin(regions[cut]).count("1"), cut))
-        for cut in ranked[:int(os.environ.get('ECO_PATCH_CUTS', 40))]:
+        for cut in ranked[:options.cuts]:
+            if time.monotonic() - started > options.minutes * 60:
+                print(f"search stopped after {options.minutes} minutes", flush=True)
+                break
             points = points_of(regions[cut])
             fixes = points & remaining
+            # Cuts for one set of endpoints are given up after a number of misses,
+            # so the search reaches the other sets.
+            group = frozenset(fixes)
+            if misses[group] >= options.misses:
+                continue
+            misses[group] += 1
             # A replacement must bring every new source that the endpoints need and
             # no source that none of them has.
             needed = 0
@@ -849,8 +925,8 @@ def main():
                       if entry[2] & needed == needed and entry[2] & ~allowed == 0]
             if not trials:
                 continue
-            if os.environ.get("ECO_PATCH_TRACE"):
-                print(f"try {describe(cut)}: {len(fixes)} changed endpoints, {len(trials)} replacements", flush=True)
+            if options.trace:
+                print(f"try {describe(cut)}: {len(fixes)} changed endpoints, {len(trials)} replacements, at {time.monotonic() - started:.0f} s", flush=True)
             trials.sort(key=lambda trial: (bin(trial[1][2]).count("1"), trial[1][0], trial[1][1]))
             order = []
             for inst, pin in cut:
@@ -865,53 +941,130 @@ def main():
             # pattern where an endpoint sees the cut, the value that the cut must
             # take. A cut that some endpoint needs changed where it cannot see it
             # is no cut, and a replacement must give the needed value wherever it
-            # is seen.
-            low, _ = resimulate(base, base_sim, order, cut, (0, 0))
-            high, _ = resimulate(base, base_sim, order, cut, (MASK, 0))
-            care = 0
-            required = 0
-            feasible = True
-            for point in points:
-                endpoint_net = base_points[point][1]
-                wanted = target[f"{base_points[point][0]}/{point[1]}"][0]
-                at_low = low.get(endpoint_net, base_sim.value(endpoint_net))
-                at_high = high.get(endpoint_net, base_sim.value(endpoint_net))
-                seen = at_low ^ at_high
-                if (wanted ^ at_low) & ~seen & MASK or ((wanted ^ at_low) ^ required) & seen & care:
-                    feasible = False
-                    break
-                required |= (wanted ^ at_low) & seen
-                care |= seen
-            if not feasible:
+            # is seen. A few endpoints, with only the cells before them, go first.
+            def requirement(checked, cells):
+                low, _ = resimulate(base, base_sim, cells, cut, (0, 0))
+                high, _ = resimulate(base, base_sim, cells, cut, (MASK, 0))
+                care = 0
+                required = 0
+                for point in checked:
+                    endpoint_net = base_points[point][1]
+                    wanted = target[f"{base_points[point][0]}/{point[1]}"][0]
+                    at_low = low.get(endpoint_net, base_sim.value(endpoint_net))
+                    at_high = high.get(endpoint_net, base_sim.value(endpoint_net))
+                    seen = at_low ^ at_high
+                    if (wanted ^ at_low) & ~seen & MASK or ((wanted ^ at_low) ^ required) & seen & care:
+                        return None
+                    required |= (wanted ^ at_low) & seen
+                    care |= seen
+                return care, required
+
+            sample = sorted(fixes)[::max(1, len(fixes) // 4)][:4]
+            inside = set(order)
+            before = set()
+            frontier = [base_points[point][1] for point in sample]
+            while frontier:
+                net = frontier.pop()
+                driver = base.driver.get(net, ("",))[0]
+                if driver in inside and driver not in before:
+                    before.add(driver)
+                    driver_master, driver_pins = base.insts[driver]
+                    frontier.extend(driver_pins.get(p) for p, (d, _) in library[driver_master]["pins"].items() if d == "input")
+            if requirement(sample, [cell for cell in order if cell in before]) is None:
                 continue
+            found = requirement(points, order)
+            if found is None:
+                continue
+            care, required = found
             trials = [(value, entry) for value, entry in trials if (value ^ required) & care == 0]
+            # For each counterexample, the cut values that give every endpoint it
+            # checked the new function's value
+            # A counterexample holds only the sources of the cones that it came from,
+            # so it judges an endpoint only where it covers that endpoint's sources.
+            def add_needs(base_pattern, new_pattern, checked):
+                covered = 0
+                for key in new_pattern.pattern:
+                    covered |= source_bit(key)
+                shared = {point for point in points & checked
+                          if not (base_sim.support(base_points[point][1]) | new_sim.support(new_points[point][1])) & ~covered}
+                if not shared:
+                    return
+                needs = set()
+                for cut_value in (0, 1):
+                    pattern_values, _ = resimulate(base, base_pattern, order, cut, (MASK if cut_value else 0, 0))
+                    if all(pattern_values.get(base_points[point][1], base_pattern.value(base_points[point][1])) & 1
+                           == new_pattern.value(new_points[point][1]) & 1 for point in shared):
+                        needs.add(cut_value)
+                pattern_needs.append((new_pattern, needs))
+
+            pattern_needs = []
+            for counterexample in counterexamples:
+                add_needs(*counterexample)
             refuted = 0
             for value, (new_net, inverted, support) in trials:
                 if refuted >= 40:
                     break
                 values, supports = resimulate(base, base_sim, order, cut, (value, support))
-                good = True
+                # A replacement may fix only part of the endpoints behind the cut (the
+                # rest keep their cones for later), but every unchanged one must stay.
+                agreeing = set()
                 for point in points:
                     endpoint_net = base_points[point][1]
                     result = (values.get(endpoint_net, base_sim.value(endpoint_net)),
                               supports.get(endpoint_net, base_sim.support(endpoint_net)) & new_sources)
-                    if result != target.get(f"{base_points[point][0]}/{point[1]}"):
+                    if result == target.get(f"{base_points[point][0]}/{point[1]}"):
+                        agreeing.add(point)
+                good = (points - remaining) <= agreeing and len(agreeing & fixes) * 2 >= len(fixes)
+                # Earlier counterexamples reject a replacement without a proof
+                for new_pattern, needs in pattern_needs:
+                    cut_value = new_pattern.value(new_net) & 1
+                    cut_value = 1 - cut_value if inverted else cut_value
+                    if good and cut_value not in needs:
                         good = False
-                        break
-                if good:
-                    pairs = [(base_points[point][1], new_points[point][1]) for point in sorted(points)]
-                    attempt = substitutions + [(cut, (new_net, inverted))]
-                    # A few endpoints first, since most wrong replacements fail on any
-                    sample = sorted(fixes)[::max(1, len(fixes) // 4)][:4]
-                    sample_pairs = [(base_points[point][1], new_points[point][1]) for point in sample]
+                if not good:
+                    continue
+
+                # Proofs, each counterexample dropping the endpoints that it fails,
+                # until the rest is proved. An unchanged endpoint that fails ends it.
+                attempt = substitutions + [(cut, (new_net, inverted))]
+                proved_points = None
+                candidates_left = set(agreeing)
+                sample = set(sorted(agreeing & fixes)[::max(1, len(agreeing & fixes) // 4)][:4])
+                for round_index in range(40):
+                    checking = sample if sample else candidates_left
                     proofs += 1
                     work = os.path.join(options.work, f"proof_{proofs}")
-                    if (prove(base, base_sim, new, new_sim, sample_pairs, attempt, work)
-                            and prove(base, base_sim, new, new_sim, pairs, attempt, work)):
-                        best = (cut, (new_net, inverted), fixes, (values, supports), order)
+                    pairs = [(base_points[point][1], new_points[point][1]) for point in sorted(checking)]
+                    proved, pattern = prove(base, base_sim, new, new_sim, pairs, attempt, work)
+                    if proved and not sample:
+                        proved_points = candidates_left
                         break
-                    refuted += 1
-                    print(f"refuted: {describe(cut)} with {'the inverse of ' if inverted else ''}{new_net}", flush=True)
+                    if proved:
+                        sample = set()
+                        continue
+                    if not pattern:
+                        break
+                    base_pattern = PatternSimulation(base, library, pattern)
+                    new_pattern = PatternSimulation(new, library, pattern)
+                    counterexamples.append((base_pattern, new_pattern, set(checking)))
+                    add_needs(*counterexamples[-1])
+                    cut_value = new_pattern.value(new_net) & 1
+                    cut_value = 1 - cut_value if inverted else cut_value
+                    pattern_values, _ = resimulate(base, base_pattern, order, cut, (MASK if cut_value else 0, 0))
+                    failing = {point for point in checking
+                               if pattern_values.get(base_points[point][1], base_pattern.value(base_points[point][1])) & 1
+                               != new_pattern.value(new_points[point][1]) & 1}
+                    if not failing or failing - remaining:
+                        break
+                    candidates_left -= failing
+                    sample -= failing
+                    if len(candidates_left & fixes) * 2 < len(fixes):
+                        break
+                if proved_points:
+                    best = (cut, (new_net, inverted), proved_points & fixes, (values, supports), order)
+                    break
+                refuted += 1
+                print(f"refuted: {describe(cut)} with {'the inverse of ' if inverted else ''}{new_net}", flush=True)
             if best:
                 break
         if best is None:

@@ -28,10 +28,11 @@ puts [format "arbiter region %.2f %.2f %.2f %.2f" {*}$region]
 
 # PATCH
 # The patch comes from comparing the synthesized netlist of the changed RTL with
-# this database by simulation, in a session of its own.
+# this database, by simulation and proofs, in a session of its own.
 set patch_file $::env(OBJECTS_DIR)/eco_patch.txt
 exec $::env(OPENROAD_EXE) -python -no_splash -exit $::env(RAILHEAD_FLOW_DIR)/scripts/eco_patch.py -- \
   --db $::env(RESULTS_DIR)/eco_base.odb --netlist $::env(RESULTS_DIR)/1_2_yosys.v --patch $patch_file \
+  --work $::env(OBJECTS_DIR)/eco_proofs \
   --anchor [expr {($region_x1 + $region_x2) / 2}] [expr {($region_y1 + $region_y2) / 2}] >@ stdout 2>@ stderr
 
 proc net_pins {net} {
