@@ -775,7 +775,6 @@ def main():
               for point in new_points if point in base_points and base_points[point][0] != ""}
     remaining = set(changed)
     substitutions = []
-    counterexamples = []
     misses = defaultdict(int)
     proofs = 0
     endpoint_names = {f"{base_points[point][0]}/{point[1]}": point for point in base_points}
@@ -870,9 +869,10 @@ def main():
             stack.pop()
         return levels[net]
 
-    # Of cuts that reach as many changed endpoints, the one with the most logic
-    # behind it lies furthest upstream: the cuts downstream of the front of the
-    # change, and the side inputs, have less.
+    # Of cuts that reach as many changed endpoints, those that reach fewest
+    # unchanged ones come first, and of those the one with the most logic behind
+    # it, which lies furthest upstream: cuts downstream of the front of the change
+    # have less.
     sizes = {}
 
     def region_size(cut):
@@ -899,8 +899,9 @@ def main():
         # Cuts that reach most changed endpoints first. Unchanged endpoints behind a
         # cut must keep their function, and an output port behind it rules it out.
         ranked = sorted((cut for cut, mask in regions.items() if mask & remaining_mask and not mask & 1),
-                        key=lambda cut: (-bin(regions[cut] & remaining_mask).count("1"), -region_size(cut), cut_level(cut),
-                                         bin(regions[cut]).count("1"), cut))
+                        key=lambda cut: (-bin(regions[cut] & remaining_mask).count("1"),
+                                         bin(regions[cut] & ~remaining_mask).count("1"),
+                                         -region_size(cut), cut_level(cut), cut))
         for cut in ranked[:options.cuts]:
             if time.monotonic() - started > options.minutes * 60:
                 print(f"search stopped after {options.minutes} minutes", flush=True)
@@ -979,27 +980,6 @@ def main():
             trials = [(value, entry) for value, entry in trials if (value ^ required) & care == 0]
             # For each counterexample, the cut values that give every endpoint it
             # checked the new function's value
-            # A counterexample holds only the sources of the cones that it came from,
-            # so it judges an endpoint only where it covers that endpoint's sources.
-            def add_needs(base_pattern, new_pattern, checked):
-                covered = 0
-                for key in new_pattern.pattern:
-                    covered |= source_bit(key)
-                shared = {point for point in points & checked
-                          if not (base_sim.support(base_points[point][1]) | new_sim.support(new_points[point][1])) & ~covered}
-                if not shared:
-                    return
-                needs = set()
-                for cut_value in (0, 1):
-                    pattern_values, _ = resimulate(base, base_pattern, order, cut, (MASK if cut_value else 0, 0))
-                    if all(pattern_values.get(base_points[point][1], base_pattern.value(base_points[point][1])) & 1
-                           == new_pattern.value(new_points[point][1]) & 1 for point in shared):
-                        needs.add(cut_value)
-                pattern_needs.append((new_pattern, needs))
-
-            pattern_needs = []
-            for counterexample in counterexamples:
-                add_needs(*counterexample)
             refuted = 0
             for value, (new_net, inverted, support) in trials:
                 if refuted >= 40:
@@ -1014,13 +994,7 @@ def main():
                               supports.get(endpoint_net, base_sim.support(endpoint_net)) & new_sources)
                     if result == target.get(f"{base_points[point][0]}/{point[1]}"):
                         agreeing.add(point)
-                good = (points - remaining) <= agreeing and len(agreeing & fixes) * 2 >= len(fixes)
-                # Earlier counterexamples reject a replacement without a proof
-                for new_pattern, needs in pattern_needs:
-                    cut_value = new_pattern.value(new_net) & 1
-                    cut_value = 1 - cut_value if inverted else cut_value
-                    if good and cut_value not in needs:
-                        good = False
+                good = (points - remaining) <= agreeing and len(agreeing & fixes) * 8 >= len(fixes)
                 if not good:
                     continue
 
@@ -1030,7 +1004,7 @@ def main():
                 proved_points = None
                 candidates_left = set(agreeing)
                 sample = set(sorted(agreeing & fixes)[::max(1, len(agreeing & fixes) // 4)][:4])
-                for round_index in range(40):
+                for round_index in range(80):
                     checking = sample if sample else candidates_left
                     proofs += 1
                     work = os.path.join(options.work, f"proof_{proofs}")
@@ -1046,8 +1020,6 @@ def main():
                         break
                     base_pattern = PatternSimulation(base, library, pattern)
                     new_pattern = PatternSimulation(new, library, pattern)
-                    counterexamples.append((base_pattern, new_pattern, set(checking)))
-                    add_needs(*counterexamples[-1])
                     cut_value = new_pattern.value(new_net) & 1
                     cut_value = 1 - cut_value if inverted else cut_value
                     pattern_values, _ = resimulate(base, base_pattern, order, cut, (MASK if cut_value else 0, 0))
@@ -1058,7 +1030,7 @@ def main():
                         break
                     candidates_left -= failing
                     sample -= failing
-                    if len(candidates_left & fixes) * 2 < len(fixes):
+                    if len(candidates_left & fixes) * 8 < len(fixes):
                         break
                 if proved_points:
                     best = (cut, (new_net, inverted), proved_points & fixes, (values, supports), order)
@@ -1091,6 +1063,13 @@ def main():
             source = patch.mapped[(new_net, "inverse")]
         for inst, pin in cut:
             patch.connections.append((inst, pin, source))
+
+    # The remaining cones may use the nets behind the cuts, whose functions are now
+    # known, since nothing before a cut depends on them.
+    patch.excluded = set()
+    patch.by_value = defaultdict(list)
+    for net in base.driver:
+        patch.by_value[base_sim.value(net)].append(net)
 
     for point in sorted(remaining):
         inst, _ = base_points[point]
