@@ -160,9 +160,11 @@ DR-28 to DR-31 from flow runs.
        would route eight nets across the hub.
      - Minor
      - The flag bank sits beside the arbiter in the base revision.
-     - placement of the flag bank beside the arbiter in the trial
-       placement (runs/), and later the ECO's cell count, which has not yet
-       been run
+     - run eco-1 (the ECO stage on clean-4's databases): the flag bank was
+       placed 711 to 825 um west of the arbiter region (x from 1,545 to
+       1,658 um against 2,369 um), so the fix does not hold in the layout.
+       The ECO's cell count is in eco-1 (1,843 cells on clean-4's routed
+       database, against the limit of 150).
    * - DR-15
      - The plan's macro pin map was wrong, and it counted too few SRAM clock
        sinks.
@@ -294,8 +296,10 @@ DR-28 to DR-31 from flow runs.
        buffers. All other new cells, the four flops among them, are in
        ``rh_lsu``.
      - synthesis of the patched RTL (35,475 cells against 35,424, four
-       more flops) and the ECO's database stage, which places and counts
-       the change
+       more flops) and run eco-1, in which the flat netlist's fetch and
+       scheduler logic reads the host's announcement also through gates
+       that synthesis merged with the announcement's inputs, so no net of
+       the database can simply take the grant announcement in its place
    * - DR-27
      - The arbiter's choice now depends on ``dmem_request``, which is
        decoded late in E from the address sum, and it selects the lane

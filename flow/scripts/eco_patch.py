@@ -671,8 +671,8 @@ def main():
     parser.add_argument("--work", default="build/eco_patch", help="folder for the proofs")
     parser.add_argument("--trace", action="store_true", help="print every cut tried")
     parser.add_argument("--cuts", type=int, default=3000, help="cuts ranked for each substitution")
-    parser.add_argument("--misses", type=int, default=150, help="cuts tried for one set of endpoints")
-    parser.add_argument("--minutes", type=float, default=45, help="time for the search of substitutions")
+    parser.add_argument("--misses", type=int, default=20, help="cuts tried for one set of endpoints")
+    parser.add_argument("--minutes", type=float, default=10, help="time for the search of substitutions")
     options = parser.parse_args(arguments)
     sys.setrecursionlimit(100000)
     started = time.monotonic()
@@ -982,7 +982,7 @@ def main():
             # checked the new function's value
             refuted = 0
             for value, (new_net, inverted, support) in trials:
-                if refuted >= 40:
+                if refuted >= 40 or time.monotonic() - started > options.minutes * 60:
                     break
                 values, supports = resimulate(base, base_sim, order, cut, (value, support))
                 # A replacement may fix only part of the endpoints behind the cut (the
@@ -1004,7 +1004,7 @@ def main():
                 proved_points = None
                 candidates_left = set(agreeing)
                 sample = set(sorted(agreeing & fixes)[::max(1, len(agreeing & fixes) // 4)][:4])
-                for round_index in range(80):
+                for round_index in range(20):
                     checking = sample if sample else candidates_left
                     proofs += 1
                     work = os.path.join(options.work, f"proof_{proofs}")
