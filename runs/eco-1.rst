@@ -63,7 +63,10 @@ announcement with the grant announcement (``~_27041_``) fails on fetch and
 scheduler keys, with counterexamples in which the announcement is 1 and the
 grant 0. Within the ten-minute search no cut was proved for the 376 endpoints
 behind the announcement, and the search did not reach the lane select, so the
-stage copied the cones of all 471 endpoints from the new netlist.
+stage copied the cones of all 471 endpoints from the new netlist. A separate
+run on the restarted clean-4's clock-tree database that accepted a
+substitution for as few as one endpoint in a hundred, with up to 60 proofs
+each, still refuted the grant announcement at that cut.
 
 Stage on clean-4's routed database
 ==================================
@@ -119,9 +122,12 @@ Not run or failed
 
 - The stage on clean-4's final database, and ``signoff run
   signoff/railhead_eco.toml``, did not run: the database did not exist yet.
-- The routed run above reached global routing of its changed nets when this
-  record was written. Its routing, the timing repair (sizing of the ECO's own
-  cells), the antenna diodes, finish and GDS had not completed.
+- The routed run above was in the first detailed routing of its 3,706 changed
+  nets (``eco_route.tcl``) when this record was written, after 14 minutes of
+  incremental global routing. Its timing repair (sizing of the ECO's own
+  cells), antenna diodes, finish, GDS and report (``eco_report.tcl``, with the
+  routed distance from the flag bank and the router violations on the changed
+  nets) had not run, so slack and router violations are not known.
 - The cell goal of 150 fails by construction while the fetch cut is not found,
   and the ``[frozen]`` table has no ``except`` list yet, since its names come
   from the final run.

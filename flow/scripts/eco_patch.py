@@ -670,6 +670,8 @@ def main():
     parser.add_argument("--liberty", default=LIBERTY)
     parser.add_argument("--work", default="build/eco_patch", help="folder for the proofs")
     parser.add_argument("--trace", action="store_true", help="print every cut tried")
+    parser.add_argument("--rounds", type=int, default=20, help="proofs for one replacement")
+    parser.add_argument("--share", type=int, default=8, help="a replacement must fix one in this many endpoints")
     parser.add_argument("--cuts", type=int, default=3000, help="cuts ranked for each substitution")
     parser.add_argument("--misses", type=int, default=20, help="cuts tried for one set of endpoints")
     parser.add_argument("--minutes", type=float, default=10, help="time for the search of substitutions")
@@ -994,7 +996,7 @@ def main():
                               supports.get(endpoint_net, base_sim.support(endpoint_net)) & new_sources)
                     if result == target.get(f"{base_points[point][0]}/{point[1]}"):
                         agreeing.add(point)
-                good = (points - remaining) <= agreeing and len(agreeing & fixes) * 8 >= len(fixes)
+                good = (points - remaining) <= agreeing and len(agreeing & fixes) * options.share >= len(fixes)
                 if not good:
                     continue
 
@@ -1004,7 +1006,7 @@ def main():
                 proved_points = None
                 candidates_left = set(agreeing)
                 sample = set(sorted(agreeing & fixes)[::max(1, len(agreeing & fixes) // 4)][:4])
-                for round_index in range(20):
+                for round_index in range(options.rounds):
                     checking = sample if sample else candidates_left
                     proofs += 1
                     work = os.path.join(options.work, f"proof_{proofs}")
@@ -1030,7 +1032,7 @@ def main():
                         break
                     candidates_left -= failing
                     sample -= failing
-                    if len(candidates_left & fixes) * 8 < len(fixes):
+                    if len(candidates_left & fixes) * options.share < len(fixes):
                         break
                 if proved_points:
                     best = (cut, (new_net, inverted), proved_points & fixes, (values, supports), order)
