@@ -1,0 +1,1119 @@
+import argparse
+import math
+import os
+import random
+import re
+import subprocess
+import sys
+import time
+from collections import defaultdict
+
+PDK_ROOT = os.environ.get("PDK_ROOT", "/opt/pdk")
+LIBERTY = f"{PDK_ROOT}/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib"
+
+# Three blocks of random words: even, mostly low and mostly high, so that wide
+# AND and OR terms also toggle.
+BLOCK = 1024
+WIDTH = 3 * BLOCK
+MASK = (1 << WIDTH) - 1
+
+# A net is cut at an existing net of equal signature only when the signature has
+# this many ones and zeros, since rare-event nets of different function can agree.
+MIN_TOGGLES = 24
+
+REGISTER_SUFFIX = re.compile(r"\$_[A-Z0-9_]*_$")
+SCAN_PINS = {"SCD", "SCE"}  # clock pins are left out too: the stage picks the clock leaves
+
+
+# CELL FUNCTIONS
+def read_liberty(path):
+    cells = {}
+    text = open(path).read()
+    for match in re.finditer(r'\n    cell \("(\w+)"\) \{(.*?)\n    \}', text, re.DOTALL):
+        name, body = match.groups()
+        pins = {}
+        for pin, pin_body in re.findall(r'\n        pin \("(\w+)"\) \{(.*?)\n        \}', body, re.DOTALL):
+            direction = re.search(r'direction : "(\w+)"', pin_body)
+            function = re.search(r'\n            function : "([^"]*)"', pin_body)
+            pins[pin] = (direction[1] if direction else "", function[1] if function else None)
+        state = bool(re.search(r"\n        (ff|latch|statetable) \(", body)) or "clock_gating_integrated_cell" in body
+        cells[name] = {"pins": pins, "state": state, "functions": {}}
+        if state:
+            continue
+        for pin, (direction, function) in pins.items():
+            if direction == "output" and function is not None:
+                cells[name]["functions"][pin] = compile_function(function, [p for p, (d, _) in pins.items() if d == "input"])
+    return cells
+
+
+def compile_function(text, inputs):
+    text = text.strip()
+    if text == "1":
+        return lambda values: MASK
+    if text == "0":
+        return lambda values: 0
+    expression = text.replace("!", "~").replace("*", "&").replace("+", "|")
+    expression = re.sub(r"\b([A-Za-z_]\w*)\b", lambda m: f"values[{m[1]!r}]", expression)
+    return eval(f"lambda values: ({expression}) & {MASK}")
+
+
+# NETLISTS
+class Netlist:
+    def __init__(self):
+        self.insts = {}            # name -> (master, {pin: net})
+        self.inputs = {}           # port -> net
+        self.outputs = {}          # port -> net
+        self.driver = {}           # net -> (inst, pin) or ("", port)
+        self.loads = defaultdict(list)
+        self.location = {}         # inst -> (x, y) in um
+        self.original = {}         # name as read -> name in the database
+
+    def index(self, library):
+        for name, (master, pins) in self.insts.items():
+            cell = library.get(master)
+            for pin, net in pins.items():
+                if net is None:
+                    continue
+                direction = cell["pins"][pin][0] if cell and pin in cell["pins"] else ("output" if is_output_pin(pin) else "input")
+                if direction == "output":
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads[net].append((name, pin))
+        for port, net in self.inputs.items():
+            self.driver[net] = ("", port)
+        for port, net in self.outputs.items():
+            self.loads[net].append(("", port))
+
+
+def is_output_pin(pin):
+    return re.match(r"dout[01]\[", pin) is not None
+
+
+def read_verilog(path):
+    netlist = Netlist()
+    text = open(path).read()
+    text = re.sub(r"\(\*.*?\*\)", "", text)
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.DOTALL)
+    text = re.sub(r"//[^\n]*", "", text)
+    widths = {}
+    for kind, msb, lsb, name in re.findall(r"\b(input|output)\s+(?:\[(\d+):(\d+)\]\s*)?(\\\S+|\w+)\s*;", text):
+        name = name.lstrip("\\")
+        bits = [f"{name}[{i}]" for i in range(int(lsb), int(msb) + 1)] if msb else [name]
+        widths[name] = bits
+        for bit in bits:
+            (netlist.inputs if kind == "input" else netlist.outputs)[bit] = bit
+    for master, name, body in re.findall(r"\n\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.DOTALL):
+        if master in ("module", "input", "output", "wire"):
+            continue
+        pins = {}
+        for pin, expression in re.findall(r"\.(\w+)\(((?:[^()]|\([^()]*\))*)\)", body):
+            terms = split_expression(expression.strip())
+            if len(terms) == 1:
+                pins[pin] = terms[0]
+            else:
+                for index, term in enumerate(reversed(terms)):
+                    pins[f"{pin}[{index}]"] = term
+        netlist.insts[name.lstrip("\\")] = (master, pins)
+    for target, source in re.findall(r"\n\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", text):
+        raise ValueError(f"{path}: assign {target} = {source} is not read")
+    return netlist
+
+
+def split_expression(expression):
+    if expression.startswith("{"):
+        parts = [part.strip() for part in expression[1:-1].split(",")]
+    else:
+        parts = [expression]
+    terms = []
+    for part in parts:
+        if part == "":
+            terms.append(None)
+        elif re.fullmatch(r"1'[bh]0", part):
+            terms.append("'0")
+        elif re.fullmatch(r"1'[bh]1", part):
+            terms.append("'1")
+        elif re.fullmatch(r"\d+'[bh][01x]+", part):
+            raise ValueError(f"constant {part} wider than a bit")
+        else:
+            terms.append(part.lstrip("\\").strip())
+    return terms
+
+
+def plain(name):
+    return name.replace("\\[", "[").replace("\\]", "]")
+
+
+def escaped(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+def read_database(path):
+    from openroad import Design, Tech
+    tech = Tech()
+    design = Design(tech)
+    design.readDb(path)
+    block = design.getBlock()
+    dbu = block.getDbUnitsPerMicron()
+    netlist = Netlist()
+    for bterm in block.getBTerms():
+        net = bterm.getNet()
+        if net is None or net.getSigType() in ("POWER", "GROUND"):
+            continue
+        if bterm.getIoType() == "INPUT":
+            netlist.inputs[plain(bterm.getName())] = plain(net.getName())
+        else:
+            netlist.outputs[plain(bterm.getName())] = plain(net.getName())
+    for inst in block.getInsts():
+        pins = {}
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if net is None or net.getSigType() in ("POWER", "GROUND"):
+                continue
+            pins[iterm.getMTerm().getName()] = plain(net.getName())
+            netlist.original[plain(net.getName())] = net.getName()
+        if not pins:
+            continue
+        name = plain(inst.getName())
+        netlist.original[name] = inst.getName()
+        netlist.insts[name] = (inst.getMaster().getName(), pins)
+        box = inst.getBBox()
+        netlist.location[name] = ((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu)
+    return netlist
+
+
+# SIMULATION
+def register_key(name):
+    return REGISTER_SUFFIX.sub("", name)
+
+
+def random_value(key):
+    generator = random.Random(key)
+    even = generator.getrandbits(BLOCK)
+    low = generator.getrandbits(BLOCK) & generator.getrandbits(BLOCK) & generator.getrandbits(BLOCK)
+    high = generator.getrandbits(BLOCK) | generator.getrandbits(BLOCK) | generator.getrandbits(BLOCK)
+    return even | (low << BLOCK) | (high << 2 * BLOCK)
+
+
+SOURCES = {}
+
+
+def source_bit(key):
+    if key not in SOURCES:
+        SOURCES[key] = 1 << len(SOURCES)
+    return SOURCES[key]
+
+
+class Simulation:
+    """Signatures of every net, from random values at ports, register and macro
+    outputs, and each net's support: the set of those sources, as a bit mask."""
+
+    def __init__(self, netlist, library):
+        self.netlist = netlist
+        self.library = library
+        self.values = {"'0": 0, "'1": MASK, None: 0}
+        self.supports = {"'0": 0, "'1": 0, None: 0}
+
+    def is_state(self, master):
+        cell = self.library.get(master)
+        return cell is None or cell["state"]
+
+    def source_value(self, inst, pin):
+        key = register_key(inst)
+        if pin == "Q_N":
+            return ~random_value(f"{key}/Q") & MASK, source_bit(f"{key}/Q")
+        return random_value(f"{key}/{pin}"), source_bit(f"{key}/{pin}")
+
+    def support(self, net):
+        self.value(net)
+        return self.supports[net]
+
+    def port_value(self, port):
+        return random_value(f"port/{port}")
+
+    def value(self, net):
+        if net in self.values:
+            return self.values[net]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.values:
+                stack.pop()
+                continue
+            source = self.netlist.driver.get(current)
+            if source is None:
+                self.values[current] = 0
+                self.supports[current] = 0
+                stack.pop()
+                continue
+            inst, pin = source
+            if inst == "":
+                self.values[current] = self.port_value(pin)
+                self.supports[current] = source_bit(f"port/{pin}")
+                stack.pop()
+                continue
+            master, pins = self.netlist.insts[inst]
+            if self.is_state(master):
+                self.values[current], self.supports[current] = self.source_value(inst, pin)
+                stack.pop()
+                continue
+            cell = self.library[master]
+            inputs = [pins.get(p) for p, (d, _) in cell["pins"].items() if d == "input"]
+            missing = [n for n in inputs if n not in self.values]
+            if missing:
+                stack.extend(missing)
+                continue
+            values = {p: self.values[pins.get(p)] for p, (d, _) in cell["pins"].items() if d == "input"}
+            support = 0
+            for input_net in inputs:
+                support |= self.supports[input_net]
+            for out_pin, function in cell["functions"].items():
+                out_net = pins.get(out_pin)
+                if out_net is not None:
+                    self.values[out_net] = function(values)
+                    self.supports[out_net] = support
+            if current not in self.values:
+                self.values[current] = 0
+                self.supports[current] = 0
+            stack.pop()
+        return self.values[net]
+
+
+def endpoints(netlist, library):
+    """Every input of a register, clock gate or macro, and every output port, by key."""
+    points = {}
+    for name, (master, pins) in netlist.insts.items():
+        cell = library.get(master)
+        if cell is not None and not cell["state"]:
+            continue
+        key = register_key(name)
+        for pin, net in pins.items():
+            direction = cell["pins"][pin][0] if cell and pin in cell["pins"] else ("output" if is_output_pin(pin) else "input")
+            if direction == "output":
+                continue
+            if "sdf" in master and pin in SCAN_PINS or re.fullmatch(r"CLK|clk\d", pin):
+                continue
+            points[(key, pin)] = (name, net)
+    for port, net in netlist.outputs.items():
+        if not port.startswith("scan_out"):
+            points[("port", port)] = ("", net)
+    return points
+
+
+def toggles(value):
+    ones = bin(value).count("1")
+    return min(ones, WIDTH - ones)
+
+
+# RECTIFICATION
+class Patch:
+    def __init__(self, base, base_sim, new, new_sim, library, anchor):
+        self.base = base
+        self.base_sim = base_sim
+        self.new = new
+        self.new_sim = new_sim
+        self.library = library
+        self.anchor = anchor
+        self.gates = []                # (name, master, {pin: net})
+        self.flops = []                # (name, master, {pin: net})
+        self.connections = []          # (inst, pin, net)
+        self.mapped = {}               # new net -> base or created net
+        self.count = 0
+        self.excluded = set()          # base nets whose function the patch changes
+        self.by_value = defaultdict(list)
+        for net in base.driver:
+            self.by_value[base_sim.value(net)].append(net)
+        self.clock_values = {random_value(f"port/{port}") for port in base.inputs if port.startswith("clk_")}
+
+    def net_location(self, net):
+        inst, _ = self.base.driver.get(net, ("", ""))
+        return self.base.location.get(inst)
+
+    def nearest(self, candidates, anchor):
+        def distance(net):
+            place = self.net_location(net)
+            if place is None or anchor is None:
+                return math.inf
+            return abs(place[0] - anchor[0]) + abs(place[1] - anchor[1])
+        return min(candidates, key=lambda net: (distance(net), net))
+
+    def usable(self, net):
+        if net in self.excluded:
+            return False
+        if self.base.driver[net][0] == "":
+            return False
+        if any(inst == "" for inst, _ in self.base.loads.get(net, [])):
+            return False
+        return True
+
+    def new_name(self, kind):
+        self.count += 1
+        return f"eco_{kind}_{self.count}"
+
+    def map_net(self, net, anchor):
+        """A base net with the new net's function, or a copy of its driving cone."""
+        if net in self.mapped:
+            return self.mapped[net]
+        if net in ("'0", "'1"):
+            value = 0 if net == "'0" else MASK
+            ties = [n for n in self.by_value.get(value, []) if self.usable(n)
+                    and "conb" in self.base.insts[self.base.driver[n][0]][0]]
+            if not ties:
+                raise ValueError("no tie cell to take a constant from")
+            self.mapped[net] = self.nearest(ties, anchor)
+            return self.mapped[net]
+        value = self.new_sim.value(net)
+        inst, pin = self.new.driver[net]
+        source = inst == "" or self.new_sim.is_state(self.new.insts[inst][0])
+        if value not in self.clock_values and (source or toggles(value) >= MIN_TOGGLES):
+            support = self.new_sim.support(net)
+            candidates = [n for n in self.by_value.get(value, [])
+                          if self.usable(n) and self.base_sim.support(n) == support]
+            if candidates:
+                self.mapped[net] = self.nearest(candidates, anchor)
+                return self.mapped[net]
+        if source:
+            if inst != "" and inst in self.new_registers:
+                return self.mapped.setdefault(net, escaped(register_key(inst)))
+            raise ValueError(f"{net}: source {inst}/{pin} has no net in the database")
+        master, pins = self.new.insts[inst]
+        cell = self.library[master]
+        if re.search(r"__(clk)?buf_", master):
+            self.mapped[net] = self.map_net(pins["A"], anchor)
+            return self.mapped[net]
+        created = {}
+        name = self.new_name("gate")
+        for out_pin in cell["functions"]:
+            if pins.get(out_pin) is not None:
+                out_net = self.new_name("net")
+                created[out_pin] = out_net
+                self.mapped[pins[out_pin]] = out_net
+        for in_pin, (direction, _) in cell["pins"].items():
+            if direction == "input":
+                created[in_pin] = self.map_net(pins.get(in_pin, "'0"), anchor)
+        self.gates.append((name, master, created))
+        return self.mapped[net]
+
+
+def fanout_region(netlist, simulation, net):
+    """Cells reached from a net through logic, in order, and the endpoints reached."""
+    order, seen, reached = [], set(), set()
+    frontier = [net]
+    while frontier:
+        current = frontier.pop()
+        for inst, pin in netlist.loads.get(current, []):
+            if inst == "" or simulation.is_state(netlist.insts[inst][0]):
+                reached.add((inst, pin))
+                continue
+            if inst in seen:
+                continue
+            seen.add(inst)
+            order.append(inst)
+            master, pins = netlist.insts[inst]
+            for out_pin in simulation.library[master]["functions"]:
+                if pins.get(out_pin) is not None:
+                    frontier.append(pins[out_pin])
+    return order, reached
+
+
+def topological(netlist, simulation, cells):
+    inside = set(cells)
+    placed, order = set(), []
+    def visit(inst):
+        stack = [(inst, False)]
+        while stack:
+            current, done = stack.pop()
+            if done:
+                if current not in placed:
+                    placed.add(current)
+                    order.append(current)
+                continue
+            if current in placed:
+                continue
+            stack.append((current, True))
+            master, pins = netlist.insts[current]
+            for pin, (direction, _) in simulation.library[master]["pins"].items():
+                if direction == "input":
+                    source = netlist.driver.get(pins.get(pin), ("", ""))[0]
+                    if source in inside and source not in placed:
+                        stack.append((source, False))
+    for inst in cells:
+        visit(inst)
+    return order
+
+
+def resimulate(netlist, simulation, order, cut, forced):
+    """Values and supports of a region again, with the cell inputs of a cut forced."""
+    values, supports = {}, {}
+    pins_cut = set(cut)
+    for inst in order:
+        master, pins = netlist.insts[inst]
+        cell = simulation.library[master]
+        inputs = {}
+        support = 0
+        for pin, (direction, _) in cell["pins"].items():
+            if direction != "input":
+                continue
+            net = pins.get(pin)
+            if (inst, pin) in pins_cut:
+                inputs[pin], net_support = forced
+            elif net in values:
+                inputs[pin], net_support = values[net], supports[net]
+            else:
+                inputs[pin], net_support = simulation.value(net), simulation.support(net)
+            support |= net_support
+        for out_pin, function in cell["functions"].items():
+            if pins.get(out_pin) is not None:
+                values[pins[out_pin]] = function(inputs)
+                supports[pins[out_pin]] = support
+    return values, supports
+
+
+def reach_masks(netlist, simulation, nets, bits):
+    """Endpoints reached from each net through logic, as a bit mask. An endpoint
+    without a bit (an output port) sets bit 0."""
+    masks = {}
+    for start in nets:
+        stack = [start]
+        while stack:
+            net = stack[-1]
+            if net in masks:
+                stack.pop()
+                continue
+            mask = 0
+            waiting = []
+            for inst, pin in netlist.loads.get(net, []):
+                if inst == "" or simulation.is_state(netlist.insts[inst][0]):
+                    mask |= bits.get((inst, pin), 1)
+                    continue
+                master, pins = netlist.insts[inst]
+                for out_pin in simulation.library[master]["functions"]:
+                    out = pins.get(out_pin)
+                    if out is None:
+                        continue
+                    if out in masks:
+                        mask |= masks[out]
+                    else:
+                        waiting.append(out)
+            if waiting:
+                stack.extend(waiting)
+                continue
+            masks[net] = mask
+            stack.pop()
+    return masks
+
+
+# PROOF
+# Random patterns rarely reach a change that needs seven losses in a row, so each
+# substitution is proved with Yosys before it is taken: the base's cones with the
+# cut fed by the new function, against the new netlist's cones, from shared sources.
+def identifier(text):
+    return "\\" + text.replace(" ", "_") + " "
+
+
+class ConeWriter:
+    """Verilog assigns for the logic before some nets, back to shared sources."""
+
+    def __init__(self, netlist, simulation, prefix, cuts=None):
+        self.netlist = netlist
+        self.simulation = simulation
+        self.prefix = prefix
+        self.cuts = cuts or {}     # (inst, pin) -> Verilog name
+        self.lines = []
+        self.sources = set()
+        self.done = set()
+
+    def source_name(self, net):
+        inst, pin = self.netlist.driver.get(net, ("", None))
+        if pin is None:
+            return None
+        if inst == "":
+            return f"port/{pin}"
+        if self.simulation.is_state(self.netlist.insts[inst][0]):
+            return f"{register_key(inst)}/{'Q' if pin == 'Q_N' else pin}"
+        return None
+
+    def net(self, net):
+        if net in ("'0", "'1", None):
+            return "1'b1" if net == "'1" else "1'b0"
+        name = identifier(f"{self.prefix}{net}")
+        if name in self.done:
+            return name
+        self.done.add(name)
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            current_name = identifier(f"{self.prefix}{current}")
+            source = self.source_name(current)
+            if source is not None:
+                self.sources.add(source)
+                pin = self.netlist.driver[current][1]
+                self.lines.append(f"  assign {current_name} = {'~' if pin == 'Q_N' else ''}{identifier('s/' + source)};")
+                stack.pop()
+                continue
+            if current not in self.netlist.driver:
+                self.lines.append(f"  assign {current_name} = 1'b0;")
+                stack.pop()
+                continue
+            inst, out_pin = self.netlist.driver[current]
+            master, pins = self.netlist.insts[inst]
+            cell = self.simulation.library[master]
+            names = {}
+            waiting = []
+            for pin, (direction, _) in cell["pins"].items():
+                if direction != "input":
+                    continue
+                input_net = pins.get(pin)
+                if (inst, pin) in self.cuts:
+                    names[pin] = self.cuts[(inst, pin)]
+                elif input_net in ("'0", "'1", None):
+                    names[pin] = "1'b1" if input_net == "'1" else "1'b0"
+                else:
+                    input_name = identifier(f"{self.prefix}{input_net}")
+                    names[pin] = input_name
+                    if input_name not in self.done:
+                        self.done.add(input_name)
+                        waiting.append(input_net)
+            if waiting:
+                stack.extend(waiting)
+                continue
+            function = cell["pins"][out_pin][1].strip()
+            if function in ("0", "1"):
+                expression = f"1'b{function}"
+            else:
+                expression = function.replace("!", "~").replace("*", "&").replace("+", "|")
+                expression = re.sub(r"\b([A-Za-z_]\w*)\b", lambda m: names[m[1]], expression)
+            self.lines.append(f"  assign {current_name} = {expression};")
+            stack.pop()
+        return name
+
+
+def prove(base, base_sim, new, new_sim, pairs, substitutions, work):
+    """Proves that each base endpoint net, with the substitutions, equals its new
+    netlist net. pairs: (base net, new net)."""
+    helper = ConeWriter(new, new_sim, "n/")
+    cuts = {}
+    for cut, (new_net, inverted) in substitutions:
+        source = helper.net(new_net)
+        if inverted:
+            inverse = identifier(f"inverse/{new_net}")
+            if inverse not in helper.done:
+                helper.done.add(inverse)
+                helper.lines.append(f"  assign {inverse} = ~{source};")
+            source = inverse
+        for pin in cut:
+            cuts[pin] = source
+    gate = ConeWriter(base, base_sim, "b/", cuts)
+    gate.done = set(helper.done)
+    gate.lines = helper.lines
+    gate.sources = helper.sources
+    gold = ConeWriter(new, new_sim, "g/")
+    gate_outputs = [gate.net(base_net) for base_net, _ in pairs]
+    gold_outputs = [gold.net(new_net) for _, new_net in pairs]
+    sources = sorted(gate.sources | gold.sources)
+    ports = [identifier("s/" + source) for source in sources]
+
+    def module(name, writer, outputs):
+        lines = [f"module {name} ({', '.join(ports + ['result'])});"]
+        lines += [f"  input {port};" for port in ports]
+        lines.append(f"  output [{len(outputs) - 1}:0] result;")
+        wires = sorted({line.split()[1] + " " for line in writer.lines if line.startswith("  assign ")})
+        lines += [f"  wire {wire};" for wire in wires]
+        lines += writer.lines
+        lines.append(f"  assign result = {{{', '.join(reversed(outputs))}}};")
+        lines.append("endmodule")
+        return "\n".join(lines) + "\n"
+
+    os.makedirs(work, exist_ok=True)
+    path = os.path.join(work, "cones.v")
+    with open(path, "w") as stream:
+        stream.write(module("gold", gold, gold_outputs))
+        stream.write(module("gate", gate, gate_outputs))
+    script = (f"read_verilog {path}; proc; opt_clean; miter -equiv -flatten -make_assert gold gate miter; "
+              "hierarchy -top miter; sat -verify -prove-asserts -set-init-zero -show-inputs -timeout 600 miter")
+    result = subprocess.run(["yosys", "-p", script], capture_output=True, text=True)
+    with open(os.path.join(work, "proof.log"), "w") as stream:
+        stream.write(result.stdout + result.stderr)
+    if result.returncode == 0:
+        return True, None
+    pattern = {key: int(bit) for key, bit in re.findall(r"^\s+\\in_s/(\S+)\s+\d+\s+\S+\s+([01])\s*$", result.stdout, re.M)}
+    return False, pattern or None
+
+
+class PatternSimulation(Simulation):
+    """One pattern (a proof's counterexample) in every bit."""
+
+    def __init__(self, netlist, library, pattern):
+        super().__init__(netlist, library)
+        self.pattern = pattern
+
+    def source_value(self, inst, pin):
+        key = register_key(inst)
+        bit = self.pattern.get(f"{key}/Q" if pin == "Q_N" else f"{key}/{pin}", 0)
+        value = MASK if bit else 0
+        return (~value & MASK if pin == "Q_N" else value), 0
+
+    def port_value(self, port):
+        return MASK if self.pattern.get(f"port/{port}", 0) else 0
+
+
+def describe(cut):
+    return ", ".join(f"{inst}/{pin}" for inst, pin in cut)
+
+
+def main():
+    arguments = [word for word in sys.argv[1:] if word != "--"]
+    parser = argparse.ArgumentParser(prog="eco_patch.py")
+    parser.add_argument("--db", required=True, help="the base revision's database")
+    parser.add_argument("--netlist", required=True, help="the changed RTL's synthesized netlist")
+    parser.add_argument("--patch", required=True, help="edits for the ECO stage, one a line")
+    parser.add_argument("--anchor", nargs=2, type=float, required=True, help="where new registers go, um")
+    parser.add_argument("--liberty", default=LIBERTY)
+    parser.add_argument("--work", default="build/eco_patch", help="folder for the proofs")
+    parser.add_argument("--trace", action="store_true", help="print every cut tried")
+    parser.add_argument("--rounds", type=int, default=20, help="proofs for one replacement")
+    parser.add_argument("--share", type=int, default=8, help="a replacement must fix one in this many endpoints")
+    parser.add_argument("--cuts", type=int, default=3000, help="cuts ranked for each substitution")
+    parser.add_argument("--misses", type=int, default=20, help="cuts tried for one set of endpoints")
+    parser.add_argument("--minutes", type=float, default=10, help="time for the search of substitutions")
+    options = parser.parse_args(arguments)
+    sys.setrecursionlimit(100000)
+    started = time.monotonic()
+
+    library = read_liberty(options.liberty)
+    base = read_database(options.db)
+    base.index(library)
+    new = read_verilog(options.netlist)
+    new.index(library)
+    base_sim = Simulation(base, library)
+    new_sim = Simulation(new, library)
+    print(f"base {len(base.insts)} cells, new netlist {len(new.insts)} cells")
+
+    # CHANGED ENDPOINTS
+    base_points = endpoints(base, library)
+    new_points = endpoints(new, library)
+    base_registers = {register_key(name) for name in base.insts}
+    new_registers = {name for name, (master, _) in new.insts.items()
+                     if new_sim.is_state(master) and register_key(name) not in base_registers}
+    for name in sorted(new_registers):
+        print(f"new register {name} ({new.insts[name][0]})")
+    # Clock gates cloned in the layout (name_east) are held to their original
+    new_keys = {key for key, _ in new_points}
+    for key in sorted({key for key, _ in base_points} - new_keys - {"port"}):
+        original = next((k for k in new_keys if key.startswith(k + "_")), None)
+        if original is None:
+            raise SystemExit(f"{key} of the database is not in the new netlist")
+        for (point_key, pin), (_, net) in base_points.items():
+            if point_key == key and base_sim.value(net) != new_sim.value(new_points[(original, pin)][1]):
+                raise SystemExit(f"{key}/{pin}, a clone of {original}, changes function")
+        print(f"clone {key} of {original}: unchanged")
+    for point in list(new_points):
+        if point not in base_points and (point[0], point[1] + "[0]") in base_points:
+            new_points[(point[0], point[1] + "[0]")] = new_points.pop(point)
+    # Signatures miss a change that shows only on rare patterns (the host's grant
+    # needs seven losses in a row), so an endpoint that gains a new register in its
+    # support counts as changed too.
+    new_sources = 0
+    for name in new_registers:
+        for pin, net in new.insts[name][1].items():
+            if net is not None and new.driver.get(net) == (name, pin):
+                new_sources |= new_sim.support(net)
+    changed = []
+    for point, (inst, net) in sorted(new_points.items()):
+        if inst in new_registers:
+            continue
+        if point not in base_points:
+            raise SystemExit(f"{point} has no counterpart in the database")
+        base_net = base_points[point][1]
+        if base_sim.value(base_net) != new_sim.value(net) or new_sim.support(net) & new_sources:
+            changed.append(point)
+    print(f"changed endpoints: {len(changed)}")
+    for point in changed:
+        print(f"  {point[0]}/{point[1]}")
+
+    patch = Patch(base, base_sim, new, new_sim, library, tuple(options.anchor))
+    patch.new_registers = new_registers
+
+    # SUBSTITUTIONS
+    # A base net whose loads can all take a new function, so that every endpoint
+    # behind it gets its new function and no other changes, is rewired in place of
+    # copying the endpoints' cones.
+    cones = set()
+    for point in changed:
+        frontier = [base_points[point][1]]
+        while frontier:
+            net = frontier.pop()
+            if net in cones or net is None:
+                continue
+            cones.add(net)
+            inst, _ = base.driver.get(net, ("", ""))
+            if inst == "" or base_sim.is_state(base.insts[inst][0]):
+                continue
+            master, pins = base.insts[inst]
+            frontier.extend(pins.get(p) for p, (d, _) in library[master]["pins"].items() if d == "input")
+    base_values = set(patch.by_value)
+    new_nets = set()
+    for point in changed:
+        frontier = [new_points[point][1]]
+        while frontier:
+            net = frontier.pop()
+            if net in new_nets or net is None or net.startswith("'"):
+                continue
+            new_nets.add(net)
+            inst, _ = new.driver.get(net, ("", ""))
+            if inst == "" or new_sim.is_state(new.insts[inst][0]):
+                continue
+            master, pins = new.insts[inst]
+            frontier.extend(pins.get(p) for p, (d, _) in library[master]["pins"].items() if d == "input")
+    replacements = {}
+    for net in sorted(new_nets):
+        value = new_sim.value(net)
+        if value not in base_values and (~value & MASK) not in base_values and 0 < value < MASK:
+            replacements.setdefault(value, (net, False, new_sim.support(net)))
+            replacements.setdefault(~value & MASK, (net, True, new_sim.support(net)))
+    print(f"substitution candidates: {len(cones)} base nets, {len(replacements)} new functions", flush=True)
+
+    target = {base_points[point][0] + "/" + point[1]: (new_sim.value(new_points[point][1]),
+                                                       new_sim.support(new_points[point][1]) & new_sources)
+              for point in new_points if point in base_points and base_points[point][0] != ""}
+    remaining = set(changed)
+    substitutions = []
+    misses = defaultdict(int)
+    proofs = 0
+    endpoint_names = {f"{base_points[point][0]}/{point[1]}": point for point in base_points}
+    bits = {}
+    point_of_bit = {}
+    for point, (inst, _) in base_points.items():
+        if inst != "":
+            bit = 1 << (len(bits) + 1)
+            bits[(inst, point[1])] = bit
+            point_of_bit[bit] = point
+    candidates = [net for net in sorted(cones) if base.driver.get(net, ("", ""))[0] != ""
+                  and not base_sim.is_state(base.insts[base.driver[net][0]][0])
+                  and base_sim.value(net) not in patch.clock_values]
+    masks = reach_masks(base, base_sim, candidates, bits)
+
+    def points_of(mask):
+        found = set()
+        mask >>= 1
+        index = 1
+        while mask:
+            low = (mask & -mask).bit_length() - 1
+            index += low
+            found.add(point_of_bit[1 << index])
+            mask >>= low + 1
+            index += 1
+        return found
+
+    # A cut is a set of cell inputs on one net: all its cells' inputs, or one of
+    # them. A register input on the net is an endpoint and never part of a cut.
+    regions = {}
+    for net in candidates:
+        loads = [(inst, pin) for inst, pin in base.loads.get(net, [])
+                 if inst != "" and not base_sim.is_state(base.insts[inst][0])]
+        masks_of = {}
+        for inst, pin in loads:
+            master, pins = base.insts[inst]
+            mask = 0
+            for out_pin in library[master]["functions"]:
+                if pins.get(out_pin) is not None:
+                    mask |= masks.get(pins[out_pin], 0)
+            masks_of[(inst, pin)] = mask
+            regions[((inst, pin),)] = mask
+        if len(loads) > 1:
+            mask = 0
+            for value in masks_of.values():
+                mask |= value
+            regions[tuple(sorted(loads))] = mask
+    # Nets of one function (a buffer tree, or logic that synthesis duplicated) are
+    # also cut together, at all their cells' inputs.
+    by_function = defaultdict(list)
+    for net in candidates:
+        value = base_sim.value(net)
+        if toggles(value) >= MIN_TOGGLES:
+            by_function[(value, base_sim.support(net))].append(net)
+    for nets in by_function.values():
+        if len(nets) < 2:
+            continue
+        loads = []
+        mask = 0
+        for net in nets:
+            for inst, pin in base.loads.get(net, []):
+                if inst != "" and not base_sim.is_state(base.insts[inst][0]):
+                    loads.append((inst, pin))
+                    mask |= regions[((inst, pin),)]
+        if loads:
+            regions[tuple(sorted(loads))] = mask
+    print(f"cut candidates: {len(regions)}", flush=True)
+
+    # Logic depth of each net from the sources. Of cuts that reach as many changed
+    # endpoints, the shallowest is nearest the front of the change, where the new
+    # function enters the old logic.
+    levels = {}
+    def level(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in levels:
+                stack.pop()
+                continue
+            inst = base.driver.get(current, ("",))[0]
+            if inst == "" or base_sim.is_state(base.insts[inst][0]):
+                levels[current] = 0
+                stack.pop()
+                continue
+            master, pins = base.insts[inst]
+            inputs = [pins.get(p) for p, (d, _) in library[master]["pins"].items() if d == "input" and pins.get(p)]
+            waiting = [n for n in inputs if n not in levels]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            levels[current] = 1 + max((levels[n] for n in inputs), default=0)
+            stack.pop()
+        return levels[net]
+
+    # Of cuts that reach as many changed endpoints, those that reach fewest
+    # unchanged ones come first, and of those the one with the most logic behind
+    # it, which lies furthest upstream: cuts downstream of the front of the change
+    # have less.
+    sizes = {}
+
+    def region_size(cut):
+        if cut not in sizes:
+            cells = set()
+            for inst, pin in cut:
+                master, pins = base.insts[inst]
+                cells.add(inst)
+                for out_pin in library[master]["functions"]:
+                    if pins.get(out_pin) is not None:
+                        cells.update(fanout_region(base, base_sim, pins[out_pin])[0])
+            sizes[cut] = len(cells)
+        return sizes[cut]
+
+    def cut_level(cut):
+        inst, pin = cut[0]
+        return level(base.insts[inst][1][pin])
+
+    while remaining:
+        best = None
+        remaining_mask = 0
+        for point in remaining:
+            remaining_mask |= bits[(base_points[point][0], point[1])]
+        # Cuts that reach most changed endpoints first. Unchanged endpoints behind a
+        # cut must keep their function, and an output port behind it rules it out.
+        ranked = sorted((cut for cut, mask in regions.items() if mask & remaining_mask and not mask & 1),
+                        key=lambda cut: (-bin(regions[cut] & remaining_mask).count("1"),
+                                         bin(regions[cut] & ~remaining_mask).count("1"),
+                                         -region_size(cut), cut_level(cut), cut))
+        for cut in ranked[:options.cuts]:
+            if time.monotonic() - started > options.minutes * 60:
+                print(f"search stopped after {options.minutes} minutes", flush=True)
+                break
+            points = points_of(regions[cut])
+            fixes = points & remaining
+            # Cuts for one set of endpoints are given up after a number of misses,
+            # so the search reaches the other sets.
+            group = frozenset(fixes)
+            if misses[group] >= options.misses:
+                continue
+            misses[group] += 1
+            # A replacement must bring every new source that the endpoints need and
+            # no source that none of them has.
+            needed = 0
+            allowed = 0
+            for point in fixes:
+                needed |= new_sim.support(new_points[point][1]) & new_sources
+            for point in points:
+                allowed |= new_sim.support(new_points[point][1])
+            trials = [(value, entry) for value, entry in replacements.items()
+                      if entry[2] & needed == needed and entry[2] & ~allowed == 0]
+            if not trials:
+                continue
+            if options.trace:
+                print(f"try {describe(cut)}: {len(fixes)} changed endpoints, {len(trials)} replacements, at {time.monotonic() - started:.0f} s", flush=True)
+            trials.sort(key=lambda trial: (bin(trial[1][2]).count("1"), trial[1][0], trial[1][1]))
+            order = []
+            for inst, pin in cut:
+                master, pins = base.insts[inst]
+                order.append(inst)
+                for out_pin in library[master]["functions"]:
+                    if pins.get(out_pin) is not None:
+                        order += fanout_region(base, base_sim, pins[out_pin])[0]
+            order = topological(base, base_sim, list(dict.fromkeys(order)))
+
+            # The region simulated with the cut held at 0 and at 1 gives, for every
+            # pattern where an endpoint sees the cut, the value that the cut must
+            # take. A cut that some endpoint needs changed where it cannot see it
+            # is no cut, and a replacement must give the needed value wherever it
+            # is seen. A few endpoints, with only the cells before them, go first.
+            def requirement(checked, cells):
+                low, _ = resimulate(base, base_sim, cells, cut, (0, 0))
+                high, _ = resimulate(base, base_sim, cells, cut, (MASK, 0))
+                care = 0
+                required = 0
+                for point in checked:
+                    endpoint_net = base_points[point][1]
+                    wanted = target[f"{base_points[point][0]}/{point[1]}"][0]
+                    at_low = low.get(endpoint_net, base_sim.value(endpoint_net))
+                    at_high = high.get(endpoint_net, base_sim.value(endpoint_net))
+                    seen = at_low ^ at_high
+                    if (wanted ^ at_low) & ~seen & MASK or ((wanted ^ at_low) ^ required) & seen & care:
+                        return None
+                    required |= (wanted ^ at_low) & seen
+                    care |= seen
+                return care, required
+
+            sample = sorted(fixes)[::max(1, len(fixes) // 4)][:4]
+            inside = set(order)
+            before = set()
+            frontier = [base_points[point][1] for point in sample]
+            while frontier:
+                net = frontier.pop()
+                driver = base.driver.get(net, ("",))[0]
+                if driver in inside and driver not in before:
+                    before.add(driver)
+                    driver_master, driver_pins = base.insts[driver]
+                    frontier.extend(driver_pins.get(p) for p, (d, _) in library[driver_master]["pins"].items() if d == "input")
+            if requirement(sample, [cell for cell in order if cell in before]) is None:
+                continue
+            found = requirement(points, order)
+            if found is None:
+                continue
+            care, required = found
+            trials = [(value, entry) for value, entry in trials if (value ^ required) & care == 0]
+            # For each counterexample, the cut values that give every endpoint it
+            # checked the new function's value
+            refuted = 0
+            for value, (new_net, inverted, support) in trials:
+                if refuted >= 40 or time.monotonic() - started > options.minutes * 60:
+                    break
+                values, supports = resimulate(base, base_sim, order, cut, (value, support))
+                # A replacement may fix only part of the endpoints behind the cut (the
+                # rest keep their cones for later), but every unchanged one must stay.
+                agreeing = set()
+                for point in points:
+                    endpoint_net = base_points[point][1]
+                    result = (values.get(endpoint_net, base_sim.value(endpoint_net)),
+                              supports.get(endpoint_net, base_sim.support(endpoint_net)) & new_sources)
+                    if result == target.get(f"{base_points[point][0]}/{point[1]}"):
+                        agreeing.add(point)
+                good = (points - remaining) <= agreeing and len(agreeing & fixes) * options.share >= len(fixes)
+                if not good:
+                    continue
+
+                # Proofs, each counterexample dropping the endpoints that it fails,
+                # until the rest is proved. An unchanged endpoint that fails ends it.
+                attempt = substitutions + [(cut, (new_net, inverted))]
+                proved_points = None
+                candidates_left = set(agreeing)
+                sample = set(sorted(agreeing & fixes)[::max(1, len(agreeing & fixes) // 4)][:4])
+                for round_index in range(options.rounds):
+                    checking = sample if sample else candidates_left
+                    proofs += 1
+                    work = os.path.join(options.work, f"proof_{proofs}")
+                    pairs = [(base_points[point][1], new_points[point][1]) for point in sorted(checking)]
+                    proved, pattern = prove(base, base_sim, new, new_sim, pairs, attempt, work)
+                    if proved and not sample:
+                        proved_points = candidates_left
+                        break
+                    if proved:
+                        sample = set()
+                        continue
+                    if not pattern:
+                        break
+                    base_pattern = PatternSimulation(base, library, pattern)
+                    new_pattern = PatternSimulation(new, library, pattern)
+                    cut_value = new_pattern.value(new_net) & 1
+                    cut_value = 1 - cut_value if inverted else cut_value
+                    pattern_values, _ = resimulate(base, base_pattern, order, cut, (MASK if cut_value else 0, 0))
+                    failing = {point for point in checking
+                               if pattern_values.get(base_points[point][1], base_pattern.value(base_points[point][1])) & 1
+                               != new_pattern.value(new_points[point][1]) & 1}
+                    if not failing or failing - remaining:
+                        break
+                    candidates_left -= failing
+                    sample -= failing
+                    if len(candidates_left & fixes) * options.share < len(fixes):
+                        break
+                if proved_points:
+                    best = (cut, (new_net, inverted), proved_points & fixes, (values, supports), order)
+                    break
+                refuted += 1
+                print(f"refuted: {describe(cut)} with {'the inverse of ' if inverted else ''}{new_net}", flush=True)
+            if best:
+                break
+        if best is None:
+            break
+        cut, replacement, fixes, (values, supports), order = best
+        print(f"substitution: {describe(cut)} takes {'the inverse of ' if replacement[1] else ''}new net "
+              f"{replacement[0]}, {len(fixes)} endpoints, {len(order)} cells behind it", flush=True)
+        substitutions.append((cut, replacement))
+        patch.excluded.update(values)
+        base_sim.values.update(values)
+        base_sim.supports.update(supports)
+        remaining -= set(fixes)
+        del regions[cut]
+
+    # MATERIALIZATION
+    for cut, (new_net, inverted) in substitutions:
+        anchor = base.location.get(cut[0][0])
+        source = patch.map_net(new_net, anchor)
+        if inverted:
+            if (new_net, "inverse") not in patch.mapped:
+                output = patch.new_name("net")
+                patch.gates.append((patch.new_name("gate"), "sky130_fd_sc_hd__inv_1", {"A": source, "Y": output}))
+                patch.mapped[(new_net, "inverse")] = output
+            source = patch.mapped[(new_net, "inverse")]
+        for inst, pin in cut:
+            patch.connections.append((inst, pin, source))
+
+    # The remaining cones may use the nets behind the cuts, whose functions are now
+    # known, since nothing before a cut depends on them.
+    patch.excluded = set()
+    patch.by_value = defaultdict(list)
+    for net in base.driver:
+        patch.by_value[base_sim.value(net)].append(net)
+
+    for point in sorted(remaining):
+        inst, _ = base_points[point]
+        anchor = base.location.get(inst)
+        patch.connections.append((inst, point[1], patch.map_net(new_points[point][1], anchor)))
+
+    # New registers keep the netlist's names, in the database's escaped form. The
+    # stage picks their clock leaf, so CLK names only the clock's source: a port
+    # or a clock gate.
+    for name in sorted(new_registers):
+        master, pins = new.insts[name]
+        connections = {}
+        for pin, net in pins.items():
+            direction = library[master]["pins"][pin][0]
+            if direction == "output":
+                connections[pin] = patch.mapped.setdefault(net, escaped(register_key(name)))
+        for pin, net in pins.items():
+            direction = library[master]["pins"][pin][0]
+            if pin == "CLK":
+                source, _ = new.driver[net]
+                connections[pin] = net if source == "" else escaped(source)
+            elif direction == "input":
+                connections[pin] = patch.map_net(net, patch.anchor)
+        patch.flops.append((escaped(name), master, connections))
+
+    # PATCH
+    def original(name):
+        return base.original.get(name, name)
+    patch.gates = [(name, master, {p: original(n) for p, n in pins.items()}) for name, master, pins in patch.gates]
+    patch.flops = [(name, master, {p: original(n) for p, n in pins.items()}) for name, master, pins in patch.flops]
+    patch.connections = [(original(inst), pin, original(net)) for inst, pin, net in patch.connections]
+    with open(options.patch, "w") as stream:
+        for name, master, pins in patch.flops:
+            stream.write("\t".join(["flop", name, master] + [f"{p}={n}" for p, n in sorted(pins.items())]) + "\n")
+        for name, master, pins in patch.gates:
+            stream.write("\t".join(["gate", name, master] + [f"{p}={n}" for p, n in sorted(pins.items())]) + "\n")
+        for inst, pin, net in patch.connections:
+            stream.write("\t".join(["connect", inst, pin, net]) + "\n")
+    print(f"patch: {len(patch.flops)} registers, {len(patch.gates)} gates, {len(patch.connections)} pins rewired")
+    print(f"unchanged by substitution, cones copied: {len(remaining)} endpoints")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
