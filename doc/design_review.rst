@@ -160,10 +160,10 @@ DR-28 to DR-32 from flow runs.
        would route eight nets across the hub.
      - Minor
      - The flag bank sits beside the arbiter in the base revision.
-     - run eco-1 (the ECO stage on clean-4's databases): the flag bank was
+     - run eco-1 (the ECO stage on clean-4's and clean-5's databases): the flag bank was
        placed 711 to 825 um west of the arbiter region (x from 1,545 to
        1,658 um against 2,369 um), so the fix does not hold in the layout.
-       The ECO's cell count is in eco-1 (1,843 cells on clean-4's routed
+       The ECO's cell count is in eco-1 (1,843 cells on clean-5's routed
        database, against the limit of 150).
    * - DR-15
      - The plan's macro pin map was wrong, and it counted too few SRAM clock

@@ -2,15 +2,15 @@
 eco-1
 #####
 
-The ECO stage (``make eco``, ``flow/eco.mk``) on copies of clean-4's
-databases, with ``ECO_BASE_DB`` naming the copy, three threads. Clean-4 was
-restarted at 04:05 on commit ``4d34b4f``, so its final database did not exist
-while this record was written. What ran:
+The ECO stage (``make eco``, ``flow/eco.mk``) on copies of clean-4's and
+clean-5's databases, with ``ECO_BASE_DB`` naming the copy, three threads.
+clean-5 started at 04:05 on commit ``4d34b4f``, so its final database did not
+exist while this record was written. What ran:
 
 - the patch, placement, clock leaves and scan on the clock-tree database of
-  clean-4's first, stopped run (commit ``6690954``), then equivalence, frozen
+  clean-4, the stopped run (commit ``6690954``), then equivalence, frozen
   and the project's scan-shift check on that result;
-- the whole stage on the restarted run's ``5_route.odb``, copied at 06:00 after
+- the whole stage on clean-5's ``5_route.odb``, copied at 06:00 after
   the routing stage's ten rounds and before its repair stage.
 
 The synthesized netlist of the patched RTL has 35,475 cells, 4 flops more than
@@ -64,11 +64,11 @@ scheduler keys, with counterexamples in which the announcement is 1 and the
 grant 0. Within the ten-minute search no cut was proved for the 376 endpoints
 behind the announcement, and the search did not reach the lane select, so the
 stage copied the cones of all 471 endpoints from the new netlist. A separate
-run on the restarted clean-4's clock-tree database that accepted a
+run on clean-5's clock-tree database that accepted a
 substitution for as few as one endpoint in a hundred, with up to 60 proofs
 each, still refuted the grant announcement at that cut.
 
-Stage on clean-4's routed database
+Stage on clean-5's routed database
 ==================================
 
 ::
@@ -120,14 +120,16 @@ written by ``flow/scripts/eco_report.tcl`` at the end of the stage.
 Not run or failed
 =================
 
-- The stage on clean-4's final database, and ``signoff run
+- The stage on clean-5's final database, and ``signoff run
   signoff/railhead_eco.toml``, did not run: the database did not exist yet.
 - The routed run above was in the first detailed routing of its 3,706 changed
   nets (``eco_route.tcl``) when this record was written, after 14 minutes of
   incremental global routing. Its timing repair (sizing of the ECO's own
   cells), antenna diodes, finish, GDS and report (``eco_report.tcl``, with the
   routed distance from the flag bank and the router violations on the changed
-  nets) had not run, so slack and router violations are not known.
+  nets) had not run, so slack and router violations are not known. The run
+  was stopped at 07:10 in that first detailed route, since it could not end in
+  time and clean-5 needed the machine.
 - The cell goal of 150 fails by construction while the fetch cut is not found,
   and the ``[frozen]`` table has no ``except`` list yet, since its names come
   from the final run.
