@@ -128,7 +128,7 @@ Not run or failed
   cells), antenna diodes, finish, GDS and report (``eco_report.tcl``, with the
   routed distance from the flag bank and the router violations on the changed
   nets) had not run, so slack and router violations are not known. The run
-  was stopped at 07:10 in that first detailed route, since it could not end in
+  was stopped at 06:58 in that first detailed route, since it could not end in
   time and clean-5 needed the machine.
 - The cell goal of 150 fails by construction while the fetch cut is not found,
   and the ``[frozen]`` table has no ``except`` list yet, since its names come
