@@ -10,8 +10,8 @@ through an AHB-Lite master. The block is implemented flat on sky130hd at 80 MHz
 with ten SRAM macros. **Neither revision is signed off.** The base revision's
 last full build (clean-3) ends SIGNOFF FAIL with routing, antennas, DRC, LVS,
 setup slack, clocks and slew open, and the ECO revision has passed its function
-sign-off but has not yet been built on the routed database. Release 1.0 has not
-been made.
+sign-off, but its database stage does not yet meet its limit of 150 cells or
+equivalence (eco-1). Release 1.0 has not been made.
 
 ![Routed base revision with fill, run clean-3](runs/layout.png)
 
@@ -34,8 +34,11 @@ build folder on commit `0c09c53` (runs/clean-3.rst), unless the last column
 names another run. `runs/signoff.csv` is recorded from clean-3. A full run
 of place-19's placement (clean-4, commit `6690954`) routed far worse and was
 stopped, so the flow went back to clean-3's placement and routing at
-`4d34b4f`; its stage inputs are clean-3's again. ECO figures come from `make
-eco-function` on commit `4d987f2`. Timing, power and IR drop rest on the SRAMs'
+`4d34b4f`. clean-5, `make signoff` in a fresh clone of `4d34b4f`, repeated
+clean-3 bit for bit through placement and gave the same global-route
+overflow and router counts (runs/clean-5.rst); its sign-off had not ended
+when these figures were written. ECO function figures come from `make
+eco-function` on commit `4d987f2`, and its database figures from eco-1. Timing, power and IR drop rest on the SRAMs'
 typical-only Liberty with a 10% derate and are estimates.
 
 | Target (specification) | Limit | Base, `railhead` | ECO, `railhead_eco` | Run |
@@ -46,8 +49,8 @@ typical-only Liberty with a 10% derate and are estimates.
 | Woken divide behind another woken divide | 82 cycles, the stated exception | 82 | 82 | bench, divide run |
 | Line and branch coverage | 90% | 99.6% and 99.3% | 99.75% and 99.55% | sign-off |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 30, 20 | 30, 20 | sign-off |
-| Bench on the synthesized and final netlists | pass | pass | not run (no ECO database) | sign-off, clean-3 |
-| Equivalence, final netlist to synthesis and RTL | pass | pass | not run | sign-off, clean-3 |
+| Bench on the synthesized and final netlists | pass | pass | not run (no ECO final database) | sign-off, clean-3 |
+| Equivalence, final netlist to synthesis and RTL | pass | pass | fails: 456 of 4,322 registers differ on a 73-cell patch of clean-4's tree database; not run on the routed patch | sign-off, clean-3; eco-1 |
 | Core clock, 12.5 ns at ss with OCV | setup slack 0 or more | -0.50 ns extracted, 94 endpoints (repair-3 -0.45 ns on 41) | not run | clean-3 |
 | Hold at every corner | 0 or more | +0.196 ns at ss, +0.105 ns at tt, +0.045 ns at ff | not run | clean-3 |
 | Registers on port paths | within 0.5 ns (clk_core), 0.6 ns (clk_fabric) of the mean | 0.97 ns and 0.72 ns (repair-3 0.45 and 0.85) | not run | clean-3 |
@@ -62,7 +65,7 @@ typical-only Liberty with a 10% derate and are estimates.
 | Outline | 3.5:1, die at most 3,609,500 um2 | die 3,519.92 x 1,025.44 um (3,609,467 um2), core 3.49:1 | same outline | clean-3 |
 | Static IR drop per rail | 3% | 0.77% at 82.5 mW on the workload | not run | clean-3 |
 | Synthesized cells | about 38,000 planned, 76,000 ceiling | 35,414 (32,489 logic) | 35,475 in a flat synthesis of the patched RTL (4 more flops) | clean-3; synthesis of the ECO RTL |
-| ECO cells added or moved | 150 at most | n/a | about 30 new cells from synthesis; the database stage has not run | specification, ECO revision |
+| ECO cells added or moved | 150 at most | n/a | 1,843 added on clean-5's routed database (cones of all 471 changed endpoints copied, since no cut was proved in fetch) | eco-1 |
 | Scan | 8 chains | 7 of 587 or 588 on clk_core, 1 of 206 on clk_fabric, flushed | not run | `scripts/scan_shift.py`, clean-3 |
 
 ## Status
@@ -80,7 +83,8 @@ Closed:
   puts diodes on antenna pins.
 - `make signoff` from a fresh clone in an empty environment builds the block
   to GDS in one run of 3 h 44 min and runs the sign-off and the project's
-  checks (clean-3). Hold passes at every corner since the flow times the
+  checks (clean-3); clean-5 repeated it bit for bit through placement and in
+  the router's counts. Hold passes at every corner since the flow times the
   typical corner too.
 - The ECO revision's rule, RTL, model and bench patches, and its function
   sign-off (lock, design, bench, coverage, mutants) in CI.
@@ -95,29 +99,41 @@ Open (each stands in `signoff/pending`):
   runs of ten (clean-3), met1 shorts and spacing at cell pins in the hub
   columns, in tiles of 0.35 signal pins per um2 or more (place-18's map of
   repair-3). DRC (223) and LVS (64 shorts) follow from them. Each run of the
-  router starts its schedule again, so its later rounds never run. After the
-  tree the global route leaves 216 overflow, most of it at the instruction
-  band mouth.
+  router starts its schedule again, so its later rounds never run; one run
+  of the schedule (clean-4) slowed to 19 to over 27 minutes a round from the
+  tenth and could not end within a session. After the tree the global route
+  leaves 216 overflow, most of it at the instruction band mouth. Pinning SRAM
+  pin cells and padding pin-dense cells (place-19) routed far worse (clean-4)
+  and is not used.
 - Setup -0.50 ns at ss (94 endpoints), worst from a thread-select register of
   fetch to decode's control register, under a tree net with 1.3 pF and over
   1 ns of slew (`clkbuf_1_1_0_clk_core_root`).
 - The clock tree: the tree step moves clock gates up the tree onto nets of the
   upper levels and the trunk. That loads those nets, leaves clock pins at
   218 ps of slew at tt, and port registers 0.97 ns (clk_core) and 0.72 ns
-  (clk_fabric) from their mean. A redesign that keeps gates beside their
-  registers is in progress and has not run.
+  (clk_fabric) from their mean. A redesign that keeps every gate beside its
+  registers and balances by delay cells (cts-26, sources in `runs/cts-26/`)
+  cut the clk_core spread at global route from 2.35 to 0.55 ns and the hold
+  buffers from 555 to 48 on clean-3's placement, but raised the overflow from
+  216 to 391 (cts-31), so it is not in the flow until a detailed route shows
+  its cost. The clock check now fails SRAM read ports clocked after their
+  capture flops (DR-32), which the flow's tree does at placement.
 - 164 nets break the antenna rule, most on long nets into SRAM inputs; 589 slew
   and 27 capacitance misses at ss.
 - Utilization is 40.8% against the 45% from which the plan derives the
   outline; the macro stacks fix the outline.
-- The ECO revision has no database yet: its database stage, sign-off of the
-  physical checks, views and `signoff run --release` of either revision have
-  not run. In the ECO revision a thread without the hard-real-time flag can
+- The ECO revision has no final database: its stage (`make eco`) copies the
+  cones of all 471 changed endpoints, 1,843 cells against the limit of 150,
+  because the flat netlist's fetch and scheduler read the host announcement's
+  inputs directly and no smaller cut was proved (eco-1). The hard-real-time
+  flag bank lies over 700 um from the arbiter region, so DR-14's fix does not
+  hold. Its sign-off, views and `signoff run --release` of either revision
+  have not run. In the ECO revision a thread without the hard-real-time flag can
   take 10 cycles to its first handler instruction when that is a data-memory
   load refused for the host (DR-25).
 - The locked limits file of the ECO revision has no `[frozen]` table and no
-  150-cell limit; they belong in `signoff/railhead_eco.toml` with the ECO's
-  database stage.
+  150-cell limit, so both stand in `signoff/railhead_eco.toml`; its `except`
+  list is empty until the stage's final run names the cells that move.
 - The lock check reads N/A in a clone outside the project's working folder,
   where the locked limits cannot be found.
 
@@ -140,12 +156,13 @@ the flow through global placement (`make ci-flow`), `signoff run
 signoff/railhead.toml --early` on the placed database, and
 `scripts/check_floorplan.py` with its self-test. `make place`, `make cts`,
 `make route`, `make repair` and `make gds` run the flow stage by stage (the
-routing stage runs twenty rounds of the router's own schedule; the repair
-stage repairs timing on the routed database from its extracted parasitics,
-which `ROUTED_REPAIR=0` leaves out, and puts diodes on the pins that break an
-antenna rule), and
+repair stage runs ten more iterations of detailed routing on the routed
+database, repairs timing from its extracted parasitics, which `ROUTED_REPAIR=0`
+leaves out, and puts diodes on the pins that break an antenna rule), and
 `make signoff` runs the whole sign-off and the project's own checks
-(`flow/checks.mk`). `make congestion` routes the placed design globally with
+(`flow/checks.mk`), then builds and signs off the ECO revision on the base's
+final database (`make eco`, `flow/eco.mk`; `ECO_BASE_DB` names another base
+database). `make congestion` routes the placed design globally with
 the routing stage's settings and tables its overflow by region. `make views` builds the hand-off views of a revision
 (`REVISION=railhead` or `railhead_eco`) into `build/handoff/`, and `make
 views-check` reads them back; `make signoff` runs both after the sign-off.
