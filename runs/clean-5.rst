@@ -53,3 +53,38 @@ Stage times
 
 The detailed route took 15 minutes longer than clean-3's, since other runs
 shared the machine.
+
+Worst setup path
+================
+
+Read with OpenROAD's timer on the repair stage's input (``5_4_more.odb`` with
+the SPEF that the stage extracted), at ss with ``scan_en`` and ``scan_mode``
+held at 0 and without the sign-off's 5% derate: the path from
+``u_fetch.d_thread[2]`` to ``u_decode.o_control[11]`` misses by 0.31 ns, the
+worst of the design at -0.53 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - ns
+   * - Launch clock arrival
+     - 6.74
+   * - Capture clock arrival
+     - 5.45
+   * - Clock reconvergence credit
+     - 0.39
+   * - Data path, launch flop to D
+     - 11.24
+   * - of which eleven buffers and repeaters
+     - 4.60
+   * - of which wire delay at the input pins
+     - 0.80
+
+The capture flop is clocked 1.29 ns before the launch flop, 0.90 ns after the
+reconvergence credit, so the tree costs this path more than its wires do.
+Half of the data path is spent reaching across the hub: eleven buffers and
+0.8 ns of wire, the longest a ``buf_12`` into 0.32 pF with 0.43 ns of wire
+delay. A tree that clocks the registers within 0.55 ns of each other (cts-31)
+would remove most of the clock part; the structure of the thread select is
+left as it is until a routed run of such a tree shows what remains.
