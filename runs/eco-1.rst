@@ -134,3 +134,17 @@ Not run or failed
   and the ``[frozen]`` table has no ``except`` list yet, since its names come
   from the final run.
 - Equivalence of the routed run was not checked.
+
+Next
+====
+
+In the RTL, fetch and the scheduler read the host's data-memory slot only
+through ``host_slot``, so in the flat netlist their logic is a function of the
+announcement's two inputs (``net16698`` and ``net15423``) only through their
+NOR, unless synthesis used a relation between those inputs and other signals
+of fetch. The next trial patches at the source: it gives the gate inputs that
+lie only in the cones of the changed fetch and scheduler registers a copy of
+the two nets whose NOR is the grant announcement (one input tied, the other
+driven by the inverted grant), clones the few gates that also feed unchanged
+endpoints, and proves the result with the sign-off's equivalence. Whether
+synthesis used such a relation is what the proof will show.
