@@ -455,7 +455,7 @@ def resimulate(netlist, simulation, order, cut, forced):
                 continue
             net = pins.get(pin)
             if (inst, pin) in pins_cut:
-                inputs[pin], net_support = forced
+                inputs[pin], net_support = forced[(inst, pin)] if isinstance(forced, dict) else forced
             elif net in values:
                 inputs[pin], net_support = values[net], supports[net]
             else:
@@ -656,6 +656,319 @@ class PatternSimulation(Simulation):
         return MASK if self.pattern.get(f"port/{port}", 0) else 0
 
 
+# HOST SLOT AT ITS SOURCE
+# Synthesis merged the logic behind the slot announcement into fetch and the
+# scheduler, which read the announcement gate's two inputs directly. Their cells
+# take a pair of new inputs whose NOR is the new slot, and the announcement's own
+# loads in that logic take the new slot itself.
+BUFFER = re.compile(r"__(clkbuf|buf|inv|clkinv|dlygate\w*|dlymetal\w*)_\d+$")
+INVERTER = re.compile(r"__(clk)?inv_\d+$")
+
+
+def buffer_root(netlist, net):
+    inverted = False
+    while True:
+        inst, _ = netlist.driver.get(net, ("", ""))
+        if inst == "" or not BUFFER.search(netlist.insts[inst][0]):
+            return net, inverted
+        master, pins = netlist.insts[inst]
+        inverted ^= bool(INVERTER.search(master))
+        net = pins["A"]
+
+
+def buffer_loads(netlist, net):
+    """Loads of a net through its buffers and inverters: (inst, pin, inverted)."""
+    loads = []
+    frontier = [(net, False)]
+    while frontier:
+        current, inverted = frontier.pop()
+        for inst, pin in netlist.loads.get(current, []):
+            master = netlist.insts[inst][0] if inst else ""
+            if BUFFER.search(master):
+                output = netlist.insts[inst][1].get("Y" if INVERTER.search(master) else "X")
+                if output is not None:
+                    frontier.append((output, inverted ^ bool(INVERTER.search(master))))
+            else:
+                loads.append((inst, pin, inverted))
+    return loads
+
+
+def slot_at_source(base, base_sim, new, new_sim, library, register, changed, base_points, new_points,
+                   bits, target, new_sources, work, prior, reached, select=None, rounds=6, share=8):
+    if (register, "D") not in base_points:
+        print(f"slot: no register {register} in the database")
+        return None
+    announcement = base_points[(register, "D")][1]
+    announcer, announce_inverted = buffer_root(base, announcement)
+    inst, _ = base.driver[announcer]
+    master, pins = base.insts[inst]
+    if not re.search(r"__nor2_\d+$", master) or announce_inverted:
+        print(f"slot: the announcement {announcement} comes from {master}, not a NOR")
+        return None
+    print(f"slot: announcement {announcer} = nor2({pins['A']}, {pins['B']}) at {inst}")
+
+    masks = {}
+
+    def reach(load_inst, load_pin):
+        if load_inst == "":
+            return 1
+        load_master, load_pins = base.insts[load_inst]
+        if base_sim.is_state(load_master):
+            return bits.get((load_inst, load_pin), 1)
+        mask = 0
+        for out_pin in library[load_master]["functions"]:
+            out = load_pins.get(out_pin)
+            if out is not None:
+                if out not in masks:
+                    masks.update(reach_masks(base, base_sim, [out], bits))
+                mask |= masks[out]
+        return mask
+
+    # The endpoints that read the announcement, other than the slot register
+    changed_mask = 0
+    for point in changed:
+        changed_mask |= bits.get((base_points[point][0], point[1]), 0)
+    slot_loads = [load for load in buffer_loads(base, announcer) if load[:2] != (base_points[(register, "D")][0], "D")]
+    slot_mask = 0
+    for load_inst, load_pin, _ in slot_loads:
+        slot_mask |= reach(load_inst, load_pin)
+    slot_mask &= changed_mask
+    slot_points = {point for point in changed if bits.get((base_points[point][0], point[1]), 0) & slot_mask}
+    print(f"slot: {len(slot_points)} changed endpoints read the announcement")
+    reached.update(slot_points)
+
+    # Cell inputs on the NOR's inputs, through their buffer trees, that reach only
+    # those endpoints. Each gets a constant 0 (input A) or the inverse of the new
+    # slot (input B), in the polarity of its tree.
+    cuts = {}                          # (inst, pin) -> (kind, inverted)
+    mixed = []
+    for side, kind in (("A", "low"), ("B", "slot_inverse")):
+        root, side_inverted = buffer_root(base, pins[side])
+        for load_inst, load_pin, inverted in buffer_loads(base, root):
+            if load_inst == inst:
+                continue
+            mask = reach(load_inst, load_pin)
+            if mask & slot_mask == 0:
+                continue
+            if mask & ~slot_mask:
+                mixed.append(f"{load_inst}/{load_pin}")
+                continue
+            cuts[(load_inst, load_pin)] = (kind, inverted ^ side_inverted)
+    for load_inst, load_pin, inverted in slot_loads:
+        cuts[(load_inst, load_pin)] = ("slot", inverted)
+    if mixed:
+        print(f"slot: {len(mixed)} inputs also reach other endpoints and keep their nets: {', '.join(mixed)}")
+
+    # The new slot, found by function: the net of the new netlist that, put in
+    # place, gives every such endpoint its new function
+    region = []
+    for load_inst, _ in cuts:
+        region.append(load_inst)
+        load_master, load_pins = base.insts[load_inst]
+        for out_pin in library[load_master]["functions"]:
+            if load_pins.get(out_pin) is not None:
+                region += fanout_region(base, base_sim, load_pins[out_pin])[0]
+    region = topological(base, base_sim, list(dict.fromkeys(region)))
+    cone = set()
+    frontier = [new_points[point][1] for point in slot_points]
+    while frontier:
+        net = frontier.pop()
+        if net in cone or net is None or net.startswith("'"):
+            continue
+        cone.add(net)
+        driver, _ = new.driver.get(net, ("", ""))
+        if driver == "" or new_sim.is_state(new.insts[driver][0]):
+            continue
+        driver_master, driver_pins = new.insts[driver]
+        frontier.extend(driver_pins.get(p) for p, (d, _) in library[driver_master]["pins"].items() if d == "input")
+    candidates = sorted((net for net in cone if new_sim.support(net) & new_sources),
+                        key=lambda net: (bin(new_sim.support(net)).count("1"), net))
+
+    def forced(value, support):
+        result = {}
+        for pin, (kind, inverted) in cuts.items():
+            if kind == "low":
+                result[pin] = (MASK if inverted else 0, 0)
+            elif kind == "slot":
+                result[pin] = ((~value & MASK) if inverted else value, support)
+            else:
+                result[pin] = (value if inverted else (~value & MASK), support)
+        return result
+
+    # ARBITER SELECT AT ITS SOURCE
+    # E's decisions read the arbiter's select, so most of these endpoints also see
+    # its change. The register behind the select is read only through it, so each
+    # of its loads takes the new select, which implies the host's enable.
+    select_cuts = {}                   # (inst, pin) -> inverted
+    select_points = set()
+    select_candidates = []
+    select_cell = base_points.get((select, "D"), (None,))[0] if select else None
+    if select_cell:
+        select_mask = 0
+        for load_inst, load_pin, inverted in buffer_loads(base, base.insts[select_cell][1]["Q"]):
+            if load_inst == "" or base_sim.is_state(base.insts[load_inst][0]):
+                continue
+            select_cuts[(load_inst, load_pin)] = inverted
+            select_mask |= reach(load_inst, load_pin)
+        if select_mask & 1:
+            print(f"slot: the select register {select} reaches an output port")
+            return None
+        select_points = {point for point in base_points
+                         if bits.get((base_points[point][0], point[1]), 0) & select_mask}
+        print(f"slot: select {select}, {len(select_cuts)} inputs, {len(select_points & set(changed))} "
+              f"changed and {len(select_points - set(changed))} unchanged endpoints behind them")
+        for load_inst, _ in select_cuts:
+            region.append(load_inst)
+            load_master, load_pins = base.insts[load_inst]
+            for out_pin in library[load_master]["functions"]:
+                if load_pins.get(out_pin) is not None:
+                    region += fanout_region(base, base_sim, load_pins[out_pin])[0]
+        region = topological(base, base_sim, list(dict.fromkeys(region)))
+        cone = set()
+        frontier = [new_points[point][1] for point in select_points & set(changed)]
+        while frontier:
+            net = frontier.pop()
+            if net in cone or net is None or net.startswith("'"):
+                continue
+            cone.add(net)
+            driver, _ = new.driver.get(net, ("", ""))
+            if driver == "" or new_sim.is_state(new.insts[driver][0]):
+                continue
+            driver_master, driver_pins = new.insts[driver]
+            frontier.extend(driver_pins.get(p) for p, (d, _) in library[driver_master]["pins"].items() if d == "input")
+        select_candidates = sorted((net for net in cone if new_sim.support(net) & new_sources),
+                                   key=lambda net: (bin(new_sim.support(net)).count("1"), net))[:400]
+    proof_points = slot_points | select_points
+
+    def pin_values(slot, chosen):
+        """Cut inputs for a slot and a select, each (net, inverted)."""
+        slot_value = new_sim.value(slot[0])
+        slot_value = ~slot_value & MASK if slot[1] else slot_value
+        result = forced(slot_value, new_sim.support(slot[0]))
+        if chosen:
+            value = new_sim.value(chosen[0])
+            value = ~value & MASK if chosen[1] else value
+            for pin, inverted in select_cuts.items():
+                result[pin] = ((~value & MASK) if inverted else value, new_sim.support(chosen[0]))
+        return result
+
+    def agreeing(pins_forced, points):
+        values, supports = resimulate(base, base_sim, region, tuple(pins_forced), pins_forced)
+        for point in points:
+            net = base_points[point][1]
+            if (values.get(net, base_sim.value(net)), supports.get(net, base_sim.support(net)) & new_sources) \
+                    != target[f"{base_points[point][0]}/{point[1]}"]:
+                return None
+        return values, supports
+
+    # Signatures miss the rare patterns where a near miss differs from the new slot
+    # or select, so each proof's counterexample gives the pairs of slot and select
+    # values that suit it, and later choices must fit every such pattern.
+    patterns = []
+
+    def fits(slot, chosen):
+        for new_pattern, allowed in patterns:
+            slot_bit = (new_pattern.value(slot[0]) & 1) ^ slot[1]
+            select_bit = (new_pattern.value(chosen[0]) & 1) ^ chosen[1] if chosen else 0
+            if (slot_bit, select_bit) not in allowed:
+                return False
+        return True
+
+    def choose():
+        for net in candidates[:400]:
+            for inverted in (False, True):
+                slot = (net, inverted)
+                if any(((new_pattern.value(net) & 1) ^ inverted) not in {pair[0] for pair in allowed}
+                       for new_pattern, allowed in patterns):
+                    continue
+                if agreeing(pin_values(slot, None), slot_points - select_points) is None:
+                    continue
+                if not select_cuts:
+                    found = agreeing(pin_values(slot, None), proof_points)
+                    if found:
+                        return slot, None, found
+                    continue
+                for other in select_candidates:
+                    for flip in (False, True):
+                        chosen = (other, flip)
+                        if not fits(slot, chosen):
+                            continue
+                        found = agreeing(pin_values(slot, chosen), proof_points)
+                        if found:
+                            return slot, chosen, found
+        return None
+
+    checking = set(proof_points)
+    for round_index in range(rounds):
+        choice = choose()
+        if choice is None:
+            print(f"slot: no nets of the new netlist give the endpoints their function "
+                  f"({len(candidates)} for the slot, {len(select_candidates)} for the select)")
+            return None
+        slot, chosen, (values, supports) = choice
+        print(f"slot: new slot {'~' if slot[1] else ''}{slot[0]} ({bin(new_sim.support(slot[0])).count('1')} sources)"
+              + (f", new select {'~' if chosen[1] else ''}{chosen[0]} ({bin(new_sim.support(chosen[0])).count('1')} sources)"
+                 if chosen else ""), flush=True)
+        substitutions = []
+        for kind, inverted in sorted(set(cuts.values())):
+            group = tuple(sorted(pin for pin, entry in cuts.items() if entry == (kind, inverted)))
+            if kind == "low":
+                substitutions.append((group, ("'1" if inverted else "'0", False)))
+            elif kind == "slot":
+                substitutions.append((group, (slot[0], slot[1] ^ inverted)))
+            else:
+                substitutions.append((group, (slot[0], not (slot[1] ^ inverted))))
+        for inverted in sorted(set(select_cuts.values())):
+            group = tuple(sorted(pin for pin, entry in select_cuts.items() if entry == inverted))
+            substitutions.append((group, (chosen[0], chosen[1] ^ inverted)))
+
+        pairs = [(base_points[point][1], new_points[point][1]) for point in sorted(checking)]
+        started = time.monotonic()
+        proved, pattern = prove(base, base_sim, new, new_sim, pairs, prior + substitutions,
+                                os.path.join(work, f"slot_{len(prior)}_{round_index}"))
+        print(f"slot: proof of {len(pairs)} endpoints {'passed' if proved else 'failed'} "
+              f"in {time.monotonic() - started:.0f} s", flush=True)
+        if proved:
+            for group, (net, inverted) in substitutions:
+                print(f"slot: {describe(group)} take {'the inverse of ' if inverted else ''}{net}")
+            return substitutions, checking & set(changed), values, supports
+        if not pattern:
+            return None
+
+        # The counterexample, with every pair of slot and select values
+        base_pattern = PatternSimulation(base, library, pattern)
+        new_pattern = PatternSimulation(new, library, pattern)
+        failing = {}
+        for slot_bit in (0, 1):
+            for select_bit in ((0, 1) if select_cuts else (0,)):
+                pattern_cuts = {}
+                for pin, (kind, inverted) in cuts.items():
+                    bit = {"low": 0, "slot": slot_bit, "slot_inverse": 1 - slot_bit}[kind] ^ inverted
+                    pattern_cuts[pin] = (MASK if bit else 0, 0)
+                for pin, inverted in select_cuts.items():
+                    pattern_cuts[pin] = (MASK if select_bit ^ inverted else 0, 0)
+                pattern_values, _ = resimulate(base, base_pattern, region, tuple(pattern_cuts), pattern_cuts)
+                failing[(slot_bit, select_bit)] = {
+                    point for point in checking
+                    if pattern_values.get(base_points[point][1], base_pattern.value(base_points[point][1])) & 1
+                    != new_pattern.value(new_points[point][1]) & 1}
+        allowed = {bits_pair for bits_pair, points in failing.items() if not points}
+        current = ((new_pattern.value(slot[0]) & 1) ^ slot[1],
+                   (new_pattern.value(chosen[0]) & 1) ^ chosen[1] if chosen else 0)
+        names = sorted(f"{base_points[point][0]}/{point[1]}" for point in failing[current])
+        print(f"slot: counterexample with slot {current[0]}, select {current[1]}, announcement "
+              f"{base_pattern.value(announcer) & 1}, fails {len(names)} endpoints: {', '.join(names[:6])}; "
+              f"values that suit it: {sorted(allowed) or 'none'}", flush=True)
+        if allowed:
+            patterns.append((new_pattern, allowed))
+            continue
+        dropped = failing[current]
+        checking -= dropped
+        if not dropped or dropped - set(changed) or len(checking) * share < len(proof_points) * (share - 1):
+            return None
+    return None
+
+
 def describe(cut):
     return ", ".join(f"{inst}/{pin}" for inst, pin in cut)
 
@@ -674,6 +987,8 @@ def main():
     parser.add_argument("--share", type=int, default=8, help="a replacement must fix one in this many endpoints")
     parser.add_argument("--cuts", type=int, default=3000, help="cuts ranked for each substitution")
     parser.add_argument("--misses", type=int, default=20, help="cuts tried for one set of endpoints")
+    parser.add_argument("--slot", default="u_lsu.host_d_q", help="register of the host slot announcement, or empty")
+    parser.add_argument("--select", default="u_lsu.host_e_q", help="register read only through the arbiter's select")
     parser.add_argument("--minutes", type=float, default=10, help="time for the search of substitutions")
     options = parser.parse_args(arguments)
     sys.setrecursionlimit(100000)
@@ -893,7 +1208,27 @@ def main():
         inst, pin = cut[0]
         return level(base.insts[inst][1][pin])
 
+    # The slot is tried first and again after every substitution, until its
+    # endpoints are proved.
+    slot_taken = not options.slot
+    slot_tried = -1
+    slot_points = set()
     while remaining:
+        if not slot_taken and slot_tried < len(substitutions):
+            slot_tried = len(substitutions)
+            slot = slot_at_source(base, base_sim, new, new_sim, library, options.slot, changed, base_points,
+                                  new_points, bits, target, new_sources, options.work, list(substitutions),
+                                  slot_points, options.select)
+            if slot:
+                slot_substitutions, fixes, values, supports = slot
+                substitutions += slot_substitutions
+                patch.excluded.update(values)
+                base_sim.values.update(values)
+                base_sim.supports.update(supports)
+                remaining -= fixes
+                slot_taken = True
+                slot_tried = len(substitutions)
+                continue
         best = None
         remaining_mask = 0
         for point in remaining:
@@ -910,6 +1245,10 @@ def main():
                 break
             points = points_of(regions[cut])
             fixes = points & remaining
+            # Until the slot is taken, a cut must also serve other endpoints, which
+            # leads the search to the arbiter's select first.
+            if not slot_taken and fixes <= slot_points:
+                continue
             # Cuts for one set of endpoints are given up after a number of misses,
             # so the search reaches the other sets.
             group = frozenset(fixes)
