@@ -693,6 +693,25 @@ def buffer_loads(netlist, net):
     return loads
 
 
+def collapse(netlist, net, cuts):
+    """Cuts move to the input of a buffer or inverter whose every load is cut
+    alike, so the tree keeps its buffers and no cell is left without loads."""
+    for inst, pin in list(netlist.loads.get(net, [])):
+        master = netlist.insts[inst][0] if inst else ""
+        if not BUFFER.search(master):
+            continue
+        invert = bool(INVERTER.search(master))
+        output = netlist.insts[inst][1].get("Y" if invert else "X")
+        collapse(netlist, output, cuts)
+        loads = netlist.loads.get(output, [])
+        entries = {cuts.get(load) for load in loads}
+        if loads and len(entries) == 1 and None not in entries:
+            kind, inverted = entries.pop()
+            for load in loads:
+                del cuts[load]
+            cuts[(inst, pin)] = (kind, inverted ^ invert)
+
+
 def slot_at_source(base, base_sim, new, new_sim, library, register, changed, base_points, new_points,
                    bits, target, new_sources, work, prior, reached, select=None, rounds=6, share=8):
     if (register, "D") not in base_points:
@@ -756,6 +775,8 @@ def slot_at_source(base, base_sim, new, new_sim, library, register, changed, bas
             cuts[(load_inst, load_pin)] = (kind, inverted ^ side_inverted)
     for load_inst, load_pin, inverted in slot_loads:
         cuts[(load_inst, load_pin)] = ("slot", inverted)
+    for net in (announcer, buffer_root(base, pins["A"])[0], buffer_root(base, pins["B"])[0]):
+        collapse(base, net, cuts)
     if mixed:
         print(f"slot: {len(mixed)} inputs also reach other endpoints and keep their nets: {', '.join(mixed)}")
 
@@ -931,7 +952,7 @@ def slot_at_source(base, base_sim, new, new_sim, library, register, changed, bas
         if proved:
             for group, (net, inverted) in substitutions:
                 print(f"slot: {describe(group)} take {'the inverse of ' if inverted else ''}{net}")
-            return substitutions, checking & set(changed), values, supports
+            break
         if not pattern:
             return None
 
@@ -966,7 +987,29 @@ def slot_at_source(base, base_sim, new, new_sim, library, register, changed, bas
         checking -= dropped
         if not dropped or dropped - set(changed) or len(checking) * share < len(proof_points) * (share - 1):
             return None
-    return None
+    else:
+        return None
+
+    # SLOT REGISTER
+    # The slot register's next state is the announcement or the new slot, so the
+    # announcement gate keeps its load through an OR and no cell of it is removed.
+    register_inst, _ = base_points[(register, "D")]
+    new_register_net = new_points[(register, "D")][1]
+    slot_value = new_sim.value(slot[0])
+    slot_value = ~slot_value & MASK if slot[1] else slot_value
+    register_gate = None
+    if (register, "D") in changed and new_sim.value(new_register_net) == base_sim.value(announcer) | slot_value:
+        base.insts["eco_slot_or"] = ("sky130_fd_sc_hd__or2_1", {"A": announcer, "B": "'0", "X": "eco_slot_next"})
+        base.driver["eco_slot_next"] = ("eco_slot_or", "X")
+        proved, _ = prove(base, base_sim, new, new_sim, [("eco_slot_next", new_register_net)],
+                          prior + substitutions + [((("eco_slot_or", "B"),), slot)],
+                          os.path.join(work, f"slot_{len(prior)}_register"))
+        del base.insts["eco_slot_or"], base.driver["eco_slot_next"]
+        print(f"slot: {register}/D as the OR of {announcer} and the new slot: {'proved' if proved else 'refuted'}")
+        if proved:
+            register_gate = (register_inst, announcer, slot)
+            checking.add((register, "D"))
+    return substitutions, checking & set(changed), values, supports, register_gate
 
 
 def describe(cut):
@@ -1213,6 +1256,7 @@ def main():
     slot_taken = not options.slot
     slot_tried = -1
     slot_points = set()
+    slot_register = None
     while remaining:
         if not slot_taken and slot_tried < len(substitutions):
             slot_tried = len(substitutions)
@@ -1220,7 +1264,7 @@ def main():
                                   new_points, bits, target, new_sources, options.work, list(substitutions),
                                   slot_points, options.select)
             if slot:
-                slot_substitutions, fixes, values, supports = slot
+                slot_substitutions, fixes, values, supports, slot_register = slot
                 substitutions += slot_substitutions
                 patch.excluded.update(values)
                 base_sim.values.update(values)
@@ -1393,6 +1437,18 @@ def main():
         del regions[cut]
 
     # MATERIALIZATION
+    if slot_register:
+        register_inst, announcer, (new_net, inverted) = slot_register
+        source = patch.map_net(new_net, base.location.get(register_inst))
+        if inverted:
+            if (new_net, "inverse") not in patch.mapped:
+                output = patch.new_name("net")
+                patch.gates.append((patch.new_name("gate"), "sky130_fd_sc_hd__inv_1", {"A": source, "Y": output}))
+                patch.mapped[(new_net, "inverse")] = output
+            source = patch.mapped[(new_net, "inverse")]
+        output = patch.new_name("net")
+        patch.gates.append((patch.new_name("gate"), "sky130_fd_sc_hd__or2_1", {"A": announcer, "B": source, "X": output}))
+        patch.connections.append((register_inst, "D", output))
     for cut, (new_net, inverted) in substitutions:
         anchor = base.location.get(cut[0][0])
         source = patch.map_net(new_net, anchor)
