@@ -1251,8 +1251,8 @@ def main():
         inst, pin = cut[0]
         return level(base.insts[inst][1][pin])
 
-    # The slot is tried first and again after every substitution, until its
-    # endpoints are proved.
+    # The slot and the select are tried first and again after every substitution,
+    # until their endpoints are proved.
     slot_taken = not options.slot
     slot_tried = -1
     slot_points = set()
@@ -1289,8 +1289,7 @@ def main():
                 break
             points = points_of(regions[cut])
             fixes = points & remaining
-            # Until the slot is taken, a cut must also serve other endpoints, which
-            # leads the search to the arbiter's select first.
+            # Until the slot is taken, cuts that serve only its endpoints are left to it
             if not slot_taken and fixes <= slot_points:
                 continue
             # Cuts for one set of endpoints are given up after a number of misses,
