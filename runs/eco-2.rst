@@ -98,8 +98,10 @@ and its fan-out reaches changed endpoints only, so no gate had to be cloned.
 Results
 =======
 
-Both stage runs were on clean-5's clock-tree database. eco-1's figures are from
-its routed database, because its clock-tree run used clean-4.
+Both stage runs were on clean-5's clock-tree database. The first used commit
+``0e0249b`` and the second ``8c05dd3``. A rerun on ``234eec1``, whose changes are
+only in comments, wrote the same patch file. eco-1's figures are from its routed
+database, because its clock-tree run used clean-4.
 
 .. list-table::
    :header-rows: 1
