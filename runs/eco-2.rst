@@ -17,9 +17,9 @@ Cause
 eco-1 stopped at fetch and the scheduler. That was not only because synthesis
 reads the announcement's two inputs directly. Most of the 376 endpoints behind the
 announcement also see the arbiter's select, since E's decisions (``decide_pop``,
-``accept_valid``) read ``dmem_refused``, which the ECO changes. No cut for the slot
-alone can be proved, and the eco-1 search, which takes one cut at a time, cannot
-find the pair. The first trial of this run showed it. With the slot replaced
+``accept_valid``) read ``dmem_refused``, which the ECO changes. A proof of the slot
+alone fails on those endpoints, and the eco-1 search, which takes one cut at a
+time, did not find the pair. The first trial of this run showed it. With the slot replaced
 alone, each proof failed on other endpoints, and some counterexamples had slot and
 announcement both at 0::
 
