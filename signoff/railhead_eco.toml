@@ -244,6 +244,8 @@ reason = "the peripheral master makes single, non-locked, privileged data transf
 [frozen]
 start = "$base/results/sky130hd/railhead/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["u_lsu.host_wait_q*", "u_lsu.starve_q*"]
+reason = "the ECO's four new registers join an existing clk_core leaf, so the tree gains four sinks"
 
 # ECO SIZE
 # The specification's limit on cells added or moved by the ECO
