@@ -29,6 +29,15 @@ Repeatability
    * - After ten more in the repair stage
      - 1,025
      - 1,025
+   * - After the routed repair's route
+     - 980
+     - 980
+   * - After the diodes' route
+     - 949
+     - 949
+   * - Sign-off against ``runs/signoff.csv`` (recorded from clean-3)
+     - 
+     - ``record`` 19 of 19 items passed
 
 Stage times
 ===========
@@ -49,10 +58,37 @@ Stage times
    * - detailed route, ten rounds
      - 87
    * - ten more rounds
-     - 38
+     - 39
+   * - routed repair and its route
+     - 40
+   * - diodes and their route
+     - 35
+   * - finish and GDS
+     - 3
+   * - sign-off in both modes at three corners
+     - 10
 
-The detailed route took 15 minutes longer than clean-3's, since other runs
-shared the machine.
+From start to the sign-off's verdict the run took 4 h 0 min, 16 minutes more
+than clean-3, since other runs shared the machine.
+
+Sign-off
+========
+
+The verdict and every open item are clean-3's, and the ``record`` check
+found every recorded figure unchanged::
+
+   SIGNOFF OPEN railhead (not signed off): 22 passed; open: routing, antenna,
+   drc, lvs, slack, clocks, electrical; not applicable: lock, frozen, rebuilt,
+   levels, faults
+
+The project's checks: scan shift, four-state and macro pins pass. The clock
+check fails, with the rule of DR-32 that it did not have in clean-3: nine
+read ports are clocked after their earliest capture flops at slow (up to
+0.255 ns, register file copy a) and nine at fast::
+
+   FAIL  slow: u_operand.u_regfile.u_copy_a/clk1 is clocked 0.255 ns after its earliest capture flop
+   FAIL  slow: u_fetch.u_imem.u_bank2/clk0 is clocked 0.228 ns after its earliest capture flop
+   FAIL clocks, 18 faults
 
 Worst setup path
 ================

@@ -8,8 +8,9 @@ percentage. Threads wake on 32 event inputs and sleep on WFI. The host loads cod
 and sets up threads through an AHB-Lite slave, and threads reach peripherals
 through an AHB-Lite master. The block is implemented flat on sky130hd at 80 MHz
 with ten SRAM macros. **Neither revision is signed off.** The base revision's
-last full build (clean-3) ends SIGNOFF FAIL with routing, antennas, DRC, LVS,
-setup slack, clocks and slew open, and the ECO revision has passed its function
+last full builds (clean-3, and clean-5 on the current flow, which repeated it)
+end SIGNOFF OPEN with routing, antennas, DRC, LVS, setup slack, clocks and
+slew open, and the ECO revision has passed its function
 sign-off, but its database stage does not yet meet its limit of 150 cells or
 equivalence (eco-1). Release 1.0 has not been made.
 
@@ -35,9 +36,10 @@ names another run. `runs/signoff.csv` is recorded from clean-3. A full run
 of place-19's placement (clean-4, commit `6690954`) routed far worse and was
 stopped, so the flow went back to clean-3's placement and routing at
 `4d34b4f`. clean-5, `make signoff` in a fresh clone of `4d34b4f`, repeated
-clean-3 bit for bit through placement and gave the same global-route
-overflow and router counts (runs/clean-5.rst); its sign-off had not ended
-when these figures were written. ECO function figures come from `make
+clean-3 bit for bit through placement, gave the same global-route overflow
+and router counts, and ended SIGNOFF OPEN with every recorded figure
+unchanged (`record` passed; runs/clean-5.rst), so the base figures below hold
+for both runs. ECO function figures come from `make
 eco-function` on commit `4d987f2`, and its database figures from eco-1. Timing, power and IR drop rest on the SRAMs'
 typical-only Liberty with a 10% derate and are estimates.
 
