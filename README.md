@@ -11,8 +11,9 @@ with ten SRAM macros. **Neither revision is signed off.** The base revision's
 last full builds (clean-3, and clean-5 on the current flow, which repeated it)
 end SIGNOFF OPEN with routing, antennas, DRC, LVS, setup slack, clocks and
 slew open, and the ECO revision has passed its function
-sign-off, and its database stage adds 71 cells that the sign-off's equivalence
-accepts (eco-2, on the base's tree database); its physical sign-off is open. Release 1.0 has not been made.
+sign-off, and its database stage adds 71 cells to clean-5's final database that
+the sign-off's equivalence and frozen checks accept (eco-3); its physical
+sign-off is open. Release 1.0 has not been made.
 
 ![Routed base revision with fill, run clean-3](runs/layout.png)
 
@@ -40,8 +41,8 @@ clean-3 bit for bit through placement, gave the same global-route overflow
 and router counts, and ended SIGNOFF OPEN with every recorded figure
 unchanged (`record` passed; runs/clean-5.rst), so the base figures below hold
 for both runs. ECO function figures come from `make
-eco-function` on commit `4d987f2`, and its database figures from eco-1 and
-eco-2. Timing, power and IR drop rest on the SRAMs'
+eco-function` on commit `4d987f2`, and its database figures from eco-1 to
+eco-3. Timing, power and IR drop rest on the SRAMs'
 typical-only Liberty with a 10% derate and are estimates.
 
 | Target (specification) | Limit | Base, `railhead` | ECO, `railhead_eco` | Run |
@@ -53,7 +54,7 @@ typical-only Liberty with a 10% derate and are estimates.
 | Line and branch coverage | 90% | 99.6% and 99.3% | 99.75% and 99.55% | sign-off |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 30, 20 | 30, 20 | sign-off |
 | Bench on the synthesized and final netlists | pass | pass | not run (no ECO final database) | sign-off, clean-3 |
-| Equivalence, final netlist to synthesis and RTL | pass | pass | pass (6 of 6) for the 71-cell patch of clean-5's tree database; eco-1's 73-cell patch failed (456 of 4,322 registers) | sign-off, clean-3; eco-2 |
+| Equivalence, final netlist to synthesis and RTL | pass | pass | pass (6 of 6) for the 71-cell patch of clean-5's final database, before routing; eco-1's 73-cell patch failed (456 of 4,322 registers) | sign-off, clean-3; eco-3 |
 | Core clock, 12.5 ns at ss with OCV | setup slack 0 or more | -0.50 ns extracted, 94 endpoints (repair-3 -0.45 ns on 41) | not run | clean-3 |
 | Hold at every corner | 0 or more | +0.196 ns at ss, +0.105 ns at tt, +0.045 ns at ff | not run | clean-3 |
 | Registers on port paths | within 0.5 ns (clk_core), 0.6 ns (clk_fabric) of the mean | 0.97 ns and 0.72 ns (repair-3 0.45 and 0.85) | not run | clean-3 |
@@ -68,7 +69,7 @@ typical-only Liberty with a 10% derate and are estimates.
 | Outline | 3.5:1, die at most 3,609,500 um2 | die 3,519.92 x 1,025.44 um (3,609,467 um2), core 3.49:1 | same outline | clean-3 |
 | Static IR drop per rail | 3% | 0.77% at 82.5 mW on the workload | not run | clean-3 |
 | Synthesized cells | about 38,000 planned, 76,000 ceiling | 35,414 (32,489 logic) | 35,475 in a flat synthesis of the patched RTL (4 more flops) | clean-3; synthesis of the ECO RTL |
-| ECO cells added or moved | 150 at most | n/a | 71 added (4 flops, 67 gates), none removed or moved, on clean-5's tree database; eco-1 had copied 1,843 | eco-2 |
+| ECO cells added or moved | 150 at most | n/a | 71 added (4 flops, 67 gates), none removed or moved, on clean-5's final database; `frozen` passes; eco-1 had copied 1,843 | eco-3 |
 | Scan | 8 chains | 7 of 587 or 588 on clk_core, 1 of 206 on clk_fabric, flushed | not run | `scripts/scan_shift.py`, clean-3 |
 
 ## Status
@@ -127,8 +128,8 @@ Open (each stands in `signoff/pending`):
   outline; the macro stacks fix the outline.
 - The ECO revision's physical sign-off: its stage (`make eco`) patches at the
   source of the host announcement and the arbiter select, 71 cells that the
-  sign-off's equivalence accepts (eco-2, on clean-5's tree database, not
-  routed). The hard-real-time flag bank lies over 700 um from the arbiter
+  sign-off's equivalence and frozen checks accept on clean-5's final database
+  before routing (eco-3). The hard-real-time flag bank lies over 700 um from the arbiter
   region, so DR-14's fix does not hold, and 33 new cells stand outside the
   region. The ECO's views and `signoff run --release` of the ECO revision
   have not run. In the ECO revision a thread without the hard-real-time flag can
