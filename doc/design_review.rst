@@ -163,8 +163,8 @@ DR-28 to DR-32 from flow runs.
      - run eco-1 (the ECO stage on clean-4's and clean-5's databases): the flag bank was
        placed 711 to 825 um west of the arbiter region (x from 1,545 to
        1,658 um against 2,369 um), so the fix does not hold in the layout.
-       The ECO's cell count is in eco-1 (1,843 cells on clean-5's routed
-       database, against the limit of 150).
+       The ECO's cell count is in eco-3: 71 cells on clean-5's final
+       database, 33 of them outside the arbiter region.
    * - DR-15
      - The plan's macro pin map was wrong, and it counted too few SRAM clock
        sinks.
@@ -299,7 +299,10 @@ DR-28 to DR-32 from flow runs.
        more flops) and run eco-1, in which the flat netlist's fetch and
        scheduler logic reads the host's announcement also through gates
        that synthesis merged with the announcement's inputs, so no net of
-       the database can simply take the grant announcement in its place
+       the database can simply take the grant announcement in its place;
+       runs eco-2 and eco-3, which rewire the announcement's two inputs
+       where they reach only changed endpoints, with the arbiter select,
+       71 cells that the sign-off's equivalence accepts
    * - DR-27
      - The arbiter's choice now depends on ``dmem_request``, which is
        decoded late in E from the address sum, and it selects the lane
