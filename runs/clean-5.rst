@@ -124,3 +124,16 @@ Half of the data path is spent reaching across the hub: eleven buffers and
 delay. A tree that clocks the registers within 0.55 ns of each other (cts-31)
 would remove most of the clock part; the structure of the thread select is
 left as it is until a routed run of such a tree shows what remains.
+
+Release run
+===========
+
+``signoff run signoff/railhead.toml --release`` on clean-5's build, in which
+nothing may be open::
+
+   SIGNOFF FAIL railhead (not signed off): 22 passed; failed: routing, antenna,
+   drc, lvs, slack, clocks, electrical; not applicable: lock, frozen, rebuilt,
+   levels, faults
+
+The failed checks are the items that the ordinary run lists as open. The ECO
+revision's release run has not run.

@@ -40,7 +40,8 @@ stopped, so the flow went back to clean-3's placement and routing at
 clean-3 bit for bit through placement, gave the same global-route overflow
 and router counts, and ended SIGNOFF OPEN with every recorded figure
 unchanged (`record` passed; runs/clean-5.rst), so the base figures below hold
-for both runs. ECO function figures come from `make
+for both runs. `signoff run --release` on clean-5's build gives SIGNOFF FAIL
+with the same seven checks failed. ECO function figures come from `make
 eco-function` on commit `4d987f2`, and its database figures from eco-1 to
 eco-3. Timing, power and IR drop rest on the SRAMs'
 typical-only Liberty with a 10% derate and are estimates.
