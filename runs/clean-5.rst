@@ -90,6 +90,11 @@ read ports are clocked after their earliest capture flops at slow (up to
    FAIL  slow: u_fetch.u_imem.u_bank2/clk0 is clocked 0.228 ns after its earliest capture flop
    FAIL clocks, 18 faults
 
+The hand-off views were built and read back after the sign-off, with 0 of 74
+checks failed and clk_fabric to ``hs_hrdata[0]`` at 5.3396 ns against the
+database's 5.3399 ns at ss, as in views-2. ``make signoff`` exited with an
+error, from the clock check.
+
 Worst setup path
 ================
 
