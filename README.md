@@ -130,7 +130,9 @@ Open (each stands in `signoff/pending`):
 - The ECO revision's physical sign-off: its stage (`make eco`) patches at the
   source of the host announcement and the arbiter select, 71 cells that the
   sign-off's equivalence and frozen checks accept on clean-5's final database
-  before routing (eco-3). The hard-real-time flag bank lies over 700 um from the arbiter
+  before routing (eco-3). Routed, the new gates of the smallest drive reach
+  across the hub without buffers, and setup through them misses by 117 ns at
+  slow; the stage's sizing-only repair cannot mend that. The hard-real-time flag bank lies over 700 um from the arbiter
   region, so DR-14's fix does not hold, and 33 new cells stand outside the
   region. The ECO's views and `signoff run --release` of the ECO revision
   have not run. In the ECO revision a thread without the hard-real-time flag can
