@@ -36,8 +36,9 @@ eco-patch: eco-synth
 	$(ECO_RUN)/eco_stage.tcl RUN_LOG_NAME_STEM=eco_1_patch
 
 # The whole stage. Routing follows the base's repair stage: each detailed route runs
-# in sessions of its own (eco_route.tcl), the timing repair sizes only the ECO's
-# cells from extracted parasitics, and antenna diodes go into free sites. The
+# in sessions of its own (eco_route.tcl), the repair buffers and sizes only on the
+# ECO's own nets and cells from extracted parasitics, and antenna diodes go into
+# free sites. The
 # result becomes the ECO folder's 5_route.odb, from which the flow's own finish and
 # GDS steps write 6_final.odb and 6_final.gds.
 eco: eco-patch

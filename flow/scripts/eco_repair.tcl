@@ -44,7 +44,12 @@ proc eco_slack {cells path} {
   set worst 1e30
   foreach inst $cells {
     foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      # Outputs, and the inputs of the new registers, whose paths end there
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      if {[$iterm isOutputSignal] || [regexp {__s?df} [[$inst getMaster] getName]]} {
         set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_$path]
         if {$slack ne "" && $slack < $worst} {
           set worst $slack
@@ -114,20 +119,99 @@ foreach net [signal_nets $block] {
 }
 
 # REPAIR
-set held [lmap inst [$block getInsts] {
-  if {[lsearch -exact $eco_cells $inst] >= 0} {
-    continue
+# The new cells sit where their connections pull them, and several of their nets
+# cross the hub: in eco-3 gates of the smallest drive drove 0.43 to 0.98 pF with
+# slews up to 50 ns at slow, which sizing alone could not mend (RSZ-0062). So a
+# design repair buffers first, then timing is repaired by sizing, then hold. Only
+# the ECO's changed nets may take buffers and only the ECO's own cells (and the
+# buffers that the repair adds) may change size: every other cell and net is held.
+set eco_nets [dict create]
+set stream [open $::env(OBJECTS_DIR)/eco_nets.txt]
+while {[gets $stream line] >= 0} {
+  if {$line ne ""} {
+    dict set eco_nets $line 1
   }
-  $inst getName
-}]
-set_dont_touch [get_cells $held]
+}
+close $stream
+proc clock_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+proc hold_base {block eco_cells eco_nets masters {loads_free 1}} {
+  # A net is free when the ECO changed it or the repair created it. A cell is free
+  # when it is the ECO's or the repair's, or when it drives or loads a free net,
+  # since the repair neither buffers a net with a held driver nor puts a buffer
+  # before a held load (ODB-1211).
+  set free_cells [dict create]
+  foreach inst $eco_cells {
+    dict set free_cells $inst 1
+  }
+  set nets 0
+  foreach net [signal_nets $block] {
+    set free [dict exists $eco_nets [$net getName]]
+    # Clock nets stay as the tree left them, new leaves included
+    if {[$net getSigType] eq "CLOCK" || [clock_net $net]} {
+      set free 0
+    } elseif {!$free} {
+      foreach iterm [$net getITerms] {
+        if {![dict exists $masters [[$iterm getInst] getName]]} {
+          set free 1
+          break
+        }
+      }
+    }
+    $net setDoNotTouch [expr {!$free}]
+    if {!$free} {
+      incr nets
+    } elseif {$loads_free} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+          dict set free_cells [$iterm getInst] 1
+        }
+      }
+    }
+  }
+  set cells 0
+  foreach inst [$block getInsts] {
+    set free [expr {[dict exists $free_cells $inst] || ![dict exists $masters [$inst getName]]}]
+    $inst setDoNotTouch [expr {!$free}]
+    if {!$free} {
+      incr cells
+    }
+  }
+  puts "Held: $cells cells, $nets nets"
+}
+proc release_base {block} {
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+  }
+  foreach net [$block getNets] {
+    $net setDoNotTouch 0
+  }
+}
+
+hold_base $block $eco_cells $eco_nets $masters
+repair_design_helper
+report_eco design $eco_cells
+# Sizing holds the loads of the ECO's nets as well, so no base cell changes size.
+hold_base $block $eco_cells $eco_nets $masters 0
 if {[eco_slack $eco_cells max] < 0} {
   repair_timing_helper -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 }
 if {[eco_slack $eco_cells min] < 0} {
+  hold_base $block $eco_cells $eco_nets $masters
   repair_timing_helper -hold
 }
-unset_dont_touch [get_cells $held]
+release_base $block
+report_eco after $eco_cells
+report_checks -path_delay max -through [get_cells [lmap inst $eco_cells {$inst getName}]] \
+  -fields {slew capacitance fanout} -format full_clock_expanded > $::env(REPORTS_DIR)/eco_setup_after.rpt
+report_checks -path_delay min -group_path_count 5 \
+  -fields {slew capacitance fanout} -format full_clock_expanded > $::env(REPORTS_DIR)/eco_hold_after.rpt
 
 set added {}
 set resized {}

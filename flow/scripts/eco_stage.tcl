@@ -90,6 +90,7 @@ set db [ord::get_db]
 set new_cells {}
 set new_flops {}
 set released {}
+set rewired {}
 set stream [open $patch_file]
 while {[gets $stream line] >= 0} {
   set fields [split $line \t]
@@ -113,6 +114,7 @@ while {[gets $stream line] >= 0} {
     }
     connect {
       lassign $fields - name pin net_name
+      lappend rewired $name
       set iterm [[$block findInst $name] findITerm $pin]
       lappend released [[$iterm getNet] getName]
       $iterm disconnect
@@ -122,6 +124,75 @@ while {[gets $stream line] >= 0} {
 }
 close $stream
 puts "ECO cells: [llength $new_cells], of which [dict size $new_flops] registers"
+
+# SELECT CLONES
+# The arbitration is now decided beside the lanes, but a rewired gate can sit far
+# away and reach the lanes through a chain of buffers (the data-memory select gate
+# lies at the host slot, 900 um west, and its chain took 4 ns at slow in eco-4).
+# Such a gate gets a clone inside the arbiter region, which drives the first
+# buffer of its chain that lies in the region. Both copies have the same inputs.
+proc inside_region {inst} {
+  upvar #0 region_x1 x1 region_y1 y1 region_x2 x2 region_y2 y2 dbu dbu
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  expr {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2}
+}
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+set fixed [dict create]
+foreach name [lsort -unique $rewired] {
+  set gate [$block findInst $name]
+  if {[regexp {__(s?df|s?dlclkp|dlx|buf|clkbuf)} [[$gate getMaster] getName]] || [inside_region $gate]} {
+    continue
+  }
+  set queue [list [output_net $gate]]
+  set entry NULL
+  while {[llength $queue] > 0 && $entry eq "NULL"} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {__buf_} [[$load getMaster] getName]]} {
+        continue
+      }
+      if {[inside_region $load]} {
+        set entry $iterm
+        break
+      }
+      lappend queue [output_net $load]
+    }
+  }
+  if {$entry eq "NULL"} {
+    continue
+  }
+  set clone [odb::dbInst_create $block [$gate getMaster] eco_clone_$name]
+  foreach iterm [$gate getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      set net [patch_net eco_clone_${name}_out]
+      $entry disconnect
+      $entry connect $net
+    }
+    [$clone findITerm [[$iterm getMTerm] getName]] connect $net
+  }
+  set box [[$entry getInst] getBBox]
+  dict set fixed $clone [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  lappend new_cells $clone
+  puts [format "clone of %s beside %s, which it now drives" $name [[$entry getInst] getName]]
+}
 
 # DEAD GATES
 # A gate whose outputs drive nothing any more goes, and so do the gates before it
@@ -188,14 +259,19 @@ foreach name [lsort $removed] {
 # cells at their current estimate. Nets of more than 24 pins (resets, clocks, scan
 # enable) do not pull. A cell that starts within 400 um of the arbiter region goes
 # into it. The others serve registers far from it (the host's step counter, the
-# flag bank and the host slot flops) and stay beside them, since a detour through
-# the region would lengthen the select path to the lane pins.
+# flag bank and the host slot flops) and stay beside them.
 set estimate [dict create]
 foreach inst $new_cells {
   dict set estimate $inst [list [expr {($region_x1 + $region_x2) / 2}] [expr {($region_y1 + $region_y2) / 2}]]
 }
+dict for {inst place} $fixed {
+  dict set estimate $inst $place
+}
 for {set round 0} {$round < 30} {incr round} {
   foreach inst $new_cells {
+    if {[dict exists $fixed $inst]} {
+      continue
+    }
     set xs {}
     set ys {}
     foreach iterm [$inst getITerms] {
@@ -227,15 +303,83 @@ for {set round 0} {$round < 30} {incr round} {
 
 set reach 400.0
 set margin 5.0
-set outside 0
+set in_region [dict create]
 foreach inst $new_cells {
   lassign [dict get $estimate $inst] x y
   set clamped_x [expr {min(max($x, $region_x1 + $margin), $region_x2 - $margin)}]
   set clamped_y [expr {min(max($y, $region_y1 + $margin), $region_y2 - $margin)}]
   if {abs($x - $clamped_x) + abs($y - $clamped_y) <= $reach} {
-    set x $clamped_x
-    set y $clamped_y
-  } else {
+    dict set in_region $inst 1
+  }
+}
+
+# A new cell on a path of new cells that leaves the region and comes back goes
+# into the region too, so that no path through the arbitration crosses the hub
+# twice. Cells that only feed far registers stay beside them.
+proc new_fanout {inst new_cells} {
+  set cells {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [lsearch -exact $new_cells [$load getInst]] >= 0} {
+        lappend cells [$load getInst]
+      }
+    }
+  }
+  return $cells
+}
+set fanout [dict create]
+foreach inst $new_cells {
+  dict set fanout $inst [new_fanout $inst $new_cells]
+}
+set reached [dict create]
+set queue [dict keys $in_region]
+while {[llength $queue] > 0} {
+  set inst [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  foreach load [dict get $fanout $inst] {
+    if {![dict exists $reached $load]} {
+      dict set reached $load 1
+      lappend queue $load
+    }
+  }
+}
+set returns [dict create]
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach inst $new_cells {
+    if {[dict exists $returns $inst]} {
+      continue
+    }
+    foreach load [dict get $fanout $inst] {
+      if {[dict exists $in_region $load] || [dict exists $returns $load]} {
+        dict set returns $inst 1
+        set changed 1
+        break
+      }
+    }
+  }
+}
+set drawn 0
+foreach inst $new_cells {
+  if {![dict exists $in_region $inst] && [dict exists $reached $inst] && [dict exists $returns $inst]} {
+    dict set in_region $inst 1
+    incr drawn
+  }
+}
+puts "New cells drawn into the arbiter region: $drawn"
+
+set outside 0
+foreach inst $new_cells {
+  lassign [dict get $estimate $inst] x y
+  if {[dict exists $in_region $inst] && ![dict exists $fixed $inst]} {
+    set x [expr {min(max($x, $region_x1 + $margin), $region_x2 - $margin)}]
+    set y [expr {min(max($y, $region_y1 + $margin), $region_y2 - $margin)}]
+  } elseif {![dict exists $in_region $inst]} {
     incr outside
   }
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
