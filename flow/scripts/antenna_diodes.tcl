@@ -189,6 +189,9 @@ set diode_area 0.4347
 set diode_sites [expr {[$diode_master getWidth] / $site_pitch}]
 set changed [dict create]
 set placed 0
+# A database that has been through this step before (the ECO's) already holds
+# diodes under these names, and dbInst_create gives NULL for a taken name.
+set serial 0
 set unplaced {}
 set beyond {}
 dict for {pin_name entry} $targets {
@@ -219,7 +222,10 @@ dict for {pin_name entry} $targets {
     lassign $spot index site distance
     lassign [lindex $row_boxes $index] rx1 ry1 rx2 ry2
     set x [expr {$rx1 + $site * $site_pitch}]
-    set diode [odb::dbInst_create $block $diode_master antenna_diode_$placed]
+    while { [$block findInst antenna_diode_$serial] ne "NULL" } {
+      incr serial
+    }
+    set diode [odb::dbInst_create $block $diode_master antenna_diode_$serial]
     $diode setOrient [[lindex $rows $index] getOrient]
     $diode setLocation $x $ry1
     $diode setPlacementStatus PLACED
