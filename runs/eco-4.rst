@@ -56,7 +56,9 @@ arbitration gates to ``_34170_`` at the host slot and its inverter
 ``_34171_``, whose loads select the lane address (``u_lane2/addr0[8]``),
 so the address multiplexer's place, not the ECO's gates, sets it.
 
-The stage then stopped in the diode step (``antenna_diodes.tcl`` line 231,
-``invalid command name "NULL"``, 191 antenna pins to protect), so the repair's
-route ran but diodes, finish, GDS and the ECO's sign-off did not. Whether the
-resized base cells keep the ``[frozen]`` placement was not checked.
+The stage first stopped in the diode step (``antenna_diodes.tcl``,
+``invalid command name "NULL"``, 191 antenna pins to protect), because the base
+database already holds diodes under the names that the step gives. With names
+that skip those already taken (``a3f23fa``) the step placed 42 diodes on 36
+nets of eco-4's repaired database, and the stage went on from there. Whether
+the resized base cells keep the ``[frozen]`` placement was not checked.
