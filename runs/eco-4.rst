@@ -62,3 +62,42 @@ database already holds diodes under the names that the step gives. With names
 that skip those already taken (``a3f23fa``) the step placed 42 diodes on 36
 nets of eco-4's repaired database, and the stage went on from there. Whether
 the resized base cells keep the ``[frozen]`` placement was not checked.
+
+Sign-off
+========
+
+The rest of the stage (repair route, diodes, their route, finish, GDS) ran
+on ten threads, and the sign-off judged the result against clean-5's final
+database (``signoff run signoff/railhead_eco.toml -D base=...``)::
+
+   Router violations: 751, of which 49 on the ECO's changed nets
+   ECO cells centred at (2184.9, 578.6) um, 579.7 um from the flag bank
+   SIGNOFF FAIL railhead_eco (not signed off): 21 passed; failed: frozen, routing, antenna, drc, lvs, slack, clocks, electrical, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - eco-4
+   * - cells_added / removed / resized / moved
+     - 101 / 0 / 27 / 18
+   * - Goal eco_cells (added + moved, at most 150)
+     - 119, passes
+   * - equiv, rtl, gatesim
+     - pass
+   * - frozen placement
+     - fails, 18 base cells moved (the repair resized them and legalization
+       moved them, for example ``_30285_`` by 14 um)
+   * - Setup at ss
+     - -5.83 ns, 714 endpoints (``u_host_slave.host_valid`` to
+       ``u_lane2/addr0[8]``)
+   * - Slew misses at ss
+     - 711, worst ``wire19300/A`` 5.86 ns and ``eco_gate_91/A1`` 5.02 ns
+   * - Router check / DRC deck / LVS shorts / antenna nets
+     - 720 / 163 / 46 / 157
+
+The stage's own report (-1.24 ns through the ECO's cells after repair) did
+not hold after the repair's route and the diodes: a repair buffer and the
+step counter's input (``eco_gate_91``, outside the region) are left with slews
+of 5 to 6 ns at slow. The repair must run again after the last route, and
+base cells that it resizes must keep their place or be named in ``except``.

@@ -13,8 +13,9 @@ end SIGNOFF OPEN with routing, antennas, DRC, LVS, setup slack, clocks and
 slew open, and the ECO revision has passed its function
 sign-off, and its database stage adds 71 cells to clean-5's final database that
 the sign-off's equivalence and frozen checks accept (eco-3); with buffering and
-a clone of the select gate (eco-4) setup through its cells misses by 1.24 ns
-at slow, and its physical sign-off is open. A full run with the clock tree that
+a clone of the select gate, the ECO's sign-off on clean-5's database (eco-4)
+passes equivalence and its cell goal (119 of 150) but fails frozen placement
+(18 base cells moved), setup (-5.83 ns at ss) and the base's physical checks. A full run with the clock tree that
 keeps every gate beside its registers (clean-6) passed the clock checks and
 lowered router violations from 949 to 630, but left one clock gate unclocked,
 so that tree is not in the flow. Release 1.0 has not been made.
@@ -74,7 +75,7 @@ typical-only Liberty with a 10% derate and are estimates.
 | Outline | 3.5:1, die at most 3,609,500 um2 | die 3,519.92 x 1,025.44 um (3,609,467 um2), core 3.49:1 | same outline | clean-3 |
 | Static IR drop per rail | 3% | 0.77% at 82.5 mW on the workload | not run | clean-3 |
 | Synthesized cells | about 38,000 planned, 76,000 ceiling | 35,414 (32,489 logic) | 35,475 in a flat synthesis of the patched RTL (4 more flops) | clean-3; synthesis of the ECO RTL |
-| ECO cells added or moved | 150 at most | n/a | 71 added (4 flops, 67 gates), none removed or moved, on clean-5's final database; `frozen` passes; eco-1 had copied 1,843; with the select clone and repair buffers 101 added (eco-4, `frozen` not run) | eco-3, eco-4 |
+| ECO cells added or moved | 150 at most | n/a | 71 added (4 flops, 67 gates), none removed or moved, on clean-5's final database; `frozen` passes; eco-1 had copied 1,843; with the select clone and repair buffers 101 added and 18 moved (eco-4, goal 119; `frozen` placement fails) | eco-3, eco-4 |
 | Scan | 8 chains | 7 of 587 or 588 on clk_core, 1 of 206 on clk_fabric, flushed | not run | `scripts/scan_shift.py`, clean-3 |
 
 ## Status
