@@ -61,13 +61,13 @@ typical-only Liberty with a 10% derate and are estimates.
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 30, 20 | 30, 20 | sign-off |
 | Bench on the synthesized and final netlists | pass | pass | not run (no ECO final database) | sign-off, clean-3 |
 | Equivalence, final netlist to synthesis and RTL | pass | pass | pass (6 of 6) for the 71-cell patch of clean-5's final database, before routing; eco-1's 73-cell patch failed (456 of 4,322 registers) | sign-off, clean-3; eco-3 |
-| Core clock, 12.5 ns at ss with OCV | setup slack 0 or more | -0.50 ns extracted, 94 endpoints (repair-3 -0.45 ns on 41) | not run | clean-3 |
+| Core clock, 12.5 ns at ss with OCV | setup slack 0 or more | -0.50 ns extracted, 94 endpoints (repair-3 -0.45 ns on 41) | -5.83 ns, 714 endpoints (eco-4, on clean-5's database) | clean-3, eco-4 |
 | Hold at every corner | 0 or more | +0.196 ns at ss, +0.105 ns at tt, +0.045 ns at ff | not run | clean-3 |
 | Registers on port paths | within 0.5 ns (clk_core), 0.6 ns (clk_fabric) of the mean | 0.97 ns and 0.72 ns (repair-3 0.45 and 0.85) | not run | clean-3 |
 | Clock pin slew at tt | 150 ps | 218 ps on 60 pins (repair-3 213 on 10) | not run | clean-3 |
 | Slew and capacitance at every corner | Liberty and 0.75 ns | 589 slew and 27 capacitance misses at ss | not run | clean-3 |
 | Port budgets, SDC, constraints and exceptions | as locked | pass | not run | sign-off, clean-3 |
-| Routing on met1 to met4, zero DRC | 0 | 949 router violations after forty iterations, 912 in the sign-off's check, 223 in the DRC deck; global-route overflow 216 after the tree | not run | clean-3 |
+| Routing on met1 to met4, zero DRC | 0 | 949 router violations after forty iterations, 912 in the sign-off's check, 223 in the DRC deck; global-route overflow 216 after the tree | 720 in the sign-off's check, 163 in the DRC deck (eco-4) | clean-3, eco-4 |
 | Every macro pin connected | all inputs on routed nets | 0 faults | not run | `scripts/check_macro_pins.py`, clean-3 |
 | Antennas | 0 | 164 nets (repair-3 175) | not run | clean-3 |
 | LVS | clean | 64 shorts (repair-3 70) | not run | clean-3 |
