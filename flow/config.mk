@@ -92,11 +92,22 @@ export RAILHEAD_SCAN_CHAINS = clk_core 7 clk_fabric 1
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.05
-# One tree for registers and clock gates. pre_cts.tcl adds the list of tree nets.
-# The root nets get no double-spacing rule: the clock gates hang on the upper levels
-# with long wires, and with the rule the global router spent round after round
-# dropping it net by net in the crowded hub.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay -apply_ndr none
+# The builder starts at the trunk's end and builds one tree below each clock gate,
+# and pre_cts.tcl keeps every gate beside its registers (review finding on the
+# tree hanging gates on trunk nets). Its own balancing puts chains of clkbuf_16
+# across the instruction band mouth (global-route overflow 271 to 443, runs cts-23
+# and cts-24), so it is turned off and clock_taps.tcl balances the branches by
+# delay cells. Without non-default rules, because repair after the tree stopped
+# on them (ODB-0445). On clean-3's placement this tree gave a clk_core spread of
+# 0.55 ns at ss against 2.35, no register clock pin over 150 ps at tt, and 48
+# hold buffers against 555, for 391 global-route overflow against 216 (cts-31).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -distance_between_buffers 250 -no_insertion_delay
+# A clock gate gets a clone for each further group of its registers, which span at most this, um
+export RAILHEAD_GATE_SPAN = 500
+# Slew on every clock net at ss with placement parasitics, ns (Floorplan, Clock slew limit)
+export RAILHEAD_CLOCK_SLEW = 0.20
+# Early branches are delayed to within this of the latest register of their clock, ns
+export RAILHEAD_CLOCK_WINDOW = 0.40
 export PRE_CTS_TCL = $(RAILHEAD_FLOW_DIR)/scripts/pre_cts.tcl
 export POST_CTS_TCL = $(RAILHEAD_FLOW_DIR)/scripts/post_cts.tcl
 
@@ -107,6 +118,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # The stock repair after global routing is skipped, since the stage runs its own
 # script (flow/scripts/global_route.tcl), which repairs there itself.
 export SKIP_INCREMENTAL_REPAIR = 1
+# Setup margin of the repair after global routing (see global_route.tcl)
+export RAILHEAD_GRT_SETUP_MARGIN = 0.25
 export PRE_GLOBAL_ROUTE_TCL = $(RAILHEAD_FLOW_DIR)/scripts/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(RAILHEAD_FLOW_DIR)/scripts/antennas.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1

@@ -1054,16 +1054,24 @@ def main():
                      if new_sim.is_state(master) and register_key(name) not in base_registers}
     for name in sorted(new_registers):
         print(f"new register {name} ({new.insts[name][0]})")
-    # Clock gates cloned in the layout (name_east) are held to their original
+    # Clock gates cloned in the layout (name_1, name_2, name_twinN) take their
+    # original's inputs in the new netlist, so each clone's pins are endpoints with
+    # the original's function and are patched with it if the change reaches them.
     new_keys = {key for key, _ in new_points}
     for key in sorted({key for key, _ in base_points} - new_keys - {"port"}):
-        original = next((k for k in new_keys if key.startswith(k + "_")), None)
+        original = max((k for k in new_keys if key.startswith(k + "_")), key=len, default=None)
         if original is None:
             raise SystemExit(f"{key} of the database is not in the new netlist")
-        for (point_key, pin), (_, net) in base_points.items():
-            if point_key == key and base_sim.value(net) != new_sim.value(new_points[(original, pin)][1]):
-                raise SystemExit(f"{key}/{pin}, a clone of {original}, changes function")
-        print(f"clone {key} of {original}: unchanged")
+        changes = []
+        for (point_key, pin), (_, net) in list(base_points.items()):
+            if point_key != key:
+                continue
+            if (original, pin) not in new_points:
+                raise SystemExit(f"{key}/{pin}, a clone of {original}, has no pin {pin} in the new netlist")
+            new_points[(key, pin)] = new_points[(original, pin)]
+            if base_sim.value(net) != new_sim.value(new_points[(original, pin)][1]):
+                changes.append(pin)
+        print(f"clone {key} of {original}: {'changes at ' + ', '.join(changes) if changes else 'unchanged'}")
     for point in list(new_points):
         if point not in base_points and (point[0], point[1] + "[0]") in base_points:
             new_points[(point[0], point[1] + "[0]")] = new_points.pop(point)

@@ -47,6 +47,10 @@ global_route -start_incremental
 railhead_legalize
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
+# Setup repair here aims RAILHEAD_GRT_SETUP_MARGIN ns above zero: from this
+# estimate to the routed database, setup fell from -0.60 to -1.15 ns at ss in
+# clean-6, and the routed repair only sizes cells.
+set ::env(SETUP_SLACK_MARGIN) $::env(RAILHEAD_GRT_SETUP_MARGIN)
 repair_timing_helper
 global_route -start_incremental
 set moved_far [railhead_legalize]
@@ -60,6 +64,7 @@ if {$moved_far} {
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 }
+set ::env(SETUP_SLACK_MARGIN) 0
 check_placement -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max

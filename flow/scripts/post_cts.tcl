@@ -1,3 +1,5 @@
+source $::env(RAILHEAD_FLOW_DIR)/scripts/clock_pins.tcl
+check_clock_pins "after the tree builder" 0
 source $::env(RAILHEAD_FLOW_DIR)/scripts/clock_taps.tcl
 
 # TIMING AFTER THE TREE
@@ -21,3 +23,4 @@ check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+check_clock_pins "after the tree" 1
