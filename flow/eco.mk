@@ -40,7 +40,11 @@ eco-patch: eco-synth
 # ECO's own nets and cells from extracted parasitics, and antenna diodes go into
 # free sites. The
 # result becomes the ECO folder's 5_route.odb, from which the flow's own finish and
-# GDS steps write 6_final.odb and 6_final.gds.
+# GDS steps write 6_final.odb and 6_final.gds. The repair runs twice, because the
+# router takes the ECO's nets around the congested channel between the register
+# file copies: in eco-4 three of them came out over 4 mm long for 0.6 to 0.9 mm
+# between their pins, and setup fell from -1.24 ns after the first repair to
+# -5.83 ns at ss.
 eco: eco-patch
 	$(ECO_RUN)/eco_route.tcl RUN_LOG_NAME_STEM=eco_2_route \
 	  ECO_ROUTE_INPUT=eco_patch ECO_ROUTE_OUTPUT=eco_route DETAILED_ROUTE_END_ITERATION=10
@@ -48,14 +52,18 @@ eco: eco-patch
 	  ECO_REPAIR_INPUT=eco_route ECO_REPAIR_OUTPUT=eco_repair_grt
 	$(ECO_RUN)/eco_route.tcl RUN_LOG_NAME_STEM=eco_4_repair_route \
 	  ECO_ROUTE_INPUT=eco_repair_grt ECO_ROUTE_OUTPUT=eco_repair DETAILED_ROUTE_END_ITERATION=10
-	$(ECO_RUN)/antenna_diodes.tcl RUN_LOG_NAME_STEM=eco_5_diodes ANTENNA_INPUT=eco_repair
-	$(ECO_RUN)/eco_route.tcl RUN_LOG_NAME_STEM=eco_6_diodes_route \
+	$(ECO_RUN)/eco_repair.tcl RUN_LOG_NAME_STEM=eco_5_repair \
+	  ECO_REPAIR_INPUT=eco_repair ECO_REPAIR_OUTPUT=eco_repair2_grt
+	$(ECO_RUN)/eco_route.tcl RUN_LOG_NAME_STEM=eco_6_repair_route \
+	  ECO_ROUTE_INPUT=eco_repair2_grt ECO_ROUTE_OUTPUT=eco_repair2 DETAILED_ROUTE_END_ITERATION=10
+	$(ECO_RUN)/antenna_diodes.tcl RUN_LOG_NAME_STEM=eco_7_diodes ANTENNA_INPUT=eco_repair2
+	$(ECO_RUN)/eco_route.tcl RUN_LOG_NAME_STEM=eco_8_diodes_route \
 	  ECO_ROUTE_INPUT=5_4_diodes_placed ECO_ROUTE_OUTPUT=5_4_diodes DETAILED_ROUTE_END_ITERATION=10
 	cp $(ECO_RESULTS)/5_4_diodes.odb $(ECO_RESULTS)/5_route.odb
 	cp $(ECO_RESULTS)/5_4_diodes.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ECO_ORFS) do-finish
 	$(ECO_ORFS) do-gds
-	$(ECO_RUN)/eco_report.tcl RUN_LOG_NAME_STEM=eco_7_report
+	$(ECO_RUN)/eco_report.tcl RUN_LOG_NAME_STEM=eco_9_report
 
 # SIGN-OFF AND CHECKS
 eco-signoff:

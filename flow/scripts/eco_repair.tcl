@@ -31,9 +31,11 @@ set db [ord::get_db]
 # The stage's list of added cells. Every other cell is held, so the repair sizes
 # only the ECO's own cells and adds hold buffers only on their paths.
 set eco_cells {}
+set listed [dict create]
 set stream [open $::env(OBJECTS_DIR)/eco_cells.txt]
 while {[gets $stream line] >= 0} {
   lassign $line kind name
+  dict set listed $name 1
   if {$kind eq "added" && [$block findInst $name] ne "NULL"} {
     lappend eco_cells [$block findInst $name]
   }
@@ -83,9 +85,9 @@ log_cmd estimate_parasitics -placement
 read_extraction $input
 report_eco before $eco_cells
 report_checks -path_delay max -through [get_cells [lmap inst $eco_cells {$inst getName}]] \
-  -fields {slew capacitance fanout} -format full_clock_expanded > $::env(REPORTS_DIR)/eco_setup_before.rpt
+  -fields {slew capacitance fanout} -format full_clock_expanded > $::env(REPORTS_DIR)/$::env(ECO_REPAIR_OUTPUT)_setup_before.rpt
 report_checks -path_delay min -through [get_cells [lmap inst $eco_cells {$inst getName}]] \
-  -fields {slew capacitance fanout} -format full_clock_expanded > $::env(REPORTS_DIR)/eco_hold_before.rpt
+  -fields {slew capacitance fanout} -format full_clock_expanded > $::env(REPORTS_DIR)/$::env(ECO_REPAIR_OUTPUT)_hold_before.rpt
 
 proc net_pins {net} {
   set pins {}
@@ -142,17 +144,26 @@ proc clock_net {net} {
   return 0
 }
 proc hold_base {block eco_cells eco_nets masters {loads_free 1}} {
-  # A net is free when the ECO changed it or the repair created it. A cell is free
+  # A net is free when the ECO changed it, the repair created it or it reaches an
+  # ECO cell and has at most 24 pins (not a reset or scan enable). A cell is free
   # when it is the ECO's or the repair's, or when it drives or loads a free net,
   # since the repair neither buffers a net with a held driver nor puts a buffer
   # before a held load (ODB-1211).
   set free_cells [dict create]
+  set eco_cell_set [dict create]
   foreach inst $eco_cells {
     dict set free_cells $inst 1
+    dict set eco_cell_set $inst 1
   }
   set nets 0
   foreach net [signal_nets $block] {
     set free [dict exists $eco_nets [$net getName]]
+    foreach iterm [$net getITerms] {
+      if {[llength [$net getITerms]] <= 24 && [dict exists $eco_cell_set [$iterm getInst]]} {
+        set free 1
+        break
+      }
+    }
     # Clock nets stay as the tree left them, new leaves included
     if {[$net getSigType] eq "CLOCK" || [clock_net $net]} {
       set free 0
@@ -194,8 +205,45 @@ proc release_base {block} {
   }
 }
 
+# A base cell that the repair resized keeps its place, since the frozen placement
+# allows a new size but no move (eco-4 moved 18 of them by up to 14 um). One whose
+# new master would overlap a neighbour gets its old master back before sizing, so
+# that sizing of the ECO's own cells makes up for it.
+proc keep_base_in_place {block masters eco_cells} {
+  set db [ord::get_db]
+  set eco_set [dict create]
+  foreach inst $eco_cells {
+    dict set eco_set $inst 1
+  }
+  set reverted 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] eq [[$inst getMaster] getName] ||
+        [dict exists $eco_set $inst]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach other [$block getInsts] {
+      # New cells are legalized round the base cells later
+      if {$other eq $inst || ![$other isPlaced] || ![dict exists $masters [$other getName]] ||
+          [dict exists $eco_set $other]} {
+        continue
+      }
+      set other_box [$other getBBox]
+      if {[$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin] &&
+          [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+        $inst swapMaster [$db findMaster [dict get $masters $name]]
+        incr reverted
+        break
+      }
+    }
+  }
+  puts "Resized base cells given their old master back: $reverted"
+}
+
 hold_base $block $eco_cells $eco_nets $masters
 repair_design_helper
+keep_base_in_place $block $masters $eco_cells
 report_eco design $eco_cells
 # Sizing holds the loads of the ECO's nets as well, so no base cell changes size.
 hold_base $block $eco_cells $eco_nets $masters 0
@@ -205,13 +253,14 @@ if {[eco_slack $eco_cells max] < 0} {
 if {[eco_slack $eco_cells min] < 0} {
   hold_base $block $eco_cells $eco_nets $masters
   repair_timing_helper -hold
+  keep_base_in_place $block $masters $eco_cells
 }
 release_base $block
 report_eco after $eco_cells
 report_checks -path_delay max -through [get_cells [lmap inst $eco_cells {$inst getName}]] \
-  -fields {slew capacitance fanout} -format full_clock_expanded > $::env(REPORTS_DIR)/eco_setup_after.rpt
+  -fields {slew capacitance fanout} -format full_clock_expanded > $::env(REPORTS_DIR)/$::env(ECO_REPAIR_OUTPUT)_setup_after.rpt
 report_checks -path_delay min -group_path_count 5 \
-  -fields {slew capacitance fanout} -format full_clock_expanded > $::env(REPORTS_DIR)/eco_hold_after.rpt
+  -fields {slew capacitance fanout} -format full_clock_expanded > $::env(REPORTS_DIR)/$::env(ECO_REPAIR_OUTPUT)_hold_after.rpt
 
 set added {}
 set resized {}
@@ -226,13 +275,22 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+
+# Resized base cells stay where they are
+foreach inst $resized {
+  if {[lsearch -exact $eco_cells $inst] < 0} {
+    lappend locked $inst
+  }
+}
 puts "Repaired cells: [llength $added] added, [llength $resized] resized"
 set stream [open $::env(OBJECTS_DIR)/eco_cells.txt a]
 foreach inst $added {
   puts $stream "added [$inst getName] [[$inst getMaster] getName]"
 }
 foreach inst $resized {
-  puts $stream "resized [$inst getName] [[$inst getMaster] getName]"
+  if {![dict exists $listed [$inst getName]]} {
+    puts $stream "resized [$inst getName] [[$inst getMaster] getName]"
+  }
 }
 close $stream
 
@@ -299,7 +357,7 @@ foreach net [signal_nets $block] {
 puts "Nets to route after repair: $unrouted"
 
 log_cmd global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/eco_repair_congestion.rpt
+  -congestion_report_file $::env(REPORTS_DIR)/$::env(ECO_REPAIR_OUTPUT)_congestion.rpt
 
 write_db $::env(RESULTS_DIR)/$::env(ECO_REPAIR_OUTPUT).odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(ECO_REPAIR_OUTPUT).sdc
