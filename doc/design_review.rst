@@ -9,7 +9,7 @@ reason it is not yet covered. DR-1 to DR-16
 come from the first review, DR-17 to DR-22 from a second review of the
 corrected plan, DR-23 and DR-24 from flow runs, DR-25 to DR-27 from
 working the ECO revision's rule through the base revision's pipeline, and
-DR-28 to DR-32 from flow runs.
+DR-28 to DR-34 from flow runs.
 
 .. list-table::
    :header-rows: 1
@@ -375,3 +375,26 @@ DR-28 to DR-32 from flow runs.
        must see it fail.
      - the check's self-test on clean-4's tree (15 read-port faults over
        both corners, up to 0.40 ns at slow, with placement parasitics)
+   * - DR-33
+     - The tree builder drops one of two clock sinks that stand at the same
+       point, without a message. In clean-6 the clock pin of
+       ``u_periph_master.g_slot[6].u_slot_gate.u_cell`` was left unconnected,
+       because the gate had been put at the same point as the gate of slot 3,
+       and two registers had no clock.
+     - Critical
+     - Every clock gate is put on a site that no other cell holds before the
+       builder runs, and the tree stage stops when any register, clock gate
+       or SRAM clock pin has no net.
+     - run cts-32 (the stop fails on clean-6's tree and passes on clean-5's);
+       run clean-7
+   * - DR-34
+     - The ECO's repair times its new nets with placement parasitics, but the
+       router takes some of them two to five times around: in eco-4 three
+       repair nets with pin boxes up to 610 um wide came out 4.1 to 4.4 mm
+       long, and setup fell from -1.24 ns after the repair to -5.83 ns at ss.
+     - Serious
+     - None that holds yet. A second repair on the routed and extracted
+       database (eco-5) took the ECO's paths from -10.77 to -2.19 ns, but its
+       nets were routed the long way again and the sign-off read -10.14 ns.
+       The cause of the long routes is open.
+     - runs eco-4 and eco-5
