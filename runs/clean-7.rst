@@ -103,6 +103,9 @@ ten rounds, although the overflow is lower; the two runs differ in the gates'
 places (one site apart where two shared a point) and in the margin's 181
 buffers and 395 resized cells, and this run does not separate the two.
 
+``make views`` and ``make views-check`` of the run read the hand-off views
+back against the database: ``0 of 74 checks failed``.
+
 ``signoff run signoff/railhead.toml --record`` on the same build folder then
 wrote ``runs/signoff.csv`` from this run and ended SIGNOFF OPEN with 21
 passed and the same seven checks open.

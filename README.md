@@ -98,7 +98,8 @@ Closed:
   sign-off (lock, design, bench, coverage, mutants) in CI.
 - Hand-off views: `make views` writes GDS, abstract LEF, Liberty at ss and ff,
   netlists, SPEF at three corners and the SDC of each mode, and `make
-  views-check` reads them back (views-1 on repair-3; views-2 on clean-3).
+  views-check` reads them back (views-1 on repair-3; views-2 on clean-3; 0 of
+  74 checks failed on clean-7).
 - Integration notes for the chip team (doc/integration.rst).
 
 Open (each stands in `signoff/pending`):
