@@ -9,7 +9,7 @@ export PDK_ROOT FLOW_HOME
 # Fixed, so that runs repeat exactly. Detailed routing takes most of the run and
 # gets more threads.
 NUM_CORES = 8
-ROUTE_CORES = 10
+ROUTE_CORES = 12
 
 # The routed repair mends setup by sizing and hold by buffers, from the routed
 # database's extracted parasitics, and routes the changed nets again. On clean-2's

@@ -51,6 +51,7 @@ module railhead
 
   // host request
   logic                         host_valid;
+  logic                         host_valid_copy;
   logic [15:0]                  host_addr;
   logic                         host_write;
   logic [1:0]                   host_size;
@@ -61,6 +62,7 @@ module railhead
   logic                         host_live;
   logic [3:0]                   host_mask;
   logic                         host_imem_valid;
+  logic                         host_imem_select;
   logic [31:0]                  host_imem_rdata;
   logic                         host_dmem_announce;
   logic [31:0]                  host_dmem_rdata;
@@ -219,6 +221,7 @@ module railhead
     .hs_hresp       (hs_hresp),
     .hs_hrdata      (hs_hrdata),
     .host_valid     (host_valid),
+    .host_valid_copy(host_valid_copy),
     .host_addr      (host_addr),
     .host_write     (host_write),
     .host_size      (host_size),
@@ -240,6 +243,7 @@ module railhead
     .rst_n          (rst_core_sync_n),
     .scan_en        (scan_en),
     .host_valid     (host_valid),
+    .host_valid_copy(host_valid_copy),
     .host_addr      (host_addr),
     .host_write     (host_write),
     .host_size      (host_size),
@@ -250,6 +254,7 @@ module railhead
     .host_live      (host_live),
     .host_mask      (host_mask),
     .imem_valid     (host_imem_valid),
+    .imem_select    (host_imem_select),
     .imem_rdata     (host_imem_rdata),
     .dmem_announce  (host_dmem_announce),
     .dmem_rdata     (host_dmem_rdata),
@@ -363,6 +368,7 @@ module railhead
     .trap_thread    (trap_thread),
     .divider_busy   (div_busy),
     .host_imem_valid(host_imem_valid),
+    .host_imem_select(host_imem_select),
     .host_write     (host_write),
     .host_addr      (host_addr[12:2]),
     .host_mask      (host_mask),

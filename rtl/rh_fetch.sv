@@ -38,6 +38,7 @@ module rh_fetch
   input  logic                  divider_busy,
   // host
   input  logic                  host_imem_valid,
+  input  logic                  host_imem_select,   // host_imem_valid from flops without reset
   input  logic                  host_write,
   input  logic [12:2]           host_addr,
   input  logic [3:0]            host_mask,
@@ -90,6 +91,7 @@ module rh_fetch
   logic [1:0]                    buffer_write [THREADS];
   logic [THREADS-1:0]            want;
   logic [3:0]                    host_hit;
+  logic [3:0]                    host_row;          // host_hit from flops without reset
   logic [3:0]                    redirect_hit;
   logic                          redirect_fetched;
   logic [THREADS-1:0]            priority_request [4];
@@ -186,6 +188,7 @@ module rh_fetch
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       host_hit[bank] = host_imem_valid & (host_addr[3:2] == 2'(bank));
+      host_row[bank] = host_imem_select & (host_addr[3:2] == 2'(bank));
       redirect_hit[bank] = redirect_valid & (redirect_pc[3:2] == 2'(bank));
       for (int thread = 0; thread < THREADS; thread++) begin
         priority_request[bank][thread] = want[thread] & priority_q[thread]
@@ -217,7 +220,7 @@ module rh_fetch
           bank_row[bank] = bank_row[bank] | fetch_pc_q[thread][12:4];
         end
       end
-      if (host_hit[bank]) begin
+      if (host_row[bank]) begin
         bank_row[bank] = host_addr[12:4];
       end else if (redirect_hit[bank]) begin
         bank_row[bank] = redirect_pc[12:4];

@@ -7,6 +7,7 @@ module rh_host_regs #(
   input  logic                  scan_en,
   // request from the host slave
   input  logic                  host_valid,
+  input  logic                  host_valid_copy,    // host_valid from a flop without reset
   input  logic [15:0]           host_addr,
   input  logic                  host_write,
   input  logic [1:0]            host_size,
@@ -18,6 +19,7 @@ module rh_host_regs #(
   output logic                  host_live,          // request still wanted by the slave
   output logic [3:0]            host_mask,
   output logic                  imem_valid,
+  output logic                  imem_select,        // imem_valid from flops without reset
   input  logic [31:0]           imem_rdata,
   output logic                  dmem_announce,
   input  logic [31:0]           dmem_rdata,
@@ -65,6 +67,7 @@ module rh_host_regs #(
   logic                      kind_dmem_q;
   logic                      kind_reg_q;
   logic                      kind_error_q;
+  logic                      imem_first_q;
   logic [31:0]               reg_data_q;
   logic                      reg_error_q;
   logic                      begin_request;
@@ -157,6 +160,15 @@ module rh_host_regs #(
   end
 
   assign imem_valid = busy_q & kind_imem_q & (step_q == 3'd0) & host_live;
+
+  // The select of the bank row and data comes from flops without reset, so
+  // that a core reset during a host write clears only the enables. Step 0
+  // follows the start of a request, and no drop has been seen yet there.
+  always_ff @(posedge clk) begin
+    imem_first_q <= begin_request & in_imem;
+  end
+
+  assign imem_select = imem_first_q & host_valid_copy;
   assign dmem_announce = busy_q & kind_dmem_q & (step_q == 3'd0);
   assign reg_step = busy_q & kind_reg_q & (step_q == 3'd0);
 

@@ -21,6 +21,7 @@ module rh_host_slave (
   output logic [31:0] hs_hrdata,
   // core side
   output logic        host_valid,
+  output logic        host_valid_copy,    // host_valid from a flop without reset
   output logic [15:0] host_addr,
   output logic        host_write,
   output logic [1:0]  host_size,
@@ -60,6 +61,7 @@ module rh_host_slave (
   logic        fabric_running;
   logic        acknowledge_q;          // toggle back to the fabric domain
   logic        valid_q;
+  logic        valid_copy_q;
   logic        arrived;
   logic        finished;
   logic [31:0] response_rdata_q;
@@ -263,6 +265,18 @@ module rh_host_slave (
   end
 
   assign host_valid = valid_q;
+
+  // The copy takes the same next state and has no reset, so that it can
+  // steer instruction-memory addresses.
+  always_ff @(posedge clk_core) begin
+    if (!fabric_running || finished) begin
+      valid_copy_q <= 1'b0;
+    end else begin
+      valid_copy_q <= valid_q | arrived;
+    end
+  end
+
+  assign host_valid_copy = valid_copy_q;
 
   // CORE PAYLOAD
   // No reset here, so that no reset of either domain can change an address or

@@ -49,6 +49,7 @@ module rh_lsu #(
   logic        host_d_q;
   logic        host_o_q;
   logic        host_e_q;
+  logic        host_select_q;      // host_e_q without reset, for the lane address and data
   logic        host_access;
   logic        pipe_access;
   logic [3:0]  pipe_mask;
@@ -79,12 +80,21 @@ module rh_lsu #(
     end
   end
 
+  // A core reset in the port cycle must clear only the lane enables and the
+  // write enable. The copy that steers the row and the data has no reset, so
+  // a host write cut by the reset cannot land in another row.
+  always_ff @(posedge clk) begin
+    host_select_q <= host_o_q;
+  end
+
   // ARBITRATION
   // The host wins. S withholds loads and stores in the announced slot, so the
-  // refusal only guards against a request that was not withheld.
+  // refusal only guards against a request that was not withheld. The slot
+  // stays the host's when its transfer was dropped, because the row and data
+  // still follow the host.
   assign host_access = host_e_q & host_enable;
-  assign dmem_refused = dmem_request & host_access;
-  assign pipe_access = dmem_request & ~host_access;
+  assign dmem_refused = dmem_request & host_e_q;
+  assign pipe_access = dmem_request & ~host_e_q;
 
   // BYTE LANES
   always_comb begin
@@ -104,8 +114,8 @@ module rh_lsu #(
 
   assign lane_enable = host_access ? host_mask : ({4{pipe_access}} & pipe_mask);
   assign lane_write = host_access ? host_write : access_write;
-  assign lane_row = host_access ? host_addr : access_addr[11:2];
-  assign lane_wdata = host_access ? host_wdata : store_lanes;
+  assign lane_row = host_select_q ? host_addr : access_addr[11:2];
+  assign lane_wdata = host_select_q ? host_wdata : store_lanes;
 
   rh_dmem u_dmem (
     .clk        (clk),

@@ -21,8 +21,7 @@ report_worst_slack -min
 # A repair buffer can land over an SRAM, beyond the legalizer's default reach of
 # 500 sites and 100 rows (wire18699 with the band mouth cap, DPL-0036). Only then
 # is legalization run again with a reach of 1,500 um across and 300 um up or
-# down, and timing repaired once more, since the buffer may have moved far from
-# its net (615 um in route-10's second attempt).
+# down.
 proc railhead_legalize {} {
   if {[catch {detailed_placement} message]} {
     utl::warn FLW 906 "Legalization within the default reach stopped: $message"
@@ -53,17 +52,20 @@ estimate_parasitics -global_routing
 set ::env(SETUP_SLACK_MARGIN) $::env(RAILHEAD_GRT_SETUP_MARGIN)
 repair_timing_helper
 global_route -start_incremental
-set moved_far [railhead_legalize]
+railhead_legalize
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
-if {$moved_far} {
-  estimate_parasitics -global_routing
-  repair_timing_helper
-  global_route -start_incremental
-  railhead_legalize
-  global_route -end_incremental -allow_congestion \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
-}
+
+# Legalization moves repair buffers off the rows they were put on, so timing is
+# repaired once more. In clean-7 it moved one 170 um and took setup from -0.28
+# to -0.92 ns at ss, within the default reach.
+estimate_parasitics -global_routing
+report_worst_slack -max
+repair_timing_helper
+global_route -start_incremental
+railhead_legalize
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 set ::env(SETUP_SLACK_MARGIN) 0
 check_placement -verbose
 estimate_parasitics -global_routing
