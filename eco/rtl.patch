@@ -1,8 +1,14 @@
 diff -ruN -x '*.script.hex' -x __pycache__ a/rtl/railhead.sv b/rtl/railhead.sv
 --- a/rtl/railhead.sv
 +++ b/rtl/railhead.sv
-@@ -63,6 +63,8 @@
+@@ -60,11 +60,14 @@
+   logic [31:0]                  host_rdata;
+   logic                         host_error;
+   logic                         host_live;
++  logic                         host_live_copy;
+   logic [3:0]                   host_mask;
    logic                         host_imem_valid;
+   logic                         host_imem_select;
    logic [31:0]                  host_imem_rdata;
    logic                         host_dmem_announce;
 +  logic                         host_dmem_hold;
@@ -10,15 +16,29 @@ diff -ruN -x '*.script.hex' -x __pycache__ a/rtl/railhead.sv b/rtl/railhead.sv
    logic [31:0]                  host_dmem_rdata;
    logic                         reg_valid;
    logic [8:0]                   reg_addr;
-@@ -252,6 +254,7 @@
+@@ -164,6 +167,7 @@
+ 
+   // load and store
+   logic                         dmem_request;
++  logic                         dmem_request_copy;
+   logic                         periph_request;
+   logic [31:0]                  access_addr;
+   logic                         access_write;
+@@ -252,11 +256,13 @@
+     .host_rdata     (host_rdata),
+     .host_error     (host_error),
+     .host_live      (host_live),
++    .host_live_copy (host_live_copy),
+     .host_mask      (host_mask),
      .imem_valid     (host_imem_valid),
+     .imem_select    (host_imem_select),
      .imem_rdata     (host_imem_rdata),
      .dmem_announce  (host_dmem_announce),
 +    .dmem_hold      (host_dmem_hold),
      .dmem_rdata     (host_dmem_rdata),
      .reg_valid      (reg_valid),
      .reg_addr       (reg_addr),
-@@ -344,7 +347,7 @@
+@@ -349,7 +355,7 @@
      .issue_ready    (issue_ready),
      .latency_wait   (latency_wait),
      .withhold       (withhold),
@@ -27,27 +47,112 @@ diff -ruN -x '*.script.hex' -x __pycache__ a/rtl/railhead.sv b/rtl/railhead.sv
      .d_valid        (d_valid),
      .d_thread       (d_thread),
      .d_pc           (d_pc),
-@@ -555,6 +558,8 @@
+@@ -497,6 +503,7 @@
+     .div_done_thread   (div_done_thread),
+     .div_done_result   (div_done_result),
+     .dmem_request      (dmem_request),
++    .dmem_request_copy (dmem_request_copy),
+     .periph_request    (periph_request),
+     .access_addr       (access_addr),
+     .access_write      (access_write),
+@@ -541,6 +548,7 @@
+     .scan_en           (scan_en),
+     .access_thread     (e_thread),
+     .dmem_request      (dmem_request),
++    .dmem_request_copy (dmem_request_copy),
+     .periph_request    (periph_request),
+     .access_addr       (access_addr),
+     .access_write      (access_write),
+@@ -561,6 +569,9 @@
      .instret_count     (instret_count),
      .host_announce     (host_dmem_announce),
      .host_enable       (host_live),
++    .host_enable_copy  (host_live_copy),
 +    .host_hold         (host_dmem_hold),
 +    .grant_announce    (host_grant_announce),
      .host_addr         (host_addr[11:2]),
      .host_write        (host_write),
      .host_mask         (host_mask),
+diff -ruN -x '*.script.hex' -x __pycache__ a/rtl/rh_execute.sv b/rtl/rh_execute.sv
+--- a/rtl/rh_execute.sv
++++ b/rtl/rh_execute.sv
+@@ -69,6 +69,7 @@
+   input  logic [31:0]        div_done_result,
+   // load and store unit, E stage
+   output logic               dmem_request,
++  output logic               dmem_request_copy,  // dmem_request from flops without reset
+   output logic               periph_request,
+   output logic [31:0]        access_addr,
+   output logic               access_write,
+@@ -90,6 +91,7 @@
+ );
+ 
+   // E stage registers
++  logic         e_valid_copy_q;
+   logic [12:2]  e_pc;
+   logic         e_held;
+   control_t     e_control;
+@@ -185,6 +187,11 @@
+     end
+   end
+ 
++  // A copy without reset for the data-memory row select
++  always_ff @(posedge clk) begin
++    e_valid_copy_q <= o_valid;
++  end
++
+   always_ff @(posedge clk) begin
+     e_thread <= o_thread;
+     e_pc <= o_pc;
+@@ -309,6 +316,7 @@
+   // cause chain.
+   assign redirect = e_valid & ~e_control.illegal & jump & ~jump_target[1];
+   assign dmem_request = e_valid & memory & ~e_control.illegal & ~misaligned & in_dmem;
++  assign dmem_request_copy = e_valid_copy_q & memory & ~e_control.illegal & ~misaligned & in_dmem;
+   assign periph_request = e_valid & memory & ~e_control.illegal & ~misaligned & in_periph & ~result_ready;
+ 
+   // A divide displaces a running one only for the first instruction after a
 diff -ruN -x '*.script.hex' -x __pycache__ a/rtl/rh_host_regs.sv b/rtl/rh_host_regs.sv
 --- a/rtl/rh_host_regs.sv
 +++ b/rtl/rh_host_regs.sv
-@@ -20,6 +20,7 @@
+@@ -17,11 +17,13 @@
+   output logic                  host_error,
+   // memories
+   output logic                  host_live,          // request still wanted by the slave
++  output logic                  host_live_copy,     // host_live from flops without reset
+   output logic [3:0]            host_mask,
    output logic                  imem_valid,
+   output logic                  imem_select,        // imem_valid from flops without reset
    input  logic [31:0]           imem_rdata,
    output logic                  dmem_announce,
 +  input  logic                  dmem_hold,          // the arbiter has not yet given the port
    input  logic [31:0]           dmem_rdata,
    // scheduler registers
    output logic                  reg_valid,
-@@ -145,7 +146,9 @@
+@@ -62,6 +64,7 @@
+   logic                      busy_q;
+   logic                      guard_q;
+   logic                      aborted_q;
++  logic                      aborted_copy_q;
+   logic [2:0]                step_q;
+   logic                      kind_imem_q;
+   logic                      kind_dmem_q;
+@@ -114,6 +117,14 @@
+   assign begin_request = ~busy_q & ~guard_q & host_valid;
+   assign host_live = host_valid & ~aborted_q;
+ 
++  // The data-memory select reads this copy, so that a core reset cannot move
++  // the row of a write.
++  always_ff @(posedge clk) begin
++    aborted_copy_q <= ~begin_request & (aborted_q | (busy_q & ~host_valid));
++  end
++
++  assign host_live_copy = host_valid_copy & ~aborted_copy_q;
++
+   always_comb begin
+     last = 1'b0;
+     if (kind_imem_q) begin
+@@ -148,7 +159,9 @@
          kind_reg_q <= in_reg;
          kind_error_q <= ~(in_imem | in_dmem | in_reg);
        end else if (busy_q) begin
@@ -61,22 +166,31 @@ diff -ruN -x '*.script.hex' -x __pycache__ a/rtl/rh_host_regs.sv b/rtl/rh_host_r
 diff -ruN -x '*.script.hex' -x __pycache__ a/rtl/rh_lsu.sv b/rtl/rh_lsu.sv
 --- a/rtl/rh_lsu.sv
 +++ b/rtl/rh_lsu.sv
-@@ -30,8 +30,10 @@
+@@ -8,6 +8,7 @@
+   // E stage access
+   input  logic [2:0]         access_thread,
+   input  logic               dmem_request,
++  input  logic               dmem_request_copy,  // dmem_request from flops without reset
+   input  logic               periph_request,
+   input  logic [31:0]        access_addr,
+   input  logic               access_write,
+@@ -30,8 +31,11 @@
    output logic [31:0]        cycle_count,
    output logic [31:0]        instret_count,
    // host
 -  input  logic               host_announce,      // the host owns the port three cycles from now
 +  input  logic               host_announce,      // the host tries the port three cycles from now
    input  logic               host_enable,
++  input  logic               host_enable_copy,   // host_enable from flops without reset
 +  output logic               host_hold,          // the host's step waits for the port
 +  output logic               grant_announce,     // S withholds loads and stores for the grant
    input  logic [11:2]        host_addr,
    input  logic               host_write,
    input  logic [3:0]         host_mask,
-@@ -49,6 +51,13 @@
-   logic        host_d_q;
+@@ -50,7 +54,22 @@
    logic        host_o_q;
    logic        host_e_q;
+   logic        host_select_q;      // host_e_q without reset, for the lane address and data
 +  logic        host_wait_q;
 +  logic [2:0]  starve_q;
 +  logic        starved;
@@ -85,9 +199,18 @@ diff -ruN -x '*.script.hex' -x __pycache__ a/rtl/rh_lsu.sv b/rtl/rh_lsu.sv
 +  logic        hrt_access;
 +  logic        host_lost;
    logic        host_access;
++  logic        host_wait_copy_q;
++  logic [2:0]  starve_copy_q;
++  logic [THREADS-1:0] hrt_copy_q;
++  logic        starved_copy;
++  logic        attempt_copy;
++  logic        grant_copy;
++  logic        hrt_access_copy;
++  logic        host_row;           // host_access from flops without reset
    logic        pipe_access;
    logic [3:0]  pipe_mask;
-@@ -66,26 +75,53 @@
+   logic [31:0] store_lanes;
+@@ -67,14 +86,15 @@
  
    // HOST SLOT
    // The announcement travels with the S, D and O stages of the issue it
@@ -105,12 +228,17 @@ diff -ruN -x '*.script.hex' -x __pycache__ a/rtl/rh_lsu.sv b/rtl/rh_lsu.sv
        host_o_q <= host_d_q;
        host_e_q <= host_o_q;
      end
+@@ -88,13 +108,66 @@
    end
  
    // ARBITRATION
 -  // The host wins. S withholds loads and stores in the announced slot, so the
--  // refusal only guards against a request that was not withheld.
+-  // refusal only guards against a request that was not withheld. The slot
+-  // stays the host's when its transfer was dropped, because the row and data
+-  // still follow the host.
 -  assign host_access = host_e_q & host_enable;
+-  assign dmem_refused = dmem_request & host_e_q;
+-  assign pipe_access = dmem_request & ~host_e_q;
 +  // A hard-real-time access beats an ordinary try of the host, and a refused
 +  // access of any other thread is issued again. After seven losses the host
 +  // stops trying and takes a grant, announced so that S withholds every load
@@ -121,9 +249,9 @@ diff -ruN -x '*.script.hex' -x __pycache__ a/rtl/rh_lsu.sv b/rtl/rh_lsu.sv
 +  assign hrt_access = dmem_request & hrt_flags[access_thread];
 +  assign host_lost = attempt & hrt_access;
 +  assign host_access = grant | (attempt & ~hrt_access);
-   assign dmem_refused = dmem_request & host_access;
-   assign pipe_access = dmem_request & ~host_access;
- 
++  assign dmem_refused = dmem_request & host_access;
++  assign pipe_access = dmem_request & ~host_access;
++
 +  assign host_hold = host_enable & (host_e_q | host_wait_q) & ~host_access;
 +  assign grant_announce = host_wait_q & starved & ~host_d_q & ~host_o_q & ~host_e_q;
 +
@@ -143,6 +271,45 @@ diff -ruN -x '*.script.hex' -x __pycache__ a/rtl/rh_lsu.sv b/rtl/rh_lsu.sv
 +    end
 +  end
 +
++  // ROW AND DATA SELECT
++  // The same decision again from copies without reset, which take the next
++  // state of their originals. A core reset then clears only the lane enables
++  // and the write enable, and never moves the row or data of a write.
++  always_ff @(posedge clk) begin
++    if (!host_enable || host_access) begin
++      host_wait_copy_q <= 1'b0;
++      starve_copy_q <= '0;
++    end else if (host_lost) begin
++      host_wait_copy_q <= 1'b1;
++      starve_copy_q <= starve_q + 3'd1;
++    end else begin
++      host_wait_copy_q <= host_wait_q;
++      starve_copy_q <= starve_q;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    for (int thread = 0; thread < THREADS; thread++) begin
++      hrt_copy_q[thread] <= hrt_load[thread] ? hrt_param[thread] : hrt_flags[thread];
++    end
++  end
++
++  assign starved_copy = starve_copy_q == 3'd7;
++  assign attempt_copy = host_enable_copy & (host_select_q | host_wait_copy_q) & ~starved_copy;
++  assign grant_copy = host_enable_copy & host_select_q & starved_copy;
++  assign hrt_access_copy = dmem_request_copy & hrt_copy_q[access_thread];
++  assign host_row = grant_copy | (attempt_copy & ~hrt_access_copy);
+ 
    // BYTE LANES
    always_comb begin
-     case (access_size)
+@@ -114,8 +187,8 @@
+ 
+   assign lane_enable = host_access ? host_mask : ({4{pipe_access}} & pipe_mask);
+   assign lane_write = host_access ? host_write : access_write;
+-  assign lane_row = host_select_q ? host_addr : access_addr[11:2];
+-  assign lane_wdata = host_select_q ? host_wdata : store_lanes;
++  assign lane_row = host_row ? host_addr : access_addr[11:2];
++  assign lane_wdata = host_row ? host_wdata : store_lanes;
+ 
+   rh_dmem u_dmem (
+     .clk        (clk),
