@@ -194,8 +194,8 @@ DR-28 to DR-34 from flow runs.
        the latency goal.
      - divide run, woken divides against thread 7's low-ranked divides
        (``FIGURE event_latency_exception_cycles``), and two woken threads
-       that both start with a divide, the second held to its limit of 82
-       cycles
+       that both start with a divide, the second outranking the first and
+       held to its limit of 82 cycles
    * - DR-18
      - A fabric-only reset, asserted asynchronously into core-domain bridge
        flops, could change the address of a host write while its write

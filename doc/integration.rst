@@ -566,7 +566,8 @@ a programmer would not expect:
   Edges during a core reset are lost.
 - A woken thread whose first instruction is a divide, behind another woken
   thread's divide, misses the 9-cycle event latency. The stated limit of that
-  case is 82 cycles, and the bench measured 82 (repair-3).
+  case is 82 cycles for a second thread that outranks the first, and the bench
+  measured 82 (repair-3).
 - The hard-real-time flags (HRT) have no effect on arbitration in the base
   revision.
 

@@ -274,8 +274,9 @@ delays at ss, 1.60 V, 100 C, out of the clock period.
 
 Reset values are those held while ``rst_fabric_n`` is low for the fabric
 ports and while ``rst_core_n`` is low for ``deadline_miss``. After reset
-``hs_hrdata`` changes only when a transfer that needed the core ends, and the
-master's address, control and write data change only when a transfer starts.
+``hs_hrdata`` changes only when a transfer that needed the core ends (in the
+first cycle of a two-cycle ERROR response), and the master's address, control
+and write data change only when a transfer starts.
 They carry no meaning outside a read data phase or a transfer.
 
 
@@ -492,10 +493,10 @@ STOP with bit ``t`` set makes a running or sleeping thread stopped at the end
 of the core cycle in which the register write is done. The thread can still
 be selected in that cycle, and not after it. Instructions already past S
 complete normally, and a divide or peripheral transfer in progress completes
-with its result discarded. STOP clears the deadline-valid bit and the
-wake-first flag. A STOP of a stopped or halted thread does not change its
-state, but it cancels a START that is still waiting for the thread to become
-quiet.
+with its result discarded. A STOP of a running or sleeping thread clears its
+deadline-valid bit and wake-first flag. A halted thread keeps its deadline
+until START. A STOP of a stopped or halted thread does not change its state,
+but it cancels a START that is still waiting for the thread to become quiet.
 
 Traps and WFI act only on running threads. A trap that reaches M after its
 thread was stopped is not recorded, so the thread stays stopped and CAUSE and
@@ -535,9 +536,10 @@ Thread address map
 
 Instruction memory cannot be read or written by loads and stores. The PC has
 13 bits, so fetch covers words 0 to 2047, jump and branch targets are taken
-modulo 8 KB, and sequential fetch wraps from 0x1FFC to 0. A store to
-0x0000_3000 to 0x0000_3FFF, or a load there other than LW of these three
-words, is unmapped. Misaligned loads and stores trap.
+modulo 8 KB, and sequential fetch wraps from 0x1FFC to 0. A JAL or JALR at
+0x1FFC links 0x2000. A store to 0x0000_3000 to 0x0000_3FFF, or a load there
+other than LW of these three words, is unmapped. Misaligned loads and stores
+trap.
 
 Registers x1 to x31 are undefined after reset. x0 reads 0.
 
@@ -802,9 +804,9 @@ Requests that meet
        and its thread is kept out of S until the divider is free. The first
        instruction of a woken thread displaces a running divide, unless that
        divide is the first instruction of another woken thread and has not
-       yet been collected.
-       The displaced owner issues its divide again and it restarts from the
-       beginning.
+       yet been collected. The displaced owner issues its divide again and it
+       restarts from the beginning. The displaced owner can be selected in the
+       next cycle, and its divide is refused while the divider is busy.
    * - Two threads on the peripheral master
      - One transfer at a time, taken in rank order when the master is free,
        ties to the lower thread number

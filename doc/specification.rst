@@ -123,13 +123,16 @@ A sleeping thread with a pending event takes the lowest-numbered one. Its
 pending bit clears, the thread's deadline counter loads DEADLINE, its laxity
 counter loads DEADLINE minus RUNTIME (0 if negative), deadline-valid is set,
 the active hard-real-time flag loads HRTFLAG and the thread is running again.
-No redirect is made, since the next word is already buffered.
+No redirect is made, since the word after the WFI is already buffered. A
+sleeping thread fetches nothing, so the word after that is fetched in the
+cycle after the wake.
 
 WFI is decided when it is accepted in E. If an event of the thread is
 pending, the lowest-numbered one is taken at once in the same way and the
 thread continues. Otherwise the thread sleeps and its deadline-valid bit
-clears, since its job is done. WFI is selectable only when the word after it
-is buffered as well. Events for stopped or halted threads stay pending.
+clears, since its job is done. WFI, ECALL, EBREAK and every other
+SYSTEM-opcode encoding are selectable only when the word after them is
+buffered as well. Events for stopped or halted threads stay pending.
 
 Several threads can wake in the same cycle, each taking its own
 lowest-numbered pending event. Every take, including one made by WFI, sets
@@ -175,9 +178,11 @@ therefore ranks ahead of every thread with a higher count, and a thread at zero
 GP budget ranks behind every thread with budget left.
 
 The deadline-valid bit is set when the thread takes an event. It is cleared
-when the thread sleeps, and by START and STOP. Under EDF and LLF a thread
-without a valid deadline ranks below every thread with one, so a background
-thread that never takes an event cannot outrank a real-time job. When the
+when the thread sleeps and by START. A STOP of a running or sleeping thread
+clears its deadline-valid bit and wake-first flag. A halted thread keeps its
+deadline until START. Under EDF and LLF a thread without a valid deadline
+ranks below every thread with one, so a background thread that never takes an
+event cannot outrank a real-time job. When the
 deadline counter of a thread with a valid deadline reaches 0, the thread's
 miss flag is set, once per job. A job taken with a DEADLINE of 0 misses at
 once. A trap leaves the deadline valid, so a halted job still misses. The
@@ -200,10 +205,11 @@ selectable because it waits on pipeline latency is charged one unit in the
 same way. This covers the wait after a held instruction until E decides it,
 the multiply wait, and a buffer with no word at its head (after a redirect,
 a START or a refill). Waits for the divider or for a peripheral transfer are
-not charged, and neither is a ready thread that another thread outranks.
-This follows the same paper (section 4), in which a thread in latency counts
-as executing. A thread with no budget left still issues when no thread with
-budget is ready.
+not charged, and neither is a ready thread that another thread outranks. A
+WFI, ECALL, EBREAK or other SYSTEM-opcode encoding waiting for the word after
+it is not charged. This follows the same paper (section 4), in which a thread
+in latency counts as executing. A thread with no budget left still issues when
+no thread with budget is ready.
 
 Selection uses all pairwise comparisons of the keys in parallel (28 at eight
 threads) and one AND per thread over its comparisons, not a comparator tree.
@@ -236,8 +242,9 @@ Stages
      - Read data arrives after the falling edge and is written at once into the
        thread's buffer, which sits in the instruction-memory band.
    * - S
-     - The scheduler selects a ready thread. Its buffer head is consumed and its
-       wait is set from the predecode bits in the same cycle.
+     - The scheduler selects a ready thread and sets its wait from the
+       predecode bits. The buffer head is consumed in the same cycle, unless
+       the instruction keeps its thread out of S until E decides it.
    * - D
      - Instruction select by thread tag, decode, register-file read addresses
        ``{thread, rs1}`` and ``{thread, rs2}`` to the macros.
@@ -258,13 +265,15 @@ Stages
 
 Each bank serves, in this order: the host, the redirect leaving E, threads
 that were started or whose redirect lost its bank (lowest thread number
-first), and then prefetches in rotating thread order. A thread whose START
-applies in cycle ``c`` fetches its first word in ``c+1`` and is selectable
-from ``c+3``, one cycle later for each lower-numbered thread started on the
-same bank in that cycle. A buffer holds two words, and entry ``pc[2]`` holds
-the word at ``pc``. A thread's two buffered
-words therefore sit in different entries, and each entry is written from two
-banks only.
+first), and then prefetches. The prefetch search starts at thread 0 in the
+first cycle after core reset and one thread higher in every later cycle,
+wrapping from the highest thread (7) to 0. It takes the lowest-numbered request
+at or above that thread, and otherwise the lowest-numbered request. A thread
+whose START applies in cycle ``c`` fetches its first word in ``c+1`` and is
+selectable from ``c+3``, one cycle later for each lower-numbered thread started
+on the same bank in that cycle. A buffer holds two words, and entry ``pc[2]``
+holds the word at ``pc``. A thread's two buffered words therefore sit in
+different entries, and each entry is written from two banks only.
 
 Results are forwarded by thread tag from execute, memory and write-back. A
 register-file write and a read of the same entry in one cycle are resolved by
@@ -314,10 +323,13 @@ and TRAP_PC see it in that cycle, and the thread is kept out of S in between.
 
 The table gives the earliest next issue. The buffer adds a limit of its own:
 a word consumed at S in cycle ``t`` is replaced by F1 in ``t+1`` and the
-buffer write at the end of ``t+2``. A single thread running straight-line ALU
-code therefore issues in two of every three cycles. With several threads
-running the other threads fill those cycles, so the pipeline still issues
-every cycle (see Throughput).
+buffer write at the end of ``t+2``. The word of an instruction that keeps its
+thread out of S until E decides it stays buffered until E accepts it in
+``t+3`` (for a divide or a peripheral access, until the E cycle of its second
+issue), so its replacement is fetched in ``t+4`` at the earliest. A single
+thread running straight-line ALU code therefore issues in two of every three
+cycles. With several threads running the other threads fill those cycles, so
+the pipeline still issues every cycle (see Throughput).
 
 Results that finish outside the pipeline are collected by a second issue of
 the same instruction, which writes in the thread's own W slot. The first,
@@ -343,13 +355,15 @@ unless that divide is the first instruction of another woken thread and has
 not yet been collected. To decide this, each thread has a wake-first flag. It
 is set when the thread takes an event, and it is cleared when an instruction
 of the thread leaves E without being refused and without waiting on the
-divider or a peripheral transfer, and by START and STOP. A woken thread's divide
-therefore keeps the flag until its result is collected, and no other woken
-thread can displace it. The displaced owner issues its divide again later and
-the divide restarts from the beginning. The result registers keep a starved
-low-ranked thread under FPP from holding the divider after its divide has
-finished, and the displacement keeps a woken thread's first divide inside the
-event-latency budget.
+divider or a peripheral transfer, by START, and by a STOP of a running or
+sleeping thread. A woken thread's divide therefore keeps the flag until its
+result is collected, and no other woken thread can displace it. The displaced
+owner issues its divide again later and the divide restarts from the
+beginning. The displaced owner can be selected in the next cycle, and its
+divide is refused while the divider is busy. The result registers keep a
+starved low-ranked thread under FPP from holding the divider after its divide
+has finished, and the displacement keeps a woken thread's first divide inside
+the event-latency budget.
 
 Peripheral accesses
 -------------------
@@ -425,10 +439,12 @@ another address.
 Clocks, resets and crossings
 ============================
 
-``clk_core`` (80 MHz) and ``clk_fabric`` (50 MHz) are asynchronous. The host
-slave and the peripheral master are on ``clk_fabric``, and everything else,
-including all macros, is on ``clk_core``. The SRAM clock pins are sinks of the
-``clk_core`` tree, balanced with the flops that capture their data.
+``clk_core`` (80 MHz) and ``clk_fabric`` (50 MHz) are asynchronous.
+``clk_fabric`` must not be faster than ``clk_core``. The cycle figures hold at
+80 and 50 MHz. The host slave and the peripheral master are on ``clk_fabric``,
+and everything else, including all macros, is on ``clk_core``. The SRAM clock
+pins are sinks of the ``clk_core`` tree, balanced with the flops that capture
+their data.
 
 Every crossing is a toggle passed through ``rh_sync`` (two flops), or data
 held stable in the source domain and sampled only after the synchronized
@@ -668,9 +684,9 @@ its second issue and the load's own wait. The same run then wakes two
 top-ranked threads, 4 cycles apart, whose first instructions are both divides.
 The second one's divide is refused and reaches E again 38 cycles after the
 first was accepted, and its CYCLE load follows 42 cycles after that, so the
-limit of this case is 6 + 38 + 42 - 4 = 82 cycles. The run checks that bound
-and prints it as the last ``event_latency_exception_cycles`` figure, so
-sign-off records 82.
+limit, for a second thread that outranks the first, is 6 + 38 + 42 - 4 = 82
+cycles. The run checks that bound and prints it as the last
+``event_latency_exception_cycles`` figure, so sign-off records 82.
 
 Throughput
 ----------

@@ -48,7 +48,7 @@ Liberty with a 10% derate and are estimates.
 | Throughput, eight threads | 1,000 per mille | 1,000 | 1,000 | bench, workload run |
 | Taken branches, six and eight threads spinning | 1,000 per mille | 1,000 | 1,000 | bench, workload run |
 | Event latency, top-ranked thread | 9 cycles at most | 7 | 7 in the bench; 10 for a thread without the hard-real-time flag whose first instruction is a refused load (model only, DR-25) | bench, events run; model unit test |
-| Woken divide behind another woken divide | 82 cycles, the stated exception | 82 | 82 | bench, divide run |
+| Woken divide behind a lower-ranked thread's woken divide | 82 cycles, the stated exception | 82 | 82 | bench, divide run |
 | Line and branch coverage | 90% | 99.6% and 99.3% | 99.75% and 99.55% | sign-off |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 30, 20 | 30, 20 | sign-off |
 | Bench on the synthesized and final netlists | pass | pass | pass (eco-5) | sign-off, clean-7; eco-5 |
