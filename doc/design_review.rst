@@ -8,8 +8,9 @@ the testbench run, flow run or floorplan check that covers it, or the
 reason it is not yet covered. DR-1 to DR-16
 come from the first review, DR-17 to DR-22 from a second review of the
 corrected plan, DR-23 and DR-24 from flow runs, DR-25 to DR-27 from
-working the ECO revision's rule through the base revision's pipeline, and
-DR-28 to DR-34 from flow runs.
+working the ECO revision's rule through the base revision's pipeline,
+DR-28 to DR-34 from flow runs, and DR-35 from working a core reset through
+the host's memory writes.
 
 .. list-table::
    :header-rows: 1
@@ -398,3 +399,18 @@ DR-28 to DR-34 from flow runs.
        nets were routed the long way again and the sign-off read -10.14 ns.
        The cause of the long routes is open.
      - runs eco-4 and eco-5
+   * - DR-35
+     - A core reset asserted in the port cycle of a host write cleared the
+       host-slot flops at once, and those flops also selected the row and
+       data of the data lanes (``host_e_q``) and of the instruction banks
+       (``busy_q``, ``step_q`` and the slave's ``valid_q``). A lane that still
+       sampled its chip select and write enable could write the host's word
+       into another row. The ECO revision's lane select had the same fault
+       through its arbitration flops.
+     - Serious
+     - Every select of a write's row, data or mask comes from flops without
+       reset, copies of the control flops where those need a reset. The
+       reset then clears only chip select and write enable.
+     - ``make check-sram-pins`` on both revisions' RTL: SRAM pins stable
+       between edges while a macro is selected for a write, and a core reset
+       in the port cycle of a host write to each memory; run clean-8

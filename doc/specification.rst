@@ -429,9 +429,14 @@ instruction memory and 813,093 um2 for data memory, 2.333 mm2 in all. Every
 macro input is driven by logic or a tie cell, and every supply pin reaches
 the grid. The clock tree has 12 SRAM sinks, ``clk0`` of all ten macros and
 ``clk1`` of both register-file copies. Only the chip-select and write-enable
-flops of a macro are reset. The flops that drive address and data pins have
-no reset, so an asynchronous reset can never turn a write into a write to
-another address.
+terms of a macro come from flops with a reset. The flops that drive address,
+data and mask pins have no reset, and neither do the flops that select which
+row, data word or mask a write uses. Where such a select is also a control
+flop with a reset (the host slot and the arbitration of data memory), a copy
+without reset that takes the same next state steers the pins. An
+asynchronous reset can therefore clear a write but never move it to another
+address. The row of a read may change while a reset is asserted, since the
+read is discarded.
 
 .. include:: floorplan.rst
 

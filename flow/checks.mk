@@ -2,13 +2,15 @@
 # Each runs from the project root on the newest database of its stage: scan and macro
 # pins on 6_final.odb, else 3_place.odb; clocks on 6_final.odb, else 4_cts.odb; x
 # propagation and size on the synthesized netlist. --db or --netlist in CHECK_ARGS picks another.
+# The SRAM pin check simulates the RTL in rtl/, and --rtl picks another folder.
 CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 CHECKS_PYTHON ?= python3
 CHECKS_OPENROAD = openroad -python -no_splash -exit
 
-.PHONY: checks check-scan check-xprop check-macro-pins check-clocks check-cells check-self-test
+.PHONY: checks check-scan check-xprop check-macro-pins check-clocks check-cells check-sram-pins check-self-test
+.PHONY: eco-check-sram-pins
 
-checks: check-scan check-xprop check-macro-pins check-clocks check-cells
+checks: check-scan check-xprop check-macro-pins check-clocks check-cells check-sram-pins
 
 check-scan:
 	cd $(CHECKS_ROOT) && $(CHECKS_OPENROAD) scripts/scan_shift.py -- $(CHECK_ARGS)
@@ -25,12 +27,21 @@ check-clocks:
 check-cells:
 	cd $(CHECKS_ROOT) && $(CHECKS_PYTHON) scripts/check_cells.py $(CHECK_ARGS)
 
+check-sram-pins:
+	cd $(CHECKS_ROOT) && $(CHECKS_PYTHON) scripts/sram_pins.py $(CHECK_ARGS)
+
+# The ECO revision's RTL, patched afresh
+eco-check-sram-pins: eco-src
+	$(MAKE) --no-print-directory check-sram-pins CHECK_ARGS="--rtl $(ECO_SRC)/rtl --work build/sram_pins/eco"
+
 # SELF-TESTS
-# Every check runs clean first, then on a damaged copy under build/checks, and the
-# target fails unless the clean run passes and the copy fails.
+# Every check runs clean first, then on a damaged copy under build/checks (the SRAM
+# pin check under build/sram_pins), and the target fails unless the clean run passes
+# and the copy fails.
 check-self-test:
 	cd $(CHECKS_ROOT) && $(CHECKS_OPENROAD) scripts/scan_shift.py -- --self-test
 	cd $(CHECKS_ROOT) && $(CHECKS_PYTHON) scripts/xprop.py --self-test
 	cd $(CHECKS_ROOT) && $(CHECKS_OPENROAD) scripts/check_macro_pins.py -- --self-test
 	cd $(CHECKS_ROOT) && $(CHECKS_OPENROAD) scripts/check_clocks.py -- --self-test
 	cd $(CHECKS_ROOT) && $(CHECKS_PYTHON) scripts/check_cells.py --self-test
+	cd $(CHECKS_ROOT) && $(CHECKS_PYTHON) scripts/sram_pins.py --self-test

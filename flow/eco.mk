@@ -77,4 +77,5 @@ eco-checks:
 	$(MAKE) --no-print-directory check-macro-pins CHECK_ARGS="--db $(ECO_CHECK_DB) --work build/checks/eco_macro_pins" || status=1; \
 	$(MAKE) --no-print-directory check-clocks CHECK_ARGS="--db $(ECO_CHECK_DB) --work build/checks/eco_clocks" || status=1; \
 	$(MAKE) --no-print-directory check-cells CHECK_ARGS="--netlist $(ECO_RESULTS)/1_2_yosys.v --work build/checks/eco_cells" || status=1; \
+	$(MAKE) --no-print-directory eco-check-sram-pins || status=1; \
 	exit $$status
