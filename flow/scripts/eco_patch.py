@@ -721,11 +721,28 @@ def slot_at_source(base, base_sim, new, new_sim, library, register, changed, bas
     announcer, announce_inverted = buffer_root(base, announcement)
     inst, _ = base.driver[announcer]
     master, pins = base.insts[inst]
-    if not re.search(r"__nor2_\d+$", master) or announce_inverted:
+    if not re.search(r"__nor[234]_\d+$", master) or announce_inverted:
         print(f"slot: the announcement {announcement} comes from {master}, not a NOR")
         return None
-    print(f"slot: announcement {announcer} = nor2({pins['A']}, {pins['B']}) at {inst}")
+    sides = [side for side in "ABCD" if side in pins]
+    print(f"slot: announcement {announcer} = nor({', '.join(pins[side] for side in sides)}) at {inst}")
 
+    # One input's tree takes the inverse of the new slot and the others a 0, so the
+    # NOR's function becomes the slot. Synthesis may have folded any of the inputs
+    # into other gates, so each is tried in turn, the last first.
+    for slot_side in reversed(sides):
+        found = slot_with_side(base, base_sim, new, new_sim, library, register, changed, base_points, new_points,
+                               bits, target, new_sources, work, prior, reached, select, rounds, share,
+                               announcer, inst, pins, sides, slot_side)
+        if found:
+            return found
+    return None
+
+
+def slot_with_side(base, base_sim, new, new_sim, library, register, changed, base_points, new_points,
+                   bits, target, new_sources, work, prior, reached, select, rounds, share,
+                   announcer, inst, pins, sides, slot_side):
+    print(f"slot: input {slot_side} takes the inverse of the new slot")
     masks = {}
 
     def reach(load_inst, load_pin):
@@ -761,7 +778,8 @@ def slot_at_source(base, base_sim, new, new_sim, library, register, changed, bas
     # slot (input B), in the polarity of its tree.
     cuts = {}                          # (inst, pin) -> (kind, inverted)
     mixed = []
-    for side, kind in (("A", "low"), ("B", "slot_inverse")):
+    for side in sides:
+        kind = "slot_inverse" if side == slot_side else "low"
         root, side_inverted = buffer_root(base, pins[side])
         for load_inst, load_pin, inverted in buffer_loads(base, root):
             if load_inst == inst:
@@ -775,7 +793,7 @@ def slot_at_source(base, base_sim, new, new_sim, library, register, changed, bas
             cuts[(load_inst, load_pin)] = (kind, inverted ^ side_inverted)
     for load_inst, load_pin, inverted in slot_loads:
         cuts[(load_inst, load_pin)] = ("slot", inverted)
-    for net in (announcer, buffer_root(base, pins["A"])[0], buffer_root(base, pins["B"])[0]):
+    for net in [announcer] + [buffer_root(base, pins[side])[0] for side in sides]:
         collapse(base, net, cuts)
     if mixed:
         print(f"slot: {len(mixed)} inputs also reach other endpoints and keep their nets: {', '.join(mixed)}")
@@ -1012,6 +1030,88 @@ def slot_at_source(base, base_sim, new, new_sim, library, register, changed, bas
     return substitutions, checking & set(changed), values, supports, register_gate
 
 
+def select_at_source(base, base_sim, new, new_sim, library, register, changed, base_points, new_points,
+                     bits, target, new_sources, work, prior):
+    """Every load of a select register, through its buffers, takes one net of the
+    new netlist, found by function and proved on every endpoint behind it."""
+    if (register, "D") not in base_points:
+        print(f"select: no register {register} in the database")
+        return None
+    select_cell = base_points[(register, "D")][0]
+    select_cuts = {}
+    select_mask = 0
+    masks = {}
+    for load_inst, load_pin, inverted in buffer_loads(base, base.insts[select_cell][1]["Q"]):
+        if load_inst != "" and base_sim.is_state(base.insts[load_inst][0]) and load_pin in SCAN_PINS:
+            continue
+        if load_inst == "" or base_sim.is_state(base.insts[load_inst][0]):
+            print(f"select: {register} reaches {load_inst or 'port'}/{load_pin} directly")
+            return None
+        select_cuts[(load_inst, load_pin)] = inverted
+        load_master, load_pins = base.insts[load_inst]
+        for out_pin in library[load_master]["functions"]:
+            out = load_pins.get(out_pin)
+            if out is not None:
+                if out not in masks:
+                    masks.update(reach_masks(base, base_sim, [out], bits))
+                select_mask |= masks[out]
+    if select_mask & 1:
+        print(f"select: {register} reaches an output port")
+        return None
+    points = {point for point in base_points if bits.get((base_points[point][0], point[1]), 0) & select_mask}
+    print(f"select: {register}, {len(select_cuts)} inputs, {len(points & set(changed))} changed and "
+          f"{len(points - set(changed))} unchanged endpoints behind them")
+    region = []
+    for load_inst, _ in select_cuts:
+        region.append(load_inst)
+        load_master, load_pins = base.insts[load_inst]
+        for out_pin in library[load_master]["functions"]:
+            if load_pins.get(out_pin) is not None:
+                region += fanout_region(base, base_sim, load_pins[out_pin])[0]
+    region = topological(base, base_sim, list(dict.fromkeys(region)))
+    cone = set()
+    frontier = [new_points[point][1] for point in points & set(changed)]
+    while frontier:
+        net = frontier.pop()
+        if net in cone or net is None or net.startswith("'"):
+            continue
+        cone.add(net)
+        driver, _ = new.driver.get(net, ("", ""))
+        if driver == "" or new_sim.is_state(new.insts[driver][0]):
+            continue
+        driver_master, driver_pins = new.insts[driver]
+        frontier.extend(driver_pins.get(p) for p, (d, _) in library[driver_master]["pins"].items() if d == "input")
+    candidates = sorted((net for net in cone if new_sim.support(net) & new_sources),
+                        key=lambda net: (bin(new_sim.support(net)).count("1"), net))[:400]
+    for net in candidates:
+        for flip in (False, True):
+            value = new_sim.value(net)
+            value = ~value & MASK if flip else value
+            forced = {pin: ((~value & MASK) if inverted else value, new_sim.support(net))
+                      for pin, inverted in select_cuts.items()}
+            values, supports = resimulate(base, base_sim, region, tuple(forced), forced)
+            if any((values.get(base_points[point][1], base_sim.value(base_points[point][1])),
+                    supports.get(base_points[point][1], base_sim.support(base_points[point][1])) & new_sources)
+                   != target[f"{base_points[point][0]}/{point[1]}"] for point in points):
+                continue
+            substitutions = []
+            for inverted in sorted(set(select_cuts.values())):
+                group = tuple(sorted(pin for pin, entry in select_cuts.items() if entry == inverted))
+                substitutions.append((group, (net, flip ^ inverted)))
+            pairs = [(base_points[point][1], new_points[point][1]) for point in sorted(points)]
+            started = time.monotonic()
+            proved, _ = prove(base, base_sim, new, new_sim, pairs, prior + substitutions,
+                              os.path.join(work, f"select_{len(prior)}_{net}_{int(flip)}"))
+            print(f"select: {'~' if flip else ''}{net}, proof of {len(pairs)} endpoints "
+                  f"{'passed' if proved else 'failed'} in {time.monotonic() - started:.0f} s", flush=True)
+            if proved:
+                for group, (chosen, inverted) in substitutions:
+                    print(f"select: {describe(group)} take {'the inverse of ' if inverted else ''}{chosen}")
+                return substitutions, points & set(changed), values, supports
+    print(f"select: no net of the new netlist gives the endpoints behind {register} their function")
+    return None
+
+
 def describe(cut):
     return ", ".join(f"{inst}/{pin}" for inst, pin in cut)
 
@@ -1032,6 +1132,8 @@ def main():
     parser.add_argument("--misses", type=int, default=20, help="cuts tried for one set of endpoints")
     parser.add_argument("--slot", default="u_lsu.host_d_q", help="register of the host slot announcement, or empty")
     parser.add_argument("--select", default="u_lsu.host_e_q", help="register read only through the arbiter's select")
+    parser.add_argument("--row-select", default="u_lsu.host_select_q",
+                        help="register read only through the select of the lane row and data, or empty")
     parser.add_argument("--minutes", type=float, default=10, help="time for the search of substitutions")
     options = parser.parse_args(arguments)
     sys.setrecursionlimit(100000)
@@ -1045,6 +1147,36 @@ def main():
     base_sim = Simulation(base, library)
     new_sim = Simulation(new, library)
     print(f"base {len(base.insts)} cells, new netlist {len(new.insts)} cells")
+
+    # RENAMED REGISTERS
+    # Synthesis keeps one name for registers of one function (m_thread,
+    # redirect_thread and trap_thread all take e_thread), and the name kept can
+    # differ between the two netlists. A database register that the new netlist
+    # lacks takes the name of a new-only register whose D input has the same
+    # signature.
+    base_keys = {register_key(name): name for name, (master, _) in base.insts.items() if base_sim.is_state(master)}
+    new_keys = {register_key(name): name for name, (master, _) in new.insts.items() if new_sim.is_state(master)}
+    by_input = defaultdict(list)
+    for key in sorted(set(new_keys) - set(base_keys)):
+        net = new.insts[new_keys[key]][1].get("D")
+        if net is not None:
+            by_input[(new_sim.value(net), new.insts[new_keys[key]][0].replace("sdf", "df"))].append(key)
+    renamed = {}
+    for key in sorted(set(base_keys) - set(new_keys)):
+        master, pins = base.insts[base_keys[key]]
+        if pins.get("D") is None or "dlclkp" in master:
+            continue
+        match = by_input.get((base_sim.value(pins["D"]), master.replace("sdf", "df")))
+        if match:
+            renamed[new_keys[match.pop(0)]] = base_keys[key]
+    if renamed:
+        for old_name, base_name in sorted(renamed.items()):
+            print(f"renamed register {old_name} as {base_name}")
+            new.insts[base_name] = new.insts.pop(old_name)
+        new.driver.clear()
+        new.loads.clear()
+        new.index(library)
+        new_sim = Simulation(new, library)
 
     # CHANGED ENDPOINTS
     base_points = endpoints(base, library)
@@ -1280,6 +1412,17 @@ def main():
                 remaining -= fixes
                 slot_taken = True
                 slot_tried = len(substitutions)
+                if options.row_select:
+                    row = select_at_source(base, base_sim, new, new_sim, library, options.row_select, changed,
+                                           base_points, new_points, bits, target, new_sources, options.work,
+                                           list(substitutions))
+                    if row:
+                        row_substitutions, fixes, values, supports = row
+                        substitutions += row_substitutions
+                        patch.excluded.update(values)
+                        base_sim.values.update(values)
+                        base_sim.supports.update(supports)
+                        remaining -= fixes
                 continue
         best = None
         remaining_mask = 0
