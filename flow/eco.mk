@@ -8,7 +8,7 @@ ECO_RESULTS = $(ECO_WORK)/results/sky130hd/railhead/base
 ECO_BASE_DB = $(RESULTS)/6_final.odb
 ECO_BASE_SDC = $(basename $(ECO_BASE_DB)).sdc
 ECO_RTL_FILES = $(patsubst $(PROJECT_ROOT)/rtl/%,$(PROJECT_ROOT)/$(ECO_SRC)/rtl/%,$(RTL_FILES))
-ECO_CORES = 8
+ECO_CORES = 12
 
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
