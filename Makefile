@@ -238,3 +238,4 @@ include flow/checks.mk
 include flow/eco_function.mk
 include flow/views.mk
 include flow/eco.mk
+include flow/notes.mk
