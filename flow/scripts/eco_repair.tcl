@@ -80,6 +80,8 @@ foreach inst [$block getInsts] {
   }
 }
 log_cmd remove_fillers
+source $::env(RAILHEAD_FLOW_DIR)/scripts/eco_guides.tcl
+set boxed [eco_drop_box_guides]
 log_cmd global_route -start_incremental
 log_cmd estimate_parasitics -placement
 read_extraction $input
@@ -342,7 +344,7 @@ puts "Fillers put back: $restored, displaced: $displaced"
 check_placement -verbose
 
 # STALE WIRES
-set unrouted 0
+set unrouted {}
 foreach net [signal_nets $block] {
   set name [$net getName]
   if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} {
@@ -352,12 +354,19 @@ foreach net [signal_nets $block] {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  incr unrouted
+  lappend unrouted $net
 }
-puts "Nets to route after repair: $unrouted"
+puts "Nets to route after repair: [llength $unrouted]"
 
 log_cmd global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/$::env(ECO_REPAIR_OUTPUT)_congestion.rpt
+eco_box_guides $unrouted
+set bare [lmap name $boxed {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [$net getGuides]] > 0} continue
+  set net
+}]
+eco_box_guides $bare 1
 
 write_db $::env(RESULTS_DIR)/$::env(ECO_REPAIR_OUTPUT).odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(ECO_REPAIR_OUTPUT).sdc

@@ -616,6 +616,8 @@ check_placement -verbose
 if {$routed} {
   log_cmd global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+  source $::env(RAILHEAD_FLOW_DIR)/scripts/eco_guides.tcl
+  eco_box_guides [lmap name $changed_nets {$block findNet $name}]
 }
 
 write_db $::env(RESULTS_DIR)/eco_patch.odb
