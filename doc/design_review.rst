@@ -394,11 +394,16 @@ the host's memory writes.
        repair nets with pin boxes up to 610 um wide came out 4.1 to 4.4 mm
        long, and setup fell from -1.24 ns after the repair to -5.83 ns at ss.
      - Serious
-     - None that holds yet. A second repair on the routed and extracted
-       database (eco-5) took the ECO's paths from -10.77 to -2.19 ns, but its
-       nets were routed the long way again and the sign-off read -10.14 ns.
-       The cause of the long routes is open.
-     - runs eco-4 and eco-5
+     - The incremental global route sees the hub channels full and goes
+       round the macros (58 of 206 ECO nets on clean-8's routed database). A
+       net whose guides exceed three times its pin box plus 300 um gets one
+       guide per layer over its pin box, and the detailed router finds its
+       way through. The same detour left a base clock leaf net 1,765 um long
+       for a 175 x 156 um pin box in clean-8, which the base flow does not
+       yet mend.
+     - runs eco-4 and eco-5 (the fault), eco-6 (first ECO route with box
+       guides: no ECO wire over three times its pin box); the repair and
+       sign-off with box guides have not run
    * - DR-35
      - A core reset asserted in the port cycle of a host write cleared the
        host-slot flops at once, and those flops also selected the row and

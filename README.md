@@ -8,18 +8,17 @@ percentage. Threads wake on 32 event inputs and sleep on WFI. The host loads cod
 and sets up threads through an AHB-Lite slave, and threads reach peripherals
 through an AHB-Lite master. The block is implemented flat on sky130hd at 80 MHz
 with ten SRAM macros. **Neither revision is signed off.** The base revision's
-last full build (clean-7, commit `28946be`) ends SIGNOFF FAIL: routing,
-antennas, DRC, LVS, setup slack, one clock pin's slew and slew and
-capacitance are open, and the record check failed against the previous
-record. Its clock tree keeps every gate beside its registers, the logic
-checks (equivalence, RTL, structure, crossings) pass, and port registers lie
-within 0.30 ns of their mean. The ECO revision has passed its function
-sign-off, and on clean-5's final database its stage passes equivalence,
-frozen placement and the cell goal (102 of 150, eco-5), but setup misses by
-10.14 ns at ss, since the ECO's routes take some of its nets the long way.
-Release 1.0 has not been made.
+last full build (clean-8, commit `8194270`) ends SIGNOFF FAIL: routing,
+antennas, DRC, LVS, setup slack, clock-pin slew and slew and capacitance are
+open, and the record check failed against clean-7's record (`--record` on the
+same build then gave SIGNOFF OPEN). The logic checks (equivalence, RTL,
+structure, crossings) pass, port registers lie within 0.34 ns of their mean,
+and a core reset can no longer move the row of an SRAM write (DR-35). The ECO
+revision has passed its function sign-off; its stage has not been signed off
+since eco-5 (setup -10.14 ns at ss on clean-5's database), and the long routes
+behind that miss now get box guides (eco-6). Release 1.0 has not been made.
 
-![Routed base revision with fill, run clean-7](runs/layout.png)
+![Routed base revision with fill, run clean-8](runs/layout.png)
 
 ## Revisions
 
@@ -35,12 +34,13 @@ Release 1.0 has not been made.
 
 ## Targets and results
 
-Base figures come from clean-7, `make signoff` in a fresh clone with an empty
-build folder on commit `28946be` (runs/clean-7.rst), unless the last column
-names another run. `runs/signoff.csv` is recorded from clean-7. ECO function figures come from `make eco-function` on commit
-`4d987f2`, and its database figures from eco-5 (the ECO stage on clean-5's
-final database; the ECO part of clean-7 had not ended when these figures
-were written). Timing, power and IR drop rest on the SRAMs' typical-only
+Base figures come from clean-8, `make signoff` in a fresh clone with an empty
+build folder on commit `8194270` (runs/clean-8.rst), unless the last column
+names another run. `runs/signoff.csv` is recorded from clean-8. ECO function
+figures come from `make eco-function` on commit `4d987f2` (bench and design
+again on `c39eaaa`), and its database figures from eco-5 (the ECO stage on
+clean-5's final database, before the ECO RTL took its copies without reset;
+the ECO part of clean-8 had not ended when these figures were written). Timing, power and IR drop rest on the SRAMs' typical-only
 Liberty with a 10% derate and are estimates.
 
 | Target (specification) | Limit | Base, `railhead` | ECO, `railhead_eco` | Run |
@@ -51,31 +51,34 @@ Liberty with a 10% derate and are estimates.
 | Woken divide behind a lower-ranked thread's woken divide | 82 cycles, the stated exception | 82 | 82 | bench, divide run |
 | Line and branch coverage | 90% | 99.6% and 99.3% | 99.75% and 99.55% | sign-off |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 30, 20 | 30, 20 | sign-off |
-| Bench on the synthesized and final netlists | pass | pass | pass (eco-5) | sign-off, clean-7; eco-5 |
-| Equivalence, final netlist to synthesis and RTL | pass | pass | pass (6 of 6) | sign-off, clean-7; eco-5 |
-| Core clock, 12.5 ns at ss with OCV | setup slack 0 or more | -0.756 ns extracted, 30 endpoints (clean-5 -0.50 ns on 94) | -10.14 ns, 832 endpoints | clean-7, eco-5 |
-| Hold at every corner | 0 or more | +0.341 ns at ss, +0.141 ns at tt, +0.047 ns at ff | +0.037 ns at ff | clean-7, eco-5 |
-| Registers on port paths | within 0.5 ns (clk_core), 0.6 ns (clk_fabric) of the mean | 0.30 ns (clean-5 0.97 and 0.72) | 0.97 ns (clean-5's tree) | clean-7, eco-5 |
-| Clock pin slew at tt | 150 ps | 154 ps on 1 pin (clean-5 218 on 60) | 221 ps (clean-5's tree) | clean-7, eco-5 |
-| Slew and capacitance at every corner | Liberty and 0.75 ns | 415 slew and 26 capacitance misses at ss | 783 and 45 at ss | clean-7, eco-5 |
-| Port budgets, SDC, constraints and exceptions | as locked | pass | pass | sign-off, clean-7; eco-5 |
-| Routing on met1 to met4, zero DRC | 0 | 999 router violations after forty iterations, 944 in the sign-off's check, 233 in the DRC deck; global-route overflow 260 after the tree (clean-6 594 and 159) | 707 in the sign-off's check, 171 in the DRC deck | clean-7, eco-5 |
-| Every macro pin connected | all inputs on routed nets | 0 faults | not run | `scripts/check_macro_pins.py`, clean-7 |
-| Antennas | 0 | 144 nets (clean-5 164) | 155 nets | clean-7, eco-5 |
-| LVS | clean | 59 shorts (clean-5 64) | 47 shorts | clean-7, eco-5 |
-| Utilization (plan's definition) | 45% routed | 41.3% (369,813 um2 of cells over 0.896 mm2) | not read | clean-7 |
-| Outline | 3.5:1, die at most 3,609,500 um2 | die 3,519.92 x 1,025.44 um (3,609,467 um2), core 3.49:1 | same outline | clean-7 |
-| Static IR drop per rail | 3% | 0.81% at 86.0 mW on the workload | 0.77% at 82.8 mW | clean-7, eco-5 |
-| Synthesized cells | about 38,000 planned, 76,000 ceiling | 35,414 (32,489 logic) | 35,475 in a flat synthesis of the patched RTL (4 more flops) | clean-7; synthesis of the ECO RTL |
-| ECO cells added or moved | 150 at most | n/a | 102 added, 9 base cells resized, none moved or removed, `frozen` passes (eco-5; eco-4 moved 18) | eco-5 |
-| Scan | 8 chains | 7 of 587 or 588 on clk_core, 1 of 206 on clk_fabric, flushed | not run | `scripts/scan_shift.py`, clean-7 |
+| Bench on the synthesized and final netlists | pass | pass | pass (eco-5) | sign-off, clean-8; eco-5 |
+| Equivalence, final netlist to synthesis and RTL | pass | pass | pass (6 of 6) | sign-off, clean-8; eco-5 |
+| Core clock, 12.5 ns at ss with OCV | setup slack 0 or more | -0.963 ns extracted, 65 endpoints (clean-7 -0.756 ns on 30) | -10.14 ns, 832 endpoints | clean-8, eco-5 |
+| Hold at every corner | 0 or more | +0.300 ns at ss, +0.131 ns at tt, +0.055 ns at ff | +0.037 ns at ff | clean-8, eco-5 |
+| Registers on port paths | within 0.5 ns (clk_core), 0.6 ns (clk_fabric) of the mean | 0.33 and 0.34 ns | 0.97 ns (clean-5's tree) | clean-8, eco-5 |
+| Clock pin slew at tt | 150 ps | 585 ps on 8 pins, one leaf net routed 1,765 um for a 175 x 156 um pin box (clean-7 154 ps on 1) | 221 ps (clean-5's tree) | clean-8, eco-5 |
+| Slew and capacitance at every corner | Liberty and 0.75 ns | 389 slew and 19 capacitance misses at ss | 783 and 45 at ss | clean-8, eco-5 |
+| Port budgets, SDC, constraints and exceptions | as locked | pass | pass | sign-off, clean-8; eco-5 |
+| Routing on met1 to met4, zero DRC | 0 | 799 router violations after forty iterations, 774 in the sign-off's check, 179 in the DRC deck; first global route's overflow 698 (clean-7 944 and 233) | 707 in the sign-off's check, 171 in the DRC deck | clean-8, eco-5 |
+| Every macro pin connected | all inputs on routed nets | 0 faults | not run | `scripts/check_macro_pins.py`, clean-8 |
+| Antennas | 0 | 137 nets (clean-7 144) | 155 nets | clean-8, eco-5 |
+| LVS | clean | 57 shorts and 191 wires at an instruction bank's inner met1 (clean-7 59 shorts) | 47 shorts | clean-8, eco-5 |
+| Utilization (plan's definition) | 45% routed | 41.1% (368,650 um2 of cells over 0.896 mm2) | not read | clean-8 |
+| Outline | 3.5:1, die at most 3,609,500 um2 | die 3,519.92 x 1,025.44 um (3,609,467 um2), core 3.49:1 | same outline | clean-8 |
+| Static IR drop per rail | 3% | 0.80% at 85.2 mW on the workload | 0.77% at 82.8 mW | clean-8, eco-5 |
+| Synthesized cells | about 38,000 planned, 76,000 ceiling | 35,824 (32,884 logic) | 35,597 in the flow's synthesis of the patched RTL (18 more flops) | clean-8; synthesis of the ECO RTL |
+| ECO cells added or moved | 150 at most | n/a | 102 added, 9 base cells resized, none moved or removed, `frozen` passes (eco-5); the patch on clean-8's database now adds 93 before repair (eco-6) | eco-5, eco-6 |
+| Scan | 8 chains | 7 of 587 or 588 on clk_core, 1 of 206 on clk_fabric, flushed | not run | `scripts/scan_shift.py`, clean-8 |
+| SRAM row, data and mask pins stable under a core reset during a write | no change between edges | pass | pass | `scripts/sram_pins.py` on both revisions' RTL (fails on `656eb1b`) |
 
 ## Status
 
 Closed:
 
 - RTL of every unit at THREADS = 8, with the specification, interface and
-  review table in `doc/`. The RTL is frozen at commit `1ac7907`.
+  review table in `doc/`. The RTL was frozen at commit `1ac7907` and changed
+  once since, in `8194270`, so that the selects of an SRAM write's row and
+  data come from flops without reset (DR-35).
 - The self-checking testbench (twelve runs from the reference model's scripts),
   with coverage and mutants in CI for both revisions.
 - Constraints for `func` and `shift`, the sign-off configuration, and the flow
@@ -86,54 +89,64 @@ Closed:
 - `make signoff` from a fresh clone in an empty environment builds the block
   to GDS in one run of 3 h 44 min and runs the sign-off and the project's
   checks (clean-3); clean-5 repeated it bit for bit through placement and in
-  the router's counts. clean-7 ran the same way with the current tree in
-  4 h 21 min to GDS. Hold passes at every corner since the flow times the
-  typical corner too.
+  the router's counts. clean-8 ran the same way on this 15-core machine in
+  3 h 0 min to GDS, with twelve threads for routing. Hold passes at every
+  corner since the flow times the typical corner too.
 - The clock tree keeps every clock gate beside its registers, on a site of its
   own, and balances the branches by delay cells; the tree stage stops on any
-  clock pin without a net (DR-33). Port registers lie within 0.30 ns of their
+  clock pin without a net (DR-33). Port registers lie within 0.34 ns of their
   mean, every SRAM read port is clocked ahead of its capture flops, and the
-  logic checks pass (clean-7).
+  logic checks pass (clean-8).
+- A core reset clears only the chip select and write enable of an SRAM
+  write. `scripts/sram_pins.py` (`make check-sram-pins`, in CI for both
+  revisions) fails on the RTL of `656eb1b` and passes on both revisions now.
 - The ECO revision's rule, RTL, model and bench patches, and its function
   sign-off (lock, design, bench, coverage, mutants) in CI.
 - Hand-off views: `make views` writes GDS, abstract LEF, Liberty at ss and ff,
   netlists, SPEF at three corners and the SDC of each mode, and `make
   views-check` reads them back (views-1 on repair-3; views-2 on clean-3; 0 of
-  74 checks failed on clean-7).
-- Integration notes for the chip team (doc/integration.rst).
+  74 checks failed on clean-8).
+- Integration notes for the chip team (doc/integration.rst), generated by
+  `make integration-notes RUN=clean-8` from clean-8's final database and
+  sign-off reports. They describe the base revision only.
 
 Open (each stands in `signoff/pending`):
 
-- Routing is not clean: 999 router violations after forty iterations in four
-  runs of ten, 944 in the sign-off's check (clean-7; clean-6 with the same
-  tree 594), met1 shorts and spacing at cell pins in the hub columns and the
-  arbiter region. DRC (233) and LVS (59 shorts) follow from them. Each run of
-  the router starts its schedule again, so its later rounds never run; one run
-  of the schedule (clean-4) slowed to 19 to over 27 minutes a round from the
-  tenth and could not end within a session. After the tree the global route
-  leaves 260 overflow, most of it beside the east instruction banks. Pinning
-  SRAM pin cells and padding pin-dense cells (place-19) routed far worse
-  (clean-4) and is not used.
-- Setup -0.756 ns at ss (30 endpoints), worst into the enable of a clock gate
-  cloned 800 um from its enable logic, whose clock arrives about 1.5 ns ahead
-  of its registers. A setup margin for the repair after global routing did
-  not help, because legalization then moved a repair buffer 170 um.
-- One clock pin at 154 ps of slew at tt against 150 (clean-7).
-- 144 nets break the antenna rule, most on long nets into SRAM inputs; 415 slew
-  and 26 capacitance misses at ss.
-- Utilization is 41.3% against the 45% from which the plan derives the
+- Routing is not clean: 799 router violations after forty iterations in four
+  runs of ten, 774 in the sign-off's check (clean-8; clean-7 944), met1
+  shorts and spacing at cell pins in the hub columns, at the west edge of an
+  instruction bank and in the arbiter region. DRC (179) and LVS (57 shorts,
+  and 191 wires at that bank's inner met1) follow from them. Each run of the
+  router starts its schedule again, so its later rounds never run; one run of
+  the schedule (clean-4) slowed to 19 to over 27 minutes a round from the
+  tenth and could not end within a session. The first global route reports
+  698 overflow. Pinning SRAM pin cells and padding pin-dense cells (place-19)
+  routed far worse (clean-4) and is not used.
+- Setup -0.963 ns at ss (65 endpoints), worst into the enable of a clock gate
+  whose clock arrives ahead of its registers. The repair after global routing
+  now ends at +0.02 ns, but the routed database reads 0.85 ns worse before
+  the routed repair, which only sizes cells.
+- Clock-pin slew 585 ps at tt on 8 pins against 150: a leaf net of the data
+  lanes' read clock was routed 1,765 um for a 175 x 156 um pin box, the
+  detour of DR-34 on a base net.
+- 137 nets break the antenna rule, most on long nets into SRAM inputs; 389
+  slew and 19 capacitance misses at ss.
+- Utilization is 41.1% against the 45% from which the plan derives the
   outline; the macro stacks fix the outline.
-- The ECO revision's physical sign-off: its stage (`make eco`) patches at the
-  source of the host announcement and the arbiter select, clones the select
-  gate into the arbiter region and repairs twice from extracted parasitics.
-  On clean-5's final database (eco-5) equivalence, frozen placement and the
-  cell goal pass, but the ECO's incremental routes take 18 of its nets 1.8 to
-  5.0 mm for pin boxes of 0.16 to 0.67 mm, and setup misses by 10.14 ns at ss
-  (DR-34, cause not found). The hard-real-time flag bank lies 580 um from the
-  ECO's cells, so DR-14's fix does not hold. The ECO's views and `signoff run
-  --release` of the ECO revision have not run. In the ECO revision a thread
-  without the hard-real-time flag can take 10 cycles to its first handler
-  instruction when that is a data-memory load refused for the host (DR-25).
+- The ECO revision's physical sign-off. Its RTL now selects the lane row and
+  data from copies without reset, and its stage (`make eco`) patches at the
+  source of the host announcement, the arbiter select and the row select (18
+  registers and 75 gates on clean-8's database) and repairs twice from
+  extracted parasitics. The incremental global route took 58 of its 206 nets
+  around the macros; with box guides over their pins the first detailed route
+  left no ECO wire over three times its pin box (eco-6, DR-34). The repair,
+  finish and sign-off have not run with that change; the last ECO sign-off
+  (eco-5) missed setup by 10.14 ns at ss. The hard-real-time flag bank lies
+  580 um from the ECO's cells, so DR-14's fix does not hold. The ECO's views,
+  its integration notes and `signoff run --release` of either revision have
+  not run. In the ECO revision a thread without the hard-real-time flag can
+  take 10 cycles to its first handler instruction when that is a data-memory
+  load refused for the host (DR-25).
 - The locked limits file of the ECO revision has no `[frozen]` table and no
   150-cell limit, so both stand in `signoff/railhead_eco.toml`; its `except`
   list is empty until the stage's final run names the cells that move.
@@ -157,7 +170,8 @@ It runs `signoff run signoff/railhead.toml --only lock,design,bench,coverage,mut
 the same checks of the ECO revision (`make eco-function`),
 the flow through global placement (`make ci-flow`), `signoff run
 signoff/railhead.toml --early` on the placed database, and
-`scripts/check_floorplan.py` with its self-test. `make place`, `make cts`,
+`scripts/check_floorplan.py` with its self-test, and `scripts/sram_pins.py`
+on the RTL of both revisions, with its self-test. `make place`, `make cts`,
 `make route`, `make repair` and `make gds` run the flow stage by stage (the
 repair stage runs ten more iterations of detailed routing on the routed
 database, repairs timing from its extracted parasitics, which `ROUTED_REPAIR=0`
@@ -170,6 +184,8 @@ the routing stage's settings and tables its overflow by region. `make views` bui
 (`REVISION=railhead` or `railhead_eco`) into `build/handoff/`, and `make
 views-check` reads them back; `make signoff` runs both after the sign-off.
 `make density-map` draws density, pin density and router violations by tile.
+`make integration-notes RUN=NAME` writes doc/integration.rst from its template
+and a run's final database and sign-off reports.
 
 ## Layout of the repository
 
