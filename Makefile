@@ -70,7 +70,7 @@ SECTIONS_cts = CLOCK_TREE
 INPUTS_route = flow/scripts/global_route.tcl flow/scripts/pre_global_route.tcl flow/scripts/antennas.tcl
 SECTIONS_route = ROUTING
 CORES_route = ROUTE_CORES=$(ROUTE_CORES)
-INPUTS_repair = flow/scripts/eco_route.tcl flow/scripts/routed_repair.tcl flow/scripts/route_more.tcl flow/scripts/antenna_diodes.tcl
+INPUTS_repair = flow/scripts/eco_route.tcl flow/scripts/routed_repair.tcl flow/scripts/route_more.tcl flow/scripts/antenna_diodes.tcl flow/scripts/long_nets.tcl flow/scripts/long_nets.py
 SECTIONS_repair =
 CORES_repair = ROUTE_CORES=$(ROUTE_CORES) ROUTED_REPAIR=$(ROUTED_REPAIR)
 INPUTS_final =
@@ -129,7 +129,8 @@ $(STAMPS)/route.done: $(STAMPS)/route.inputs $(STAMPS)/cts.done
 
 # The repair stage goes on with detailed routing on the routed database, then
 # mends timing from its extracted parasitics where ROUTED_REPAIR = 1, and puts
-# diodes on the nets that break an antenna rule. 5_route.odb is first restored
+# diodes on the nets that break an antenna rule. Nets routed the long way are
+# then routed again in guides over their pins. 5_route.odb is first restored
 # from the detailed route, so a rerun never repairs its own result, and the
 # finish stage reads the repaired one.
 RESULTS = $(WORK)/results/sky130hd/railhead/base
@@ -147,8 +148,11 @@ endif
 	  ANTENNA_INPUT=$(ANTENNA_INPUT)
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_4_diodes_route \
 	  ECO_ROUTE_INPUT=5_4_diodes_placed ECO_ROUTE_OUTPUT=5_4_diodes
-	cp $(RESULTS)/5_4_diodes.odb $(RESULTS)/5_route.odb
-	cp $(RESULTS)/5_4_diodes.sdc $(RESULTS)/5_route.sdc
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/long_nets.tcl RUN_LOG_NAME_STEM=5_4_long LONG_NETS_INPUT=5_4_diodes
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_4_long_route \
+	  ECO_ROUTE_INPUT=5_4_long_placed ECO_ROUTE_OUTPUT=5_4_long
+	cp $(RESULTS)/5_4_long.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_4_long.sdc $(RESULTS)/5_route.sdc
 	touch $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.inputs $(STAMPS)/repair.done

@@ -105,7 +105,10 @@ Diagnosis
 - Clock slew. ``clknet_1_0__leaf_u_lsu.lane_clk`` (a clkbuf_16 into eight
   of the read-data registers ``u_lsu.host_rdata``) has its pins within 175 x
   156 um but 1,765 um of wire: the net was routed the long way, as DR-34
-  describes for the ECO's nets. clean-7 had none such on a clock net.
+  describes for the ECO's nets. In the final database 11 nets have wires over
+  three times their pin box plus 300 um, this one and
+  ``clk_core_trunk_317353`` (2,467 um for 463 um) among them, and 106 have
+  guides that long.
 - LVS. The 191 faults lie on the west edge of an instruction bank at x =
   1,343 um, where the router check also reports met3 and met4 shorts of
   ``clk_core_trunk_417354`` and ``d_pc[2]`` with the bank.

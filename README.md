@@ -128,7 +128,10 @@ Open (each stands in `signoff/pending`):
   the routed repair, which only sizes cells.
 - Clock-pin slew 585 ps at tt on 8 pins against 150: a leaf net of the data
   lanes' read clock was routed 1,765 um for a 175 x 156 um pin box, the
-  detour of DR-34 on a base net.
+  detour of DR-34 on a base net. The repair stage now ends by routing such
+  nets again in guides over their pins; on a copy of clean-8's database that
+  gave setup -0.413 ns and one clock pin at 158.8 ps (longnets-1), but no
+  `make signoff` has run with it yet.
 - 137 nets break the antenna rule, most on long nets into SRAM inputs; 389
   slew and 19 capacitance misses at ss.
 - Utilization is 41.1% against the 45% from which the plan derives the
