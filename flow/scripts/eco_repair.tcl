@@ -217,6 +217,7 @@ proc keep_base_in_place {block masters eco_cells} {
   foreach inst $eco_cells {
     dict set eco_set $inst 1
   }
+  set rows [lmap row [$block getRows] {$row getBBox}]
   set reverted 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -225,6 +226,22 @@ proc keep_base_in_place {block masters eco_cells} {
       continue
     }
     set box [$inst getBBox]
+
+    # A wider master can run past the end of its row (place14564 on clean-8's
+    # database, DPL-0033), which the placement check refuses.
+    set in_row 0
+    foreach row $rows {
+      if {[$box xMin] >= [$row xMin] && [$box xMax] <= [$row xMax] &&
+          [$box yMin] >= [$row yMin] && [$box yMin] < [$row yMax]} {
+        set in_row 1
+        break
+      }
+    }
+    if {!$in_row} {
+      $inst swapMaster [$db findMaster [dict get $masters $name]]
+      incr reverted
+      continue
+    }
     foreach other [$block getInsts] {
       # New cells are legalized round the base cells later
       if {$other eq $inst || ![$other isPlaced] || ![dict exists $masters [$other getName]] ||
