@@ -142,9 +142,12 @@ Open (each stands in `signoff/pending`):
   registers and 75 gates on clean-8's database) and repairs twice from
   extracted parasitics. The incremental global route took 58 of its 206 nets
   around the macros; with box guides over their pins the first detailed route
-  left no ECO wire over three times its pin box (eco-6, DR-34). The repair,
-  finish and sign-off have not run with that change; the last ECO sign-off
-  (eco-5) missed setup by 10.14 ns at ss. The hard-real-time flag bank lies
+  left no ECO wire over three times its pin box (eco-6, DR-34). In clean-8's
+  own ECO part the first repair took the ECO's paths from -18.97 to -2.53 ns
+  at ss and then stopped on a resized base cell past its row's end, which
+  `a04417c` mends (eco-7). The later routes, finish and sign-off have not run
+  with these changes; the last ECO sign-off (eco-5) missed setup by 10.14 ns
+  at ss. The hard-real-time flag bank lies
   580 um from the ECO's cells, so DR-14's fix does not hold. The ECO's views,
   its integration notes and `signoff run --release` of either revision have
   not run. In the ECO revision a thread without the hard-real-time flag can
