@@ -239,13 +239,20 @@ reason = "the peripheral master makes single, non-locked, privileged data transf
 
 # FROZEN
 # The ECO is a stage on the base revision's final database. Its new registers join
-# existing clock leaves, so the tree gains four sinks, and the gates that it leaves
+# existing clock leaves, so the tree gains their sinks, and the gates that it leaves
 # without loads are removed.
 [frozen]
 start = "$base/results/sky130hd/railhead/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_lsu.host_wait_q*", "u_lsu.starve_q*"]
-reason = "the ECO's four new registers join an existing clk_core leaf, so the tree gains four sinks"
+except = [
+  "u_lsu.host_wait_q*", "u_lsu.starve_q*",
+  "u_lsu.host_wait_copy_q*", "u_lsu.starve_copy_q*", "u_lsu.hrt_copy_q*",
+  "u_execute.e_valid_copy_q*", "u_host_regs.aborted_copy_q*",
+  "_31044_", "_33828_",
+  "place13988", "place15777", "place15778", "place15779", "place15780", "place15781",
+  "place15811", "place15812", "place16125", "place16127", "place16128",
+]
+reason = "the ECO's 18 new registers (host_wait_q and starve_q of the arbiter, and the copies without reset from which the lane row and data are selected) join existing clk_core leaves, so the tree gains 18 sinks; the lane select and the host announcement are driven by the patch's own gates, which leaves two inverters and ten buffers of u_lsu.host_select_q and one buffer of host_dmem_announce without loads, and the patch removes them (names from eco-8 on clean-8's final database)"
 
 # ECO SIZE
 # The specification's limit on cells added or moved by the ECO
