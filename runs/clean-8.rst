@@ -109,9 +109,13 @@ Diagnosis
   three times their pin box plus 300 um, this one and
   ``clk_core_trunk_317353`` (2,467 um for 463 um) among them, and 106 have
   guides that long.
-- LVS. The 191 faults lie on the west edge of an instruction bank at x =
-  1,343 um, where the router check also reports met3 and met4 shorts of
-  ``clk_core_trunk_417354`` and ``d_pc[2]`` with the bank.
+- LVS. The 191 faults lie at x = 1,343 um, 93 um inside the east end of
+  the instruction bank ``u_fetch.u_imem.u_bank1`` (x 753 to 1,436 um): the
+  net of its pin ``addr0[0]`` (``net10451``) leaves the pin on met4 and runs
+  on met3, met1 and met2 over the bank's obstruction, which the router left
+  as violations with the bank and its supply ring; the router check also
+  reports met3 and met4 shorts of ``clk_core_trunk_417354`` and ``d_pc[2]``
+  with the bank there.
 
 Not run: a rerun of any stage. The fixes for the long clock net (box guides
 for base nets as a final scripted stage, as eco-6 did for the ECO's nets) and

@@ -114,7 +114,7 @@ Open (each stands in `signoff/pending`):
 
 - Routing is not clean: 799 router violations after forty iterations in four
   runs of ten, 774 in the sign-off's check (clean-8; clean-7 944), met1
-  shorts and spacing at cell pins in the hub columns, at the west edge of an
+  shorts and spacing at cell pins in the hub columns, beside the address pins at the east end of an
   instruction bank and in the arbiter region. DRC (179) and LVS (57 shorts,
   and 191 wires at that bank's inner met1) follow from them. Each run of the
   router starts its schedule again, so its later rounds never run; one run of
