@@ -40,5 +40,4 @@ point. The ECO's first route ended at 1,648 router violations on a base with
 799.
 
 The rest of the stage (the repair's route, the second repair, the diodes,
-finish, GDS) and the ECO's sign-off were started again from that step and
-had not ended when this record was written.
+finish, GDS) and the ECO's sign-off ran from that step as eco-8.
