@@ -16,6 +16,8 @@ ROOT = Path(__file__).resolve().parent.parent
 TEMPLATE = ROOT / "doc/integration.rst.in"
 RESULTS = "results/sky130hd/railhead/base"
 REVISIONS = {"railhead": "base revision", "railhead_eco": "ECO revision"}
+# Where make integration-notes writes each revision's notes (flow/notes.mk)
+NOTES_FILES = {"railhead": "doc/integration.rst", "railhead_eco": "doc/integration_eco.rst"}
 CLOCKS = ["clk_core", "clk_fabric"]
 SUPPLIES = ["VDD", "VSS"]
 MODES = ["func", "shift"]
@@ -770,8 +772,8 @@ class Notes:
                   "constraints, as listed under Sources at the end. ``make integration-notes RUN=NAME`` writes the "
                   "notes again from a later run.")
         if state == "judged":
-            source += (f" The {REVISIONS[other]}'s sign-off ends SIGNOFF {other_report.verdict}, and its figures "
-                       "are not in these notes.")
+            source += (f" The {REVISIONS[other]}'s sign-off ends SIGNOFF {other_report.verdict}; its figures "
+                       f"are in its own notes, ``{NOTES_FILES[other]}``.")
         elif other == "railhead":
             source += " No sign-off report of the base revision's final database was found."
         elif state == "not built":
