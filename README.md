@@ -14,9 +14,11 @@ open, and the record check failed against clean-7's record (`--record` on the
 same build then gave SIGNOFF OPEN). The logic checks (equivalence, RTL,
 structure, crossings) pass, port registers lie within 0.34 ns of their mean,
 and a core reset can no longer move the row of an SRAM write (DR-35). The ECO
-revision has passed its function sign-off; its stage has not been signed off
-since eco-5 (setup -10.14 ns at ss on clean-5's database), and the long routes
-behind that miss now get box guides (eco-6). Release 1.0 has not been made.
+revision, built on clean-8's final database (eco-8), ends SIGNOFF OPEN with
+23 checks passed: equivalence, RTL, gate-level bench, frozen base and the
+150-cell limit (139 cells added, none moved) pass; setup misses by 4.236 ns
+at ss, and routing, antennas, DRC, LVS, clock-pin slew and slew and
+capacitance are open as in the base. Release 1.0 has not been made.
 
 ![Routed base revision with fill, run clean-8](runs/layout.png)
 
@@ -38,9 +40,9 @@ Base figures come from clean-8, `make signoff` in a fresh clone with an empty
 build folder on commit `8194270` (runs/clean-8.rst), unless the last column
 names another run. `runs/signoff.csv` is recorded from clean-8. ECO function
 figures come from `make eco-function` on commit `4d987f2` (bench and design
-again on `c39eaaa`), and its database figures from eco-5 (the ECO stage on
-clean-5's final database, before the ECO RTL took its copies without reset;
-the ECO part of clean-8 had not ended when these figures were written). Timing, power and IR drop rest on the SRAMs' typical-only
+again on `c39eaaa`), and its database figures from eco-8, the ECO part of
+clean-8's `make signoff` (stage at `a04417c`, run to the end from its first
+repair, eco-7), signed off with the settings of `c1081b2` (runs/eco-8.rst). Timing, power and IR drop rest on the SRAMs' typical-only
 Liberty with a 10% derate and are estimates.
 
 | Target (specification) | Limit | Base, `railhead` | ECO, `railhead_eco` | Run |
@@ -51,23 +53,23 @@ Liberty with a 10% derate and are estimates.
 | Woken divide behind a lower-ranked thread's woken divide | 82 cycles, the stated exception | 82 | 82 | bench, divide run |
 | Line and branch coverage | 90% | 99.6% and 99.3% | 99.75% and 99.55% | sign-off |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 30, 20 | 30, 20 | sign-off |
-| Bench on the synthesized and final netlists | pass | pass | pass (eco-5) | sign-off, clean-8; eco-5 |
-| Equivalence, final netlist to synthesis and RTL | pass | pass | pass (6 of 6) | sign-off, clean-8; eco-5 |
-| Core clock, 12.5 ns at ss with OCV | setup slack 0 or more | -0.963 ns extracted, 65 endpoints (clean-7 -0.756 ns on 30) | -10.14 ns, 832 endpoints | clean-8, eco-5 |
-| Hold at every corner | 0 or more | +0.300 ns at ss, +0.131 ns at tt, +0.055 ns at ff | +0.037 ns at ff | clean-8, eco-5 |
-| Registers on port paths | within 0.5 ns (clk_core), 0.6 ns (clk_fabric) of the mean | 0.33 and 0.34 ns | 0.97 ns (clean-5's tree) | clean-8, eco-5 |
-| Clock pin slew at tt | 150 ps | 585 ps on 8 pins, one leaf net routed 1,765 um for a 175 x 156 um pin box (clean-7 154 ps on 1) | 221 ps (clean-5's tree) | clean-8, eco-5 |
-| Slew and capacitance at every corner | Liberty and 0.75 ns | 389 slew and 19 capacitance misses at ss | 783 and 45 at ss | clean-8, eco-5 |
-| Port budgets, SDC, constraints and exceptions | as locked | pass | pass | sign-off, clean-8; eco-5 |
-| Routing on met1 to met4, zero DRC | 0 | 799 router violations after forty iterations, 774 in the sign-off's check, 179 in the DRC deck; first global route's overflow 698 (clean-7 944 and 233) | 707 in the sign-off's check, 171 in the DRC deck | clean-8, eco-5 |
+| Bench on the synthesized and final netlists | pass | pass | pass | sign-off, clean-8; eco-8 |
+| Equivalence, final netlist to synthesis and RTL | pass | pass | pass (6 of 6) | sign-off, clean-8; eco-8 |
+| Core clock, 12.5 ns at ss with OCV | setup slack 0 or more | -0.963 ns extracted, 65 endpoints (clean-7 -0.756 ns on 30) | -4.236 ns, 163 endpoints; the lane row select waits for the pipeline's data-memory decode | clean-8, eco-8 |
+| Hold at every corner | 0 or more | +0.300 ns at ss, +0.131 ns at tt, +0.055 ns at ff | +0.311 ns at ss, +0.121 ns at tt, +0.049 ns at ff | clean-8, eco-8 |
+| Registers on port paths | within 0.5 ns (clk_core), 0.6 ns (clk_fabric) of the mean | 0.33 and 0.34 ns | 0.34 ns | clean-8, eco-8 |
+| Clock pin slew at tt | 150 ps | 585 ps on 8 pins, one leaf net routed 1,765 um for a 175 x 156 um pin box (clean-7 154 ps on 1) | 585.83 ps on the base's 8 pins | clean-8, eco-8 |
+| Slew and capacitance at every corner | Liberty and 0.75 ns | 389 slew and 19 capacitance misses at ss | 471 and 26 at ss | clean-8, eco-8 |
+| Port budgets, SDC, constraints and exceptions | as locked | pass | pass | sign-off, clean-8; eco-8 |
+| Routing on met1 to met4, zero DRC | 0 | 799 router violations after forty iterations, 774 in the sign-off's check, 179 in the DRC deck; first global route's overflow 698 (clean-7 944 and 233) | 795 router violations after the stage's last route, 757 in the sign-off's check, 233 in the DRC deck | clean-8, eco-8 |
 | Every macro pin connected | all inputs on routed nets | 0 faults | not run | `scripts/check_macro_pins.py`, clean-8 |
-| Antennas | 0 | 137 nets (clean-7 144) | 155 nets | clean-8, eco-5 |
-| LVS | clean | 57 shorts and 191 wires at an instruction bank's inner met1 (clean-7 59 shorts) | 47 shorts | clean-8, eco-5 |
+| Antennas | 0 | 137 nets (clean-7 144) | 124 nets | clean-8, eco-8 |
+| LVS | clean | 57 shorts and 191 wires at an instruction bank's inner met1 (clean-7 59 shorts) | 53 shorts, wires over the inner met1 of an instruction bank and a register-file copy | clean-8, eco-8 |
 | Utilization (plan's definition) | 45% routed | 41.1% (368,650 um2 of cells over 0.896 mm2) | not read | clean-8 |
 | Outline | 3.5:1, die at most 3,609,500 um2 | die 3,519.92 x 1,025.44 um (3,609,467 um2), core 3.49:1 | same outline | clean-8 |
-| Static IR drop per rail | 3% | 0.80% at 85.2 mW on the workload | 0.77% at 82.8 mW | clean-8, eco-5 |
+| Static IR drop per rail | 3% | 0.80% at 85.2 mW on the workload | 0.80% at 85.4 mW | clean-8, eco-8 |
 | Synthesized cells | about 38,000 planned, 76,000 ceiling | 35,824 (32,884 logic) | 35,597 in the flow's synthesis of the patched RTL (18 more flops) | clean-8; synthesis of the ECO RTL |
-| ECO cells added or moved | 150 at most | n/a | 102 added, 9 base cells resized, none moved or removed, `frozen` passes (eco-5); the patch on clean-8's database now adds 93 before repair (eco-6) | eco-5, eco-6 |
+| ECO cells added or moved | 150 at most | n/a | 139 added (the patch adds 93 before its repairs), none moved; 13 base cells removed and 15 resized; `frozen` passes | eco-8 |
 | Scan | 8 chains | 7 of 587 or 588 on clk_core, 1 of 206 on clk_fabric, flushed | not run | `scripts/scan_shift.py`, clean-8 |
 | SRAM row, data and mask pins stable under a core reset during a write | no change between edges | pass | pass | `scripts/sram_pins.py` on both revisions' RTL (fails on `656eb1b`) |
 
@@ -105,10 +107,11 @@ Closed:
 - Hand-off views: `make views` writes GDS, abstract LEF, Liberty at ss and ff,
   netlists, SPEF at three corners and the SDC of each mode, and `make
   views-check` reads them back (views-1 on repair-3; views-2 on clean-3; 0 of
-  74 checks failed on clean-8).
-- Integration notes for the chip team (doc/integration.rst), generated by
-  `make integration-notes RUN=clean-8` from clean-8's final database and
-  sign-off reports. They describe the base revision only.
+  74 checks failed on clean-8 and on eco-8).
+- Integration notes for the chip team, generated by `make integration-notes`
+  from a run's final database and sign-off reports: doc/integration.rst for
+  the base revision (clean-8) and doc/integration_eco.rst for the ECO
+  revision (eco-8, `REVISION=railhead_eco`).
 
 Open (each stands in `signoff/pending`):
 
@@ -136,26 +139,32 @@ Open (each stands in `signoff/pending`):
   slew and 19 capacitance misses at ss.
 - Utilization is 41.1% against the 45% from which the plan derives the
   outline; the macro stacks fix the outline.
-- The ECO revision's physical sign-off. Its RTL now selects the lane row and
-  data from copies without reset, and its stage (`make eco`) patches at the
-  source of the host announcement, the arbiter select and the row select (18
-  registers and 75 gates on clean-8's database) and repairs twice from
-  extracted parasitics. The incremental global route took 58 of its 206 nets
-  around the macros; with box guides over their pins the first detailed route
-  left no ECO wire over three times its pin box (eco-6, DR-34). In clean-8's
-  own ECO part the first repair took the ECO's paths from -18.97 to -2.53 ns
-  at ss and then stopped on a resized base cell past its row's end, which
-  `a04417c` mends (eco-7). The later routes, finish and sign-off have not run
-  with these changes; the last ECO sign-off (eco-5) missed setup by 10.14 ns
-  at ss. The hard-real-time flag bank lies
-  580 um from the ECO's cells, so DR-14's fix does not hold. The ECO's views,
-  its integration notes and `signoff run --release` of either revision have
-  not run. In the ECO revision a thread without the hard-real-time flag can
-  take 10 cycles to its first handler instruction when that is a data-memory
-  load refused for the host (DR-25).
+- The ECO revision's physical sign-off (eco-8, SIGNOFF OPEN). Its RTL selects
+  the lane row and data from copies without reset, and its stage (`make eco`)
+  patches at the source of the host announcement, the arbiter select and the
+  row select (18 registers and 75 gates on clean-8's database), gives nets
+  that the incremental global route takes around the macros guides over
+  their pins (eco-6, DR-34), and repairs twice from extracted parasitics.
+  Setup misses by 4.236 ns at ss on 163 endpoints: a hard-real-time thread's
+  access beats the host, so the lane row select waits for the pipeline's
+  data-memory decode, and that path runs from the decode near the lanes to
+  the ECO's gates in the arbiter region, west to the base's row multiplexers
+  at the hub and east again to the lanes. The ECO's cells are centred 456 um
+  from the hard-real-time flag bank, so DR-14's fix does not hold. Routing,
+  antennas, DRC, LVS, clock-pin slew and slew and capacitance are open as in
+  the base. The ECO's views read back with 0 of 74 checks failed, and its
+  integration notes are in doc/integration_eco.rst. `make eco-checks` fails
+  its four-state check on the final netlist: `scan_out[2]`, `[3]`, `[4]` and
+  `[7]` stay unknown with idle inputs, since those chains end on data flops
+  without reset; clean-8's base final netlist shows the same, while the
+  base's own check reads the synthesized netlist. `signoff run --release` of
+  either revision has not run. In the ECO revision a thread without the
+  hard-real-time flag can take 10 cycles to its first handler instruction
+  when that is a data-memory load refused for the host (DR-25).
 - The locked limits file of the ECO revision has no `[frozen]` table and no
-  150-cell limit, so both stand in `signoff/railhead_eco.toml`; its `except`
-  list is empty until the stage's final run names the cells that move.
+  150-cell limit, so both stand in `signoff/railhead_eco.toml`, whose
+  `except` list names the ECO's 18 registers and the 13 base cells that its
+  patch removes (eco-8).
 - The lock check reads N/A in a clone outside the project's working folder,
   where the locked limits cannot be found.
 
@@ -191,7 +200,8 @@ the routing stage's settings and tables its overflow by region. `make views` bui
 views-check` reads them back; `make signoff` runs both after the sign-off.
 `make density-map` draws density, pin density and router violations by tile.
 `make integration-notes RUN=NAME` writes doc/integration.rst from its template
-and a run's final database and sign-off reports.
+and a run's final database and sign-off reports (`REVISION=railhead_eco`:
+doc/integration_eco.rst).
 
 ## Layout of the repository
 
@@ -206,5 +216,5 @@ and a run's final database and sign-off reports.
 | `flow/` | ORFS configuration and hook scripts |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `scripts/` | the project's own checks |
-| `doc/` | specification, interface, floorplan, design review, [integration notes](doc/integration.rst) |
+| `doc/` | specification, interface, floorplan, design review, integration notes of the [base](doc/integration.rst) and [ECO](doc/integration_eco.rst) revisions |
 | `runs/` | table of runs and a record of each run that decided something |
