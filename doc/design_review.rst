@@ -305,14 +305,23 @@ the host's memory writes.
        where they reach only changed endpoints, with the arbiter select,
        71 cells that the sign-off's equivalence accepts
    * - DR-27
-     - The arbiter's choice now depends on ``dmem_request``, which is
-       decoded late in E from the address sum, and it selects the lane
-       address, data and enables at the data-memory macro pins. In the base
-       revision that select came from a flop.
-     - Minor
-     - None in the RTL. The ECO's timing sign-off must time this path to
-       the macro pins at the slow corner.
-     - the ECO's timing sign-off, not yet run
+     - The arbiter's choice depended on ``dmem_request``, which is decoded
+       late in E from the address sum, and it selected the lane address,
+       data and enables at the data-memory macro pins. In the base revision
+       that select came from a flop. In eco-8 this path missed setup by
+       4.236 ns at ss (``u_operand.source_b_q[4]`` to ``u_lane3/addr0[4]``),
+       across the block from the sum to the arbiter region, back to the row
+       multiplexers and out to the lanes.
+     - Serious
+     - The arbitration reads only the E registers: a legal load or store of
+       a hard-real-time thread in E beats the host's try whatever its
+       address (doc/specification.rst, ECO revision, Arbitration). The row
+       and data select then comes from flops through a few gates, as in the
+       base revision, and only the enables still wait for the decode.
+     - run eco-8 (the fault); ``make eco-function``, host run: hard-real-time
+       loads of the counter region hold the host until its grant, and the
+       model's unit tests; the ECO's routed timing on the new rule has not
+       run
 
    * - DR-28
      - Detailed routing left 1,238 violations in the hub columns of repair-3,
@@ -402,8 +411,8 @@ the host's memory writes.
        for a 175 x 156 um pin box in clean-8, which the base flow does not
        yet mend.
      - runs eco-4 and eco-5 (the fault), eco-6 (first ECO route with box
-       guides: no ECO wire over three times its pin box); the repair and
-       sign-off with box guides have not run
+       guides: no ECO wire over three times its pin box), eco-8 (repairs and
+       sign-off with box guides; its setup miss is DR-27's)
    * - DR-35
      - A core reset asserted in the port cycle of a host write cleared the
        host-slot flops at once, and those flops also selected the row and

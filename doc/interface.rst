@@ -927,8 +927,8 @@ Host data-memory transfers
 
 A host data-memory transfer is answered in cycle ``6 + w``, where ``w`` is
 the number of E cycles that the host waits for data-memory port 0 from its
-first try in cycle 4. ``w`` is 0 unless a hard-real-time access is in E in
-cycle 4, and it is at most 10. ``hs_hreadyout`` stays low for the whole wait,
+first try in cycle 4. ``w`` is 0 unless a load or store of a thread with
+HRT set is in E in cycle 4, whatever its address, and it is at most 10. ``hs_hreadyout`` stays low for the whole wait,
 so a data phase can grow by up to seven ``clk_fabric`` cycles. The ECO
 revision's specification gives the arbitration and the starvation counter.
 
@@ -941,6 +941,11 @@ revision's specification gives the arbitration and the starvation counter.
    * - Host and a thread with HRT set on data memory in one E cycle
      - The thread's access is made and the host waits. The order of the
        two accesses is that of their E cycles, so the thread's comes first.
+   * - Host and a thread with HRT set, loading or storing outside data
+       memory, in one E cycle
+     - The thread's load or store goes on, the port stays unused in that
+       cycle, and the host waits as for a data-memory access. The same holds
+       for a misaligned load or store, which traps.
    * - Host and a thread with HRT clear on data memory in one E cycle
      - The host's access is made. The thread's access is refused and issued
        again, and it takes effect after the host's.

@@ -774,26 +774,40 @@ in every later one until the host is served:
 
    * - In E with the host's try
      - Outcome
-   * - No data-memory access
+   * - No load or store
      - The host takes the port.
-   * - An access of a thread whose HRT flag is clear
+   * - A data-memory access of a thread whose HRT flag is clear
      - The host takes the port. The access is refused and issued again, so
        its thread loses three cycles.
-   * - An access of a thread whose HRT flag is set
-     - The thread takes the port, the host waits, and the starvation counter
-       counts one.
+   * - Any other load or store of a thread whose HRT flag is clear
+     - The host takes the port. The load or store goes on as in the base
+       revision.
+   * - A load or store of a thread whose HRT flag is set, at any address
+     - The host waits, and the starvation counter counts one. A data-memory
+       access takes the port. A load or store outside data memory, or a
+       misaligned one, leaves the port unused in that cycle.
 
-The flag is HRT as registered at the start of the E cycle. The counter counts
-the losses of the request in service, so it counts cycles in a row, since the
-host is served in the first E cycle without a hard-real-time access. When it
-reaches 7 the host stops trying, and in the next cycle a grant is announced
-in the same way as the base revision's host slot. S withholds every load and
-store in that cycle, those of hard-real-time threads included, and the host
-takes the port in the E cycle of that issue, three cycles later. A grant
-therefore never meets a thread access in E. A hard-real-time access that
-would have been selected in the announcement cycle is selected one cycle
-later and is never refused. The longest wait is seven losses (cycles 4 to 10)
-and the grant (announced in cycle 11, port in cycle 14).
+The flag is HRT as registered at the start of the E cycle. The rule reads
+only the E stage's registers: whether a legal load or store is in E, and
+its thread's flag. It does not wait for the address, because the decision
+selects the row and data of all four lanes, 72 macro pins, and the address
+sum's decode comes too late in the cycle for that. With the decision after
+the decode, setup missed by 4.236 ns at ss (run eco-8, DR-27 in the design
+review). A hard-real-time thread that loads from peripherals or the counter
+region therefore holds the host off as a data-memory load does, and the
+grant bounds the wait in the same way.
+
+The counter counts the losses of the request in service, so it counts
+cycles in a row, since the host is served in the first E cycle without a
+hard-real-time load or store. When it reaches 7 the host stops trying, and
+in the next cycle a grant is announced in the same way as the base
+revision's host slot. S withholds every load and store in that cycle, those
+of hard-real-time threads included, and the host takes the port in the E
+cycle of that issue, three cycles later. A grant therefore never meets a
+thread access in E. A hard-real-time load or store that would have been
+selected in the announcement cycle is selected one cycle later and is never
+refused. The longest wait is seven losses (cycles 4 to 10) and the grant
+(announced in cycle 11, port in cycle 14).
 
 The counter clears when the host is served, by a try or by the grant, when the
 host slave drops the request, and by core reset. Every request starts from 0,
@@ -818,18 +832,20 @@ Resets in the wait
 Size
 ----
 
-The change adds four flops in ``rh_lsu`` (``host_wait_q`` and the three
-bits of ``starve_q``). Like ``host_e_q`` beside them they are on
-``clk_core``, outside every clock gate, with an asynchronous reset, so they
-map to ``dfrtp`` and the flow's scan step makes them ``sdfrtp`` in a core
-chain. Synthesized alone with the flow's library, the new arbitration logic
-is 31 cells with its four flops, against 3 cells for the base revision's, and
-the step counter of ``rh_host_regs`` with its hold is 12 cells against 11.
-The ECO therefore adds about 30 cells before buffers on the two nets that
-leave the arbiter (DR-26 in the design review). The flow's synthesis of the
-whole patched RTL gives 35,475 cells against 35,424 for the base revision
-and 4 flops more, but its mapping of the rest of the design moves as well,
-so only the cone above measures the ECO.
+The change adds 18 flops. Four in ``rh_lsu`` (``host_wait_q`` and the three
+bits of ``starve_q``) are, like ``host_e_q`` beside them, on ``clk_core``
+outside every clock gate with an asynchronous reset, so they map to
+``dfrtp`` and the flow's scan step makes them ``sdfrtp`` in a core chain.
+The other 14 are copies without reset that select the lanes' row and data,
+so that a core reset cannot move a write (DR-35): ``host_wait_copy_q``,
+``starve_copy_q`` and the eight bits of ``hrt_copy_q`` in ``rh_lsu``,
+``e_valid_copy_q`` in ``rh_execute`` and ``aborted_copy_q`` in
+``rh_host_regs``. The flow's synthesis of the whole patched RTL gives 35,730
+cells with the ten macros and 4,453 flops, against 35,834 cells and 4,435
+flops for the base revision, but its mapping of the rest of the design moves
+as well, so only the ECO stage's patch measures the change on the database.
+On clean-8's database, with the arbitration on the decoded address, the
+patch added 93 cells and its repairs 46 more (run eco-8).
 
 Event latency
 -------------
@@ -854,8 +870,7 @@ The ECO revision has its own testbench and model, patched from the base
 ones, and keeps the base revision's twelve runs. Every base check stays in
 its run, and the ECO's directed cases are added to four of them. Streaming
 threads for these cases run an unrolled loop of 240 loads of one word, so
-that six or seven of them keep a data-memory access in E in almost every
-cycle.
+that six or seven of them keep a load in E in almost every cycle.
 
 .. list-table::
    :header-rows: 1
@@ -868,8 +883,13 @@ cycle.
        hard-real-time threads, four reads, a write and a read of the
        written word each wait for their own grant (10 E cycles in the
        model). The five reads are checked on the RTL, where they waited 6
-       or 7 fabric cycles more than the reference. With the flags clear the reads are
-       served at their first try, and the model counts the refused loads.
+       or 7 fabric cycles more than the reference. With the flags clear the
+       reads are served at their first try, and the model counts the refused
+       loads. Last, the seven threads, flagged again, load a word of the
+       counter region, so they never use the port: two reads each wait for
+       their grant again, 6 or 7 fabric cycles more than the reference on
+       the RTL. With the arbitration on the decoded address instead, these
+       two reads were served at their first try and the run failed.
    * - events
      - Thread 0, hard real time and ranked first, wakes 24 times with a
        data-memory load as its first instruction while seven streaming
@@ -890,5 +910,6 @@ The testbench checks each wait against the model's E cycles converted to
 fabric cycles, with two cycles either way for the crossings. It measures the
 host's wait only in fabric cycles, so it cannot tell a grant after six
 losses from one after seven. The model's unit tests check the count exactly,
-the grant on a hard-real-time first load, and the 10-cycle case of a thread
-without the flag.
+the grant on a hard-real-time first load, the 10-cycle case of a thread
+without the flag, and loads of the counter region, which hold the host off
+for flagged threads and not for others.

@@ -201,7 +201,7 @@ diff -ruN -x '*.script.hex' -x __pycache__ a/tests/cases/events.S b/tests/cases/
  from .script import (Script, GeneratorError, CTRL, STATE, INFO, START, STOP, MISS, PENDING, HRT, EVMAP,
                       CYCLE, INSTRET, START_PC, PRIORITY, DEADLINE, RUNTIME, SHARE, HRTFLAG, CAUSE, TRAP_PC,
                       thread_register, CHECK_RESULT)
-@@ -253,6 +253,39 @@
+@@ -253,6 +253,54 @@
                (HRTFLAG, 0x1))
  
  
@@ -214,16 +214,31 @@ diff -ruN -x '*.script.hex' -x __pycache__ a/tests/cases/events.S b/tests/cases/
 +STREAM_LOADS = 240
 +STREAM_WORD = 0x2F80
 +ECO_WORDS = 0x2F90
++COUNTER_WORD = mc.COUNTER_BASE + 8
++
++
++def stream_lines():
++    lines = [".org %d" % STREAM_CODE, "stream_entry:", "li s4, %d" % STREAM_WORD, "stream_loop:"]
++    return lines + ["lw s5, 0(s4)"] * STREAM_LOADS + ["j stream_loop"]
 +
 +
 +def load_stream(s):
-+    lines = [".org %d" % STREAM_CODE, "stream_entry:", "li s4, %d" % STREAM_WORD, "stream_loop:"]
-+    lines += ["lw s5, 0(s4)"] * STREAM_LOADS + ["j stream_loop"]
-+    image, symbols = Assembler().assemble_text("\n".join(lines))
++    image, symbols = Assembler().assemble_text("\n".join(stream_lines()))
 +    for address in sorted(image):
 +        s.write(address, image[address], comment="streaming loop 0x%04x" % address)
 +    s.write(STREAM_WORD, 0x5EA5EA00, comment="streamed word")
 +    return symbols["stream_entry"]
++
++
++# A second entry behind the loop runs it on the counter region's thread-number
++# word, so that every load in E is a load outside data memory.
++def load_counter_stream(s):
++    lines = stream_lines() + ["counter_entry:", "li s4, %d" % COUNTER_WORD, "j stream_loop"]
++    image, symbols = Assembler().assemble_text("\n".join(lines))
++    for address in sorted(image):
++        if address >= symbols["counter_entry"]:
++            s.write(address, image[address], comment="counter stream entry 0x%04x" % address)
++    return symbols["counter_entry"]
 +
 +
 +def start_streams(s, entry, streams, hrt):
@@ -241,7 +256,7 @@ diff -ruN -x '*.script.hex' -x __pycache__ a/tests/cases/events.S b/tests/cases/
  def present_events(pattern, threads):
      """Clears the enable of every event that names an absent thread."""
      for slot in range(8):
-@@ -475,6 +508,7 @@
+@@ -475,6 +523,7 @@
          s.wait_states({thread: RUNNING}, comment="thread %d restarts beside the jumping threads" % thread)
      s.stop(every)
      start_probe(s)
@@ -249,14 +264,17 @@ diff -ruN -x '*.script.hex' -x __pycache__ a/tests/cases/events.S b/tests/cases/
      s.read(STATE, comment="final states")
      s.read(CYCLE, mask=0xFFF00000, expect=0, comment="cycle counter")
      s.read(INSTRET, mask=0xFFF00000, expect=0, comment="retired counter")
-@@ -482,6 +516,45 @@
+@@ -482,6 +531,60 @@
      return s
  
  
 +# ECO: the host against streaming threads, first with their flags set and
 +# then with them clear. With the flags set every read waits seven tries and
 +# its grant, and each read gets its own grant. With them clear the host is
-+# served at its first try and the refused loads are issued again.
++# served at its first try and the refused loads are issued again. Last, the
++# flagged threads stream loads of the counter region: they never use the
++# port, but each holds the host off in its E cycle, so the reads again wait
++# for their grants.
 +def eco_host_cases(s, threads):
 +    m = s.machine
 +    every = all_threads(threads)
@@ -287,15 +305,27 @@ diff -ruN -x '*.script.hex' -x __pycache__ a/tests/cases/events.S b/tests/cases/
 +        s.waits_expect(comment="read served at its first try")
 +    s.stop(mask)
 +    s.wait_states({thread: STOPPED for thread in streams})
++    cleared = list(m.host_waits[-4:])
++    refused = sum(thread.refusals for thread in m.threads) - refused
++    counter = load_counter_stream(s)
++    start_streams(s, counter, streams, 1)
++    s.read(HRT, mask=mask, expect=mask, comment="counter streams are hard real time")
++    for index in range(2):
++        s.read(ECO_WORDS + 4 * index, expect=(0xEC00F000 if index == 0 else 0xEC000000 + index),
++               comment="read against hard-real-time loads outside data memory")
++        s.waits_expect(comment="read held until its grant")
++    s.stop(mask)
++    s.wait_states({thread: STOPPED for thread in streams})
 +    s.notes["ECO waits in E cycles, flags set"] = starved
-+    s.notes["ECO waits in E cycles, flags clear"] = list(m.host_waits[-4:])
-+    s.notes["ECO loads refused for the host, flags clear"] = sum(thread.refusals for thread in m.threads) - refused
++    s.notes["ECO waits in E cycles, flags clear"] = cleared
++    s.notes["ECO loads refused for the host, flags clear"] = refused
++    s.notes["ECO waits in E cycles, counter loads with flags set"] = list(m.host_waits[-2:])
 +
 +
  # Threads 5 and 7 start on one bank in the same cycle and thread 5 wins it.
  # Thread 7 claims it again in the next cycle, against the prefetch of thread
  # 6, which started one word lower. A started thread is served ahead of every
-@@ -523,6 +596,7 @@
+@@ -523,6 +626,7 @@
  # EVENTS
  RACE_WAIT = 44
  HOST_SWEEP = 14
@@ -303,7 +333,7 @@ diff -ruN -x '*.script.hex' -x __pycache__ a/tests/cases/events.S b/tests/cases/
  
  
  def record(thread, offset=0):
-@@ -684,6 +758,26 @@
+@@ -684,6 +788,26 @@
      s.read(STATE, comment="final states")
      s.miss_expect(0)
      event_map_rounds(s, threads)
@@ -330,7 +360,7 @@ diff -ruN -x '*.script.hex' -x __pycache__ a/tests/cases/events.S b/tests/cases/
      s.end()
      return s
  
-@@ -1146,6 +1240,12 @@
+@@ -1146,6 +1270,12 @@
      s.miss_expect(0x80)
  
  
@@ -343,7 +373,7 @@ diff -ruN -x '*.script.hex' -x __pycache__ a/tests/cases/events.S b/tests/cases/
  def case_reset_core(threads):
      s = reset_script("reset_core", threads)
      for thread in COUNTERS:
-@@ -1202,6 +1302,20 @@
+@@ -1202,6 +1332,20 @@
      s.read(0x2868, expect=0x5EED2001, comment="word above the cut write kept")
      s.read(0x2864, mask=0, comment="cut write, done or not")
      s.run_checks(7, [(0x2864, None, 0x5EED1001, 0x5EED1002)], comment="cut write done in full or not at all")
@@ -364,7 +394,7 @@ diff -ruN -x '*.script.hex' -x __pycache__ a/tests/cases/events.S b/tests/cases/
      s.read(STATE, comment="final states")
      s.end()
      return s
-@@ -1256,6 +1370,25 @@
+@@ -1256,6 +1400,25 @@
      checks = [(record(thread), None, m.peek_word(record(thread)) // 2, 0x7FFFFFFF) for thread in COUNTERS]
      checks.append((0x2864, None, 0x5EED1001, 0x5EED1002))
      s.run_checks(7, checks, comment="counters ran through the reset, cut write done in full or not at all")

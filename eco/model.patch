@@ -38,7 +38,7 @@
          self.divider_owner = None
          self.divider_done = 0
          self.divider_operands = None
-@@ -258,7 +264,69 @@
+@@ -258,7 +264,71 @@
      def host_reserve(self, address):
          """Announce a host data-memory access for the E cycle HOST_EFFECT cycles ahead."""
          if DMEM_BASE <= (address & 0xFFFF) < DMEM_BASE + DMEM_BYTES:
@@ -62,10 +62,11 @@
 +        return request["result"]
 +
 +    # ECO ARBITRATION
-+    # The host tries the port in every E cycle from its first. A hard-real-time
-+    # access beats a try, and the seventh loss announces a grant, for which S
-+    # withholds every load and store. Any other access in E loses to the host
-+    # and is refused.
++    # The host tries the port in every E cycle from its first. A load or store
++    # of a hard-real-time thread beats a try whatever its address, misaligned
++    # or outside data memory included, and the seventh loss announces a grant,
++    # for which S withholds every load and store. Any other data-memory access
++    # in E loses to the host and is refused.
 +    def dmem_access(self, thread, pc, instruction):
 +        if instruction.kind not in (isa.LOAD, isa.STORE):
 +            return False
@@ -80,11 +81,12 @@
 +        if request is None or "address" not in request or request["served"] is not None or cycle < request["first"]:
 +            return False
 +        access = entry is not None and self.dmem_access(*entry[:3])
++        claim = entry is not None and entry[2].kind in (isa.LOAD, isa.STORE)
 +        if request["grant"] == cycle:
 +            serve = True
 +        elif request["losses"] == STARVE_LIMIT:
 +            serve = False
-+        elif access and entry[0].hrt_active:
++        elif claim and entry[0].hrt_active:
 +            serve = False
 +            request["losses"] += 1
 +            self.note("host loses the port to thread %d (%d)" % (entry[0].number, request["losses"]))
@@ -109,7 +111,7 @@
  
      def host_in_reset(self):
          """The slave answers ERROR to a transfer that starts now."""
-@@ -431,7 +499,9 @@
+@@ -431,7 +501,9 @@
  
          # E stage
          entry = self.pipe.pop(cycle, None)
@@ -279,7 +281,7 @@
  import os
  import unittest
  
-@@ -196,6 +197,90 @@
+@@ -196,6 +197,114 @@
          self.assertTrue(all(latency <= 9 for latency in script.latencies))
  
  
@@ -306,6 +308,30 @@
 +            s.read(make_cases.ECO_WORDS, expect=0x1234)
 +        self.assertEqual(m.host_waits[-3:], [0, 0, 0])
 +        self.assertGreater(sum(thread.refusals for thread in m.threads), 0)
++
++    def test_hard_real_time_loads_outside_data_memory_hold_the_host(self):
++        s = Script("eco")
++        make_cases.load_stream(s)
++        counter = make_cases.load_counter_stream(s)
++        s.write(make_cases.ECO_WORDS, 0x1234)
++        make_cases.start_streams(s, counter, range(1, 8), 1)
++        m = s.machine
++        for _ in range(2):
++            s.read(make_cases.ECO_WORDS, expect=0x1234)
++        self.assertEqual(m.host_waits[-2:], [mc.STARVE_LIMIT + mc.GRANT_DELAY] * 2)
++        self.assertEqual(sum(thread.refusals for thread in m.threads), 0)
++
++    def test_ordinary_loads_outside_data_memory_do_not_hold_the_host(self):
++        s = Script("eco")
++        make_cases.load_stream(s)
++        counter = make_cases.load_counter_stream(s)
++        s.write(make_cases.ECO_WORDS, 0x1234)
++        make_cases.start_streams(s, counter, range(1, 8), 0)
++        m = s.machine
++        for _ in range(2):
++            s.read(make_cases.ECO_WORDS, expect=0x1234)
++        self.assertEqual(m.host_waits[-2:], [0, 0])
++        self.assertEqual(sum(thread.refusals for thread in m.threads), 0)
 +
 +    def test_base_revision_withholds_instead(self):
 +        s = self.stream_script(1, eco=False)

@@ -16,15 +16,16 @@ diff -ruN -x '*.script.hex' -x __pycache__ a/rtl/railhead.sv b/rtl/railhead.sv
    logic [31:0]                  host_dmem_rdata;
    logic                         reg_valid;
    logic [8:0]                   reg_addr;
-@@ -164,6 +167,7 @@
+@@ -164,6 +167,8 @@
  
    // load and store
    logic                         dmem_request;
-+  logic                         dmem_request_copy;
++  logic                         memory_claim;
++  logic                         memory_claim_copy;
    logic                         periph_request;
    logic [31:0]                  access_addr;
    logic                         access_write;
-@@ -252,11 +256,13 @@
+@@ -252,11 +257,13 @@
      .host_rdata     (host_rdata),
      .host_error     (host_error),
      .host_live      (host_live),
@@ -38,7 +39,7 @@ diff -ruN -x '*.script.hex' -x __pycache__ a/rtl/railhead.sv b/rtl/railhead.sv
      .dmem_rdata     (host_dmem_rdata),
      .reg_valid      (reg_valid),
      .reg_addr       (reg_addr),
-@@ -349,7 +355,7 @@
+@@ -349,7 +356,7 @@
      .issue_ready    (issue_ready),
      .latency_wait   (latency_wait),
      .withhold       (withhold),
@@ -47,23 +48,25 @@ diff -ruN -x '*.script.hex' -x __pycache__ a/rtl/railhead.sv b/rtl/railhead.sv
      .d_valid        (d_valid),
      .d_thread       (d_thread),
      .d_pc           (d_pc),
-@@ -497,6 +503,7 @@
+@@ -497,6 +504,8 @@
      .div_done_thread   (div_done_thread),
      .div_done_result   (div_done_result),
      .dmem_request      (dmem_request),
-+    .dmem_request_copy (dmem_request_copy),
++    .memory_claim      (memory_claim),
++    .memory_claim_copy (memory_claim_copy),
      .periph_request    (periph_request),
      .access_addr       (access_addr),
      .access_write      (access_write),
-@@ -541,6 +548,7 @@
+@@ -541,6 +550,8 @@
      .scan_en           (scan_en),
      .access_thread     (e_thread),
      .dmem_request      (dmem_request),
-+    .dmem_request_copy (dmem_request_copy),
++    .memory_claim      (memory_claim),
++    .memory_claim_copy (memory_claim_copy),
      .periph_request    (periph_request),
      .access_addr       (access_addr),
      .access_write      (access_write),
-@@ -561,6 +569,9 @@
+@@ -561,6 +572,9 @@
      .instret_count     (instret_count),
      .host_announce     (host_dmem_announce),
      .host_enable       (host_live),
@@ -76,15 +79,16 @@ diff -ruN -x '*.script.hex' -x __pycache__ a/rtl/railhead.sv b/rtl/railhead.sv
 diff -ruN -x '*.script.hex' -x __pycache__ a/rtl/rh_execute.sv b/rtl/rh_execute.sv
 --- a/rtl/rh_execute.sv
 +++ b/rtl/rh_execute.sv
-@@ -69,6 +69,7 @@
+@@ -69,6 +69,8 @@
    input  logic [31:0]        div_done_result,
    // load and store unit, E stage
    output logic               dmem_request,
-+  output logic               dmem_request_copy,  // dmem_request from flops without reset
++  output logic               memory_claim,       // a legal load or store is in E, from flops only
++  output logic               memory_claim_copy,  // memory_claim from flops without reset
    output logic               periph_request,
    output logic [31:0]        access_addr,
    output logic               access_write,
-@@ -90,6 +91,7 @@
+@@ -90,6 +92,7 @@
  );
  
    // E stage registers
@@ -92,11 +96,11 @@ diff -ruN -x '*.script.hex' -x __pycache__ a/rtl/rh_execute.sv b/rtl/rh_execute.
    logic [12:2]  e_pc;
    logic         e_held;
    control_t     e_control;
-@@ -185,6 +187,11 @@
+@@ -185,6 +188,11 @@
      end
    end
  
-+  // A copy without reset for the data-memory row select
++  // A copy without reset for the data-memory row and data select
 +  always_ff @(posedge clk) begin
 +    e_valid_copy_q <= o_valid;
 +  end
@@ -104,11 +108,18 @@ diff -ruN -x '*.script.hex' -x __pycache__ a/rtl/rh_execute.sv b/rtl/rh_execute.
    always_ff @(posedge clk) begin
      e_thread <= o_thread;
      e_pc <= o_pc;
-@@ -309,6 +316,7 @@
+@@ -309,6 +317,14 @@
    // cause chain.
    assign redirect = e_valid & ~e_control.illegal & jump & ~jump_target[1];
    assign dmem_request = e_valid & memory & ~e_control.illegal & ~misaligned & in_dmem;
-+  assign dmem_request_copy = e_valid_copy_q & memory & ~e_control.illegal & ~misaligned & in_dmem;
++  // The ECO's arbitration decides from the E registers alone, before the
++  // address sum is known: the row and data select that it drives reaches the
++  // 72 address and data pins of the four lanes, and after the sum's decode it
++  // missed the 12.5 ns cycle by 4.2 ns at ss (run eco-8). A claim that turns
++  // out misaligned or outside data memory still holds the host off for the
++  // cycle.
++  assign memory_claim = e_valid & memory & ~e_control.illegal;
++  assign memory_claim_copy = e_valid_copy_q & memory & ~e_control.illegal;
    assign periph_request = e_valid & memory & ~e_control.illegal & ~misaligned & in_periph & ~result_ready;
  
    // A divide displaces a running one only for the first instruction after a
@@ -166,15 +177,16 @@ diff -ruN -x '*.script.hex' -x __pycache__ a/rtl/rh_host_regs.sv b/rtl/rh_host_r
 diff -ruN -x '*.script.hex' -x __pycache__ a/rtl/rh_lsu.sv b/rtl/rh_lsu.sv
 --- a/rtl/rh_lsu.sv
 +++ b/rtl/rh_lsu.sv
-@@ -8,6 +8,7 @@
+@@ -8,6 +8,8 @@
    // E stage access
    input  logic [2:0]         access_thread,
    input  logic               dmem_request,
-+  input  logic               dmem_request_copy,  // dmem_request from flops without reset
++  input  logic               memory_claim,       // a legal load or store is in E
++  input  logic               memory_claim_copy,  // memory_claim from flops without reset
    input  logic               periph_request,
    input  logic [31:0]        access_addr,
    input  logic               access_write,
-@@ -30,8 +31,11 @@
+@@ -30,8 +32,11 @@
    output logic [31:0]        cycle_count,
    output logic [31:0]        instret_count,
    // host
@@ -187,7 +199,7 @@ diff -ruN -x '*.script.hex' -x __pycache__ a/rtl/rh_lsu.sv b/rtl/rh_lsu.sv
    input  logic [11:2]        host_addr,
    input  logic               host_write,
    input  logic [3:0]         host_mask,
-@@ -50,7 +54,22 @@
+@@ -50,7 +55,22 @@
    logic        host_o_q;
    logic        host_e_q;
    logic        host_select_q;      // host_e_q without reset, for the lane address and data
@@ -196,7 +208,7 @@ diff -ruN -x '*.script.hex' -x __pycache__ a/rtl/rh_lsu.sv b/rtl/rh_lsu.sv
 +  logic        starved;
 +  logic        attempt;
 +  logic        grant;
-+  logic        hrt_access;
++  logic        hrt_claim;
 +  logic        host_lost;
    logic        host_access;
 +  logic        host_wait_copy_q;
@@ -205,12 +217,12 @@ diff -ruN -x '*.script.hex' -x __pycache__ a/rtl/rh_lsu.sv b/rtl/rh_lsu.sv
 +  logic        starved_copy;
 +  logic        attempt_copy;
 +  logic        grant_copy;
-+  logic        hrt_access_copy;
++  logic        hrt_claim_copy;
 +  logic        host_row;           // host_access from flops without reset
    logic        pipe_access;
    logic [3:0]  pipe_mask;
    logic [31:0] store_lanes;
-@@ -67,14 +86,15 @@
+@@ -67,14 +87,15 @@
  
    // HOST SLOT
    // The announcement travels with the S, D and O stages of the issue it
@@ -228,7 +240,7 @@ diff -ruN -x '*.script.hex' -x __pycache__ a/rtl/rh_lsu.sv b/rtl/rh_lsu.sv
        host_o_q <= host_d_q;
        host_e_q <= host_o_q;
      end
-@@ -88,13 +108,66 @@
+@@ -88,13 +109,69 @@
    end
  
    // ARBITRATION
@@ -239,16 +251,19 @@ diff -ruN -x '*.script.hex' -x __pycache__ a/rtl/rh_lsu.sv b/rtl/rh_lsu.sv
 -  assign host_access = host_e_q & host_enable;
 -  assign dmem_refused = dmem_request & host_e_q;
 -  assign pipe_access = dmem_request & ~host_e_q;
-+  // A hard-real-time access beats an ordinary try of the host, and a refused
-+  // access of any other thread is issued again. After seven losses the host
-+  // stops trying and takes a grant, announced so that S withholds every load
-+  // and store in its slot and no access is refused for it.
++  // A load or store of a hard-real-time thread in E beats an ordinary try of
++  // the host, whatever its address, and a refused access of any other thread
++  // is issued again. The claim comes from the E registers, not from the
++  // address sum, so the decision and the row select that follows it settle
++  // early in the cycle. After seven losses the host stops trying and takes a
++  // grant, announced so that S withholds every load and store in its slot and
++  // no access is refused for it.
 +  assign starved = starve_q == 3'd7;
 +  assign attempt = host_enable & (host_e_q | host_wait_q) & ~starved;
 +  assign grant = host_enable & host_e_q & starved;
-+  assign hrt_access = dmem_request & hrt_flags[access_thread];
-+  assign host_lost = attempt & hrt_access;
-+  assign host_access = grant | (attempt & ~hrt_access);
++  assign hrt_claim = memory_claim & hrt_flags[access_thread];
++  assign host_lost = attempt & hrt_claim;
++  assign host_access = grant | (attempt & ~hrt_claim);
 +  assign dmem_refused = dmem_request & host_access;
 +  assign pipe_access = dmem_request & ~host_access;
 +
@@ -297,12 +312,12 @@ diff -ruN -x '*.script.hex' -x __pycache__ a/rtl/rh_lsu.sv b/rtl/rh_lsu.sv
 +  assign starved_copy = starve_copy_q == 3'd7;
 +  assign attempt_copy = host_enable_copy & (host_select_q | host_wait_copy_q) & ~starved_copy;
 +  assign grant_copy = host_enable_copy & host_select_q & starved_copy;
-+  assign hrt_access_copy = dmem_request_copy & hrt_copy_q[access_thread];
-+  assign host_row = grant_copy | (attempt_copy & ~hrt_access_copy);
++  assign hrt_claim_copy = memory_claim_copy & hrt_copy_q[access_thread];
++  assign host_row = grant_copy | (attempt_copy & ~hrt_claim_copy);
  
    // BYTE LANES
    always_comb begin
-@@ -114,8 +187,8 @@
+@@ -114,8 +191,8 @@
  
    assign lane_enable = host_access ? host_mask : ({4{pipe_access}} & pipe_mask);
    assign lane_write = host_access ? host_write : access_write;
