@@ -18,7 +18,10 @@ revision, built on clean-8's final database (eco-8), ends SIGNOFF OPEN with
 23 checks passed: equivalence, RTL, gate-level bench, frozen base and the
 150-cell limit (139 cells added, none moved) pass; setup misses by 4.236 ns
 at ss, and routing, antennas, DRC, LVS, clock-pin slew and slew and
-capacitance are open as in the base. Release 1.0 has not been made.
+capacitance are open as in the base. Since `77d7885` the ECO's arbitration
+reads only the E registers, so that its lane row select no longer waits for
+the address decode (DR-27); that RTL passes the ECO's function sign-off but
+has not yet been laid out. Release 1.0 has not been made.
 
 ![Routed base revision with fill, run clean-8](runs/layout.png)
 
@@ -39,8 +42,8 @@ capacitance are open as in the base. Release 1.0 has not been made.
 Base figures come from clean-8, `make signoff` in a fresh clone with an empty
 build folder on commit `8194270` (runs/clean-8.rst), unless the last column
 names another run. `runs/signoff.csv` is recorded from clean-8. ECO function
-figures come from `make eco-function` on commit `4d987f2` (bench and design
-again on `c39eaaa`), and its database figures from eco-8, the ECO part of
+figures come from `make eco-function` on commit `77d7885`, and its database
+figures from eco-8, on the RTL before `77d7885`, the ECO part of
 clean-8's `make signoff` (stage at `a04417c`, run to the end from its first
 repair, eco-7), signed off with the settings of `c1081b2` (runs/eco-8.rst). Timing, power and IR drop rest on the SRAMs' typical-only
 Liberty with a 10% derate and are estimates.
@@ -51,11 +54,11 @@ Liberty with a 10% derate and are estimates.
 | Taken branches, six and eight threads spinning | 1,000 per mille | 1,000 | 1,000 | bench, workload run |
 | Event latency, top-ranked thread | 9 cycles at most | 7 | 7 in the bench; 10 for a thread without the hard-real-time flag whose first instruction is a refused load (model only, DR-25) | bench, events run; model unit test |
 | Woken divide behind a lower-ranked thread's woken divide | 82 cycles, the stated exception | 82 | 82 | bench, divide run |
-| Line and branch coverage | 90% | 99.6% and 99.3% | 99.75% and 99.55% | sign-off |
+| Line and branch coverage | 90% | 99.6% and 99.3% | 99.76% and 99.56% | sign-off |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 30, 20 | 30, 20 | sign-off |
 | Bench on the synthesized and final netlists | pass | pass | pass | sign-off, clean-8; eco-8 |
 | Equivalence, final netlist to synthesis and RTL | pass | pass | pass (6 of 6) | sign-off, clean-8; eco-8 |
-| Core clock, 12.5 ns at ss with OCV | setup slack 0 or more | -0.963 ns extracted, 65 endpoints (clean-7 -0.756 ns on 30) | -4.236 ns, 163 endpoints; the lane row select waits for the pipeline's data-memory decode | clean-8, eco-8 |
+| Core clock, 12.5 ns at ss with OCV | setup slack 0 or more | -0.963 ns extracted, 65 endpoints (clean-7 -0.756 ns on 30) | -4.236 ns, 163 endpoints; the lane row select waited for the pipeline's data-memory decode, which `77d7885` takes out of the select (not laid out yet) | clean-8, eco-8 |
 | Hold at every corner | 0 or more | +0.300 ns at ss, +0.131 ns at tt, +0.055 ns at ff | +0.311 ns at ss, +0.121 ns at tt, +0.049 ns at ff | clean-8, eco-8 |
 | Registers on port paths | within 0.5 ns (clk_core), 0.6 ns (clk_fabric) of the mean | 0.33 and 0.34 ns | 0.34 ns | clean-8, eco-8 |
 | Clock pin slew at tt | 150 ps | 585 ps on 8 pins, one leaf net routed 1,765 um for a 175 x 156 um pin box (clean-7 154 ps on 1) | 585.83 ps on the base's 8 pins | clean-8, eco-8 |
@@ -103,7 +106,10 @@ Closed:
   write. `scripts/sram_pins.py` (`make check-sram-pins`, in CI for both
   revisions) fails on the RTL of `656eb1b` and passes on both revisions now.
 - The ECO revision's rule, RTL, model and bench patches, and its function
-  sign-off (lock, design, bench, coverage, mutants) in CI.
+  sign-off (lock, design, bench, coverage, mutants) in CI. Since `77d7885` a
+  load or store of a hard-real-time thread in E beats the host whatever its
+  address, so the arbitration reads only the E registers; the host run's
+  counter-region case fails on the previous rule and passes on this one.
 - Hand-off views: `make views` writes GDS, abstract LEF, Liberty at ss and ff,
   netlists, SPEF at three corners and the SDC of each mode, and `make
   views-check` reads them back (views-1 on repair-3; views-2 on clean-3; 0 of
@@ -146,10 +152,12 @@ Open (each stands in `signoff/pending`):
   that the incremental global route takes around the macros guides over
   their pins (eco-6, DR-34), and repairs twice from extracted parasitics.
   Setup misses by 4.236 ns at ss on 163 endpoints: a hard-real-time thread's
-  access beats the host, so the lane row select waits for the pipeline's
-  data-memory decode, and that path runs from the decode near the lanes to
-  the ECO's gates in the arbiter region, west to the base's row multiplexers
-  at the hub and east again to the lanes. The ECO's cells are centred 456 um
+  data-memory access beat the host, so the lane row select waited for the
+  pipeline's data-memory decode, and that path ran from the decode near the
+  lanes to the ECO's gates in the arbiter region, west to the base's row
+  multiplexers at the hub and east again to the lanes. `77d7885` decides from
+  the E registers instead (DR-27); the ECO stage has not yet run on that
+  RTL, so the figures here are eco-8's. The ECO's cells are centred 456 um
   from the hard-real-time flag bank, so DR-14's fix does not hold. Routing,
   antennas, DRC, LVS, clock-pin slew and slew and capacitance are open as in
   the base. The ECO's views read back with 0 of 74 checks failed, and its
