@@ -112,9 +112,13 @@ export PRE_CTS_TCL = $(RAILHEAD_FLOW_DIR)/scripts/pre_cts.tcl
 export POST_CTS_TCL = $(RAILHEAD_FLOW_DIR)/scripts/post_cts.tcl
 
 # ROUTING
-# Global routing stops after 30 rounds even with overflow left, so that detailed
-# routing and the sign-off report every remaining miss.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Global routing stops after 15 rounds even with overflow left, so that detailed
+# routing and the sign-off report every remaining miss. The router keeps its
+# last round, not its best: on clean-10's tree its reports gave 2,048, 381,
+# 286, 337, 880 and 614 overflow after 5 to 30 rounds, and it ended at 698 with
+# 557 of its report's 714 over macros. Stopped after 15 rounds the same
+# database ended at 369 with 141 over macros, and 3.5% less wire (run grt-7).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
 # The stock repair after global routing is skipped, since the stage runs its own
 # script (flow/scripts/global_route.tcl), which repairs there itself.
 export SKIP_INCREMENTAL_REPAIR = 1

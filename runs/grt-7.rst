@@ -21,6 +21,9 @@ Runs
 - The same with met2's adjustment at 0.1 in place of 0.2: 697.
 - The same with ``-use_cugr``: 71,394 wire overflow on 26,469 nets, not
   comparable and not followed.
+- The same with fifteen rounds in place of thirty, since the stage's own
+  reports after every fifth round gave 2,048, 381, 286, 337, 880 and 614:
+  the router keeps its last round, not its best.
 
 Findings
 ========
@@ -49,10 +52,15 @@ Findings
   faults and the router check's met3 and met4 shorts at the bank's east end
   are this net and ``d_pc[2]``, ``clk_core_trunk_417354`` among the others.
 
-Not done
-========
+- Fifteen rounds end at 369 overflow (met1 to met4 together), 141 of its
+  report's 352 over macros on 58 nets, with 3,431,984 um of wire against
+  3,556,177 um after thirty rounds.
 
-No fix was tried. The next step is to take the band's traffic through the
-mouth: place the hub cells that talk to the band at the mouth's height, or
-hold the router off the macros, then judge the overflow over macros and in
-the mouth at global route before any detailed route.
+Fix
+===
+
+The routing stage's global route stops after fifteen rounds
+(``GLOBAL_ROUTE_ARGS`` in flow/config.mk), from commit of this record on;
+clean-11 is the first full run with it. What is left over the macros and in
+the mouth still needs a fix of its own: the hub cells that talk to the band
+placed at the mouth's height, or the router held off the macros.

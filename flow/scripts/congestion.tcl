@@ -2,7 +2,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 
 # Global route with the routing stage's layer settings and its own arguments
-# (GLOBAL_ROUTE_ARGS: thirty rounds of rip-up). The clocks have no tree yet, so
+# (GLOBAL_ROUTE_ARGS: fifteen rounds of rip-up). The clocks have no tree yet, so
 # their nets are left out. Ten rounds, as before run place-17, stopped with
 # overflow that the next five to twenty rounds remove (4 at the band mouth on
 # place-14's placement at ten rounds, none at fifteen or thirty).
