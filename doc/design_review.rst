@@ -9,8 +9,9 @@ reason it is not yet covered. DR-1 to DR-16
 come from the first review, DR-17 to DR-22 from a second review of the
 corrected plan, DR-23 and DR-24 from flow runs, DR-25 to DR-27 from
 working the ECO revision's rule through the base revision's pipeline,
-DR-28 to DR-34 from flow runs, and DR-35 from working a core reset through
-the host's memory writes.
+DR-28 to DR-34 from flow runs, DR-35 from working a core reset through
+the host's memory writes, and DR-36 from reading a global route's overflow
+by region.
 
 .. list-table::
    :header-rows: 1
@@ -428,3 +429,17 @@ the host's memory writes.
      - ``make check-sram-pins`` on both revisions' RTL: SRAM pins stable
        between edges while a macro is selected for a write, and a core reset
        in the port cycle of a host write to each memory; run clean-8
+   * - DR-36
+     - The routing stage's global route kept its last round of rip-up, not
+       its best. On clean-10's tree its reports after 5 to 30 rounds gave
+       2,048, 381, 286, 337, 880 and 614 overflow, and it ended at 698, with
+       557 of its report's 714 in gcells over macros: routes between the hub
+       column and the instruction band cut across the banks' east corners,
+       and the detailed router followed them over the banks (the net of
+       clean-8's 191 LVS faults is one).
+     - Serious
+     - The global route stops after fifteen rounds (``GLOBAL_ROUTE_ARGS``).
+       The routes that still cross the banks need a fix of their own.
+     - run grt-7 (369 overflow, 141 over macros, on the same database);
+       run clean-11 (405 overflow, 169 of 348 over macros; 1,156 router
+       violations after ten rounds against clean-8's 1,722)

@@ -56,11 +56,17 @@ Findings
   report's 352 over macros on 58 nets, with 3,431,984 um of wire against
   3,556,177 um after thirty rounds.
 
+clean-10 itself (``make signoff`` in a fresh clone of ``b8421f4``, its
+placement and tree bit for bit clean-8's) was stopped in its first detailed
+route's tenth round, at 2,202 violations after nine (52,726, 39,570, 36,259,
+14,644, 8,037, 5,125, 3,727, 3,051, 2,672 and 2,202), to free the machine
+for clean-11.
+
 Fix
 ===
 
 The routing stage's global route stops after fifteen rounds
-(``GLOBAL_ROUTE_ARGS`` in flow/config.mk), from commit of this record on;
+(``GLOBAL_ROUTE_ARGS`` in flow/config.mk) since commit ``35b7192``;
 clean-11 is the first full run with it. What is left over the macros and in
 the mouth still needs a fix of its own: the hub cells that talk to the band
 placed at the mouth's height, or the router held off the macros.

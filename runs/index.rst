@@ -873,6 +873,16 @@ are placed standard cells without taps, and area is their area without taps.
      - 795 router, 757 in the sign-off's check, 233 in the deck
      - 370,543 (sign-off)
      - 139 added, 13 removed, 15 resized, 0 moved
+   * - clean-10
+     - b8421f4 (make signoff in a fresh clone)
+     - first detailed route, stopped in its tenth round for clean-11
+     - not read
+     - not read
+     - not read
+     - 698 (routing stage, first global route)
+     - 2,202 router after nine rounds
+     - not read
+     - 35,824 (synthesis)
    * - grt-7
      - b8421f4 (clean-10's tree database, global route outside the flow on four threads)
      - global route only, read by region
