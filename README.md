@@ -18,7 +18,10 @@ revision, built on clean-8's final database (eco-8), ends SIGNOFF OPEN with
 23 checks passed: equivalence, RTL, gate-level bench, frozen base and the
 150-cell limit (139 cells added, none moved) pass; setup misses by 4.236 ns
 at ss, and routing, antennas, DRC, LVS, clock-pin slew and slew and
-capacitance are open as in the base. Since `77d7885` the ECO's arbitration
+capacitance are open as in the base. clean-11, the base with the global
+route stopped at its fifteenth round (`35b7192`), routes with fewer
+violations than clean-8 at every stage so far (runs/clean-11.rst). Since
+`77d7885` the ECO's arbitration
 reads only the E registers, so that its lane row select no longer waits for
 the address decode (DR-27); that RTL passes the ECO's function sign-off but
 has not yet been laid out. Release 1.0 has not been made.
@@ -71,7 +74,7 @@ Liberty with a 10% derate and are estimates.
 | Utilization (plan's definition) | 45% routed | 41.1% (368,650 um2 of cells over 0.896 mm2) | not read | clean-8 |
 | Outline | 3.5:1, die at most 3,609,500 um2 | die 3,519.92 x 1,025.44 um (3,609,467 um2), core 3.49:1 | same outline | clean-8 |
 | Static IR drop per rail | 3% | 0.80% at 85.2 mW on the workload | 0.80% at 85.4 mW | clean-8, eco-8 |
-| Synthesized cells | about 38,000 planned, 76,000 ceiling | 35,824 (32,884 logic) | 35,597 in the flow's synthesis of the patched RTL (18 more flops) | clean-8; synthesis of the ECO RTL |
+| Synthesized cells | about 38,000 planned, 76,000 ceiling | 35,824 (32,884 logic) | 35,720 in the flow's synthesis of the patched RTL of `77d7885` (18 more flops) | clean-8; synthesis of the ECO RTL |
 | ECO cells added or moved | 150 at most | n/a | 139 added (the patch adds 93 before its repairs), none moved; 13 base cells removed and 15 resized; `frozen` passes | eco-8 |
 | Scan | 8 chains | 7 of 587 or 588 on clk_core, 1 of 206 on clk_fabric, flushed | not run | `scripts/scan_shift.py`, clean-8 |
 | SRAM row, data and mask pins stable under a core reset during a write | no change between edges | pass | pass | `scripts/sram_pins.py` on both revisions' RTL (fails on `656eb1b`) |
@@ -128,9 +131,18 @@ Open (each stands in `signoff/pending`):
   and 191 wires at that bank's inner met1) follow from them. Each run of the
   router starts its schedule again, so its later rounds never run; one run of
   the schedule (clean-4) slowed to 19 to over 27 minutes a round from the
-  tenth and could not end within a session. The first global route reports
-  698 overflow. Pinning SRAM pin cells and padding pin-dense cells (place-19)
-  routed far worse (clean-4) and is not used.
+  tenth and could not end within a session. The first global route reported
+  698 overflow, 557 of its report's 714 over macros: the router kept its last
+  round of rip-up, not its best, and its routes between the hub column and
+  the instruction band cut across the banks' east corners, where the
+  detailed router followed them (grt-7, DR-36). Since `35b7192` the global
+  route stops after fifteen rounds. clean-11, the first `make signoff` with
+  it, gave 405 overflow (169 over macros), 1,156 router violations after the
+  first ten rounds against clean-8's 1,722, 814 after ten more against
+  1,071, 606 after the routed repair's route against 926 and 731 after nine
+  rounds of the diodes' route (runs/clean-11.rst). Pinning SRAM pin cells
+  and padding pin-dense cells (place-19) routed far worse (clean-4) and is
+  not used.
 - Setup -0.963 ns at ss (65 endpoints), worst into the enable of a clock gate
   whose clock arrives ahead of its registers. The repair after global routing
   now ends at +0.02 ns, but the routed database reads 0.85 ns worse before
