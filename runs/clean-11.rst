@@ -55,9 +55,18 @@ Stages
    * - Diodes
      - not read
      - 609 on 461 nets (130 pins would need more than four)
-   * - After the diodes' route
-     - 799 after ten rounds
-     - 731 after nine rounds
+   * - After the diodes' route (ten rounds)
+     - 799
+     - 666
+   * - Nets routed the long way, routed again in box guides
+     - 11 (longnets-1, on a copy)
+     - 5: ``net14285`` (2,105 um for a pin box of 362 um),
+       ``clk_core_trunk_317353`` (2,150 for 463), ``net12995`` (2,019 for
+       422), ``net14891`` (1,761 for 363) and
+       ``clknet_1_0__leaf_u_lsu.lane_clk`` (1,768 for 330)
+   * - Long-net route, after five rounds
+     - 817 after ten (longnets-1)
+     - 748
 
 clean-11's first detailed route took 1 h 41 min; its tenth round alone took
 about 17 minutes on one or two busy threads, and the repair stage's tenth
@@ -67,6 +76,6 @@ register channel and the hub east column) and 403 at x 1,400 to 1,600 um, y
 400 to 600 um (the instruction band's mouth and the hub west column), of
 1,156, 823 of them on met1 (745 shorts, 410 spacing).
 
-The repair stage's long-net step, its route, finish, GDS, the sign-off and
-the project's checks had not ended when this record was written (19:45,
-4 h 47 min after the start); the figures above are the flow's own logs.
+The long-net route, finish, GDS, the sign-off and the project's checks had
+not ended when this record was written (19:55, 4 h 57 min after the start);
+the figures above are the flow's own logs.

@@ -900,7 +900,7 @@ are placed standard cells without taps, and area is their area without taps.
      - not read
      - +0.05 after the global-route stage (flow)
      - 405 (routing stage, first global route)
-     - 1,156 router after ten rounds, 814, 606, 731 after nine of the diodes' route
+     - 1,156 router after ten rounds, 814, 606, 666 after the diodes' route
      - not read
      - 35,824 (synthesis)
 

@@ -139,8 +139,8 @@ Open (each stands in `signoff/pending`):
   route stops after fifteen rounds. clean-11, the first `make signoff` with
   it, gave 405 overflow (169 over macros), 1,156 router violations after the
   first ten rounds against clean-8's 1,722, 814 after ten more against
-  1,071, 606 after the routed repair's route against 926 and 731 after nine
-  rounds of the diodes' route (runs/clean-11.rst). Pinning SRAM pin cells
+  1,071, 606 after the routed repair's route against 926 and 666 after the
+  diodes' route against 799 (runs/clean-11.rst). Pinning SRAM pin cells
   and padding pin-dense cells (place-19) routed far worse (clean-4) and is
   not used.
 - Setup -0.963 ns at ss (65 endpoints), worst into the enable of a clock gate
