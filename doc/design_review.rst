@@ -442,4 +442,6 @@ by region.
        The routes that still cross the banks need a fix of their own.
      - run grt-7 (369 overflow, 141 over macros, on the same database);
        run clean-11 (405 overflow, 169 of 348 over macros; 1,156 router
-       violations after ten rounds against clean-8's 1,722)
+       violations after ten rounds against clean-8's 1,722, 624 in the
+       sign-off's check against 774, and no LVS wire over an instruction
+       bank)

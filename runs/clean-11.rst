@@ -64,9 +64,9 @@ Stages
        ``clk_core_trunk_317353`` (2,150 for 463), ``net12995`` (2,019 for
        422), ``net14891`` (1,761 for 363) and
        ``clknet_1_0__leaf_u_lsu.lane_clk`` (1,768 for 330)
-   * - Long-net route, after five rounds
-     - 817 after ten (longnets-1)
-     - 748
+   * - Long-net route (ten rounds)
+     - 817 (longnets-1, on a copy)
+     - 659
 
 clean-11's first detailed route took 1 h 41 min; its tenth round alone took
 about 17 minutes on one or two busy threads, and the repair stage's tenth
@@ -76,6 +76,84 @@ register channel and the hub east column) and 403 at x 1,400 to 1,600 um, y
 400 to 600 um (the instruction band's mouth and the hub west column), of
 1,156, 823 of them on met1 (745 shorts, 410 spacing).
 
-The long-net route, finish, GDS, the sign-off and the project's checks had
-not ended when this record was written (19:55, 4 h 57 min after the start);
-the figures above are the flow's own logs.
+The GDS was written at 20:36, 5 h 38 min after the start (clean-10 shared
+the machine for the first 70 minutes), and the base's sign-off ended at
+20:50.
+
+Results
+=======
+
+::
+
+   SIGNOFF FAIL railhead (not signed off): 21 passed; failed: record; open: routing,
+   antenna, drc, lvs, slack, clocks, electrical
+   fail setup/func/ss_100C_1v60: -0.48083 ns (at least 0), u_operand.source_b_q[1]$_SDFF_PP0_/Q to
+        u_periph_master.g_slot[2].u_slot_gate.u_cell/GATE; 27 of 9180 endpoints miss, by 4.129 ns in all
+   fail slew/func/tt_025C_1v80: 153.05 ps (at most 150), u_operand.w2_data_q[16]$_DFF_P_/CLK; 1 of 4321 pins over
+   fail setup_slack_ns: -0.48083, recorded as -0.96327 (within 0.25)
+   fail wire_length_um: 2.7154e+06, recorded as 2.7818e+06 (within 5.56e+04)
+   fail excepted_endpoints: 4263, recorded as 4261 (within 0.02)
+
+The record failed against clean-8's record, whose setup and wire it betters.
+The project's checks pass: scan shift (0 faults), x propagation (0 outputs
+unknown), macro pins, clocks, cells (32,884 logic cells) and the SRAM pin
+check on both revisions' RTL. The hand-off views, their read-back and the ECO
+part were not read; the run was stopped with the session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - clean-8
+     - clean-11
+   * - Setup at ss
+     - -0.963 ns on 65 endpoints (20.03 ns in all)
+     - -0.481 ns on 27 (4.129 ns in all)
+   * - Hold at ff / tt / ss
+     - +0.055 / +0.131 / +0.300 ns
+     - +0.057 / +0.139 / +0.307 ns
+   * - Port registers from the mean at ss, core / fabric
+     - 0.33 / 0.34 ns
+     - 0.28 / 0.36 ns
+   * - Clock pins over 150 ps at tt
+     - 8 (585 ps)
+     - 1 (153.05 ps)
+   * - Router check
+     - 774 (338 met1 shorts)
+     - 624 (320 met1 shorts, 97 met1 spacing)
+   * - DRC
+     - 179
+     - 129
+   * - LVS
+     - 57 shorts, 191 wires over an instruction bank
+     - 45 shorts, one wire at register-file copy B's edge
+   * - Antennas
+     - 137 nets
+     - 159 nets
+   * - Slew / capacitance misses at ss
+     - 389 / 19
+     - 306 / 16
+   * - Wire
+     - 2,781,800 um
+     - 2,715,446 um
+   * - Power, workload at tt; worst static drop
+     - 85.2 mW; 0.80%
+     - 84.9 mW; 0.79%
+   * - Cell area
+     - 368,650 um2
+     - 366,356 um2
+
+Diagnosis
+=========
+
+- The shorter global route took the detailed routes off the instruction
+  banks: the 191 LVS wires over ``u_bank1`` are gone, and the router check
+  fell from 774 to 624. What is left sits at the east end of the register
+  channel and at the band's mouth (first route: 461 and 403 of 1,156).
+- Setup: the worst path again ends on the enable of a clock gate
+  (``g_slot[2].u_slot_gate.u_cell``) whose clock arrives ahead of its
+  registers, as in clean-8.
+- Antennas rose from 137 to 159 nets; not traced.
+
+Not run: the long-net step's own figures at the sign-off's level apart from
+the clock-pin slew, the views and the ECO part on this database.

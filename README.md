@@ -8,25 +8,23 @@ percentage. Threads wake on 32 event inputs and sleep on WFI. The host loads cod
 and sets up threads through an AHB-Lite slave, and threads reach peripherals
 through an AHB-Lite master. The block is implemented flat on sky130hd at 80 MHz
 with ten SRAM macros. **Neither revision is signed off.** The base revision's
-last full build (clean-8, commit `8194270`) ends SIGNOFF FAIL: routing,
-antennas, DRC, LVS, setup slack, clock-pin slew and slew and capacitance are
-open, and the record check failed against clean-7's record (`--record` on the
-same build then gave SIGNOFF OPEN). The logic checks (equivalence, RTL,
-structure, crossings) pass, port registers lie within 0.34 ns of their mean,
+last full build (clean-11, commit `35b7192`) ends SIGNOFF FAIL: routing,
+antennas, DRC, LVS, setup slack (-0.481 ns), clock-pin slew (153 ps on one
+pin) and slew and capacitance are open, and the record check failed against
+clean-8's record, whose figures it improves. The logic checks (equivalence, RTL,
+structure, crossings) pass, port registers lie within 0.36 ns of their mean,
 and a core reset can no longer move the row of an SRAM write (DR-35). The ECO
 revision, built on clean-8's final database (eco-8), ends SIGNOFF OPEN with
 23 checks passed: equivalence, RTL, gate-level bench, frozen base and the
 150-cell limit (139 cells added, none moved) pass; setup misses by 4.236 ns
 at ss, and routing, antennas, DRC, LVS, clock-pin slew and slew and
-capacitance are open as in the base. clean-11, the base with the global
-route stopped at its fifteenth round (`35b7192`), routes with fewer
-violations than clean-8 at every stage so far (runs/clean-11.rst). Since
+capacitance are open as in the base. Since
 `77d7885` the ECO's arbitration
 reads only the E registers, so that its lane row select no longer waits for
 the address decode (DR-27); that RTL passes the ECO's function sign-off but
 has not yet been laid out. Release 1.0 has not been made.
 
-![Routed base revision with fill, run clean-8](runs/layout.png)
+![Routed base revision with fill, run clean-11](runs/layout.png)
 
 ## Revisions
 
@@ -42,9 +40,11 @@ has not yet been laid out. Release 1.0 has not been made.
 
 ## Targets and results
 
-Base figures come from clean-8, `make signoff` in a fresh clone with an empty
-build folder on commit `8194270` (runs/clean-8.rst), unless the last column
-names another run. `runs/signoff.csv` is recorded from clean-8. ECO function
+Base figures come from clean-11, `make signoff` in a fresh clone with an empty
+build folder on commit `35b7192` (runs/clean-11.rst), unless the last column
+names another run; its base RTL is clean-8's. `runs/signoff.csv` is recorded
+from clean-8, and the integration notes and the ECO revision's database are
+still clean-8's. ECO function
 figures come from `make eco-function` on commit `77d7885`, and its database
 figures from eco-8, on the RTL before `77d7885`, the ECO part of
 clean-8's `make signoff` (stage at `a04417c`, run to the end from its first
@@ -59,24 +59,24 @@ Liberty with a 10% derate and are estimates.
 | Woken divide behind a lower-ranked thread's woken divide | 82 cycles, the stated exception | 82 | 82 | bench, divide run |
 | Line and branch coverage | 90% | 99.6% and 99.3% | 99.76% and 99.56% | sign-off |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 30, 20 | 30, 20 | sign-off |
-| Bench on the synthesized and final netlists | pass | pass | pass | sign-off, clean-8; eco-8 |
-| Equivalence, final netlist to synthesis and RTL | pass | pass | pass (6 of 6) | sign-off, clean-8; eco-8 |
-| Core clock, 12.5 ns at ss with OCV | setup slack 0 or more | -0.963 ns extracted, 65 endpoints (clean-7 -0.756 ns on 30) | -4.236 ns, 163 endpoints; the lane row select waited for the pipeline's data-memory decode, which `77d7885` takes out of the select (not laid out yet) | clean-8, eco-8 |
-| Hold at every corner | 0 or more | +0.300 ns at ss, +0.131 ns at tt, +0.055 ns at ff | +0.311 ns at ss, +0.121 ns at tt, +0.049 ns at ff | clean-8, eco-8 |
-| Registers on port paths | within 0.5 ns (clk_core), 0.6 ns (clk_fabric) of the mean | 0.33 and 0.34 ns | 0.34 ns | clean-8, eco-8 |
-| Clock pin slew at tt | 150 ps | 585 ps on 8 pins, one leaf net routed 1,765 um for a 175 x 156 um pin box (clean-7 154 ps on 1) | 585.83 ps on the base's 8 pins | clean-8, eco-8 |
-| Slew and capacitance at every corner | Liberty and 0.75 ns | 389 slew and 19 capacitance misses at ss | 471 and 26 at ss | clean-8, eco-8 |
-| Port budgets, SDC, constraints and exceptions | as locked | pass | pass | sign-off, clean-8; eco-8 |
-| Routing on met1 to met4, zero DRC | 0 | 799 router violations after forty iterations, 774 in the sign-off's check, 179 in the DRC deck; first global route's overflow 698 (clean-7 944 and 233) | 795 router violations after the stage's last route, 757 in the sign-off's check, 233 in the DRC deck | clean-8, eco-8 |
-| Every macro pin connected | all inputs on routed nets | 0 faults | not run | `scripts/check_macro_pins.py`, clean-8 |
-| Antennas | 0 | 137 nets (clean-7 144) | 124 nets | clean-8, eco-8 |
-| LVS | clean | 57 shorts and 191 wires at an instruction bank's inner met1 (clean-7 59 shorts) | 53 shorts, wires over the inner met1 of an instruction bank and a register-file copy | clean-8, eco-8 |
-| Utilization (plan's definition) | 45% routed | 41.1% (368,650 um2 of cells over 0.896 mm2) | not read | clean-8 |
-| Outline | 3.5:1, die at most 3,609,500 um2 | die 3,519.92 x 1,025.44 um (3,609,467 um2), core 3.49:1 | same outline | clean-8 |
-| Static IR drop per rail | 3% | 0.80% at 85.2 mW on the workload | 0.80% at 85.4 mW | clean-8, eco-8 |
-| Synthesized cells | about 38,000 planned, 76,000 ceiling | 35,824 (32,884 logic) | 35,720 in the flow's synthesis of the patched RTL of `77d7885` (18 more flops) | clean-8; synthesis of the ECO RTL |
+| Bench on the synthesized and final netlists | pass | pass | pass | sign-off, clean-11; eco-8 |
+| Equivalence, final netlist to synthesis and RTL | pass | pass | pass (6 of 6) | sign-off, clean-11; eco-8 |
+| Core clock, 12.5 ns at ss with OCV | setup slack 0 or more | -0.481 ns extracted, 27 endpoints (clean-8 -0.963 ns on 65) | -4.236 ns, 163 endpoints; the lane row select waited for the pipeline's data-memory decode, which `77d7885` takes out of the select (not laid out yet) | clean-11, eco-8 |
+| Hold at every corner | 0 or more | +0.307 ns at ss, +0.139 ns at tt, +0.057 ns at ff | +0.311 ns at ss, +0.121 ns at tt, +0.049 ns at ff | clean-11, eco-8 |
+| Registers on port paths | within 0.5 ns (clk_core), 0.6 ns (clk_fabric) of the mean | 0.28 and 0.36 ns | 0.34 ns | clean-11, eco-8 |
+| Clock pin slew at tt | 150 ps | 153.05 ps on 1 pin (clean-8 585 ps on 8, from one leaf net routed 1,765 um for a 175 x 156 um pin box) | 585.83 ps on clean-8's 8 pins | clean-11, eco-8 |
+| Slew and capacitance at every corner | Liberty and 0.75 ns | 306 slew and 16 capacitance misses at ss (clean-8 389 and 19) | 471 and 26 at ss | clean-11, eco-8 |
+| Port budgets, SDC, constraints and exceptions | as locked | pass | pass | sign-off, clean-11; eco-8 |
+| Routing on met1 to met4, zero DRC | 0 | 659 router violations after fifty iterations, 624 in the sign-off's check, 129 in the DRC deck; first global route's overflow 405 (clean-8 774, 179 and 698) | 795 router violations after the stage's last route, 757 in the sign-off's check, 233 in the DRC deck | clean-11, eco-8 |
+| Every macro pin connected | all inputs on routed nets | 0 faults | not run | `scripts/check_macro_pins.py`, clean-11 |
+| Antennas | 0 | 159 nets (clean-8 137) | 124 nets | clean-11, eco-8 |
+| LVS | clean | 45 shorts and one wire at a register-file copy's inner met1 (clean-8 57 shorts and 191 over an instruction bank) | 53 shorts, wires over the inner met1 of an instruction bank and a register-file copy | clean-11, eco-8 |
+| Utilization (plan's definition) | 45% routed | 40.9% (366,356 um2 of cells over 0.896 mm2) | not read | clean-11 |
+| Outline | 3.5:1, die at most 3,609,500 um2 | die 3,519.92 x 1,025.44 um (3,609,467 um2), core 3.49:1 | same outline | clean-11 |
+| Static IR drop per rail | 3% | 0.79% at 84.9 mW on the workload | 0.80% at 85.4 mW | clean-11, eco-8 |
+| Synthesized cells | about 38,000 planned, 76,000 ceiling | 35,824 (32,884 logic) | 35,720 in the flow's synthesis of the patched RTL of `77d7885` (18 more flops) | clean-11; synthesis of the ECO RTL |
 | ECO cells added or moved | 150 at most | n/a | 139 added (the patch adds 93 before its repairs), none moved; 13 base cells removed and 15 resized; `frozen` passes | eco-8 |
-| Scan | 8 chains | 7 of 587 or 588 on clk_core, 1 of 206 on clk_fabric, flushed | not run | `scripts/scan_shift.py`, clean-8 |
+| Scan | 8 chains | 7 of 587 or 588 on clk_core, 1 of 206 on clk_fabric, flushed | not run | `scripts/scan_shift.py`, clean-11 |
 | SRAM row, data and mask pins stable under a core reset during a write | no change between edges | pass | pass | `scripts/sram_pins.py` on both revisions' RTL (fails on `656eb1b`) |
 
 ## Status
@@ -98,13 +98,14 @@ Closed:
   to GDS in one run of 3 h 44 min and runs the sign-off and the project's
   checks (clean-3); clean-5 repeated it bit for bit through placement and in
   the router's counts. clean-8 ran the same way on this 15-core machine in
-  3 h 0 min to GDS, with twelve threads for routing. Hold passes at every
-  corner since the flow times the typical corner too.
+  3 h 0 min to GDS, with twelve threads for routing, and clean-11 in 5 h 38
+  min, most of it in the slow last rounds of its five detailed routes. Hold
+  passes at every corner since the flow times the typical corner too.
 - The clock tree keeps every clock gate beside its registers, on a site of its
   own, and balances the branches by delay cells; the tree stage stops on any
-  clock pin without a net (DR-33). Port registers lie within 0.34 ns of their
+  clock pin without a net (DR-33). Port registers lie within 0.36 ns of their
   mean, every SRAM read port is clocked ahead of its capture flops, and the
-  logic checks pass (clean-8).
+  logic checks pass (clean-11).
 - A core reset clears only the chip select and write enable of an SRAM
   write. `scripts/sram_pins.py` (`make check-sram-pins`, in CI for both
   revisions) fails on the RTL of `656eb1b` and passes on both revisions now.
@@ -124,38 +125,35 @@ Closed:
 
 Open (each stands in `signoff/pending`):
 
-- Routing is not clean: 799 router violations after forty iterations in four
-  runs of ten, 774 in the sign-off's check (clean-8; clean-7 944), met1
-  shorts and spacing at cell pins in the hub columns, beside the address pins at the east end of an
-  instruction bank and in the arbiter region. DRC (179) and LVS (57 shorts,
-  and 191 wires at that bank's inner met1) follow from them. Each run of the
-  router starts its schedule again, so its later rounds never run; one run of
-  the schedule (clean-4) slowed to 19 to over 27 minutes a round from the
-  tenth and could not end within a session. The first global route reported
-  698 overflow, 557 of its report's 714 over macros: the router kept its last
-  round of rip-up, not its best, and its routes between the hub column and
-  the instruction band cut across the banks' east corners, where the
-  detailed router followed them (grt-7, DR-36). Since `35b7192` the global
-  route stops after fifteen rounds. clean-11, the first `make signoff` with
-  it, gave 405 overflow (169 over macros), 1,156 router violations after the
-  first ten rounds against clean-8's 1,722, 814 after ten more against
-  1,071, 606 after the routed repair's route against 926 and 666 after the
-  diodes' route against 799 (runs/clean-11.rst). Pinning SRAM pin cells
-  and padding pin-dense cells (place-19) routed far worse (clean-4) and is
-  not used.
-- Setup -0.963 ns at ss (65 endpoints), worst into the enable of a clock gate
+- Routing is not clean: 659 router violations after fifty iterations in five
+  runs of ten, 624 in the sign-off's check (clean-11; clean-8 774), met1
+  shorts and spacing at cell pins, most at the east end of the register
+  channel and at the instruction band's mouth. DRC (129) and LVS (45 shorts,
+  and one wire at a register-file copy's inner met1) follow from them. Each
+  run of the router starts its schedule again, so its later rounds never
+  run, and each run's tenth round takes 15 to 20 minutes on one or two busy
+  threads. The first global route of clean-8 reported 698 overflow, 557 of
+  its report's 714 over macros: the router kept its last round of rip-up,
+  not its best, and its routes between the hub column and the instruction
+  band cut across the banks' east corners, where the detailed router
+  followed them (grt-7, DR-36). Since `35b7192` the global route stops after
+  fifteen rounds: clean-11 gave 405 overflow (169 over macros) and fewer
+  router violations than clean-8 after every route (1,156 against 1,722
+  after the first), and the 191 LVS wires over an instruction bank are gone.
+  Pinning SRAM pin cells and padding pin-dense cells (place-19) routed far
+  worse (clean-4) and is not used.
+- Setup -0.481 ns at ss (27 endpoints), worst into the enable of a clock gate
   whose clock arrives ahead of its registers. The repair after global routing
-  now ends at +0.02 ns, but the routed database reads 0.85 ns worse before
-  the routed repair, which only sizes cells.
-- Clock-pin slew 585 ps at tt on 8 pins against 150: a leaf net of the data
-  lanes' read clock was routed 1,765 um for a 175 x 156 um pin box, the
-  detour of DR-34 on a base net. The repair stage now ends by routing such
-  nets again in guides over their pins; on a copy of clean-8's database that
-  gave setup -0.413 ns and one clock pin at 158.8 ps (longnets-1), but no
-  `make signoff` has run with it yet.
-- 137 nets break the antenna rule, most on long nets into SRAM inputs; 389
-  slew and 19 capacitance misses at ss.
-- Utilization is 41.1% against the 45% from which the plan derives the
+  ends at +0.09 ns, the routed database reads -0.513 ns before the routed
+  repair, which only sizes cells (clean-11).
+- Clock-pin slew 153.05 ps at tt on one pin against 150. The repair stage's
+  long-net step routed five nets taken the long way again in guides over
+  their pins, the data lanes' read-clock leaf among them (585 ps on 8 pins
+  in clean-8).
+- 159 nets break the antenna rule after 609 diodes, most on long nets into
+  SRAM inputs and event registers (clean-8 137); 306 slew and 16 capacitance
+  misses at ss.
+- Utilization is 40.9% against the 45% from which the plan derives the
   outline; the macro stacks fix the outline.
 - The ECO revision's physical sign-off (eco-8, SIGNOFF OPEN). Its RTL selects
   the lane row and data from copies without reset, and its stage (`make eco`)
