@@ -95,6 +95,9 @@ Results
    fail excepted_endpoints: 4263, recorded as 4261 (within 0.02)
 
 The record failed against clean-8's record, whose setup and wire it betters.
+``signoff run signoff/railhead.toml -D work=<clean-11's build> --record``
+then wrote the base's rows of ``runs/signoff.csv`` from this build and ended
+SIGNOFF OPEN with 22 passed and the same seven open.
 The project's checks pass: scan shift (0 faults), x propagation (0 outputs
 unknown), macro pins, clocks, cells (32,884 logic cells) and the SRAM pin
 check on both revisions' RTL. The hand-off views, their read-back and the ECO

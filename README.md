@@ -11,7 +11,8 @@ with ten SRAM macros. **Neither revision is signed off.** The base revision's
 last full build (clean-11, commit `35b7192`) ends SIGNOFF FAIL: routing,
 antennas, DRC, LVS, setup slack (-0.481 ns), clock-pin slew (153 ps on one
 pin) and slew and capacitance are open, and the record check failed against
-clean-8's record, whose figures it improves. The logic checks (equivalence, RTL,
+clean-8's record, whose figures it improves (`--record` on the same build
+then gave SIGNOFF OPEN with 22 passed). The logic checks (equivalence, RTL,
 structure, crossings) pass, port registers lie within 0.36 ns of their mean,
 and a core reset can no longer move the row of an SRAM write (DR-35). The ECO
 revision, built on clean-8's final database (eco-8), ends SIGNOFF OPEN with
@@ -43,8 +44,8 @@ has not yet been laid out. Release 1.0 has not been made.
 Base figures come from clean-11, `make signoff` in a fresh clone with an empty
 build folder on commit `35b7192` (runs/clean-11.rst), unless the last column
 names another run; its base RTL is clean-8's. `runs/signoff.csv` is recorded
-from clean-8, and the integration notes and the ECO revision's database are
-still clean-8's. ECO function
+from clean-11 for the base and from eco-8 for the ECO revision, and the
+integration notes and the ECO revision's database are still clean-8's. ECO function
 figures come from `make eco-function` on commit `77d7885`, and its database
 figures from eco-8, on the RTL before `77d7885`, the ECO part of
 clean-8's `make signoff` (stage at `a04417c`, run to the end from its first
