@@ -688,41 +688,49 @@ Both clock pins enter on the west edge in the instruction band mouth.
   clock pin must never be clocked after the flops that capture its data, or the
   half-cycle path loses the difference.
 
-The tree is built in three steps around ORFS's tree builder:
+The tree is built around ORFS's tree builder in three steps, and the repair
+stage after routing routes the longest clock nets again:
 
-- ``flow/scripts/pre_cts.tcl`` puts a ``clkbuf_16`` at each clock pin, because
-  the port's ``buf_2`` driver cannot drive a net across the strip, takes the 12
-  SRAM clock pins off the clock and hands the builder the root nets and every
-  clock-gate output (``-clk_nets``), with sink clustering.
-- The builder makes the leaf trees of the registers.
-- ``flow/scripts/clock_taps.tcl`` puts the root buffers back at the pins, drives
-  each tree's first buffer through a straight trunk from the pin with a
-  ``clkbuf_16`` at most every 500 um, repairs slew on the enable nets, moves
-  each clock gate up the tree by as much as its flops arrive after the free
-  flops of its clock but no further than its enable's setup slack less 0.1 ns
-  (runs cts-6 and cts-7), hangs each SRAM pin
-  on the nearest ungated leaf through its own buffer with up to three
-  ``clkbuf_8`` of delay so that it is clocked 0.15 to 0.45 ns ahead of its
-  earliest capture flop, and splits leaves whose sinks spread over 250 um.
+- ``flow/scripts/pre_cts.tcl`` puts a ``clkbuf_16`` beside each clock pin,
+  because the port's ``buf_2`` driver cannot drive a net across the strip, and a
+  straight trunk of ``clkbuf_16`` at most 500 um apart from there to the centre
+  of the clock's registers. It takes the 12 SRAM clock pins off the clock and
+  notes, for each read port, the flops within four cells of its read data. It
+  places every clock gate at the centre of its registers, on a site that no
+  other cell holds. The registers of a gate that span more than 500 um (width
+  plus height) are split at the widest gap until no group spans more, and each
+  further group gets a clone of the gate.
+- The builder makes one tree below the trunk's end and one below each clock
+  gate, with sink clustering, a buffer at most every 250 um and no non-default
+  rule, and does not count the delay below a gate when it balances
+  (``-no_insertion_delay``).
+- ``flow/scripts/post_cts.tcl`` stops the stage if a register or clock-gate
+  clock pin has no net, then runs ``flow/scripts/clock_taps.tcl``. That script
+  holds every clock net to 0.20 ns of slew at ss with placement parasitics, by
+  sizing its driver up to ``clkbuf_16`` or ``sdlclkp_4`` or by giving the driver
+  a twin for the loads beyond the widest gap. It delays each branch whose
+  registers all arrive more than 0.40 ns ahead of the latest register of their
+  clock with ``clkdlybuf4s50_1`` (0.8 ns at ss) and ``clkdlybuf4s25_1`` (0.48 ns)
+  cells and a ``clkbuf_16`` at the branch's top. It joins each SRAM clock pin to
+  the latest ungated net whose driver lies within 250 um and that still arrives
+  0.15 ns ahead of the earliest flop that captures its read data, and moves the
+  pin up the tree while it arrives later once all pins hang. Early registers on
+  port paths then share a ``clkbuf_4`` until none lies more than 0.2 ns ahead of
+  the mean arrival of its clock's registers. ``post_cts.tcl`` then reads the SDC
+  again with the tree built (the port budgets count from the mean clock
+  arrival), repairs setup and hold with a 0.05 ns hold margin, legalizes, and
+  stops the stage if any clock pin, SRAM pins included, has no net.
 
-The root nets carry no double-spacing rule, because the moved gates hang on
-the upper levels with long wires through the hub (run grt-3).
+After detailed routing, the repair stage takes the wire off every net whose
+wire is longer than three times its pin box plus 300 um, clock nets included,
+and routes it again in guides over that box and 15 um around it.
 
-``flow/scripts/post_cts.tcl`` then reads the SDC again with the tree built (the
-port budgets then count from the mean clock arrival), repairs setup and hold at
-both corners with a 0.05 ns hold margin and legalizes.
-
-The stock builder alone (runs cts-1 and cts-2) put the SRAM pins and the clock
-gates on one macro tree that it never balanced against the registers, with 6.7
-ns of mean insertion delay on ``clk_core`` at the slow corner and the
-instruction banks clocked up to 1.1 ns after their capture flops. Pin buffers,
-trunks and hung SRAMs (run cts-3) brought the mean to 5.0 ns and clocked every
-SRAM ahead of its capture flops. The builder takes every gate as a sink beside
-the flops, so each gate's subtree came on top and its flops were clocked 1.2 to
-2 ns late, a spread of 2.5 ns on ``clk_core``. Moving the gates up (runs cts-4
-and cts-5) cut the spread to about 1.5 ns, with 90% of the registers within
-0.65 ns, and every register on a port path lies within 0.5 ns of its clock's
-mean arrival.
+In clean-11, 109 ``clk_core`` and 5 ``clk_fabric`` gates got 54 clones, the
+slew step sized 106 drivers and twinned 37, the branch step added 287 cells,
+and every SRAM read port was clocked 0.22 to 1.32 ns ahead of its capture
+flops. The sign-off gave a mean arrival at ss of 5.98 ns on ``clk_core`` and
+4.34 ns on ``clk_fabric``. The long-net step routed 5 nets again, a
+``clk_core`` trunk and the data lanes' read-clock leaf among them.
 
 
 Runs quoted here
@@ -742,11 +750,9 @@ instruction select split by band half.
      - ``make place`` as committed (a rerun gave the same figures)
    * - nocaps-4
      - as place-4, with every placement cap off
-   * - cts-1, cts-2, cts-3
-     - ``make cts``, see runs/
    * - place-8, place-9
      - ``make congestion`` in a build folder of its own, see runs/
-   * - cts-4, cts-5, grt-3
+   * - grt-3
      - the tree step and ``make congestion``'s global route on its database
    * - route-1 to route-5
      - the routing stage; route-5 on fourteen threads with five detailed-route
@@ -758,3 +764,6 @@ instruction select split by band half.
      - ``make density-map`` on repair-3's routed database, then ``make
        place``, ``make congestion`` and ``make place-report`` on three
        threads, see runs/
+   * - clean-11
+     - ``make signoff`` in a fresh clone with an empty build folder, see
+       runs/

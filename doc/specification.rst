@@ -263,8 +263,9 @@ Stages
      - Load alignment, and the register-file write through port 0 of both
        copies.
 
-Each bank serves, in this order: the host, the redirect leaving E, threads
-that were started or whose redirect lost its bank (lowest thread number
+A thread asks for one word a cycle, the first in address order that its buffer
+lacks. Each bank serves, in this order: the host, the redirect leaving E,
+threads that were started or whose redirect lost its bank (lowest thread number
 first), and then prefetches. The prefetch search starts at thread 0 in the
 first cycle after core reset and one thread higher in every later cycle,
 wrapping from the highest thread (7) to 0. It takes the lowest-numbered request
@@ -448,8 +449,8 @@ Clocks, resets and crossings
 ``clk_fabric`` must not be faster than ``clk_core``. The cycle figures hold at
 80 and 50 MHz. The host slave and the peripheral master are on ``clk_fabric``,
 and everything else, including all macros, is on ``clk_core``. The SRAM clock
-pins are sinks of the ``clk_core`` tree, balanced with the flops that capture
-their data.
+pins are sinks of the ``clk_core`` tree, clocked at least 0.15 ns ahead of the
+flops that capture their data.
 
 Every crossing is a toggle passed through ``rh_sync`` (two flops), or data
 held stable in the source domain and sampled only after the synchronized
