@@ -264,17 +264,18 @@ Stages
        copies.
 
 A thread asks for one word a cycle, the first in address order that its buffer
-lacks. Each bank serves, in this order: the host, the redirect leaving E,
-threads that were started or whose redirect lost its bank (lowest thread number
-first), and then prefetches. The prefetch search starts at thread 0 in the
-first cycle after core reset and one thread higher in every later cycle,
-wrapping from the highest thread (7) to 0. It takes the lowest-numbered request
-at or above that thread, and otherwise the lowest-numbered request. A thread
-whose START applies in cycle ``c`` fetches its first word in ``c+1`` and is
-selectable from ``c+3``, one cycle later for each lower-numbered thread started
-on the same bank in that cycle. A buffer holds two words, and entry ``pc[2]``
-holds the word at ``pc``. A thread's two buffered words therefore sit in
-different entries, and each entry is written from two banks only.
+lacks and that is not already being fetched. Each bank serves, in this order:
+the host, the redirect leaving E, threads that were started or whose redirect
+lost its bank (lowest thread number first), and then prefetches. The prefetch
+search starts at thread 0 in the first cycle after core reset and one thread
+higher in every later cycle, wrapping from the highest thread (7) to 0. It
+takes the lowest-numbered request at or above that thread, and otherwise the
+lowest-numbered request. A thread whose START applies in cycle ``c`` fetches
+its first word in ``c+1`` and is selectable from ``c+3``, one cycle later for
+each lower-numbered thread started on the same bank in that cycle. A buffer
+holds two words, and entry ``pc[2]`` holds the word at ``pc``. A thread's two
+buffered words therefore sit in different entries, and each entry is written
+from two banks only.
 
 Results are forwarded by thread tag from execute, memory and write-back. A
 register-file write and a read of the same entry in one cycle are resolved by
