@@ -183,9 +183,7 @@ Open (each stands in `signoff/pending`):
   from the hard-real-time flag bank, so DR-14's fix does not hold. Routing,
   antennas, DRC, LVS, clock-pin slew and slew and capacitance are open as in
   the base. The ECO's views read back with 0 of 74 checks failed, and its
-  integration notes are in doc/integration_eco.rst; their Status table still
-  prints the build paths of the machine that ran eco-8, since the notes can
-  only be written again from a final database. `make eco-checks` fails
+  integration notes are in doc/integration_eco.rst. `make eco-checks` fails
   its four-state check on the final netlist: `scan_out[2]`, `[3]`, `[4]` and
   `[7]` stay unknown with idle inputs, since those chains end on data flops
   without reset; clean-8's base final netlist shows the same, while the
