@@ -360,7 +360,7 @@ diff -ruN -x '*.script.hex' -x __pycache__ a/tests/cases/events.S b/tests/cases/
      s.end()
      return s
  
-@@ -1146,6 +1270,12 @@
+@@ -1174,6 +1298,12 @@
      s.miss_expect(0x80)
  
  
@@ -373,7 +373,7 @@ diff -ruN -x '*.script.hex' -x __pycache__ a/tests/cases/events.S b/tests/cases/
  def case_reset_core(threads):
      s = reset_script("reset_core", threads)
      for thread in COUNTERS:
-@@ -1202,6 +1332,20 @@
+@@ -1230,6 +1360,20 @@
      s.read(0x2868, expect=0x5EED2001, comment="word above the cut write kept")
      s.read(0x2864, mask=0, comment="cut write, done or not")
      s.run_checks(7, [(0x2864, None, 0x5EED1001, 0x5EED1002)], comment="cut write done in full or not at all")
@@ -394,7 +394,7 @@ diff -ruN -x '*.script.hex' -x __pycache__ a/tests/cases/events.S b/tests/cases/
      s.read(STATE, comment="final states")
      s.end()
      return s
-@@ -1256,6 +1400,25 @@
+@@ -1284,6 +1428,25 @@
      checks = [(record(thread), None, m.peek_word(record(thread)) // 2, 0x7FFFFFFF) for thread in COUNTERS]
      checks.append((0x2864, None, 0x5EED1001, 0x5EED1002))
      s.run_checks(7, checks, comment="counters ran through the reset, cut write done in full or not at all")

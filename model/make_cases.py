@@ -857,6 +857,11 @@ def case_llf(threads):
     return case_deadline("llf", threads, mc.LLF, params, [4, 1, 2, 3, 0], 0)
 
 
+# GP interval, and the CYCLE samples of the share-of-one loop
+INTERVAL = 100
+SAMPLES = 8
+
+
 def case_gp(threads):
     s = sched_script("gp", threads, mc.GP)
 
@@ -899,6 +904,29 @@ def case_gp(threads):
     for larger, smaller in ((1, 2), (2, 3)):
         checks.append((record(larger, 20), record(smaller, 20), 1, 0x7FFFFFFF))
     s.run_checks(7, checks, comment="loops within one of the budget rules")
+
+    # Interval length. Thread 6 holds the only share, of 1, so each of its
+    # instructions takes one interval, and its loop of four stores a CYCLE
+    # sample every fourth interval. Six lower threads without budget keep one
+    # thread ready at every cycle, since a tie in budget goes to the lower
+    # number. The host's timing moves all samples alike.
+    sampler = 6
+    for thread in range(sampler):
+        s.setup(thread, pc="pairs_entry", share=0)
+    s.setup(sampler, pc="samples_entry", share=1)
+    every = all_threads(sampler + 1)
+    s.start(every)
+    s.wait_states({sampler: SLEEPING}, comment="eight samples taken")
+    s.stop(every)
+    s.wait_states({thread: STOPPED for thread in range(sampler + 1)})
+    samples = [m.peek_word(record(sampler, 32 + 4 * index)) for index in range(SAMPLES)]
+    gaps = [later - earlier for earlier, later in zip(samples, samples[1:])]
+    if gaps != [4 * INTERVAL] * (SAMPLES - 1):
+        raise GeneratorError("gp: model samples %s, not %d cycles apart" % (samples, 4 * INTERVAL))
+    s.notes["cycle samples"] = samples
+    checks = [(record(sampler, 36 + 4 * index), record(sampler, 32 + 4 * index), 4 * INTERVAL, 4 * INTERVAL)
+              for index in range(SAMPLES - 1)]
+    s.run_checks(7, checks, comment="samples four intervals apart")
     s.end()
     return s
 

@@ -82,3 +82,19 @@ late_spin:
         j late_wait
 
         .include "check.S"
+
+# CYCLE SAMPLES
+# With a share of 1 and every other running thread at 0, the thread issues in the
+# first cycle of each interval only, so each instruction here takes one interval.
+samples_entry:
+        call prologue
+        addi s2, s0, 32
+        addi s3, s0, 64
+samples_loop:
+        lw t2, 0(t6)
+        sw t2, 0(s2)
+        addi s2, s2, 4
+        bne s2, s3, samples_loop
+samples_done:
+        wfi
+        j samples_done
