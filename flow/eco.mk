@@ -78,4 +78,6 @@ eco-checks:
 	$(MAKE) --no-print-directory check-clocks CHECK_ARGS="--db $(ECO_CHECK_DB) --work build/checks/eco_clocks" || status=1; \
 	$(MAKE) --no-print-directory check-cells CHECK_ARGS="--netlist $(ECO_RESULTS)/1_2_yosys.v --work build/checks/eco_cells" || status=1; \
 	$(MAKE) --no-print-directory eco-check-sram-pins || status=1; \
+	$(MAKE) --no-print-directory eco-check-rtl-drivers || status=1; \
+	$(MAKE) --no-print-directory check-drc-windows CHECK_ARGS="--gds $(ECO_RESULTS)/6_final.gds --work build/checks/eco_drc_windows" || status=1; \
 	exit $$status
