@@ -75,6 +75,7 @@ Liberty with a 10% derate and are estimates.
 | Slew and capacitance at every corner | Liberty and 0.75 ns | 306 slew and 16 capacitance misses at ss (clean-8 389 and 19) | 471 and 26 at ss | clean-11, eco-8 |
 | Port budgets, SDC, constraints and exceptions | as locked | pass | pass | sign-off, clean-11; eco-8 |
 | Routing on met1 to met4, zero DRC | 0 | 659 router violations after fifty iterations, 624 in the sign-off's check, 129 in the DRC deck; first global route's overflow 405 (clean-8 774, 179 and 698) | 795 router violations after the stage's last route, 757 in the sign-off's check, 233 in the DRC deck | clean-11, eco-8 |
+| DRC around each SRAM, the kit's deck with pin and fill shapes as metal | 0 | not run yet | not run | `scripts/drc_windows.py` |
 | Every macro pin connected | all inputs on routed nets | 0 faults | not run | `scripts/check_macro_pins.py`, clean-11 |
 | Antennas | 0 | 159 nets (clean-8 137) | 124 nets | clean-11, eco-8 |
 | LVS | clean | 45 shorts and one wire at a register-file copy's inner met1 (clean-8 57 shorts and 191 over an instruction bank) | 53 shorts, wires over the inner met1 of an instruction bank and a register-file copy | clean-11, eco-8 |
@@ -85,6 +86,7 @@ Liberty with a 10% derate and are estimates.
 | ECO cells added or moved | 150 at most | n/a | 139 added (the patch adds 93 before its repairs), none moved; 13 base cells removed and 15 resized; `frozen` passes | eco-8 |
 | Scan | 8 chains | 7 of 587 or 588 on clk_core, 1 of 206 on clk_fabric, flushed | not run | `scripts/scan_shift.py`, clean-11 |
 | SRAM row, data and mask pins stable under a core reset during a write | no change between edges | pass | pass | `scripts/sram_pins.py` on both revisions' RTL (fails on `656eb1b`) |
+| RTL signals without a driver or with several | none | pass | pass | `scripts/rtl_drivers.py` on both revisions' RTL (fails with the tie of `pm_hmastlock` removed) |
 
 ## Status
 
@@ -95,7 +97,13 @@ Closed:
   once since, in `8194270`, so that the selects of an SRAM write's row and
   data come from flops without reset (DR-35).
 - The self-checking testbench (twelve runs from the reference model's scripts),
-  with coverage and mutants in CI for both revisions.
+  with coverage and mutants in CI for both revisions. The GP run holds eight
+  CYCLE samples of a thread with a share of 1 to exactly 400 cycles apart, so
+  an interval of 99 cycles fails it.
+- `scripts/rtl_drivers.py` (`make check-rtl-drivers`, in CI for both
+  revisions) fails on any RTL signal without a driver or with several.
+  Synthesis ties an undriven net to 0, so a floating output shows only in the
+  RTL, never in the netlist, the layout or the two-state bench.
 - Constraints for `func` and `shift`, the sign-off configuration, and the flow
   from synthesis to GDS with the designed floorplan, pins, power grid, taps,
   eight scan chains, a clock tree with trunks and port registers balanced, a
@@ -163,6 +171,13 @@ Open (each stands in `signoff/pending`):
 - 159 nets break the antenna rule after 609 diodes, most on long nets into
   SRAM inputs and event registers (clean-8 137); 306 slew and 16 capacitance
   misses at ss.
+- The sign-off's DRC takes the kit's SRAMs as black boxes and checks spacing
+  only to their metal, so a via of the block beside an SRAM's own via is
+  never judged there. `scripts/drc_windows.py` (`make check-drc-windows`, in
+  `make checks` and `make eco-checks`) runs the kit's deck on a window around
+  each SRAM of the final GDS instead, with pin and fill shapes drawn as metal.
+  Its self-test adds a via3 0.1 um from an SRAM's own and finds via3.2 there.
+  It has not yet run on a final GDS of either revision.
 - Utilization is 40.9% against the 45% from which the plan derives the
   outline; the macro stacks fix the outline.
 - The ECO revision's physical sign-off (eco-8, SIGNOFF OPEN). Its RTL selects
@@ -216,7 +231,8 @@ the same checks of the ECO revision (`make eco-function`),
 the flow through global placement (`make ci-flow`), `signoff run
 signoff/railhead.toml --early` on the placed database, and
 `scripts/check_floorplan.py` with its self-test, and `scripts/sram_pins.py`
-on the RTL of both revisions, with its self-test. `make place`, `make cts`,
+and `scripts/rtl_drivers.py` on the RTL of both revisions, each with its
+self-test on the base. `make place`, `make cts`,
 `make route`, `make repair` and `make gds` run the flow stage by stage (the
 repair stage runs ten more iterations of detailed routing on the routed
 database, repairs timing from its extracted parasitics, which `ROUTED_REPAIR=0`
