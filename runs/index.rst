@@ -903,6 +903,16 @@ are placed standard cells without taps, and area is their area without taps.
      - 659 router (624 in the check), 129 deck
      - 366,356
      - 35,824 (synthesis)
+   * - clean-12
+     - 99a66f1, clean-11's flow (make gds in a fresh clone)
+     - GDS of the base, for the DRC windows around the SRAMs; sign-off not run
+     - not read
+     - not read
+     - not read
+     - 405 (routing stage, first global route)
+     - 21 in the DRC windows around the SRAMs (via3.2 at lane 0); router and deck not read
+     - not read
+     - 35,824 (synthesis)
 
 Records: ``place-1.rst``, ``place-4.rst``, ``cts-1.rst``, ``place-6.rst``,
-``place-7.rst``, ``cts-2.rst``, ``grt-2.rst``, ``cts-3.rst``, ``place-8.rst``, ``place-9.rst``, ``place-10.rst``, ``cts-4.rst``, ``grt-3.rst``, ``cts-5.rst``, ``route-1.rst``, ``route-2.rst``, ``route-3.rst``, ``route-4.rst``, ``route-5.rst``, ``place-11.rst``, ``cts-6.rst``, ``grt-4.rst``, ``place-12.rst``, ``cts-7.rst``, ``route-6.rst``, ``place-13.rst``, ``grt-5.rst``, ``route-7.rst``, ``cts-8.rst``, ``route-8.rst``, ``route-9.rst``, ``grt-6.rst``, ``clean-1.rst``, ``route-10.rst``, ``route-11.rst``, ``place-14.rst``, ``place-15.rst``, ``route-12.rst``, ``route-13.rst``, ``cts-9.rst``, ``cts-10.rst``, ``repair-1.rst``, ``more-1.rst``, ``clean-2.rst``, ``place-16.rst``, ``repair-2.rst``, ``diodes-1.rst``, ``diodes-2.rst``, ``repair-3.rst``, ``place-17.rst``, ``cts-11.rst``, ``capbuf-1.rst``, ``place-18.rst``, ``place-19.rst``, ``place-20.rst``, ``place-21.rst``, ``views-1.rst``, ``clean-3.rst`` (with views-2), ``clean-4.rst``, ``cts-19.rst``, ``cts-20.rst``, ``cts-21.rst``, ``cts-22.rst``, ``cts-23.rst``, ``cts-24.rst``, ``cts-25.rst``, ``cts-26.rst``, ``cts-27.rst``, ``cts-28.rst``, ``cts-29.rst``, ``cts-30.rst`` (with the sources of cts-26's tree in ``cts-26/``), ``cts-31.rst``, ``clean-5.rst``, ``eco-1.rst``, ``eco-2.rst``, ``eco-3.rst`` (the ECO revision's database stage), ``clean-6.rst``, ``eco-4.rst``, ``cts-32.rst``, ``eco-5.rst``, ``clean-7.rst``, ``eco-6.rst``, ``clean-8.rst``, ``longnets-1.rst``, ``eco-7.rst``, ``eco-8.rst``, ``grt-7.rst``, ``clean-11.rst``. The layout picture ``layout.png`` is of clean-11 (``make picture DB=6_final``), and ``place-18-density.png`` maps repair-3's density, pin density and router violations.
+``place-7.rst``, ``cts-2.rst``, ``grt-2.rst``, ``cts-3.rst``, ``place-8.rst``, ``place-9.rst``, ``place-10.rst``, ``cts-4.rst``, ``grt-3.rst``, ``cts-5.rst``, ``route-1.rst``, ``route-2.rst``, ``route-3.rst``, ``route-4.rst``, ``route-5.rst``, ``place-11.rst``, ``cts-6.rst``, ``grt-4.rst``, ``place-12.rst``, ``cts-7.rst``, ``route-6.rst``, ``place-13.rst``, ``grt-5.rst``, ``route-7.rst``, ``cts-8.rst``, ``route-8.rst``, ``route-9.rst``, ``grt-6.rst``, ``clean-1.rst``, ``route-10.rst``, ``route-11.rst``, ``place-14.rst``, ``place-15.rst``, ``route-12.rst``, ``route-13.rst``, ``cts-9.rst``, ``cts-10.rst``, ``repair-1.rst``, ``more-1.rst``, ``clean-2.rst``, ``place-16.rst``, ``repair-2.rst``, ``diodes-1.rst``, ``diodes-2.rst``, ``repair-3.rst``, ``place-17.rst``, ``cts-11.rst``, ``capbuf-1.rst``, ``place-18.rst``, ``place-19.rst``, ``place-20.rst``, ``place-21.rst``, ``views-1.rst``, ``clean-3.rst`` (with views-2), ``clean-4.rst``, ``cts-19.rst``, ``cts-20.rst``, ``cts-21.rst``, ``cts-22.rst``, ``cts-23.rst``, ``cts-24.rst``, ``cts-25.rst``, ``cts-26.rst``, ``cts-27.rst``, ``cts-28.rst``, ``cts-29.rst``, ``cts-30.rst`` (with the sources of cts-26's tree in ``cts-26/``), ``cts-31.rst``, ``clean-5.rst``, ``eco-1.rst``, ``eco-2.rst``, ``eco-3.rst`` (the ECO revision's database stage), ``clean-6.rst``, ``eco-4.rst``, ``cts-32.rst``, ``eco-5.rst``, ``clean-7.rst``, ``eco-6.rst``, ``clean-8.rst``, ``longnets-1.rst``, ``eco-7.rst``, ``eco-8.rst``, ``grt-7.rst``, ``clean-11.rst``, ``clean-12.rst``. The layout picture ``layout.png`` is of clean-11 (``make picture DB=6_final``), and ``place-18-density.png`` maps repair-3's density, pin density and router violations.

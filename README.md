@@ -75,7 +75,7 @@ Liberty with a 10% derate and are estimates.
 | Slew and capacitance at every corner | Liberty and 0.75 ns | 306 slew and 16 capacitance misses at ss (clean-8 389 and 19) | 471 and 26 at ss | clean-11, eco-8 |
 | Port budgets, SDC, constraints and exceptions | as locked | pass | pass | sign-off, clean-11; eco-8 |
 | Routing on met1 to met4, zero DRC | 0 | 659 router violations after fifty iterations, 624 in the sign-off's check, 129 in the DRC deck; first global route's overflow 405 (clean-8 774, 179 and 698) | 795 router violations after the stage's last route, 757 in the sign-off's check, 233 in the DRC deck | clean-11, eco-8 |
-| DRC around each SRAM, the kit's deck with pin and fill shapes as metal | 0 | not run yet | not run | `scripts/drc_windows.py` |
+| DRC around each SRAM, the kit's deck with pin and fill shapes as metal | 0 | 21 markers: via3.2 at (2,545.46, 552.78) um at lane 0's ring corner, 20 metal markers at two instruction banks' east corners and a register-file copy's north edge | not run | `scripts/drc_windows.py`, clean-12 (`99a66f1`, clean-11's flow) |
 | Every macro pin connected | all inputs on routed nets | 0 faults | not run | `scripts/check_macro_pins.py`, clean-11 |
 | Antennas | 0 | 159 nets (clean-8 137) | 124 nets | clean-11, eco-8 |
 | LVS | clean | 45 shorts and one wire at a register-file copy's inner met1 (clean-8 57 shorts and 191 over an instruction bank) | 53 shorts, wires over the inner met1 of an instruction bank and a register-file copy | clean-11, eco-8 |
@@ -177,7 +177,12 @@ Open (each stands in `signoff/pending`):
   `make checks` and `make eco-checks`) runs the kit's deck on a window around
   each SRAM of the final GDS instead, with pin and fill shapes drawn as metal.
   Its self-test adds a via3 0.1 um from an SRAM's own and finds via3.2 there.
-  It has not yet run on a final GDS of either revision.
+  On clean-12's GDS (`make gds` on `99a66f1`, which repeats clean-11's
+  counts) it finds 21 markers: via3.2 at (2,545.46, 552.78) um, beside the
+  via3 array at the south-west corner of lane 0's supply ring, and 20 metal
+  spacing and width markers at the east corners of two instruction banks and
+  at a register-file copy's north edge. They are not yet compared with the
+  sign-off's own DRC markers, and the ECO revision has no GDS to check.
 - Utilization is 40.9% against the 45% from which the plan derives the
   outline; the macro stacks fix the outline.
 - The ECO revision's physical sign-off (eco-8, SIGNOFF OPEN). Its RTL selects
